@@ -1,0 +1,167 @@
+Mamey-GAE design review
+=======================
+
+The plan of the design was reviewed before design work by reviewers who had
+no part in it and who had only the requirements and the plan. They worked
+concrete cases through it step by step, recomputed its budgets and reported
+only faults that they could show with a failing case. The plan was then fixed
+as below, and the fixes are part of the specification (Mamey-GAE
+specification). No requirement was eased. The review also recomputed and
+found consistent the read load of 994 of 1,024 beats per batch, the 1,024
+cycles of combination and of weight stream per batch, the 16 cycles from
+tile 7 to the top, the 518 ps left inside the block on AXI4 ports and the
+single weight lead that works in all tiles.
+
+Cases R1 to R10 are the review's findings. Cases L1 to L4 came up later, while
+the units were designed, and are kept in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covering test or run
+   * - R1
+     - The rings hand off finished sums only in the next output block's first
+       input block. After a layer's last batch nothing follows, so output
+       block 7 never leaves and the layer never completes. At a layer start
+       the first hand-off sends stale ring contents as 16 writes.
+     - high
+     - A ring-valid flag in each tile, cleared by reset and at a layer start.
+       The feeder ends each layer with a drain block. The layer is done after
+       its last write response. The configuration is latched at the start, and
+       weight loads wait for the layer to end.
+     - Bench: a one-batch layer with all 128 writes checked, two layers back
+       to back, and a start right after reset.
+   * - R2
+     - Through traffic has priority and the result chain cannot stop. Tile 0's
+       own words wait up to about 55 cycles, and a write stall of about 60
+       cycles lets the next block overwrite a single gather buffer.
+     - medium
+     - A result FIFO of 8 words in each tile, with the depth derived in the
+       specification. The feeder starts output block k only after block k-2's
+       writes are accepted, so a stall stops both streams at a block
+       boundary.
+     - Bench: write channel stalled for several hundred cycles in mid-layer,
+       every embedding checked. An assertion on result FIFO overflow.
+   * - R3
+     - Tile 7's east inputs (result chain and scan return) have no driver, so
+       tile 7 forwards unknowns and its own words never leave.
+     - medium
+     - An end strip east of tile 7, inside the outline, ties the result
+       inputs low and loops the scan chain back.
+     - Four-state simulation of the routed top. The pin check lists tile 7's
+       east inputs as tied.
+   * - R4
+     - A ``cfg_clk`` tree of about 70 ps against a ``core_clk`` insertion of
+       about 350 ps costs about 140 ps of hold delay on each of about 370
+       configuration bits, over the top's hold-buffer share. A one-cycle core
+       pulse between two ``cfg_clk`` edges is missed.
+     - medium
+     - ``cfg_clk`` is balanced to the leg's ``core_clk`` insertion at every
+       corner. Every signal from the core to the configuration side is a
+       level or is held for at least two core cycles.
+     - Flat timing and the skew script on ``cfg_clk`` against ``core_clk``.
+       Bench: a layer done on each core phase raises ``irq``.
+   * - R5
+     - A synchronous reset does not reach registers behind a clock gate that
+       the reset itself closes. A tile's result valid bits stay set and send
+       stale words.
+     - medium
+     - The clock gate wrapper ORs the synchronized reset into the enable. The
+       reset minimum lengths include the gate's cycle.
+     - Bench: each reset from a random start state, alone and together.
+       Four-state simulation after reset.
+   * - R6
+     - M7 is vertical, M8 and M9 carry power and the tiles own M1 to M6, so
+       the top has no horizontal layer over the row for the clock. An
+       unrepeated 300 um M6 trunk adds about 95 ps and 200 ps of slew, and a
+       clock chained through the tiles collects about 200 ps, against 100 ps
+       of skew.
+     - high
+     - Each tile keeps an M6 band free and open in its abstract, with two
+       clock repeaters under it. The top builds a length-matched tree from
+       them.
+     - Flat skew across all tile and top registers, at most 100 ps at both
+       corners. The routed top's picture shows the trunk in the band.
+   * - R7
+     - The 16 accumulator macros carry 48 mW. Packed in one corner they load
+       one 40 um bump cell with 10 to 20 mW, about twice what the top's
+       share allows, while a tile's own drop is only about 0.2%.
+     - medium
+     - The drop is shared as 0.5% for the tile and 2.5% for the top. The
+       top's grid adds M7 straps and M5 straps over every macro. The macros
+       are spread so that no bump cell carries more than about 9 mW.
+     - IR-drop sign-off at both levels, with the bump points as sources.
+   * - R8
+     - An outline sized at 58% of the scan netlist's area ends at 63% to 72%
+       after the clock tree, hold buffers and repair.
+     - medium
+     - Utilization is measured on the final routed layout, and outlines are
+       sized from the scan netlist's area times about 1.2.
+     - Utilization script on the placed and the routed layout of both levels.
+   * - R9
+     - Every macro input needs 50 ps of hold at every corner. About 2,800
+       macro inputs at one or two buffers each, with the scan and AXI4
+       inputs, take 250 to 550 um2 against the top's share of 280 um2.
+     - medium
+     - ``wmask_in`` is tied high. Each macro's clock pins are balanced with
+       the registers that launch into it, and hold repair may use delay
+       cells.
+     - Hold-buffer share script at both levels.
+   * - R10
+     - A read-modify-write from the macro's output to its write in one cycle
+       needs 800 to 950 ps at the slow corner, more than the 833 ps period.
+     - medium
+     - The read data is registered at the macro and the result before the
+       write, and forwarding covers the longer window.
+     - Placed timing of the bank pipelines at the slow corner. Bench:
+       interleaved read data forcing back-to-back updates of one entry.
+   * - L1
+     - Read data of different IDs may return in any order, so the next
+       batch's beats can arrive ahead of the current batch's last beat, for a
+       set that the feeder is still reading.
+     - high
+     - The set number in the read ID steers each beat. Feature reads of batch
+       b wait until every beat of batch b-2 has arrived, so a set number
+       names one batch. A beat for a set not yet released waits in the read
+       skid buffer with ``m_axi_rready`` low, and the release needs no more
+       read data, so the wait cannot deadlock.
+     - Bench: read data reordered and interleaved across batch boundaries,
+       every embedding checked.
+   * - L2
+     - The drain block at a layer's end hands off the last output block. If
+       it starts during a write stall, those words overwrite the gather
+       buffer while it still holds an unwritten block.
+     - medium
+     - The drain block counts as the next output block and needs the gather
+       credit like any other.
+     - Bench: write channel stalled across a layer's last output block and
+       its drain block.
+   * - L3
+     - With forwarding from the later stages only, an update of an entry
+       whose previous update is still in the pipeline waits a cycle. When
+       reads of one node's neighbors interleave with other slots, such
+       updates come one to three cycles apart, the held engine blocks the
+       next engine's bank, and the read channel falls below one beat per
+       cycle.
+     - medium
+     - The bank pipeline forwards from every stage whose write the macro has
+       not yet made visible (the result register and two history
+       registers), so no update waits and aggregation keeps one beat per
+       cycle.
+     - Bench: interleaved read data at the sustained rate, with cycles per
+       node measured.
+   * - L4
+     - Because through traffic goes first, the order in which words reach the
+       top depends on how long each waited. A bare 32-bit word cannot be
+       placed in the gather buffer.
+     - high
+     - Every result word carries the 3-bit number of the tile that made it,
+       so the chain is 36 bits with its valid. A tile's words stay in order,
+       and the collector places them by counting each tile's words.
+     - Bench: every embedding checked in the sustained workload and under
+       write stalls.
