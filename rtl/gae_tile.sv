@@ -117,6 +117,7 @@ module gae_tile
     shift_q <= w_cfg_shift;
   end
 
+  // The east position counts from pos_q, so w_pos feeds its flip-flop alone
   always_ff @(posedge core_clk) begin
     e_pos <= pos_q + 1'b1;
     e_cfg_shift <= shift_q;
@@ -190,7 +191,8 @@ module gae_tile
     .active   (active_weights)
   );
 
-  // Columns, fed from the activation output register
+  // Columns. The products read the activation output register, one edge
+  // after the swap, so node 0 of a block meets the weights it swapped in.
   for (genvar c = 0; c < PE_COLS; c++) begin : g_column
     tile_pe_column #(
       .SUM_W(SUM_W)
