@@ -1,0 +1,39 @@
+# Libraries and design for a tile stage
+source [file join [file dirname [info script]] settings.tcl]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+
+# Slow and fast corners
+define_corners slow fast
+foreach vt {R L SL} {
+  foreach corner {slow fast} {
+    set tag [dict get {slow SS fast FF} $corner]
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+    foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120} {
+      lassign [split $group _] kind date
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${kind}_${vt}VT_${tag}_nldm_${date}.lib.gz
+    }
+  }
+}
+
+# Design
+if {[info exists ::env(STAGE_NETLIST)]} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_verilog $::env(STAGE_NETLIST)
+  link_design gae_tile
+} else {
+  read_db $::env(STAGE_IN)
+}
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+
+# Cells kept out of repair
+# The smallest drive strengths crowd the pins, except the delay cells that hold repair needs.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
+unset_dont_use {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}
+
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
