@@ -1,0 +1,79 @@
+{
+  "top": "mamey_gae",
+  "files": [
+    "rtl/gae_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_repeater.sv",
+    "rtl/reset_sync.sv",
+    "rtl/tile_weights.sv",
+    "rtl/tile_pe_column.sv",
+    "rtl/tile_ring.sv",
+    "rtl/tile_result_pack.sv",
+    "rtl/tile_result_fifo.sv",
+    "rtl/tile_result_merge.sv",
+    "rtl/gae_tile.sv",
+    "rtl/acc_ram.sv",
+    "rtl/acc_bank.sv",
+    "rtl/acc_control.sv",
+    "rtl/read_port.sv",
+    "rtl/edge_fetch.sv",
+    "rtl/agg_unit.sv",
+    "rtl/weight_ram.sv",
+    "rtl/weight_store.sv",
+    "rtl/feeder.sv",
+    "rtl/write_port.sv",
+    "rtl/result_collect.sv",
+    "rtl/layer_ctrl.sv",
+    "rtl/cfg_regs.sv",
+    "rtl/gae_end_strip.sv",
+    "rtl/mamey_gae.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.666,
+      "target_ns": 1.666
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/gae_model.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram_256x128",
+    "gae_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top.mk",
+    "sdc": [
+      "constraints/mamey_gae.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_node",
+    "claimed": 64
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,85 @@
+include = "signoff/gae_tile.limits.toml"
+design = "designs/gae_tile.json"
+
+[files]
+synth = "build/gae_tile/synth/gae_tile.v"
+def = "build/gae_tile/final.def"
+gds = "build/gae_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gae_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gae_tile.shift.sdc"]
+
+[[inserted]]
+hold = { w_scan_en = 0 }
+ports = ["e_scan_fwd"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched after the floorplan"
+
+# Port budgets. A hop between abutted tiles is register to register and each
+# tile takes 265 ps of the 530 ps that it uses at SS. The repeaters and the
+# scan return pass straight through, so the outside keeps almost nothing.
+[[timing.port]]
+name = "clk_rep_*"
+input_ns = [0.0, 0.01]
+output_ns = [0.0, 0.733]
+modes = ["func"]
+load_ff = 25
+
+[[timing.port]]
+name = "clk_rep_*"
+input_ns = [0.0, 0.01]
+output_ns = [0.0, 4.9]
+modes = ["shift"]
+load_ff = 25
+
+[[timing.port]]
+name = "*_scan_ret"
+driver = "BUFx2_ASAP7_75t_R"
+input_ns = [0.0, 0.01]
+output_ns = [0.0, 0.683]
+modes = ["func"]
+
+[[timing.port]]
+name = "*_scan_ret"
+driver = "BUFx2_ASAP7_75t_R"
+input_ns = [0.0, 0.01]
+output_ns = [0.0, 4.85]
+modes = ["shift"]
+
+[[timing.port]]
+name = "w_*"
+input_ns = [-0.03, 0.568]
+output_ns = [-0.01, 0.568]
+driver = "BUFx2_ASAP7_75t_R"
+modes = ["func"]
+
+[[timing.port]]
+name = "w_*"
+input_ns = [-0.03, 4.735]
+output_ns = [-0.01, 4.735]
+driver = "BUFx2_ASAP7_75t_R"
+modes = ["shift"]
+
+[[timing.port]]
+name = "e_*"
+input_ns = [-0.03, 0.568]
+output_ns = [-0.01, 0.568]
+driver = "BUFx2_ASAP7_75t_R"
+modes = ["func"]
+
+[[timing.port]]
+name = "e_*"
+input_ns = [-0.03, 4.735]
+output_ns = [-0.01, 4.735]
+driver = "BUFx2_ASAP7_75t_R"
+modes = ["shift"]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
