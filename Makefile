@@ -7,3 +7,4 @@ include tools/tools.mk
 
 # Tile partition
 include flow/tile.mk
+include flow/top.mk

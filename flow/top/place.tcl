@@ -1,0 +1,132 @@
+# Timing-driven placement of the leg and the end strip
+source [file join [file dirname [info script]] setup.tcl]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
+
+# Tie cells
+# Each load gets its own tie next to it; the end strip's ties are under dont_touch and stay.
+repair_tie_fanout TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+
+# Electrical limits for repair
+# The fanout limit also gives scan_en, which case analysis holds, its buffer tree. The slew limit
+# keeps the edges that the router in the notch and the AXI4-Lite host see sharp.
+set_max_fanout $max_fanout [current_design]
+set_max_transition $max_output_slew [all_outputs]
+
+# Global placement
+global_placement -timing_driven -density $place_density
+
+# Repair
+# Nets of ports under case analysis are only buffered with -case_ports.
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -skip_pin_swap
+
+# Legal placement
+detailed_placement
+check_placement -verbose
+
+# Notch left empty
+set leg_right [expr {round([[odb::dbDoubleProperty_find $block leg_right] getValue] * $dbu)}]
+set notch_bottom [expr {round([[odb::dbDoubleProperty_find $block notch_bottom] getValue] * $dbu)}]
+set intruders 0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMax] > $leg_right && [$box yMax] > $notch_bottom} {
+    incr intruders
+  }
+}
+if {$intruders > 0} {
+  error "$intruders cells stand in the notch"
+}
+
+global_connect
+estimate_parasitics -placement
+
+write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def
+write_verilog [file rootname $::env(STAGE_OUT)].v
+
+# Leg utilization
+# Standard cells with taps and the memories over the leg's core; the tile row and end strip are left out.
+set leg_area [expr {[[odb::dbDoubleProperty_find $block leg_width] getValue] * [[odb::dbDoubleProperty_find $block leg_height] getValue]}]
+set cell_area 0.0
+set macro_area 0.0
+set counts [dict create cells 0 flops 0 buffers 0 taps 0 slvt 0 end_strip_cells 0]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  if {$name eq "gae_tile"} {
+    continue
+  }
+  if {[[$inst getBBox] xMin] >= $leg_right} {
+    if {[$master getType] ne "CORE_WELLTAP"} {
+      dict incr counts end_strip_cells
+    }
+    continue
+  }
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master getType] eq "CORE_WELLTAP"} {
+    dict incr counts taps
+    continue
+  }
+  dict incr counts cells
+  if {[regexp {^(S?DFF|SDF)} $name]} {dict incr counts flops}
+  if {[regexp {^(BUF|HB)} $name]} {dict incr counts buffers}
+  if {[string match *_SL $name]} {dict incr counts slvt}
+}
+
+# Reports
+set report [open [file rootname $::env(STAGE_OUT)].rpt w]
+puts $report [format "setup_wns_ss_ps %.1f" [worst_slack -max -corner slow]]
+puts $report [format "setup_tns_ss_ps %.1f" [total_negative_slack -max -corner slow]]
+puts $report [format "hold_wns_ff_ps %.1f" [worst_slack -min -corner fast]]
+puts $report [format "hold_tns_ff_ps %.1f" [total_negative_slack -min -corner fast]]
+puts $report [format "leg_utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / $leg_area}]]
+puts $report [format "leg_core_area_um2 %.1f" $leg_area]
+puts $report [format "leg_cell_area_um2 %.1f" $cell_area]
+puts $report [format "leg_macro_area_um2 %.1f" $macro_area]
+dict for {key value} $counts {
+  puts $report "$key $value"
+}
+puts $report [format "slvt_pct %.1f" [expr {100.0 * [dict get $counts slvt] / [dict get $counts cells]}]]
+close $report
+
+# Where each unit went
+# Mean position of each unit's cells, with the aggregation unit split into its parts.
+set units {}
+foreach inst [$block getInsts] {
+  set parts [split [string map {\\ {}} [$inst getName]] .]
+  if {[llength $parts] < 2 || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set unit [lindex $parts 0]
+  if {$unit eq "u_agg_unit" && [llength $parts] > 2} {
+    set unit $unit.[regsub {\[.*} [lindex $parts 1] {}]
+  }
+  lassign [$inst getLocation] x y
+  dict update units $unit entry {
+    lassign [expr {[info exists entry] ? $entry : {0 0 0}}] count sum_x sum_y
+    set entry [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+  }
+}
+set unit_report [open [file rootname $::env(STAGE_OUT)]_units.rpt w]
+puts $unit_report [format "%-32s %7s %9s %9s" unit cells x_um y_um]
+foreach unit [lsort [dict keys $units]] {
+  lassign [dict get $units $unit] count sum_x sum_y
+  puts $unit_report [format "%-32s %7d %9.1f %9.1f" $unit $count \
+    [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+}
+close $unit_report
+
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew capacitance fanout} \
+  > [file rootname $::env(STAGE_OUT)]_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew capacitance fanout} \
+  > [file rootname $::env(STAGE_OUT)]_hold.rpt

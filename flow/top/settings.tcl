@@ -1,0 +1,78 @@
+# Top layout settings, by stage
+
+# Floorplan
+set target_utilization 0.52
+set area_growth 1.2
+set row_height 0.27
+set site_width 0.054
+set core_margin_x 0.432
+set core_margin_y 2.16
+# The end strip's rows hold one pitch of M5 straps beside tile 7's row halo, so both supplies reach them.
+set end_strip_width 6.48
+set tap_distance 25
+set macro_row_halo 1.08
+
+# Macro zones in the leg
+# Zone widths grow from these least values with the area of the logic that fills them.
+set acc_channel_min 16.2
+set acc_row_gap 12.96
+set weight_channel_min 16.2
+set zone_gap 15.12
+set macro_grid_y 2.16
+set zone_density 0.6
+set port_channel_min 5.4
+set feeder_units {u_feeder u_result_collect}
+set feeder_width_min 21.6
+set config_units {u_cfg_regs u_cfg_reset_sync}
+set config_strip_min 5.4
+set boundary_width 5.4
+set boundary_density 0.5
+
+# Bump cells and macro power
+set bump_pitch 40.0
+set bump_limit_mw 9.0
+set macro_power_mw {fakeregfile_64x64 3.0 fakeram_256x128 8.0}
+
+# Pins
+set pin_hor_layers {M4 M6}
+set pin_ver_layer M5
+set pin_spacing_tracks 2
+set notch_pin_margin 1.08
+set notch_pin_gap 0.096
+set scan_pin_span 10.0
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m5_offset 1.08
+set m5_macro_pitch 2.16
+set m5_macro_offset 0.54
+set m6_width 0.288
+set m6_pitch 5.4
+set m6_offset 2.7
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_offset 2.7
+set m8_width 1.6
+set m8_pitch 20.0
+set m8_offset 5.0
+set m9_width 1.6
+set m9_pitch 20.0
+set m9_offset 5.0
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# Extraction rules' sheet resistance of the power layers
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+
+# Placement
+set place_density uniform
+set max_fanout 24
+set max_output_slew 80
