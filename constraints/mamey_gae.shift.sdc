@@ -16,8 +16,8 @@ set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The 5 fF AXI4 load is a functional-mode figure, so shift holds every output to the 10 fF default.
 set_load 10 [all_outputs]
-set_load 5 [get_ports -filter "direction == output" m_axi_*]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -38,3 +38,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after the floorplan"
+
+# Port budgets outside the functional mode's locked ones. Shift keeps the
+# functional budgets on the AXI4 and AXI4-Lite ports; the scan ports get a
+# fifth of the period, since the tester's side is not specified.
+[[timing.port]]
+name = "m_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.290]
+output_ns = [0.0, 0.290]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 0.750]
+output_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.166]
+output_ns = [0.0, 0.166]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
