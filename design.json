@@ -15,6 +15,8 @@
     "rtl/acc_ram.sv",
     "rtl/acc_bank.sv",
     "rtl/acc_control.sv",
+    "rtl/agg_engine.sv",
+    "rtl/agg_xbar.sv",
     "rtl/read_port.sv",
     "rtl/edge_fetch.sv",
     "rtl/agg_unit.sv",

@@ -1,8 +1,8 @@
-// Fetch and aggregation. Each feature beat from the AXI4 read channel goes in
-// one cycle to the four accumulator banks, chunk j (features 8j to 8j+7 of the
-// beat) to bank j, all at the same entry. Each bank keeps two sets of
-// accumulators, so one batch can be aggregated while the feeder reads the
-// previous one.
+// Fetch and aggregation. Each feature beat from the AXI4 read channel goes to
+// one of four engines, which folds chunk j (features 8j to 8j+7 of the beat)
+// into bank j over the next four cycles, through a crossbar that rotates every
+// cycle. Each bank keeps two sets of accumulators, so one batch can be
+// aggregated while the feeder reads the previous one.
 module agg_unit
   import gae_pkg::*;
 (
@@ -67,12 +67,24 @@ module agg_unit
   logic                       feature_valid;
   logic                       feature_set;
   logic [5:0]                 feature_entry;
-
-  logic                       s2_valid;
-  logic                       s2_set;
-  logic [5:0]                 s2_entry;
-  logic                       s2_written;
+  logic                       feature_written;
+  logic [3:0]                 engine_load;
   logic [1:0][1:0]            rd_select_next;
+
+  logic [3:0]                 phase;
+  logic [3:0]                 request_valid;
+  logic [3:0]                 request_set;
+  logic [3:0][5:0]            request_entry;
+  logic [3:0]                 request_written;
+  logic [3:0][127:0]          engine_result;
+  logic [3:0][127:0]          engine_old;
+
+  logic [3:0]                 chunk_valid;
+  logic [3:0]                 chunk_set;
+  logic [3:0][5:0]            chunk_entry;
+  logic [3:0]                 chunk_written;
+  logic [3:0][127:0]          bank_result;
+  logic [3:0][127:0]          bank_old;
 
   logic [3:0][127:0]          bank_word;
   logic [3:0][1:0]            ram_read_enable;
@@ -137,6 +149,7 @@ module agg_unit
     .feature_valid  (feature_valid),
     .feature_set    (feature_set),
     .feature_entry  (feature_entry),
+    .engine_load    (engine_load),
     .wload_start    (wload_start),
     .wbeat_valid    (wbeat_valid),
     .wbeat_index    (wbeat_index),
@@ -153,37 +166,72 @@ module agg_unit
     .beat_valid    (feature_valid),
     .beat_set      (feature_set),
     .beat_entry    (feature_entry),
+    .beat_written  (feature_written),
     .rd_valid      (rd_valid),
     .rd_set        (rd_set),
     .rd_pair       (rd_pair),
     .rd_entry      (rd_entry),
     .clear_valid   (set_release),
     .clear_set     (release_set),
-    .s2_valid      (s2_valid),
-    .s2_set        (s2_set),
-    .s2_entry      (s2_entry),
-    .s2_written    (s2_written),
     .rd_select_next(rd_select_next)
+  );
+
+  for (genvar engine = 0; engine < 4; engine++) begin : g_engine
+    agg_engine #(
+      .ENGINE(engine)
+    ) u_engine (
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .agg_mode       (agg_mode),
+      .load           (engine_load[engine]),
+      .load_set       (feature_set),
+      .load_entry     (feature_entry),
+      .load_written   (feature_written),
+      .load_data      (beat_data),
+      .phase          (phase),
+      .request_valid  (request_valid[engine]),
+      .request_set    (request_set[engine]),
+      .request_entry  (request_entry[engine]),
+      .request_written(request_written[engine]),
+      .old_value      (engine_old[engine]),
+      .result         (engine_result[engine])
+    );
+  end
+
+  agg_xbar u_xbar (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .phase          (phase),
+    .request_valid  (request_valid),
+    .request_set    (request_set),
+    .request_entry  (request_entry),
+    .request_written(request_written),
+    .engine_result  (engine_result),
+    .engine_old     (engine_old),
+    .chunk_valid    (chunk_valid),
+    .chunk_set      (chunk_set),
+    .chunk_entry    (chunk_entry),
+    .chunk_written  (chunk_written),
+    .bank_result    (bank_result),
+    .bank_old       (bank_old)
   );
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     acc_bank u_bank (
       .clk              (clk),
       .rst_n            (rst_n),
-      .agg_mode         (agg_mode),
-      .beat_valid       (feature_valid),
-      .beat_set         (feature_set),
-      .beat_entry       (feature_entry),
-      .beat_chunk       (beat_data[64*bank +: 64]),
+      .chunk_valid      (chunk_valid[bank]),
+      .chunk_set        (chunk_set[bank]),
+      .chunk_entry      (chunk_entry[bank]),
+      .chunk_written    (chunk_written[bank]),
+      .old_value        (bank_old[bank]),
+      .write_data       (bank_result[bank]),
       .rd_valid         (rd_valid & (rd_pair == 1'(bank / 2))),
       .rd_set           (rd_set),
       .rd_entry         (rd_entry),
       .rd_select_next   (rd_select_next[bank / 2]),
       .rd_word          (bank_word[bank]),
-      .s2_valid         (s2_valid),
-      .s2_set           (s2_set),
-      .s2_entry         (s2_entry),
-      .s2_written       (s2_written),
       .ram_read_enable  (ram_read_enable[bank]),
       .ram_read_address (ram_read_address[bank]),
       .ram_read_data    (ram_read_data[bank]),

@@ -35,7 +35,7 @@ module edge_fetch
   input  logic                  meta_valid,
   input  logic [AXI_DATA_W-1:0] meta_data,
 
-  // Feature bursts whose last beat went to the banks in the cycle before
+  // Feature bursts whose last beat went to an engine in the cycle before
   input  logic                  burst_done,
   input  logic                  burst_set,
 
@@ -49,11 +49,12 @@ module edge_fetch
   localparam int INDEX_DEPTH = 4;
   localparam int INDEX_BITS = $clog2(INDEX_DEPTH);
 
-  // The last beat of a batch leaves the read buffer in cycle c, its burst_done
-  // follows in c+1, and the macros take its write at the end of cycle c+4.
-  // set_ready rises in cycle c+4, so a feeder read issued in that very cycle
-  // samples the macro one edge after the write.
-  localparam logic [1:0] DRAIN_CYCLES = 2'd1;
+  // The last beat of a batch leaves the read buffer in cycle c and its
+  // burst_done follows in c+1. Its engine presents the last chunk in cycle c+4,
+  // and the macros take that write at the end of cycle c+8. set_ready rises in
+  // cycle c+8, so a feeder read issued in that very cycle samples the macro one
+  // edge after the write.
+  localparam logic [2:0] DRAIN_CYCLES = 3'd5;
 
   logic                                req_load;
   logic                                request_clk;
@@ -135,7 +136,7 @@ module edge_fetch
   logic [1:0]                          set_issued;
   logic [1:0]                          set_idle;
   logic [1:0]                          received;
-  logic [1:0][1:0]                     drain;
+  logic [1:0][2:0]                     drain;
 
   // Row pointer reads: two beats at 64b and one at 64b + 64
   assign pointer_request = pointer_more & ~pointer_pending & ~next_full & ~next_index;
@@ -496,10 +497,10 @@ module edge_fetch
 
         if (received[set])
           drain[set] <= DRAIN_CYCLES;
-        else if (drain[set] != 2'd0)
-          drain[set] <= drain[set] - 2'd1;
+        else if (drain[set] != 3'd0)
+          drain[set] <= drain[set] - 3'd1;
 
-        if (drain[set] == 2'd1)
+        if (drain[set] == 3'd1)
           set_ready[set] <= 1'b1;
         else if (set_release && (release_set == 1'(set)))
           set_ready[set] <= 1'b0;

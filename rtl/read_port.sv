@@ -3,8 +3,8 @@
 // holds the oldest beat and a spare behind it, whose free space gives rready from
 // a flip-flop. The oldest beat is passed on by its ID: row pointer and index
 // beats to the fetch unit, weight beats to the weight store, feature beats to the
-// banks. A feature beat whose accumulator set the feeder has not yet released
-// waits in the main register, and the spare fills behind it.
+// engines in turn. A feature beat whose accumulator set the feeder has not yet
+// released waits in the main register, and the spare fills behind it.
 module read_port
   import gae_pkg::*;
 (
@@ -46,6 +46,7 @@ module read_port
   output logic                  feature_valid,
   output logic                  feature_set,
   output logic [5:0]            feature_entry,
+  output logic [3:0]            engine_load,
 
   // Weight image
   input  logic                  wload_start,
@@ -74,6 +75,7 @@ module read_port
   logic [AXI_DATA_W-1:0]      spare_data;
   logic [31:0][1:0]           beat_number;
   logic [1:0]                 head_beat;
+  logic [3:0]                 engine_turn;
 
   // Read address register
   assign req_take = req_valid & ~m_axi_arvalid;
@@ -187,6 +189,20 @@ module read_port
 
   assign feature_set = main_id[4];
   assign feature_entry = {main_id[3:0], head_beat};
+
+  // Engines in turn, in falling order. Two beats of one entry are m >= 4
+  // feature beats apart, so their engines differ by -m mod 4. Engine e meets
+  // bank (cycle + e) mod 4 in the four cycles after its load, so the two chunks
+  // of a bank come a number of cycles apart that equals m modulo 4 and is at
+  // least m - 3, hence at least m. A rising order would allow 3.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      engine_turn <= 4'b0001;
+    else if (feature_valid)
+      engine_turn <= {engine_turn[0], engine_turn[3:1]};
+  end
+
+  assign engine_load = {4{feature_valid}} & engine_turn;
 
   // Weight beats
   always_ff @(posedge clk) begin
