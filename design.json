@@ -55,7 +55,37 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "mamey_gae_tb",
+    "files": [
+      "tb/axi_memory.sv",
+      "tb/axi_protocol_checker.sv",
+      "tb/read_checker.sv",
+      "tb/embedding_checker.sv",
+      "tb/axil_manager.sv",
+      "tb/axil_protocol_checker.sv",
+      "tb/mamey_gae_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 4,
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=regs +case=mixed",
+      "+test=layers +case=extremes",
+      "+test=chain +case=chain",
+      "+test=stall +case=mixed",
+      "+test=reorder +case=mixed",
+      "+test=reset_core +case=mixed",
+      "+test=reset_cfg +case=mixed",
+      "+test=reset_both +case=mixed",
+      "+test=layers +case=mixed +seed=7 +busy=45",
+      "+test=layers +case=chain +seed=3"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/gae_model.py",
   "macros": [

@@ -27,7 +27,55 @@
     "sync": true
   },
   "more_resets": [],
-  "bench": null,
+  "bench": {
+    "top": "mamey_gae_tb",
+    "files": [
+      "rtl/acc_ram.sv",
+      "rtl/acc_bank.sv",
+      "rtl/acc_control.sv",
+      "rtl/agg_engine.sv",
+      "rtl/agg_xbar.sv",
+      "rtl/read_port.sv",
+      "rtl/edge_fetch.sv",
+      "rtl/agg_unit.sv",
+      "rtl/weight_ram.sv",
+      "rtl/weight_store.sv",
+      "rtl/feeder.sv",
+      "rtl/write_port.sv",
+      "rtl/result_collect.sv",
+      "rtl/layer_ctrl.sv",
+      "rtl/cfg_regs.sv",
+      "rtl/gae_end_strip.sv",
+      "rtl/mamey_gae.sv",
+      "tb/axi_memory.sv",
+      "tb/axi_protocol_checker.sv",
+      "tb/read_checker.sv",
+      "tb/embedding_checker.sv",
+      "tb/axil_manager.sv",
+      "tb/axil_protocol_checker.sv",
+      "tb/mamey_gae_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 4,
+    "plusargs": [
+      "+test=workload +case=workload",
+      "+test=regs +case=mixed",
+      "+test=layers +case=extremes",
+      "+test=chain +case=chain",
+      "+test=stall +case=mixed",
+      "+test=reorder +case=mixed",
+      "+test=reset_core +case=mixed",
+      "+test=reset_cfg +case=mixed",
+      "+test=reset_both +case=mixed",
+      "+test=layers +case=mixed +seed=7 +busy=45",
+      "+test=layers +case=chain +seed=3"
+    ],
+    "instance": "dut.u_tile_0"
+  },
   "spec": "doc/specification.rst",
   "model": "model/gae_model.py",
   "macros": [],
