@@ -6,6 +6,15 @@ synth = "build/gae_tile/synth/gae_tile.v"
 def = "build/gae_tile/final.def"
 gds = "build/gae_tile/final.gds"
 
+# The top's memories, for the top-level bench that tests the tile in place
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gae_tile.func.sdc"]
