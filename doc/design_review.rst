@@ -30,10 +30,11 @@ the units were designed, and are kept in the same form.
        block 7 never leaves and the layer never completes. At a layer start
        the first hand-off sends stale ring contents as 16 writes.
      - high
-     - A ring-valid flag in each tile, cleared by reset and at a layer start.
-       The feeder ends each layer with a drain block. The layer is done after
-       its last write response. The configuration is latched at the start, and
-       weight loads wait for the layer to end.
+     - A ring-valid flag for each node in each tile, cleared by reset and by
+       the drain block, and no hand-off in a layer's first input block. The
+       feeder ends each layer with a drain block. The layer is done after its
+       last write response. The configuration is latched at the start, and a
+       weight load command given during a layer is dropped.
      - Bench: a one-batch layer with all 128 writes checked, two layers back
        to back, and a start right after reset.
    * - R2
@@ -94,8 +95,10 @@ the units were designed, and are kept in the same form.
      - medium
      - The drop is shared as 0.5% for the tile and 2.5% for the top. The
        top's grid adds M7 straps and M5 straps over every macro. The macros
-       are spread so that no bump cell carries more than about 9 mW.
-     - IR-drop sign-off at both levels, with the bump points as sources.
+       stand in set rows and bank columns, so that no bump cell carries more
+       than 9 mW (5.8 mW at worst in the first floorplan).
+     - IR-drop sign-off at both levels, with the bump points as sources. The
+       floorplan script checks the macro power of every bump cell.
    * - R8
      - An outline sized at 58% of the scan netlist's area ends at 63% to 72%
        after the clock tree, hold buffers and repair.
@@ -117,9 +120,10 @@ the units were designed, and are kept in the same form.
        needs 800 to 950 ps at the slow corner, more than the 833 ps period.
      - medium
      - The read data is registered at the macro and the result before the
-       write, and forwarding covers the longer window.
-     - Placed timing of the bank pipelines at the slow corner. Bench:
-       interleaved read data forcing back-to-back updates of one entry.
+       write. The longer window needs no forwarding, because updates of one
+       entry reach a bank at least four cycles apart (see L3).
+     - Placed timing of the bank pipelines at the slow corner. Aggregation
+       unit bench: the spacing of updates to one entry in every bank.
    * - L1
      - Read data of different IDs may return in any order, so the next
        batch's beats can arrive ahead of the current batch's last beat, for a
@@ -142,19 +146,26 @@ the units were designed, and are kept in the same form.
      - Bench: write channel stalled across a layer's last output block and
        its drain block.
    * - L3
-     - With forwarding from the later stages only, an update of an entry
-       whose previous update is still in the pipeline waits a cycle. When
-       reads of one node's neighbors interleave with other slots, such
-       updates come one to three cycles apart, the held engine blocks the
-       next engine's bank, and the read channel falls below one beat per
-       cycle.
+     - With the read and result registers, an update reads the macro's
+       copy of its entry correctly only if the previous update of that entry
+       started at least four cycles earlier. When reads of one node's
+       neighbors interleave with other slots and the engines take beats in
+       rising order, two updates of one entry can reach a bank three cycles
+       apart and read an undefined value. Forwarding from the later stages
+       only would make such an update wait, the held engine would block the
+       next engine's bank, and the read channel would fall below one beat
+       per cycle.
      - medium
-     - The bank pipeline forwards from every stage whose write the macro has
-       not yet made visible (the result register and two history
-       registers), so no update waits and aggregation keeps one beat per
-       cycle.
-     - Bench: interleaved read data at the sustained rate, with cycles per
-       node measured.
+     - Feature beats go to the engines in falling order (0, 3, 2, 1). Two
+       beats of one entry are at least four feature beats apart, because
+       AXI4 keeps one read ID in order, and with that order their updates
+       reach a bank at least four cycles apart. The macro's read then always
+       sees the earlier write, so no update waits and the pipeline has no
+       forwarding registers.
+     - Aggregation unit bench: the spacing checked in every bank under
+       interleaved and reordered read data, and 62.4 cycles per node at 15
+       neighbors with in-order data. Top bench: interleaved read data at the
+       sustained rate.
    * - L4
      - Because through traffic goes first, the order in which words reach the
        top depends on how long each waited. A bare 32-bit word cannot be

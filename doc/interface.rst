@@ -296,11 +296,12 @@ batch ``b``. The design keeps up to 32 feature bursts outstanding. Feature
 reads of batch ``b`` are issued only once every beat of batch ``b-2`` has
 been received.
 
-``m_axi_rready`` is high whenever the design is out of reset, except while
-the oldest beat that has arrived belongs to a batch ``b`` whose accumulator
-set is still being read by the combination of batch ``b-2``. That wait ends without
-any further read data, so reads cannot deadlock whatever order the
-subordinate returns them in.
+``m_axi_rready`` is high whenever the design is out of reset, except that it
+can be low while the oldest beat that has arrived belongs to a batch ``b``
+whose accumulator set still holds batch ``b-2``, and for a few cycles after
+the combination of batch ``b-2`` has read that set for the last time. That
+wait ends without any further read data, so reads cannot deadlock whatever
+order the subordinate returns them in.
 
 Weight load
 ~~~~~~~~~~~
