@@ -8,3 +8,10 @@ SYNTH_SCRIPT = tools/synth.tcl
 PNR = $(PIN) laypnr -no_splash -threads $(THREADS) -exit
 EQUIV = $(PIN) tools/equiv.sh
 OPENROAD = $(PIN) openroad -no_splash -threads $(THREADS) -exit
+
+# Options of the layout tool's own
+# The tree builder spends skew on timing unless -max_skew bounds it (ps).
+CTS_ARGS = -max_skew 20
+
+# Simulator hook for the netlist testbenches (scan shift, reset from X)
+SIM = $(PIN) tools/sim.sh
