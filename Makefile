@@ -8,3 +8,27 @@ include tools/tools.mk
 # Tile partition
 include flow/tile.mk
 include flow/top.mk
+
+# Netlist checks
+include flow/checks.mk
+
+# Continuous integration
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 4
+CI_DIR := build/ci
+
+.PHONY: ci ci-bench-top ci-bench-tile ci-early-tile ci-early-top
+ci:
+	@scripts/ci.sh
+
+ci-bench-top:
+	$(SIGNOFF) run signoff/mamey_gae.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_DIR)/mamey_gae.bench
+
+ci-bench-tile:
+	$(SIGNOFF) run signoff/gae_tile.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_DIR)/gae_tile.bench
+
+ci-early-tile: $(TILE_DIR)/place.odb
+	$(SIGNOFF) run signoff/gae_tile.toml --early $(TILE_DIR)/place.def -j $(SIGNOFF_CORES) --out $(CI_DIR)/gae_tile.early
+
+ci-early-top: $(TOP_DIR)/synth/$(TOP).v
+	$(SIGNOFF) run signoff/mamey_gae.toml --early $(TOP_DIR)/synth/$(TOP).v -j $(SIGNOFF_CORES) --out $(CI_DIR)/mamey_gae.early

@@ -1,0 +1,39 @@
+# Netlist checks: scan shift through every chain, and control outputs known after a reset from X
+
+CHECK_DIR ?= build/checks
+TILE_CHECK_NETLIST ?= $(TILE_DIR)/place.v
+TOP_CHECK_NETLIST ?= $(TOP_DIR)/place.v
+
+# The top is placed on the routed tile's views, so its checks take the routed tile's netlist.
+TOP_CHECK_TILE_NETLIST ?= $(TILE_DIR)/final.v
+TOP_CHECK_MODELS := $(foreach macro,$(TOP_MACROS),--model rtl/models/$(macro).sv)
+CHECK_ENV = SIM="$(SIM)" THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
+
+# Netlists come with their stage's database
+$(TILE_DIR)/place.v: $(TILE_DIR)/place.odb
+	@test -f $@
+$(TILE_DIR)/final.v: $(TILE_DIR)/final.odb
+	@test -f $@
+$(TOP_DIR)/place.v: $(TOP_DIR)/place.odb
+	@test -f $@
+
+.PHONY: tile-scan-check top-scan-check tile-xcheck top-xcheck
+tile-scan-check: $(TILE_CHECK_NETLIST)
+	@$(CHECK_ENV) scripts/scan_shift.py --top $(TILE) --netlist $(TILE_CHECK_NETLIST) \
+	  --bench tb/scan/scan_chain_checker.sv --bench tb/scan/tile_scan_tb.sv --bench-top tile_scan_tb \
+	  --out $(CHECK_DIR)/$(TILE).scan
+
+top-scan-check: $(TOP_CHECK_NETLIST) $(TOP_CHECK_TILE_NETLIST)
+	@$(CHECK_ENV) scripts/scan_shift.py --top $(TOP) --netlist $(TOP_CHECK_NETLIST) \
+	  --netlist $(TOP_CHECK_TILE_NETLIST) $(TOP_CHECK_MODELS) \
+	  --bench tb/scan/scan_chain_checker.sv --bench tb/scan/top_scan_tb.sv --bench-top top_scan_tb \
+	  --out $(CHECK_DIR)/$(TOP).scan
+
+tile-xcheck: $(TILE_CHECK_NETLIST)
+	@$(CHECK_ENV) scripts/xcheck.py --top $(TILE) --netlist $(TILE_CHECK_NETLIST) \
+	  --bench tb/xcheck/tile_xcheck_tb.sv --bench-top tile_xcheck_tb --out $(CHECK_DIR)/$(TILE).xcheck
+
+top-xcheck: $(TOP_CHECK_NETLIST) $(TOP_CHECK_TILE_NETLIST)
+	@$(CHECK_ENV) scripts/xcheck.py --top $(TOP) --netlist $(TOP_CHECK_NETLIST) \
+	  --netlist $(TOP_CHECK_TILE_NETLIST) $(TOP_CHECK_MODELS) \
+	  --bench tb/xcheck/top_xcheck_tb.sv --bench-top top_xcheck_tb --out $(CHECK_DIR)/$(TOP).xcheck
