@@ -11,6 +11,7 @@ include flow/top.mk
 
 # Netlist checks
 include flow/checks.mk
+include flow/layout_checks.mk
 
 # Continuous integration
 SIGNOFF ?= signoff

@@ -1,0 +1,172 @@
+# Layout and flat timing checks of both levels, beyond what sign-off judges
+
+LAYOUT_CHECK_DIR := build/layout_checks
+LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+STA = $(PIN) sta -no_splash -threads $(THREADS) -exit
+
+# Layouts under check
+# The routed layout is the one judged. TILE_LAYOUT_STAGE=place or TOP_LAYOUT_STAGE=place checks
+# the placed one, with parasitics estimated from placement for flat timing.
+LAYOUT_STAGE ?= final
+TILE_LAYOUT_STAGE ?= $(LAYOUT_STAGE)
+TOP_LAYOUT_STAGE ?= $(LAYOUT_STAGE)
+TILE_LAYOUT_DEF ?= $(TILE_DIR)/$(TILE_LAYOUT_STAGE).def
+TOP_LAYOUT_DEF ?= $(TOP_DIR)/$(TOP_LAYOUT_STAGE).def
+LAYOUT_LEFS := $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(TOP_MACROS),$(LAYOUT_PLATFORM)/lef/$(macro).lef) $(TILE_LEF)
+
+.PHONY: pin-check util-check channel-check holdbuf-check slvt-check skew-check flat-timing layout-checks
+layout-checks: pin-check util-check channel-check holdbuf-check slvt-check skew-check flat-timing
+
+# One check on one layout: $(1) report name, $(2) command
+# The report is kept and shown, and a failure is noted in status, so that a target can run
+# the check on both levels before it fails.
+define layout_check
+mkdir -p $(LAYOUT_CHECK_DIR); \
+$(2) > $(LAYOUT_CHECK_DIR)/$(1).rpt 2>&1 || status=1; \
+cat $(LAYOUT_CHECK_DIR)/$(1).rpt;
+endef
+
+# Tile edge pins
+pin-check:
+	@status=0; \
+	$(call layout_check,pin,python3 scripts/pin_check.py --lef $(TILE_LEF) --tile-def $(TILE_LAYOUT_DEF) \
+	  --top-def $(TOP_LAYOUT_DEF) --top-lef $(LAYOUT_LEFS)) \
+	exit $$status
+
+# Utilization, hold buffers and SLVT share of each level
+TILE_UTILIZATION := 58
+TOP_UTILIZATION := 52
+TILE_HOLD_LIMIT := 8
+TOP_HOLD_LIMIT := 10
+SLVT_LIMIT := 32
+hold_expect = $(if $(filter place,$(1)),,--expect-repair)
+
+util-check:
+	@status=0; \
+	$(call layout_check,util.$(TILE),python3 scripts/util_check.py --def $(TILE_LAYOUT_DEF) --lef $(LAYOUT_LEFS) \
+	  --level tile --target $(TILE_UTILIZATION)) \
+	$(call layout_check,util.$(TOP),python3 scripts/util_check.py --def $(TOP_LAYOUT_DEF) --lef $(LAYOUT_LEFS) \
+	  --level top --target $(TOP_UTILIZATION)) \
+	exit $$status
+
+# Hold cells are found by the names that hold repair gives them. Cells added since placement are
+# listed beside them as a cross-check.
+holdbuf-check:
+	@status=0; \
+	$(call layout_check,holdbuf.$(TILE),python3 scripts/holdbuf_check.py --def $(TILE_LAYOUT_DEF) \
+	  --before $(TILE_DIR)/place.def --lef $(LAYOUT_LEFS) --limit $(TILE_HOLD_LIMIT) \
+	  $(call hold_expect,$(TILE_LAYOUT_STAGE))) \
+	$(call layout_check,holdbuf.$(TOP),python3 scripts/holdbuf_check.py --def $(TOP_LAYOUT_DEF) \
+	  --before $(TOP_DIR)/place.def --lef $(LAYOUT_LEFS) --limit $(TOP_HOLD_LIMIT) \
+	  $(call hold_expect,$(TOP_LAYOUT_STAGE))) \
+	exit $$status
+
+slvt-check:
+	@status=0; \
+	$(call layout_check,slvt.$(TILE),python3 scripts/slvt_check.py --def $(TILE_LAYOUT_DEF) --lef $(LAYOUT_LEFS) \
+	  --limit $(SLVT_LIMIT)) \
+	$(call layout_check,slvt.$(TOP),python3 scripts/slvt_check.py --def $(TOP_LAYOUT_DEF) --lef $(LAYOUT_LEFS) \
+	  --limit $(SLVT_LIMIT)) \
+	exit $$status
+
+# Plain channels of the top
+CHANNEL_LIMIT := 10
+channel-check:
+	@status=0; \
+	$(call layout_check,channel,python3 scripts/channel_check.py --def $(TOP_LAYOUT_DEF) --lef $(LAYOUT_LEFS) \
+	  --limit $(CHANNEL_LIMIT)) \
+	exit $$status
+
+# Flat design
+# Each level comes as its netlist and SPEF of that stage. A placed level gets parasitics estimated
+# from its placement, and with a placed top every clock stays ideal.
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/$(TOP_LAYOUT_STAGE).v
+FLAT_TILE_NETLIST ?= $(TILE_DIR)/$(TILE_LAYOUT_STAGE).v
+flat_spef = $(if $(filter place,$(2)),$(LAYOUT_CHECK_DIR)/$(1).place.spef,$($(3))/$(2).spef)
+FLAT_TOP_SPEF_ss ?= $(call flat_spef,$(TOP),$(TOP_LAYOUT_STAGE),TOP_DIR)
+FLAT_TOP_SPEF_ff ?= $(FLAT_TOP_SPEF_ss)
+FLAT_TILE_SPEF_ss ?= $(call flat_spef,$(TILE),$(TILE_LAYOUT_STAGE),TILE_DIR)
+FLAT_TILE_SPEF_ff ?= $(FLAT_TILE_SPEF_ss)
+FLAT_ESTIMATED := $(if $(filter place,$(TOP_LAYOUT_STAGE)),top) $(if $(filter place,$(TILE_LAYOUT_STAGE)),tile)
+FLAT_CLOCKS := $(if $(filter place,$(TOP_LAYOUT_STAGE)),ideal,propagated)
+SKEW_TARGET := 100
+
+# Parasitics from placement
+# Clock wires of the tile are priced on its clock layer, as its own flow does.
+LAYOUT_LIBS_SS := $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(foreach group,AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120,\
+  $(LAYOUT_PLATFORM)/lib/NLDM/asap7sc7p5t_$(word 1,$(subst _, ,$(group)))_$(vt)VT_SS_nldm_$(word 2,$(subst _, ,$(group))).lib.gz)) \
+  $(foreach macro,$(TOP_MACROS),$(LAYOUT_PLATFORM)/lib/NLDM/$(macro).lib)
+define estimate_spef
+	@mkdir -p $(@D)
+	@echo "$(1): parasitics estimated from placement"
+	@env ESTIMATE_LEFS="$(LAYOUT_LEFS)" ESTIMATE_LIBS="$(LAYOUT_LIBS_SS)" ESTIMATE_DEF=$< ESTIMATE_SPEF=$@ \
+	  ESTIMATE_CLOCK_LAYER=$(2) $(OPENROAD) scripts/estimate_parasitics.tcl > $@.log 2>&1 \
+	  || { rm -f $@; tail -20 $@.log; exit 1; }
+endef
+$(LAYOUT_CHECK_DIR)/$(TILE).place.spef: $(TILE_DIR)/place.def scripts/estimate_parasitics.tcl
+	$(call estimate_spef,$(TILE),M5)
+$(LAYOUT_CHECK_DIR)/$(TOP).place.spef: $(TOP_DIR)/place.def scripts/estimate_parasitics.tcl
+	$(call estimate_spef,$(TOP),)
+
+# One SPEF a corner for the whole design
+# A corner's inputs are noted in a file that changes only with them, so that a change of stage
+# merges again even where the new inputs are older.
+TILE_INSTANCES := $(foreach index,0 1 2 3 4 5 6 7,u_tile_$(index))
+.PHONY: layout-check-inputs
+layout-check-inputs:
+$(LAYOUT_CHECK_DIR)/flat_%.inputs: layout-check-inputs
+	@mkdir -p $(@D)
+	@echo "$(FLAT_TOP_SPEF_$*) $(FLAT_TILE_SPEF_$*)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+define flat_spef_rule
+$(LAYOUT_CHECK_DIR)/flat_$(1).spef: $(LAYOUT_CHECK_DIR)/flat_$(1).inputs $(FLAT_TOP_SPEF_$(1)) $(FLAT_TILE_SPEF_$(1)) \
+    scripts/merge_spef.py
+	@python3 scripts/merge_spef.py --top $(FLAT_TOP_SPEF_$(1)) --block $(FLAT_TILE_SPEF_$(1)) \
+	  --instances $(TILE_INSTANCES) --output $$@.new > $$@.log 2>&1 || { cat $$@.log; rm -f $$@.new; exit 1; }
+	@mv $$@.new $$@
+endef
+$(foreach corner,ss ff,$(eval $(call flat_spef_rule,$(corner))))
+
+# Where both corners have the same parasitics, as with one extraction, the slow corner's file serves
+FLAT_SPEF_SS_FILE := $(LAYOUT_CHECK_DIR)/flat_ss.spef
+FLAT_SPEF_FF_FILE := $(if $(and $(filter $(FLAT_TOP_SPEF_ss),$(FLAT_TOP_SPEF_ff)),$(filter $(FLAT_TILE_SPEF_ss),$(FLAT_TILE_SPEF_ff))),$(FLAT_SPEF_SS_FILE),$(LAYOUT_CHECK_DIR)/flat_ff.spef)
+
+FLAT_ENV = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+  FLAT_SPEF_SS=$(FLAT_SPEF_SS_FILE) FLAT_SPEF_FF=$(FLAT_SPEF_FF_FILE) \
+  FLAT_ESTIMATED="$(strip $(FLAT_ESTIMATED))"
+
+# Flat timing of every crossing, at SS and FF, in each mode
+# The timer's warnings stay in the log; the report shows the figures.
+flat-timing: $(FLAT_SPEF_SS_FILE) $(FLAT_SPEF_FF_FILE)
+	@status=0; \
+	for mode in func shift; do \
+	  env $(FLAT_ENV) FLAT_MODE=$$mode FLAT_SDC=constraints/$(TOP).$$mode.sdc FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	    $(STA) scripts/flat_timing.tcl > $(LAYOUT_CHECK_DIR)/flat_timing.$$mode.log 2>&1 || status=1; \
+	  grep -v '^Warning' $(LAYOUT_CHECK_DIR)/flat_timing.$$mode.log > $(LAYOUT_CHECK_DIR)/flat_timing.$$mode.rpt; \
+	  cat $(LAYOUT_CHECK_DIR)/flat_timing.$$mode.rpt; \
+	  grep -q "^flat timing $$mode: PASS" $(LAYOUT_CHECK_DIR)/flat_timing.$$mode.rpt || status=1; \
+	  grep -q "^flat timing $$mode: " $(LAYOUT_CHECK_DIR)/flat_timing.$$mode.rpt || echo "flat timing $$mode: FAIL (no result)"; \
+	done; \
+	exit $$status
+
+# Clock skew over both levels, one corner a session
+skew-check: $(FLAT_SPEF_SS_FILE) $(FLAT_SPEF_FF_FILE)
+	@status=0; \
+	for corner in ss ff; do \
+	  env $(FLAT_ENV) FLAT_CORNERS=$$corner FLAT_MODE=func FLAT_SDC=constraints/$(TOP).func.sdc \
+	    SKEW_TARGET=$(SKEW_TARGET) $(STA) scripts/skew_check.tcl > $(LAYOUT_CHECK_DIR)/skew.$$corner.log 2>&1 || status=1; \
+	  grep -v '^Warning' $(LAYOUT_CHECK_DIR)/skew.$$corner.log > $(LAYOUT_CHECK_DIR)/skew.$$corner.rpt; \
+	  cat $(LAYOUT_CHECK_DIR)/skew.$$corner.rpt; \
+	  grep -q "^skew check $$corner: PASS" $(LAYOUT_CHECK_DIR)/skew.$$corner.rpt || status=1; \
+	  grep -q "^skew check $$corner: " $(LAYOUT_CHECK_DIR)/skew.$$corner.rpt || echo "skew check $$corner: FAIL (no result)"; \
+	done; \
+	exit $$status
+
+# Each layout check on a layout with a fault put in, which it must fail
+.PHONY: layout-check-faults
+layout-check-faults:
+	@python3 scripts/layout_check_faults.py --tile-lef $(TILE_LEF) --tile-def $(TILE_LAYOUT_DEF) \
+	  --top-def $(TOP_LAYOUT_DEF) --lef $(LAYOUT_LEFS) --out $(LAYOUT_CHECK_DIR)/faults
