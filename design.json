@@ -83,7 +83,8 @@
       "+test=reset_cfg +case=mixed",
       "+test=reset_both +case=mixed",
       "+test=layers +case=mixed +seed=7 +busy=45",
-      "+test=layers +case=chain +seed=3"
+      "+test=layers +case=chain +seed=3",
+      "+test=interleave +case=sustained"
     ]
   },
   "spec": "doc/specification.rst",

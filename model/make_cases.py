@@ -189,6 +189,26 @@ def case_workload():
     return case
 
 
+def case_sustained():
+    case = Case("sustained", 505)
+    rng = case.random
+    weights = random_matrix(rng, 128)
+    sources = 32
+    features = random_matrix(rng, sources)
+    batches = 9
+    adjacency = [rng.sample(range(sources), 15) for _ in range(16 * batches)]
+
+    wgt = case.segment(0x0000_0006_0000_0000, 16384, case.weights(0x0000_0006_0000_0000, weights))
+    case.graph(0x0000_0006_0010_0000, 0x0000_0006_0020_0000, adjacency)
+    feat = case.segment(0x0000_0006_0030_0000, 128 * sources, gm.int8_bytes(features))
+    out = case.segment(0x0000_0006_0040_0000, 128 * 16 * batches, writable=True)
+    case.layer({"layer_cfg": gm.layer_cfg_word(gm.SUM_MODE, 3, 9), "rowptr": 0x0000_0006_0010_0000,
+                "colidx": 0x0000_0006_0020_0000, "feat": feat, "out": out},
+               features, adjacency, weights, 0, sources)
+    assert wgt == case.images[0]
+    return case
+
+
 def case_extremes():
     case = Case("extremes", 202)
     rng = case.random
@@ -309,7 +329,7 @@ def case_mixed():
     return case
 
 
-CASES = [case_workload, case_extremes, case_chain, case_mixed]
+CASES = [case_workload, case_sustained, case_extremes, case_chain, case_mixed]
 
 
 def main():

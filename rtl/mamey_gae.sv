@@ -340,6 +340,7 @@ module mamey_gae
   result_collect u_result_collect (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .rst_pin_n        (core_rst_n),
     .scan_en          (scan_en),
     .res_valid        (res_valid),
     .res_tile         (res_tile),

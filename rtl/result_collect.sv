@@ -8,6 +8,7 @@ module result_collect
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    rst_pin_n,
   input  logic                    scan_en,
 
   // Result chain from tile 0
@@ -148,7 +149,9 @@ module result_collect
     end
   end
 
-  gather_free: assert property (@(posedge clk) disable iff (!rst_n) word_valid |-> !arrived[{word_count[word_tile], word_tile}]);
+  // The check waits for the reset pin as well, because from a random start the
+  // synchronized reset can read high for two cycles before the pin's low arrives.
+  gather_free: assert property (@(posedge clk) disable iff (!rst_n || !rst_pin_n) word_valid |-> !arrived[{word_count[word_tile], word_tile}]);
 
   // Write issue. Each tile's words arrive in row order, so rows fill in order
   // and the nodes are written in order 0 to 15.

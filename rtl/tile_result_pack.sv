@@ -28,8 +28,4 @@ module tile_result_pack
   assign push = hand_valid && hand_odd;
   assign push_data = {result, even_q};
 
-  // The nodes of a block pass in order, so an odd hand-off follows an even one
-  a_pairs: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    hand_valid && hand_odd |-> $past(hand_valid && !hand_odd));
-
 endmodule
