@@ -43,10 +43,12 @@ module agg_unit
 
   output logic                  axi_error,
 
-  // Feeder
+  // Feeder. rd_set holds the set of the feeder's batch in every cycle, read or
+  // not, and feed_items_left counts that batch's items still to issue.
   output logic [1:0]            set_ready,
   input  logic                  set_release,
   input  logic                  release_set,
+  input  logic [10:0]           feed_items_left,
   input  logic                  rd_valid,
   input  logic                  rd_set,
   input  logic                  rd_pair,
@@ -70,6 +72,8 @@ module agg_unit
   logic                       feature_written;
   logic [3:0]                 engine_load;
   logic [1:0][1:0]            rd_select_next;
+  logic                       latency_valid;
+  logic [7:0]                 latency;
 
   logic [3:0]                 phase;
   logic [3:0]                 request_valid;
@@ -114,8 +118,12 @@ module agg_unit
     .meta_data      (beat_data),
     .burst_done     (burst_done),
     .burst_set      (burst_set),
+    .latency_valid  (latency_valid),
+    .latency        (latency),
     .set_release    (set_release),
     .release_set    (release_set),
+    .feed_set       (rd_set),
+    .feed_items_left(feed_items_left),
     .set_open       (set_open),
     .set_ready      (set_ready)
   );
@@ -141,6 +149,7 @@ module agg_unit
     .m_axi_rid      (m_axi_rid),
     .m_axi_rdata    (m_axi_rdata),
     .m_axi_rresp    (m_axi_rresp),
+    .m_axi_rlast    (m_axi_rlast),
     .set_open       (set_open),
     .beat_data      (beat_data),
     .meta_valid     (meta_valid),
@@ -154,10 +163,11 @@ module agg_unit
     .wbeat_valid    (wbeat_valid),
     .wbeat_index    (wbeat_index),
     .wload_done     (wload_done),
+    .latency_valid  (latency_valid),
+    .latency        (latency),
     .axi_error      (axi_error)
   );
 
-  // rlast is left unused, because every burst is counted by beats
   assign wbeat_data = beat_data;
 
   acc_control u_control (

@@ -5,7 +5,8 @@
 // read while the current batch's features are still being issued, so the walk
 // runs on from one batch into the next. The unit also issues the weight image
 // reads and follows each accumulator set from the first feature read of its
-// batch to its release by the feeder.
+// batch to its release by the feeder, and starts the walk of a batch only
+// about one read latency before the feeder releases the batch's set.
 module edge_fetch
   import gae_pkg::*;
 (
@@ -39,9 +40,15 @@ module edge_fetch
   input  logic                  burst_done,
   input  logic                  burst_set,
 
+  // Read latency of the read port
+  input  logic                  latency_valid,
+  input  logic [7:0]            latency,
+
   // Accumulator sets
   input  logic                  set_release,
   input  logic                  release_set,
+  input  logic                  feed_set,
+  input  logic [10:0]           feed_items_left,
   output logic [1:0]            set_open,
   output logic [1:0]            set_ready
 );
@@ -55,6 +62,11 @@ module edge_fetch
   // cycle c+8, so a feeder read issued in that very cycle samples the macro one
   // edge after the write.
   localparam logic [2:0] DRAIN_CYCLES = 3'd5;
+
+  // A batch's walk starts once the feeder has at most the read latency plus
+  // this many items left before it releases the set. The first feature beat
+  // then reaches the read buffer 7 cycles before the set opens.
+  localparam logic [10:0] RELEASE_LEAD = 11'd12;
 
   logic                                req_load;
   logic                                request_clk;
@@ -137,6 +149,11 @@ module edge_fetch
   logic [1:0]                          set_idle;
   logic [1:0]                          received;
   logic [1:0][2:0]                     drain;
+  logic                                latency_known;
+  logic [10:0]                         release_lead;
+  logic [10:0]                         latency_lead;
+  logic                                release_near;
+  logic [1:0]                          release_due;
 
   // Row pointer reads: two beats at 64b and one at 64b + 64
   assign pointer_request = pointer_more & ~pointer_pending & ~next_full & ~next_index;
@@ -293,7 +310,7 @@ module edge_fetch
   end
 
   // Walk of the current batch
-  assign walk_start = ~walk_active & next_full & set_idle[walk_set];
+  assign walk_start = ~walk_active & next_full & set_idle[walk_set] & release_due[walk_set];
   assign slot_done = (position == slot_end[0]);
   assign slot_next = walk_active & slot_done & (slot != 4'd15);
   assign walk_end = walk_active & slot_done & (slot == 4'd15);
@@ -464,6 +481,35 @@ module edge_fetch
       for (int set = 0; set < 2; set++) begin
         bursts_set[set] <= bursts_set[set] + {5'd0, stage_load & (walk_set == 1'(set))} - {5'd0, burst_done & (burst_set == 1'(set))};
       end
+    end
+  end
+
+  // Release timing. A batch's feature reads wait until the feeder is within
+  // the read latency of releasing the batch's set. Beats that arrive earlier
+  // block the read buffer and, with interleaved read data, the last beats of
+  // the batch before, which the feeder needs next. The latency is the least
+  // seen in the layer, and before the first one the walk does not wait.
+  assign latency_lead = {3'd0, latency} + RELEASE_LEAD;
+  assign release_near = ~latency_known | (feed_items_left <= release_lead);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || layer_start)
+      latency_known <= 1'b0;
+    else if (latency_valid)
+      latency_known <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (latency_valid && (!latency_known || (latency_lead < release_lead)))
+      release_lead <= latency_lead;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_due <= 2'b00;
+    end else begin
+      for (int set = 0; set < 2; set++)
+        release_due[set] <= set_open[set] | (release_near & (feed_set == 1'(set)));
     end
   end
 

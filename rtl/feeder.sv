@@ -25,6 +25,7 @@ module feeder
   input  logic [1:0]           set_ready,
   output logic                 set_release,
   output logic                 release_set,
+  output logic [10:0]          feed_items_left,
   output logic                 rd_valid,
   output logic                 rd_set,
   output logic                 rd_pair,
@@ -189,6 +190,17 @@ module feeder
     item_set[0] <= batch_set;
     item_ib <= block[2:0];
     item_wblock[0] <= block + 6'd1;
+  end
+
+  // Items of the batch still to issue, 2047 outside the blocks. The edge fetch
+  // times the next feature reads into this batch's set by it.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      feed_items_left <= 11'h7ff;
+    else if (in_blocks)
+      feed_items_left <= 11'd1024 - {1'b0, block, node};
+    else
+      feed_items_left <= 11'h7ff;
   end
 
   assign rd_valid = item_read[0];

@@ -223,6 +223,7 @@ module mamey_gae
   logic [1:0]            set_ready;
   logic                  set_release;
   logic                  release_set;
+  logic [10:0]           feed_items_left;
   logic                  rd_valid;
   logic                  rd_set;
   logic                  rd_pair;
@@ -262,6 +263,7 @@ module mamey_gae
     .set_ready    (set_ready),
     .set_release  (set_release),
     .release_set  (release_set),
+    .feed_items_left(feed_items_left),
     .rd_valid     (rd_valid),
     .rd_set       (rd_set),
     .rd_pair      (rd_pair),
@@ -298,6 +300,7 @@ module mamey_gae
     .set_ready     (set_ready),
     .set_release   (set_release),
     .release_set   (release_set),
+    .feed_items_left(feed_items_left),
     .rd_valid      (rd_valid),
     .rd_set        (rd_set),
     .rd_pair       (rd_pair),

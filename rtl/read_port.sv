@@ -34,6 +34,7 @@ module read_port
   input  logic [AXI_ID_W-1:0]   m_axi_rid,
   input  logic [AXI_DATA_W-1:0] m_axi_rdata,
   input  logic [1:0]            m_axi_rresp,
+  input  logic                  m_axi_rlast,
 
   // Sets that take feature beats
   input  logic [1:0]            set_open,
@@ -53,6 +54,10 @@ module read_port
   output logic                  wbeat_valid,
   output logic [8:0]            wbeat_index,
   output logic                  wload_done,
+
+  // Read latency measured on a read into an idle channel
+  output logic                  latency_valid,
+  output logic [7:0]            latency,
 
   output logic                  axi_error
 );
@@ -76,6 +81,12 @@ module read_port
   logic [31:0][1:0]           beat_number;
   logic [1:0]                 head_beat;
   logic [3:0]                 engine_turn;
+  logic                       address_take;
+  logic [6:0]                 reads_open;
+  logic                       read_start;
+  logic                       read_end;
+  logic                       timing;
+  logic [7:0]                 timer;
 
   // Read address register
   assign req_take = req_valid & ~m_axi_arvalid;
@@ -107,6 +118,7 @@ module read_port
   assign m_axi_arlen = {4'd0, length};
   assign m_axi_arsize = 3'd5;
   assign m_axi_arburst = 2'd1;
+  assign address_take = m_axi_arvalid & m_axi_arready;
 
   // Read data buffer. rready is low exactly while the spare is full.
   assign beat_in = m_axi_rvalid & m_axi_rready;
@@ -203,6 +215,41 @@ module read_port
   end
 
   assign engine_load = {4{feature_valid}} & engine_turn;
+
+  // Read latency. Only a read issued while no other is outstanding is timed, so
+  // the first beat that follows is its own and no queue ahead of it adds in.
+  // Handshakes and last beats are counted a cycle late, to keep the AXI inputs
+  // off the adder, so the timer starts at 2.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_start <= 1'b0;
+      read_end <= 1'b0;
+      reads_open <= 7'd0;
+      timing <= 1'b0;
+      latency_valid <= 1'b0;
+    end else begin
+      read_start <= address_take;
+      read_end <= beat_in & m_axi_rlast;
+      reads_open <= reads_open + {6'd0, read_start} - {6'd0, read_end};
+      if (beat_in)
+        timing <= 1'b0;
+      else if (read_start && (reads_open == 7'd0))
+        timing <= 1'b1;
+      latency_valid <= timing & beat_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_start && (reads_open == 7'd0))
+      timer <= 8'd2;
+    else if (timing && (timer != 8'hff))
+      timer <= timer + 8'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (timing && beat_in)
+      latency <= timer;
+  end
 
   // Weight beats
   always_ff @(posedge clk) begin
