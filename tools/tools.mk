@@ -13,5 +13,8 @@ OPENROAD = $(PIN) openroad -no_splash -threads $(THREADS) -exit
 # The tree builder spends skew on timing unless -max_skew bounds it (ps).
 CTS_ARGS = -max_skew 20
 
+# Settings of the layout tool's own that the top's stages source
+TOP_PNR_SETTINGS = tools/top_layout.tcl
+
 # Simulator hook for the netlist testbenches (scan shift, reset from X)
 SIM = $(PIN) tools/sim.sh
