@@ -1,4 +1,4 @@
-# Tile flow from RTL through placement, with the gates that CI runs on it
+# Tile flow from RTL to the routed layout and the views that the top needs, with the gates that CI runs on it
 
 TILE := gae_tile
 TILE_DIR ?= build/$(TILE)
@@ -56,6 +56,60 @@ tile-pdn: $(TILE_DIR)/pdn.odb
 tile-scan: $(TILE_DIR)/scan.odb
 tile-place: $(TILE_DIR)/place.odb
 	@cat $(TILE_DIR)/place.rpt
+
+# Clock tree, routing, ECO and finish
+TILE_REPORT := flow/tile/report.tcl
+$(TILE_DIR)/cts.odb: $(call tile_stamps,$(TILE_DIR)/place.odb flow/tile/cts.tcl $(TILE_REPORT) $(TILE_FLOW) $(TILE_SDC) tools/tools.mk)
+	$(call tile_stage,cts,STAGE_IN=$(TILE_DIR)/place.odb CTS_ARGS="$(CTS_ARGS)")
+$(TILE_DIR)/route.odb: $(call tile_stamps,$(TILE_DIR)/cts.odb flow/tile/route.tcl $(TILE_REPORT) $(TILE_FLOW) $(TILE_SDC))
+	$(call tile_stage,route,STAGE_IN=$(TILE_DIR)/cts.odb)
+$(TILE_DIR)/eco.odb: $(call tile_stamps,$(TILE_DIR)/route.odb flow/tile/eco.tcl $(TILE_REPORT) $(TILE_FLOW) $(TILE_SDC))
+	$(call tile_stage,eco,STAGE_IN=$(TILE_DIR)/route.odb STAGE_SPEF=$(TILE_DIR)/route.spef)
+$(TILE_DIR)/final.odb: $(call tile_stamps,$(TILE_DIR)/eco.odb flow/tile/finish.tcl $(TILE_REPORT) $(TILE_FLOW) $(TILE_SDC))
+	$(call tile_stage,finish,STAGE_IN=$(TILE_DIR)/eco.odb)
+
+# GDS
+# The kit's cell layouts are placed into the DEF's wiring as instances.
+TILE_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TILE_LEFS := $(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(TILE_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_CELL_GDS := $(foreach vt,R L SL,$(TILE_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(TILE_DIR)/final.gds: $(call tile_stamps,$(TILE_DIR)/final.odb flow/tile/merge_gds.py)
+	@echo "$(TILE): GDS"
+	@$(PIN) klayout -zz -r flow/tile/merge_gds.py -rd tech=$(TILE_PLATFORM)/KLayout/asap7.lyt \
+	  -rd lefs="$(TILE_LEFS)" -rd cells="$(TILE_CELL_GDS)" -rd def=$(TILE_DIR)/final.def -rd out=$@ \
+	  > $(TILE_DIR)/gds.log 2>&1 || { tail -20 $(TILE_DIR)/gds.log; exit 1; }
+
+# Views for the top
+# Each corner's timing view comes from a session with that corner alone.
+TILE_VIEWS := $(TILE_DIR)/views
+$(TILE_VIEWS)/$(TILE)_%.lib: $(call tile_stamps,$(TILE_DIR)/final.odb flow/tile/views.tcl $(TILE_FLOW) $(TILE_SDC))
+	@echo "$(TILE): $* view"
+	@mkdir -p $(@D)
+	@env STAGE_IN=$(TILE_DIR)/final.odb STAGE_SPEF=$(TILE_DIR)/final.spef SDC_FILE=$(TILE_SDC) VIEW_CORNER=$* VIEW_DIR=$(@D) \
+	  $(PNR) flow/tile/views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+$(TILE_VIEWS)/$(TILE).lef: $(TILE_VIEWS)/$(TILE)_ss.lib
+	@test -f $@
+$(TILE_VIEWS)/check.log: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_ff.lib flow/tile/check_views.tcl
+	@tclsh flow/tile/check_views.tcl $(TILE_VIEWS)/$(TILE).lef $(TILE_DIR)/floorplan.plan \
+	  $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_ff.lib > $@.new; status=$$?; cat $@.new; \
+	  [ $$status -eq 0 ] && mv $@.new $@
+
+.PHONY: tile-cts tile-route tile-eco tile-finish tile-views tile-image
+tile-cts: $(TILE_DIR)/cts.odb
+	@cat $(TILE_DIR)/cts.rpt
+tile-route: $(TILE_DIR)/route.odb
+	@cat $(TILE_DIR)/route.rpt
+tile-eco: $(TILE_DIR)/eco.odb
+	@cat $(TILE_DIR)/eco.rpt
+tile-finish: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds
+	@cat $(TILE_DIR)/final.rpt
+tile-views: $(TILE_VIEWS)/check.log
+
+# Picture of the routed tile
+tile-image: $(TILE_DIR)/final.odb
+	@mkdir -p runs
+	@env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TILE_DIR)/final.def IMAGE_OUT=runs/$(TILE)_layout \
+	  $(OPENROAD) flow/tile/image.tcl > $(TILE_DIR)/image.log 2>&1 || { tail -20 $(TILE_DIR)/image.log; exit 1; }
 
 # Gates on the placed tile
 .PHONY: tile-place-check tile-plan-check tile-equiv tile-ci

@@ -33,8 +33,40 @@ set m6_strap_width 0.288
 set min_routing_layer M2
 set max_routing_layer M6
 set min_clock_layer M4
+set routing_adjustment 0.25
+set band_window_x 0.5
+set band_window_y 0.128
+set route_iterations 64
 
 # Placement
 set place_density 0.65
 set max_fanout 24
 set max_output_slew 80
+
+# Clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_wire_layer M5
+
+# Repair after the tree
+set hold_margin 8
+set hold_buffer_percent 15
+
+# ECO on the routed tile
+set eco_hold_margin 7
+set eco_setup_margin 12
+set eco_insert_cells {
+  BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+  HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R
+}
+set eco_delay_cells [concat $eco_insert_cells {
+  HB2xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_R
+  HB3xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_R
+  HB4xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_R
+}]
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Abstract
+set abstract_bloat 10

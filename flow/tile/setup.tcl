@@ -37,3 +37,10 @@ unset_dont_use {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}
 
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
+
+# Repeater passes
+# The repeaters are fixed cells under dont_touch that no repair can change, so the stages after the
+# tree leave their passes out of timing. Sign-off times them with the committed constraints.
+proc exclude_repeaters {} {
+  set_false_path -from [get_ports {clk_rep_w_in clk_rep_c_in}] -to [get_ports {clk_rep_w_out clk_rep_c_out}]
+}

@@ -1,0 +1,154 @@
+# Tile ECO on the routed database: delay cells for the endpoints short of the hold margin on
+# extracted wires, then an incremental route
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+exclude_repeaters
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+read_spef $::env(STAGE_SPEF)
+
+proc slack_to {pin delay corner} {
+  get_property [lindex [find_timing_paths -path_delay $delay -corner $corner -to $pin] 0] slack
+}
+
+# Score of an endpoint: hold counts up to its margin, then setup. A change that leaves setup under
+# its own margin scores nothing.
+proc score {pin} {
+  set setup [slack_to $pin max slow]
+  if {$setup < $::eco_setup_margin} {
+    return -1e9
+  }
+  expr {1000 * min([slack_to $pin min fast], $::eco_hold_margin) + min($setup, 100)}
+}
+
+# Hold cells in a row ahead of a pin, nearest first
+proc hold_chain {pin} {
+  set chain {}
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set inst [get_cells -of_objects $driver]
+    if {![string match hold* [get_full_name $inst]]} {
+      break
+    }
+    lappend chain $inst
+    set pin [get_pins -of_objects $inst -filter "direction==input"]
+  }
+  return $chain
+}
+
+proc master_of {inst} {
+  get_property [get_lib_cells -of_objects $inst] name
+}
+
+# The best swap of one cell of a chain, as {score inst cell}, the chain left as it was
+proc best_swap {pin chain best} {
+  set choice [list $best {} {}]
+  foreach inst $chain {
+    set master [master_of $inst]
+    foreach cell $::eco_delay_cells {
+      replace_cell $inst $cell
+      set score [score $pin]
+      if {$score > [lindex $choice 0]} {
+        set choice [list $score $inst $cell]
+      }
+    }
+    replace_cell $inst $master
+  }
+  return $choice
+}
+
+# Delay cells
+# Repair on estimated wires leaves input hops a few picoseconds short of the hold margin once they
+# are extracted, and there setup at SS and hold at FF share one small window, which a whole delay
+# cell often overshoots. Each such endpoint therefore takes the best of these changes: another
+# delay cell in place of one of its hold cells, a new small delay cell ahead of it, or both, since a
+# faster cell in the chain and a new one can add less hold than either alone. Nothing else is kept.
+set dbu [$block getDbUnitsPerMicron]
+global_route -start_incremental
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set endpoints [lmap path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max $eco_hold_margin] {get_property $path endpoint}]
+set added 0
+set swapped 0
+foreach pin $endpoints {
+  set chain [hold_chain $pin]
+  lassign [best_swap $pin $chain [score $pin]] best swap_inst swap_cell
+  if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+    set box [[$block findBTerm [get_full_name $pin]] getBBox]
+  } else {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set new [insert_buffer -buffer_cell [lindex $eco_insert_cells 0] -load_pins $pin -buffer_name hold_eco -net_name hold_eco \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]]
+  set new_cell ""
+  foreach cell $eco_insert_cells {
+    replace_cell $new $cell
+    lassign [best_swap $pin $chain [score $pin]] score inst alternative
+    if {$score > $best} {
+      lassign [list $score $cell $inst $alternative] best new_cell swap_inst swap_cell
+    }
+  }
+  if {$new_cell ne ""} {
+    replace_cell $new $new_cell
+    incr added
+  } else {
+    remove_buffers $new
+  }
+  if {$swap_inst ne ""} {
+    replace_cell $swap_inst $swap_cell
+    incr swapped
+  }
+}
+set short [lmap path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max $eco_hold_margin] {get_property $path endpoint}]
+puts "eco: [llength $endpoints] endpoints under $eco_hold_margin ps, $added delay cells added, $swapped swapped, [llength $short] still under"
+
+# Legal places
+# Cells that are legal stay where they are unless a new or larger cell needs their room, which
+# near the crowded edge strips it often does.
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Wires of every net whose pins were added, moved or resized go, so that the router takes them anew.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file [file rootname $::env(STAGE_OUT)].congestion.rpt
+
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -droute_end_iter $route_iterations -output_drc [file rootname $::env(STAGE_OUT)].drc.rpt -verbose 1
+check_antennas -report_file [file rootname $::env(STAGE_OUT)].antenna.rpt
+global_connect
+
+write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def
+write_verilog [file rootname $::env(STAGE_OUT)].v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef [file rootname $::env(STAGE_OUT)].spef
+read_spef [file rootname $::env(STAGE_OUT)].spef
+source [file join [file dirname [info script]] report.tcl]
