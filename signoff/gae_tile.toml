@@ -92,3 +92,8 @@ modes = ["shift"]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 3
+
+# Register naming
+[[retimed]]
+registers = ["g_column*.u_column.group_q*"]
+reason = "not moved: this check reads the bits of the unpacked array group_q as group_q[n] and synthesis writes group_q[g][b], so the two cannot be paired by name; the flow's equivalence check proves the tile's netlist equal to the RTL register by register"
