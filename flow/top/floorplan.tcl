@@ -211,9 +211,9 @@ foreach iterm [$tile7 getITerms] {
     continue
   }
   dict set old_ties [$driver getName] $driver
-  set name end_strip_tie_[string map {[ _ ] {}} $pin]
-  set tie [odb::dbInst_create $block [$driver getMaster] $name]
-  set tie_net [odb::dbNet_create $block $name]
+  set name [string map {[ _ ] {}} $pin]
+  set tie [odb::dbInst_create $block [$driver getMaster] end_strip_tie_$name]
+  set tie_net [odb::dbNet_create $block end_strip_tied_$name]
   $iterm disconnect
   $iterm connect $tie_net
   foreach tie_pin [$tie getITerms] {

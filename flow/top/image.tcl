@@ -11,8 +11,13 @@ read_lef $::env(TILE_LEF)
 read_def $::env(IMAGE_DEF)
 
 # Whole die, then the leg alone
+# Supply nets follow the signal nets unless IMAGE_SUPPLY says otherwise.
+set supply [expr {[info exists ::env(IMAGE_SUPPLY)] ? $::env(IMAGE_SUPPLY) : $::env(IMAGE_NETS)}]
 set options {}
-foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Clock} {
+foreach control {Nets/Power Nets/Ground} {
+  lappend options -display_option [list $control $supply]
+}
+foreach control {Nets/Signal Nets/Clock} {
   lappend options -display_option [list $control $::env(IMAGE_NETS)]
 }
 save_image -resolution $::env(IMAGE_RESOLUTION) {*}$options $::env(IMAGE_OUT).png

@@ -102,14 +102,15 @@ set port_channel [sites_up [expr {max($port_channel, $port_channel_min)}]]
 
 # Accumulator zone
 # Set s is row s, bank b is column b from the west. A bank's two halves face each other across a
-# channel that holds its read-modify-write pipeline, and neighbouring banks stand back to back.
+# channel that holds its read-modify-write pipeline, and neighbouring banks stand back to back,
+# a small gap apart, since abutted their obstructions break the metal spacing rules.
 # The zone fills the leg from the configuration strip to the AXI4 port channel, so the bank
 # channels take up what the leg has beyond the macros.
 set config_strip [plan config_strip]
 set acc_span [expr {[plan leg_width] - $config_strip - $port_channel}]
 set acc_channel [expr {floor(($acc_span / 4 - 2 * $acc_width) / $site_width) * $site_width}]
 set acc_half [sites_up [expr {$acc_width + $acc_channel}]]
-set acc_unit [sites_up [expr {$acc_half + $acc_width}]]
+set acc_unit [sites_up [expr {$acc_half + $acc_width + $macro_back_gap}]]
 set acc_west [expr {$leg_right - $port_channel - 4 * $acc_unit}]
 set acc_rows [list [plan acc_bottom] [plan acc_upper]]
 set placed 0
@@ -136,7 +137,7 @@ set feeder_width [plan feeder_width]
 set weight_span [expr {[plan leg_width] - $config_strip - $feeder_width}]
 set weight_channel [expr {floor(($weight_span / 2 - 2 * $weight_width) / $site_width) * $site_width}]
 set weight_half [sites_up [expr {$weight_width + $weight_channel}]]
-set weight_unit [sites_up [expr {$weight_half + $weight_width}]]
+set weight_unit [sites_up [expr {$weight_half + $weight_width + $macro_back_gap}]]
 set weight_west [expr {$leg_right - $feeder_width - 2 * $weight_unit}]
 set placed 0
 foreach inst [$block getInsts] {

@@ -37,6 +37,75 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
 
+# M7 cut across the tiles' band
+# The tiles' clock and repeater pins in the band lie on no M6 track, so the router reaches them
+# from M7, and a strap over one shuts it in (tile 6's clk_rep_w_in was). No strap offset clears
+# all sixteen inputs, and the band holds no tile supply pin, so every strap over the row is cut
+# across it. Each part still meets an M8 strap.
+set tile_master [[ord::get_db] findMaster gae_tile]
+set band_pin [[$tile_master findMTerm core_clk] getBBox]
+set tile_y [expr {round($core_margin_y * $dbu)}]
+set cut_bottom [expr {$tile_y + [$band_pin yMin] - round($band_cut_margin * $dbu)}]
+set cut_top [expr {$tile_y + [$band_pin yMax] + round($band_cut_margin * $dbu)}]
+set row_left [expr {round([[odb::dbDoubleProperty_find $block leg_right] getValue] * $dbu)}]
+set m7 [$tech findLayer M7]
+set cuts 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $m7 || [$box xMin] < $row_left
+          || [$box yMin] >= $cut_bottom || [$box yMax] <= $cut_top} {
+        continue
+      }
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+      odb::dbSBox_destroy $box
+      odb::dbSBox_create $swire $m7 $x1 $y1 $x2 $cut_bottom STRIPE
+      odb::dbSBox_create $swire $m7 $x1 $cut_top $x2 $y2 STRIPE
+      incr cuts
+    }
+  }
+}
+puts "M7 straps cut across the band: $cuts"
+
+# Straps below M7 off the tile row
+# pdngen stops the top's lower straps at the tiles' obstructions, but leaves pieces in the gaps
+# where two tiles abut and in holes of the tiles' abstracts. Pieces in those gaps broke the spacing
+# to the tiles' obstructions, and where one ended under an M7 strap the two grids' vias there stood
+# a nanometre apart. Every piece below M7 over the row goes, with the vias under it and the M6 to
+# M7 vias on it. The tiles' own pins meet M7 all along their length.
+set reach [expr {round($tile_edge_reach * $dbu)}]
+set row_right [expr {round([[odb::dbDoubleProperty_find $block row_right] getValue] * $dbu)}]
+set row_top [expr {round([[odb::dbDoubleProperty_find $block notch_bottom] getValue] * $dbu)}]
+set pieces 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    set doomed {}
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getRoutingLevel] >= 7 || [$box getWireShapeType] eq "FOLLOWPIN"} {
+        continue
+      }
+      if {[$box xMin] >= $row_left - $reach && [$box xMax] <= $row_right + $reach && [$box yMax] <= $row_top} {
+        lappend doomed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbSBox_destroy $box
+        incr pieces
+      }
+    }
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      foreach piece $doomed {
+        lassign $piece x1 y1 x2 y2
+        if {[$box xMin] >= $x1 && [$box yMin] >= $y1 && [$box xMax] <= $x2 && [$box yMax] <= $y2} {
+          odb::dbSBox_destroy $box
+          break
+        }
+      }
+    }
+  }
+}
+puts "strap pieces below M7 over the tile row removed: $pieces"
+
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

@@ -6,8 +6,70 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
 
 # Tie cells
 # Each load gets its own tie next to it; the end strip's ties are under dont_touch and stay.
-repair_tie_fanout TIELOx1_ASAP7_75t_R/L
-repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+# Synthesis takes ties of every threshold, and one LVT tie drove 50 loads over the whole die.
+foreach vt {R L SL} {
+  repair_tie_fanout TIELOx1_ASAP7_75t_$vt/L
+  repair_tie_fanout TIEHIx1_ASAP7_75t_$vt/H
+}
+
+# Ties of the far tiles in the end strip
+# A tie in the leg drove tile 7's repeater input over 480 um of wire, with 575 ps of slew against
+# the tile's limit of 320. The ties of the tiles nearer the end strip than the leg stand there.
+set leg_right [expr {round([[odb::dbDoubleProperty_find $block leg_right] getValue] * $dbu)}]
+set row_right [expr {round([[odb::dbDoubleProperty_find $block row_right] getValue] * $dbu)}]
+set end_group [$block findGroup end_strip]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^TIE(LO|HI)} [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set net [[$inst getFirstOutput] getNet]
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[[$load getMaster] getName] ne "gae_tile"} {
+      continue
+    }
+    set box [$iterm getBBox]
+    if {[$box xMin] - $leg_right > $row_right - [$box xMax]} {
+      $end_group addInst $inst
+      $inst setLocation [expr {$row_right + round($macro_row_halo * $dbu)}] [$box yMin]
+      incr moved
+      break
+    }
+  }
+}
+puts "ties moved to the end strip: $moved"
+
+# Port buffers
+# Sign-off wants a buffer, an inverter or a register at every port that switches. Synthesis buffers most
+# ports, and the rest (the resets, handshakes that meet gates, outputs from gates) get one here,
+# under dont_touch so that repair keeps it. The clocks and scan_en, which case
+# analysis holds, are left out.
+set buffered 0
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  set name [$term getName]
+  if {$net eq "NULL" || $name in {core_clk cfg_clk scan_en} || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set cell [[$iterm getInst] getMaster]
+    if {[$term getIoType] eq "INPUT" && [$iterm isInputSignal] && ![regexp {^(BUF|HB|INV|SDF)} [$cell getName]]} {
+      set bare 1
+    }
+    if {[$term getIoType] eq "OUTPUT" && [$iterm isOutputSignal] && ![regexp {^(BUF|HB|INV|TIE|SDF)} [$cell getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port_buffer]
+    set_dont_touch $buffer
+    incr buffered
+  }
+}
+puts "ports given a buffer: $buffered"
 
 # Electrical limits for repair
 # The fanout limit also gives scan_en, which case analysis holds, its buffer tree. The slew limit

@@ -21,6 +21,7 @@ set zone_gap 15.12
 set macro_grid_y 2.16
 set zone_density 0.6
 set port_channel_min 5.4
+set macro_back_gap 0.2
 set feeder_units {u_feeder u_result_collect}
 set feeder_width_min 21.6
 set config_units {u_cfg_regs u_cfg_reset_sync}
@@ -62,6 +63,8 @@ set m9_pitch 20.0
 set m9_offset 5.0
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
+set band_cut_margin 0.5
+set tile_edge_reach 1.0
 
 # Extraction rules' sheet resistance of the power layers
 set m8_resistance 8.4e-3
@@ -71,8 +74,46 @@ set m9_resistance 8.9e-3
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+set routing_adjustment 0.0
+set route_iterations 64
 
 # Placement
 set place_density uniform
+set port_buffer BUFx4_ASAP7_75t_R
 set max_fanout 24
 set max_output_slew 80
+
+# Clock tree
+# Each memory clock pin is hung on the register tree after the tree is built, on the branch of
+# the registers that launch into the inputs it samples.
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_wire_layer M5
+set memory_clock_pins {
+  fakeregfile_64x64 {rclk {ren_in raddr_in*} wclk {wen_in waddr_in* wdata_in*}}
+  fakeram_256x128 {clk {ce_in we_in addr_in* wd_in*}}
+}
+set memory_clock_voters 8
+set memory_clock_offset 3.0
+# Tile drivers stand in the boundary fence, this far inside the leg's east edge.
+set tile_driver BUFx16f_ASAP7_75t_R
+set tile_driver_inset 2.0
+# Only the feeds of the far tiles are wide, so that the band over tile 0 has room for all.
+set tile_feed_widths {4 *2 5 *3 6 *3 7 *4}
+set tile_feed_spacing {M6 *2 M7 *2}
+# Registers of a tile see the clock this long after its core_clk pin at SS, from the view's
+# max_clock_tree_path at a sharp edge (ps).
+set tile_insertion 175
+set delay_buffer BUFx4_ASAP7_75t_R
+set balance_rounds 4
+# Delay of one such buffer ahead of a clock driver (ps), as measured on tile 0's feed
+set delay_buffer_step {fast 17 slow 34}
+set clock_balance_tolerance 10
+
+# Repair after the tree
+set hold_margin 5
+set hold_buffer_percent 10
+set hold_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}
+
+# Fill
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -47,6 +47,11 @@ set dbu [$block getDbUnitsPerMicron]
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
+# Settings of the layout tool's own
+if {[info exists ::env(TOOL_SETTINGS)]} {
+  source $::env(TOOL_SETTINGS)
+}
+
 # M8 and M9 resistance
 # The platform gives the two power layers none, which stops the drop analysis.
 set_layer_rc -layer M8 -resistance $m8_resistance

@@ -1,0 +1,139 @@
+# Top routing: repair on the tree stage's global routes, antennas, detailed route
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*}
+set_max_fanout $max_fanout [current_design]
+set_max_transition $max_output_slew [all_outputs]
+
+# Global routes of the tree stage
+# Signals stay on M2 to M7, so M8 and M9 carry only the grid. The tile feeds were balanced on these
+# routes, and a fresh route moved tile arrivals at FF by up to 50 ps, so they are only updated for
+# the repairs. Overflow stops the stage at the update, since a congested route only gets worse in
+# detail.
+file delete [file rootname $::env(STAGE_OUT)].congestion.rpt
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+estimate_parasitics -global_routing
+global_route -start_incremental
+
+# Repair on the global routes
+repair_design
+repair_timing -setup -skip_pin_swap
+unset_dont_use $hold_cells
+unset_case_analysis [get_ports scan_en]
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+  puts "hold repair stopped: $message"
+}
+set_case_analysis 0 [get_ports scan_en]
+set_dont_use $hold_cells
+
+# Delay cells are weak, and one that hold repair put on a long wire broke the slew limit.
+repair_design
+
+detailed_placement
+global_route -end_incremental -congestion_report_file [file rootname $::env(STAGE_OUT)].congestion.rpt
+estimate_parasitics -global_routing
+
+# Antennas
+# The kit's technology LEF has no antenna rules, so the check normally finds nothing.
+if {[check_antennas] > 0} {
+  repair_antennas -jumper_only
+}
+
+# Detailed route
+proc route_in_detail {} {
+  detailed_route -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer \
+    -droute_end_iter $::route_iterations -output_drc [file rootname $::env(STAGE_OUT)].drc.rpt -verbose 1
+}
+route_in_detail
+
+# Clock balance on extracted wires
+# The global routes priced tile 7's 480 um feed at nearly three times the capacitance that it
+# extracts to, so the tiles that were balanced there at FF came apart by up to 75 ps once routed.
+# Each round of the balance adds its delay buffers, takes the wires off every net whose pins were
+# added, moved or resized, and routes and extracts again.
+proc extract {} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef [file rootname $::env(STAGE_OUT)].spef
+  read_spef [file rootname $::env(STAGE_OUT)].spef
+}
+proc refresh_routes {places} {
+  set touched [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  route_in_detail
+  extract
+}
+extract
+source [file join [file dirname [info script]] balance.tcl]
+
+# Slew and hold on extracted wires
+# The global routes priced some long nets low: a delay cell that hold repair had put on a 22 fF
+# net reached 517 ps of slew once routed. One round of repair on the extracted wires mends such
+# nets and the few hold misses, and routes them again.
+set places [cell_places]
+global_route -start_incremental
+repair_design
+unset_dont_use $hold_cells
+unset_case_analysis [get_ports scan_en]
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
+  puts "hold repair stopped: $message"
+}
+set_case_analysis 0 [get_ports scan_en]
+set_dont_use $hold_cells
+detailed_placement
+refresh_routes $places
+
+balance_clocks 1
+
+# Extraction drops the router's patches, so a last pass puts them back.
+route_in_detail
+
+# Wires across the tile abutments
+# Abutted pins need no wire, but a net without one has no parasitics, which sign-off takes for an
+# open. Each such net gets a wire over its two pins.
+set encoder [odb::dbWireEncoder]
+set bridged 0
+foreach net [$block getNets] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 2 || [$net getWire] ne "NULL"
+      || [lsearch -exact -not [lmap iterm $iterms {[[$iterm getInst] getMaster] getName}] gae_tile] >= 0} {
+    continue
+  }
+  lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $iterms] west east
+  set layer [[lindex [[lindex [[$west getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  set half [expr {[$layer getWidth] / 2}]
+  set y [expr {([[$west getBBox] yMin] + [[$west getBBox] yMax]) / 2}]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath $layer ROUTED
+  $encoder addPoint [expr {[[$west getBBox] xMin] + $half}] $y
+  $encoder addPoint [expr {[[$east getBBox] xMax] - $half}] $y
+  $encoder end
+  incr bridged
+}
+puts "abutted nets given a wire: $bridged"
+check_antennas -report_file [file rootname $::env(STAGE_OUT)].antenna.rpt
+global_connect
+
+# The database is written before extraction, which drops the router's patches.
+write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def
+write_verilog [file rootname $::env(STAGE_OUT)].v
+
+extract
+source [file join [file dirname [info script]] report.tcl]
