@@ -1,0 +1,13 @@
+run,date,level,stage reached,WNS ps,TNS ps,hold WNS ps,overflow,DRC count,cell area um2,note
+tile-place-1,2026-12-23,gae_tile,placement,18.9,0.0,-40.8,,,2019.6,first placed tile; ideal clocks; hold left for repair after the clock tree
+top-place-1,2026-12-23,mamey_gae,placement,25.9,0.0,-11.4,,,,first placed top on the lockstep aggregation; ideal clocks
+top-place-2,2026-12-23,mamey_gae,placement,48.8,0.0,-12.9,,,8345.7,engines and crossbar restored; leg utilization 52.7%; ideal clocks
+tile-cts-1,2026-12-23,gae_tile,clock tree,2.4,0.0,-1.8,,,2150.9,BUFx16f root and 5 levels (263 buffers); latency 189 to 195 ps at SS; 1106 hold cells at 3.9% of cell area; repeater passes left to sign-off; hold miss is the scan return
+tile-route-1,2026-12-23,gae_tile,detailed route,7.3,0.0,-7.2,0,0,2168.2,clock band closed but for windows around the clock pins; 15 router violations with 0.2 um windows and none with 0.5 um; hold miss is the scan return
+tile-signoff-1,2026-12-23,gae_tile,sign-off,9.5,0.0,1.4,0,0,2165.4,first sign-off before the ECO stage; layout and timing pass; bench checks could not build at the tile; rtl left group_q bits unpaired; no record row
+tile-signoff-2,2026-12-23,gae_tile,sign-off,9.9,0.0,-0.5,0,0,2168.3,six input hops miss hold at FF by up to 0.47 ps; bench 67 cycles per node against 64; gatesim fails in the top's RTL
+tile-eco-1,2026-12-23,gae_tile,ECO,8.0,0.0,3.1,0,0,2172.0,delay cells chosen per input hop on extracted wires with a 7 ps target; 58 added and 57 swapped; slacks from OpenROAD on the stage's SPEF
+tile-signoff-3,2026-12-23,gae_tile,sign-off,10.4,0.0,3.2,0,0,2172.0,25 of 26 checks pass; rtl leaves the group_q array bits unpaired (passed on the same layout in an earlier run); final figures recorded in runs/signoff.csv
+top-place-3,2026-12-23,mamey_gae,placement,36.7,0.0,,,,7418.5,crosstalk buffering off in the layout tool's top settings; 2881 buffers; leg utilization 50.0%
+top-route-1,2026-12-23,mamey_gae,detailed route,16.3,0.0,0.8,0,,8124.3,first routed top on the ordinary tree; tiles' clock pins 223 to 418 ps at SS against 628 to 668 ps at the leg's registers; hold cells 7.1% of cell area
+top-signoff-1,2026-12-23,mamey_gae,sign-off,48.8,0.0,2.9,0,,8124.3,first whole run: slack passes in both modes; fails equiv rtl ir parasitics electrical constrained levels (listed in signoff/pending)
