@@ -25,7 +25,11 @@ on the naming of one array, since listed and passing alone); the top's first
 whole run failed seven, each listed in `signoff/pending`. RTL freeze is not
 declared yet. Each figure names the run or check that gave it; the runs are
 listed in [runs/runs.csv](runs/runs.csv) with a short record of each that
-decided something.
+decided something. All runs below use the RTL of commit 3f17fd2. The tile's
+figures come from the flow as committed in 681363f. The top's routed figures
+come from a layout made before the layout tool's crosstalk buffering was
+turned off (fe6b3ad); the committed top flow has only been placed since
+(top-place-3: 2,881 buffers, leg 50.0%, setup +36.7 ps).
 
 | target | required | measured | source |
 |---|---|---|---|
