@@ -9,5 +9,7 @@ tile-signoff-2,2026-12-23,gae_tile,sign-off,9.9,0.0,-0.5,0,0,2168.3,six input ho
 tile-eco-1,2026-12-23,gae_tile,ECO,8.0,0.0,3.1,0,0,2172.0,delay cells chosen per input hop on extracted wires with a 7 ps target; 58 added and 57 swapped; slacks from OpenROAD on the stage's SPEF
 tile-signoff-3,2026-12-23,gae_tile,sign-off,10.4,0.0,3.2,0,0,2172.0,25 of 26 checks pass; rtl leaves the group_q array bits unpaired (passed on the same layout in an earlier run); final figures recorded in runs/signoff.csv
 top-place-3,2026-12-23,mamey_gae,placement,36.7,0.0,,,,7418.5,crosstalk buffering off in the layout tool's top settings; 2881 buffers; leg utilization 50.0%
-top-route-1,2026-12-23,mamey_gae,detailed route,16.3,0.0,0.8,0,,8124.3,first routed top on the ordinary tree; tiles' clock pins 223 to 418 ps at SS against 628 to 668 ps at the leg's registers; hold cells 7.1% of cell area
+top-route-1,2026-12-23,mamey_gae,detailed route,43.5,0.0,1.2,0,7,8122.7,ordinary tree with a driver a tile; tiles balanced at FF on extracted wires (257 to 272 ps) and 385 to 513 ps at SS against 739 to 784 ps at the leg's registers; hold cells 7.2% of cell area; leg 52.6%
 top-signoff-1,2026-12-23,mamey_gae,sign-off,48.8,0.0,2.9,0,,8124.3,first whole run: slack passes in both modes; fails equiv rtl ir parasitics electrical constrained levels (listed in signoff/pending)
+top-route-2,2026-12-23,mamey_gae,detailed route,16.6,0.0,-12.9,0,7,8255.0,slew and hold round on extracted wires; port buffers; far ties in the end strip; wider far feeds; tiles 213 to 229 ps at FF; hold misses on AXI4 read data inputs in the layout tool only; leg 53.0%
+top-route-3,2026-12-23,mamey_gae,detailed route,33.2,0.0,8.8,0,7,8169.6,hold repaired after the tiles are balanced; slew repair with the case ports; far feeds at triple width; far ties under dont_touch; shorts of the incremental route cleared; tiles 186 to 205 ps at FF and 265 to 391 ps at SS against 600 to 656 ps at the leg's registers; hold cells 7.8%; leg 52.7%

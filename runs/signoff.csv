@@ -13,16 +13,16 @@ gae_tile,synth_cells,11030
 gae_tile,timed_endpoints,12112
 gae_tile,wire_length_um,73616.7
 mamey_gae,bench_cycles_per_node,64
-mamey_gae,cell_area_um2,8124.28
+mamey_gae,cell_area_um2,8256.57
 mamey_gae,core_area_um2,119947
 mamey_gae,die_area_um2,123172
 mamey_gae,excepted_endpoints,53
 mamey_gae,exceptions,11
-mamey_gae,hold_slack_ns,0.002912
+mamey_gae,hold_slack_ns,-0.020029
 mamey_gae,max_delays_ns,7.499
 mamey_gae,period_ns,0.833
-mamey_gae,power_mw,289.027
-mamey_gae,setup_slack_ns,0.048824
+mamey_gae,power_mw,290.147
+mamey_gae,setup_slack_ns,0.031325
 mamey_gae,synth_cells,34385
 mamey_gae,timed_endpoints,58859
-mamey_gae,wire_length_um,667247
+mamey_gae,wire_length_um,678928

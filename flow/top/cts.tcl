@@ -169,11 +169,11 @@ dict for {index iterm} $tile_pins {
 global_connect
 
 # Wide far feeds
-# Tile 7's feed is 480 um of M6. Double width took its arrival at FF from 386 to 256 ps, which
-# every nearer tile and the leg would otherwise have to wait for, and triple width to 228 ps, but
-# its slew at the pin stayed at 385 ps against the tile's limit of 318, so tile 7's is wider still.
-# With all eight wide, the band over tile 0 overflowed, and at five times the width the global
-# route priced tile 6's feed 100 ps above the rest.
+# Tile 7's feed is 480 um of M6. Triple width took its arrival at FF from 386 to 228 ps, which every
+# nearer tile and the leg would otherwise have to wait for, and its slew to 385 ps, still over the
+# tile's limit of 318. At four and five times the width the router tapered much of the wire and
+# the global route priced it hundreds of picoseconds high. With all eight wide, the band over
+# tile 0 overflowed.
 dict for {index width} $tile_feed_widths {
   create_ndr -name tile_feed_$index -width [list M6 $width M7 $width] -spacing $tile_feed_spacing
   assign_ndr -ndr tile_feed_$index -net tile_clock_$index
@@ -229,7 +229,7 @@ foreach inst [$block getInsts] {
 # Setup repair
 # Repair goes on the global routes, which price the tile feeds as routed, and they follow its edits.
 global_route -start_incremental
-repair_design
+repair_design -case_ports
 repair_timing -setup -skip_pin_swap
 
 # Hold repair

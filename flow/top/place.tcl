@@ -14,7 +14,9 @@ foreach vt {R L SL} {
 
 # Ties of the far tiles in the end strip
 # A tie in the leg drove tile 7's repeater input over 480 um of wire, with 575 ps of slew against
-# the tile's limit of 320. The ties of the tiles nearer the end strip than the leg stand there.
+# the tile's limit of 320. The ties of the tiles nearer the end strip than the leg stand there,
+# under dont_touch, since repair otherwise moves a tie at a block's pin back to the nearest row of
+# the leg and puts a buffer behind it.
 set leg_right [expr {round([[odb::dbDoubleProperty_find $block leg_right] getValue] * $dbu)}]
 set row_right [expr {round([[odb::dbDoubleProperty_find $block row_right] getValue] * $dbu)}]
 set end_group [$block findGroup end_strip]
@@ -33,6 +35,7 @@ foreach inst [$block getInsts] {
     if {[$box xMin] - $leg_right > $row_right - [$box xMax]} {
       $end_group addInst $inst
       $inst setLocation [expr {$row_right + round($macro_row_halo * $dbu)}] [$box yMin]
+      $inst setDoNotTouch 1
       incr moved
       break
     }

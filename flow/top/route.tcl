@@ -29,7 +29,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_dont_use $hold_cells
 
 # Delay cells are weak, and one that hold repair put on a long wire broke the slew limit.
-repair_design
+repair_design -case_ports
 
 detailed_placement
 global_route -end_incremental -congestion_report_file [file rootname $::env(STAGE_OUT)].congestion.rpt
@@ -77,29 +77,71 @@ proc refresh_routes {places} {
   }
   global_route -end_incremental
   route_in_detail
+  clear_shorts
   extract
+}
+
+# Shorts left by an incremental route
+# The router's incremental passes can leave a short between two of the rerouted nets, which
+# extraction refuses. Those nets lose their wires and are routed afresh, twice at most.
+proc clear_shorts {} {
+  for {set round 0} {$round < 2} {incr round} {
+    set report [open [file rootname $::env(STAGE_OUT)].drc.rpt]
+    set shorted [dict create]
+    set type ""
+    foreach line [split [read $report] "\n"] {
+      if {[regexp {violation type: (.*)$} $line -> type]} {
+        continue
+      }
+      if {$type eq "Short" && [regexp {srcs:(.*)$} $line -> sources]} {
+        foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
+          set net [$::block findNet $name]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set shorted $name $net
+          }
+        }
+      }
+    }
+    close $report
+    if {[dict size $shorted] == 0} {
+      return
+    }
+    puts "shorted nets routed again: [dict keys $shorted]"
+    global_route -start_incremental
+    dict for {name net} $shorted {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    route_in_detail
+  }
 }
 extract
 source [file join [file dirname [info script]] balance.tcl]
 
-# Slew and hold on extracted wires
+balance_clocks 1
+
+# Hold and slew on extracted wires
 # The global routes priced some long nets low: a delay cell that hold repair had put on a 22 fF
-# net reached 517 ps of slew once routed. One round of repair on the extracted wires mends such
-# nets and the few hold misses, and routes them again.
+# net reached 517 ps of slew once routed. One round of repair on the extracted wires, after the
+# tiles are balanced, mends such nets and the hold misses, and routes them again. The slew repair
+# takes in scan_en's tree, which broke the slew limit at 92 pins when left out, and may speed up a
+# delay cell, so hold is repaired again after it.
+proc repair_hold {} {
+  unset_dont_use $::hold_cells
+  unset_case_analysis [get_ports scan_en]
+  if {[catch {repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent} message]} {
+    puts "hold repair stopped: $message"
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  set_dont_use $::hold_cells
+}
 set places [cell_places]
 global_route -start_incremental
-repair_design
-unset_dont_use $hold_cells
-unset_case_analysis [get_ports scan_en]
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent} message]} {
-  puts "hold repair stopped: $message"
-}
-set_case_analysis 0 [get_ports scan_en]
-set_dont_use $hold_cells
+repair_hold
+repair_design -case_ports
+repair_hold
 detailed_placement
 refresh_routes $places
-
-balance_clocks 1
 
 # Extraction drops the router's patches, so a last pass puts them back.
 route_in_detail

@@ -99,7 +99,7 @@ set memory_clock_offset 3.0
 set tile_driver BUFx16f_ASAP7_75t_R
 set tile_driver_inset 2.0
 # Only the feeds of the far tiles are wide, so that the band over tile 0 has room for all.
-set tile_feed_widths {4 *2 5 *3 6 *3 7 *4}
+set tile_feed_widths {4 *3 5 *3 6 *3 7 *3}
 set tile_feed_spacing {M6 *2 M7 *2}
 # Registers of a tile see the clock this long after its core_clk pin at SS, from the view's
 # max_clock_tree_path at a sharp edge (ps).
