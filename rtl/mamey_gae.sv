@@ -418,13 +418,29 @@ module mamey_gae
   assign res_data = chain_res_data[0];
   assign scan_out = chain_scan_ret[0];
 
-  // The top's clock tree drives the repeaters once it is built.
+  // Clock tree over the tile row
+  // The repeaters under the tiles' band form a tree of equal lengths: a trunk from the leg to the
+  // row's middle at tile 4's west edge, halves to tiles 2 and 6, quarters to tiles 1, 3, 5 and 7,
+  // and from each of those west edges to the clock pins of the two tiles beside it. The unused
+  // repeaters have their inputs tied.
+  logic clk_trunk_0;
+  logic clk_trunk_1;
+  logic clk_row_middle;
+  logic clk_west_half;
+  logic clk_east_half;
+  logic clk_quarter_0;
+  logic clk_quarter_1;
+  logic clk_pair_0;
+  logic clk_pair_1;
+  logic clk_pair_2;
+  logic clk_pair_3;
+
   gae_tile u_tile_0 (
-    .core_clk     (core_clk),
+    .core_clk     (clk_pair_0),
     .clk_rep_w_in (1'b0),
     .clk_rep_w_out(),
-    .clk_rep_c_in (1'b0),
-    .clk_rep_c_out(),
+    .clk_rep_c_in (core_clk),
+    .clk_rep_c_out(clk_trunk_0),
     .w_act_valid  (chain_act_valid[0]),
     .w_act_first  (chain_act_first[0]),
     .w_act_hand   (chain_act_hand[0]),
@@ -466,9 +482,9 @@ module mamey_gae
   );
 
   gae_tile u_tile_1 (
-    .core_clk     (core_clk),
-    .clk_rep_w_in (1'b0),
-    .clk_rep_w_out(),
+    .core_clk     (clk_pair_0),
+    .clk_rep_w_in (clk_quarter_0),
+    .clk_rep_w_out(clk_pair_0),
     .clk_rep_c_in (1'b0),
     .clk_rep_c_out(),
     .w_act_valid  (chain_act_valid[1]),
@@ -512,11 +528,11 @@ module mamey_gae
   );
 
   gae_tile u_tile_2 (
-    .core_clk     (core_clk),
-    .clk_rep_w_in (1'b0),
-    .clk_rep_w_out(),
-    .clk_rep_c_in (1'b0),
-    .clk_rep_c_out(),
+    .core_clk     (clk_pair_1),
+    .clk_rep_w_in (clk_west_half),
+    .clk_rep_w_out(clk_quarter_0),
+    .clk_rep_c_in (clk_trunk_0),
+    .clk_rep_c_out(clk_trunk_1),
     .w_act_valid  (chain_act_valid[2]),
     .w_act_first  (chain_act_first[2]),
     .w_act_hand   (chain_act_hand[2]),
@@ -558,11 +574,11 @@ module mamey_gae
   );
 
   gae_tile u_tile_3 (
-    .core_clk     (core_clk),
-    .clk_rep_w_in (1'b0),
-    .clk_rep_w_out(),
-    .clk_rep_c_in (1'b0),
-    .clk_rep_c_out(),
+    .core_clk     (clk_pair_1),
+    .clk_rep_w_in (clk_quarter_0),
+    .clk_rep_w_out(clk_pair_1),
+    .clk_rep_c_in (clk_row_middle),
+    .clk_rep_c_out(clk_west_half),
     .w_act_valid  (chain_act_valid[3]),
     .w_act_first  (chain_act_first[3]),
     .w_act_hand   (chain_act_hand[3]),
@@ -604,11 +620,11 @@ module mamey_gae
   );
 
   gae_tile u_tile_4 (
-    .core_clk     (core_clk),
-    .clk_rep_w_in (1'b0),
-    .clk_rep_w_out(),
-    .clk_rep_c_in (1'b0),
-    .clk_rep_c_out(),
+    .core_clk     (clk_pair_2),
+    .clk_rep_w_in (clk_trunk_1),
+    .clk_rep_w_out(clk_row_middle),
+    .clk_rep_c_in (clk_row_middle),
+    .clk_rep_c_out(clk_east_half),
     .w_act_valid  (chain_act_valid[4]),
     .w_act_first  (chain_act_first[4]),
     .w_act_hand   (chain_act_hand[4]),
@@ -650,9 +666,9 @@ module mamey_gae
   );
 
   gae_tile u_tile_5 (
-    .core_clk     (core_clk),
-    .clk_rep_w_in (1'b0),
-    .clk_rep_w_out(),
+    .core_clk     (clk_pair_2),
+    .clk_rep_w_in (clk_quarter_1),
+    .clk_rep_w_out(clk_pair_2),
     .clk_rep_c_in (1'b0),
     .clk_rep_c_out(),
     .w_act_valid  (chain_act_valid[5]),
@@ -696,9 +712,9 @@ module mamey_gae
   );
 
   gae_tile u_tile_6 (
-    .core_clk     (core_clk),
-    .clk_rep_w_in (1'b0),
-    .clk_rep_w_out(),
+    .core_clk     (clk_pair_3),
+    .clk_rep_w_in (clk_east_half),
+    .clk_rep_w_out(clk_quarter_1),
     .clk_rep_c_in (1'b0),
     .clk_rep_c_out(),
     .w_act_valid  (chain_act_valid[6]),
@@ -742,9 +758,9 @@ module mamey_gae
   );
 
   gae_tile u_tile_7 (
-    .core_clk     (core_clk),
-    .clk_rep_w_in (1'b0),
-    .clk_rep_w_out(),
+    .core_clk     (clk_pair_3),
+    .clk_rep_w_in (clk_quarter_1),
+    .clk_rep_w_out(clk_pair_3),
     .clk_rep_c_in (1'b0),
     .clk_rep_c_out(),
     .w_act_valid  (chain_act_valid[7]),

@@ -68,44 +68,52 @@ proc balance {entries corner name} {
   return [tcl::mathop::+ 0 {*}[dict values $counts]]
 }
 
-# Tiles, then the leg, then cfg_clk
-# Hold between tiles cannot be repaired at the top, and FF is its corner, so the tiles are
-# balanced there, on extracted wires only. The feeds are mostly wire and the delay buffers are cells, so the nearer tiles
-# come later than the far ones at SS, where the chain steps have setup in hand. Tile 0's registers
-# see the clock one tile insertion after its pin, and its feed and the leg's tree are both mostly
-# cells, so the leg is balanced to that at SS and holds at FF too. The configuration tree is far
+# Row against the leg, then cfg_clk
+# The row's tree is of equal lengths, so the tiles need no balance among themselves. Tile
+# registers see the clock one tile insertion after their pins, and whichever of the row and the
+# leg comes earlier at SS gets delay buffers ahead of its root. The configuration tree is far
 # smaller than the leg's, so buffers ahead of its root bring its registers to the mean core_clk
 # arrival at SS, and the crossings need no hold padding.
-proc balance_clocks {with_tiles} {
-  if {$with_tiles} {
-    set farthest 0.0
-    for {set index 0} {$index < 8} {incr index} {
-      set farthest [expr {max($farthest, [late_arrival u_tile_$index/core_clk fast])}]
-    }
-    set entries {}
-    for {set index 0} {$index < 8} {incr index} {
-      lappend entries [list tile_clock_driver_$index/A u_tile_$index/core_clk $farthest]
-    }
-    set added [balance $entries fast tile_clock_delay]
-  } else {
-    set added 0
-  }
-  set line "tiles: $added delay buffers, core_clk pins at FF"
+proc row_arrival {corner} {
+  set total 0.0
   for {set index 0} {$index < 8} {incr index} {
-    append line [format " %.1f" [late_arrival u_tile_$index/core_clk fast]]
+    set total [expr {$total + [late_arrival u_tile_$index/core_clk $corner]}]
   }
-  puts $line
+  return [expr {$total / 8}]
+}
 
+proc report_row {} {
+  foreach corner {slow fast} {
+    set line "tile core_clk pins at $corner"
+    for {set index 0} {$index < 8} {incr index} {
+      append line [format " %.1f" [late_arrival u_tile_$index/core_clk $corner]]
+    }
+    puts $line
+  }
+}
+
+proc balance_clocks {} {
+  report_row
   set port_net [[$::block findBTerm core_clk] getNet]
   foreach iterm [$port_net getITerms] {
-    if {![string match tile_clock* [[$iterm getInst] getName]]} {
-      set root [[$iterm getInst] getName]
+    set name [[$iterm getInst] getName]
+    if {$name ne "tile_clock_driver" && ![string match row_clock_delay* $name]} {
+      set root $name
     }
   }
-  set goal [expr {[late_arrival u_tile_0/core_clk slow] + $::tile_insertion}]
-  set added [balance [list [list $root/A core_clk $goal]] slow core_clk_delay]
-  puts [format "leg: mean core_clk arrival %.1f ps at SS against %.1f ps in tile 0, %d delay buffers" \
-    [mean_clock_arrival core_clk slow] $goal $added]
+  set row [expr {[row_arrival slow] + $::tile_insertion}]
+  set leg [mean_clock_arrival core_clk slow]
+  if {$leg < $row} {
+    set added [balance [list [list $root/A core_clk $row]] slow core_clk_delay]
+    puts [format "leg: mean core_clk arrival %.1f ps at SS against %.1f ps in the tiles, %d delay buffers" \
+      [mean_clock_arrival core_clk slow] $row $added]
+  } else {
+    set goal [expr {$leg - $::tile_insertion}]
+    set added [balance [list [list tile_clock_driver/A u_tile_0/core_clk $goal]] slow row_clock_delay]
+    puts [format "row: tile registers at %.1f ps at SS against the leg's %.1f ps, %d delay buffers" \
+      [expr {[row_arrival slow] + $::tile_insertion}] $leg $added]
+  }
+  report_row
 
   set goal [mean_clock_arrival core_clk slow]
   set cfg_root [[lindex [[[$::block findBTerm cfg_clk] getNet] getITerms] 0] getInst]

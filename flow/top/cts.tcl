@@ -28,17 +28,39 @@ foreach inst [$block getInsts] {
 }
 puts "memory clock pins taken off: [llength $memory_clocks]"
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 # Tile clock pins off the clock
-# The tree builder cannot place buffers over the tile row, and with the tiles as sinks it drove
-# them from one leaf and delayed the whole leg to match (1.6 ns of slew, 750 ps of latency). Each
-# tile gets a driver of its own below instead.
-set tile_pins [dict create]
+# The row's tree runs through the tiles' repeaters, which the netlist already joins. Its pins come
+# off their nets for the tree builder, which would otherwise buffer those nets in the leg or take
+# the tiles as sinks of the leg's tree, and go back on once the leg's tree stands.
+set row_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "gae_tile" && [regexp {u_tile_([0-7])$} [$inst getName] -> index]} {
-    dict set tile_pins $index [$inst findITerm core_clk]
-    [$inst findITerm core_clk] disconnect
+  if {[[$inst getMaster] getName] ne "gae_tile"} {
+    continue
+  }
+  foreach pin {core_clk clk_rep_w_in clk_rep_w_out clk_rep_c_in clk_rep_c_out} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [driver_of $net]
+    if {$driver ne "" && [regexp {^TIE} [[$driver getMaster] getName]]} {
+      continue
+    }
+    lappend row_pins [list $iterm [$net getName]]
+    $iterm disconnect
   }
 }
+puts "tile clock and repeater pins taken off: [llength $row_pins]"
 
 # Tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$::env(CTS_ARGS)
@@ -65,15 +87,6 @@ proc tree_nets {port} {
     }
   }
   return $nets
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
 }
 
 # The tree net above a clock pin: its own net, or the one that feeds the gate in front of it
@@ -148,36 +161,51 @@ foreach entry $memory_clocks {
   puts "[$inst getName]/$pin -> $chosen ([dict get $votes $chosen] of the [llength $nearby] launching registers' nearest)"
 }
 
-# Tile drivers
-# Each tile's core_clk pin gets a driver of its own off the port net, in the boundary fence along
-# tile 0 at the height of the band, and a wire along the tiles' M6 band.
+# Row tree on
+# The trunk's first repeater, in tile 0, gets a driver of its own off the port net, in the boundary
+# fence along tile 0 at the height of the band. Its delay buffers set the row against the leg.
 set port_net [[$block findBTerm core_clk] getNet]
-set band_y [[[dict get $tile_pins 0] getBBox] yMin]
+set row_nets {}
+foreach entry $row_pins {
+  lassign $entry iterm name
+  if {$name eq [$port_net getName]} {
+    set trunk_input $iterm
+    continue
+  }
+  $iterm connect [$block findNet $name]
+}
+# An unused repeater's output has no load and needs no rule.
+foreach entry $row_pins {
+  set name [lindex $entry 1]
+  if {$name ne [$port_net getName] && [llength [[$block findNet $name] getITerms]] > 1 && $name ni $row_nets} {
+    lappend row_nets $name
+  }
+}
+set band_y [[$trunk_input getBBox] yMin]
 set fence [$block findGroup tile0_boundary]
 set driver_x [expr {round(([[odb::dbDoubleProperty_find $block leg_right] getValue] - $tile_driver_inset) * $dbu)}]
-dict for {index iterm} $tile_pins {
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $tile_driver] tile_clock_driver_$index]
-  set net [odb::dbNet_create $block tile_clock_$index]
-  $net setSigType CLOCK
-  [$driver findITerm A] connect $port_net
-  [$driver findITerm Y] connect $net
-  $iterm connect $net
-  $driver setLocation $driver_x [expr {$band_y + ($index - 4) * round($row_height * $dbu)}]
-  $driver setPlacementStatus PLACED
-  $fence addInst $driver
-}
+set driver [odb::dbInst_create $block [[ord::get_db] findMaster $tile_driver] tile_clock_driver]
+set trunk_net [odb::dbNet_create $block tile_clock_trunk]
+[$driver findITerm A] connect $port_net
+[$driver findITerm Y] connect $trunk_net
+$trunk_input connect $trunk_net
+$driver setLocation $driver_x $band_y
+$driver setPlacementStatus PLACED
+$fence addInst $driver
+lappend row_nets [$trunk_net getName]
 global_connect
 
-# Wide far feeds
-# Tile 7's feed is 480 um of M6. Triple width took its arrival at FF from 386 to 228 ps, which every
-# nearer tile and the leg would otherwise have to wait for, and its slew to 385 ps, still over the
-# tile's limit of 318. At four and five times the width the router tapered much of the wire and
-# the global route priced it hundreds of picoseconds high. With all eight wide, the band over
-# tile 0 overflowed.
-dict for {index width} $tile_feed_widths {
-  create_ndr -name tile_feed_$index -width [list M6 $width M7 $width] -spacing $tile_feed_spacing
-  assign_ndr -ndr tile_feed_$index -net tile_clock_$index
+# Row nets
+# Every segment of the row's tree is wide and spaced, so that the longest (126 um of M6 from tile 0
+# to tile 2) stays well inside the tiles' slew limit and neighbours couple little.
+create_ndr -name row_clock -width $row_clock_width -spacing $row_clock_spacing
+foreach name $row_nets {
+  set net [$block findNet $name]
+  $net setSigType CLOCK
+  assign_ndr -ndr row_clock -net $name
+  set_dont_touch [get_nets $name]
 }
+puts "row clock nets: $row_nets"
 
 # Nets between tiles
 # A tile's east pins abut the next tile's west pins, so these nets have no wire, and a buffer on
@@ -199,11 +227,10 @@ read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Global route to price the clock feeds
-# The leg and cfg_clk are balanced to tile 0 here, on global routes, because the placement estimate
-# priced the clock feeds far too high. The tiles among themselves are balanced in the route stage
-# on extracted wires: the global routes priced the wide far feeds up to 600 ps apart from one
-# setting to the next. The route stage keeps these routes and only updates them.
+# Global route to price the row's tree
+# The placement estimate prices the row's M6 segments far too high, so the row and the leg are
+# balanced on global routes here and again on extracted wires in the route stage, which keeps
+# these routes and only updates them.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 file delete [file rootname $::env(STAGE_OUT)].congestion.rpt
@@ -216,7 +243,7 @@ proc refresh_routes {places} {
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
-balance_clocks 0
+balance_clocks
 
 # Balance kept
 # Repair would resize the drivers and the copies of leaf buffers, and undo the balance.

@@ -49,10 +49,9 @@ proc route_in_detail {} {
 route_in_detail
 
 # Clock balance on extracted wires
-# The global routes priced tile 7's 480 um feed at nearly three times the capacitance that it
-# extracts to, so the tiles that were balanced there at FF came apart by up to 75 ps once routed.
-# Each round of the balance adds its delay buffers, takes the wires off every net whose pins were
-# added, moved or resized, and routes and extracts again.
+# The global routes price long clock wires unlike their extraction, so the row and the leg are
+# balanced again once routed. Each round of the balance adds its delay buffers, takes the wires off
+# every net whose pins were added, moved or resized, and routes and extracts again.
 proc extract {} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef [file rootname $::env(STAGE_OUT)].spef
@@ -118,12 +117,12 @@ proc clear_shorts {} {
 extract
 source [file join [file dirname [info script]] balance.tcl]
 
-balance_clocks 1
+balance_clocks
 
 # Hold and slew on extracted wires
 # The global routes priced some long nets low: a delay cell that hold repair had put on a 22 fF
 # net reached 517 ps of slew once routed. One round of repair on the extracted wires, after the
-# tiles are balanced, mends such nets and the hold misses, and routes them again. The slew repair
+# clocks are balanced, mends such nets and the hold misses, and routes them again. The slew repair
 # takes in scan_en's tree, which broke the slew limit at 92 pins when left out, and may speed up a
 # delay cell, so hold is repaired again after it.
 proc repair_hold {} {

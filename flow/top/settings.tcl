@@ -95,12 +95,11 @@ set memory_clock_pins {
 }
 set memory_clock_voters 8
 set memory_clock_offset 3.0
-# Tile drivers stand in the boundary fence, this far inside the leg's east edge.
+# The row tree's driver stands in the boundary fence, this far inside the leg's east edge.
 set tile_driver BUFx16f_ASAP7_75t_R
 set tile_driver_inset 2.0
-# Only the feeds of the far tiles are wide, so that the band over tile 0 has room for all.
-set tile_feed_widths {4 *3 5 *3 6 *3 7 *3}
-set tile_feed_spacing {M6 *2 M7 *2}
+set row_clock_width {M6 *2 M7 *2}
+set row_clock_spacing {M6 *2 M7 *2}
 # Registers of a tile see the clock this long after its core_clk pin at SS, from the view's
 # max_clock_tree_path at a sharp edge (ps).
 set tile_insertion 175
