@@ -13,6 +13,9 @@ set_clock_uncertainty -hold 10 [get_clocks {core_clk cfg_clk}]
 # Shift runs with scan_en high, so the enable carries no timing here and the switch between shift
 # and capture is not timed.
 set_case_analysis 1 [get_ports scan_en]
+# Each tile passes the enable on to the next through its own buffers, which its timing view
+# gives as an arc with no function, so the constant is set again at every tile's enable pin.
+set_case_analysis 1 [get_pins u_tile_*/w_scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
