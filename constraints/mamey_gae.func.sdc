@@ -57,8 +57,8 @@ set_input_delay {*}$core_outside -max $scan_side [get_ports scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in]
 set_output_delay {*}$core_outside -max $scan_side [get_ports scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out]
-# scan_out carries the chain only while scan_en is high. Here it shows the last tile register
-# through eight return feedthroughs, which nothing outside samples, so only its hold is checked.
+# scan_out carries the chain only while scan_en is high. Here it shows the chain's last register,
+# which nothing outside samples, so only its hold is checked.
 set_false_path -setup -to [get_ports scan_out]
 
 # Asynchronous resets
