@@ -289,14 +289,14 @@ puts [format "notch edge: %d pins, %.3f um apart" [llength $notch_ports] $step]
 
 # Pins on the die's edges
 # AXI4-Lite, irq and the configuration clock and reset face the west edge by the configuration
-# registers. The top's scan chain starts there too, at scan_in on the west edge's south end, and
-# runs east through the leg into tile 0. scan_out comes straight from tile 0's return path and
-# scan_en joins tile 0's enable, so both sit on the south edge under the feeder.
+# registers. scan_in and scan_en go straight to tile 0's chain, so both sit on the south edge
+# under the feeder. The top's flops follow the return out of tile 0 westward and end at the
+# configuration strip's south end, so scan_out takes the west edge's south end.
 set west_ports [concat [get_ports s_axil_*] [get_ports {irq cfg_clk cfg_rst_n}]]
 set west_split [expr {$core_margin_y + $scan_pin_span}]
 set_io_pin_constraint -pin_names $west_ports -region left:$west_split-[expr {$die_height - $core_margin_y}]
-set_io_pin_constraint -pin_names [get_ports scan_in] -region left:$core_margin_y-$west_split
-set_io_pin_constraint -pin_names [get_ports {scan_en scan_out}] \
+set_io_pin_constraint -pin_names [get_ports scan_out] -region left:$core_margin_y-$west_split
+set_io_pin_constraint -pin_names [get_ports {scan_en scan_in}] \
   -region bottom:[expr {$leg_right - $scan_pin_span}]-[expr {$leg_right - 1.0}]
 place_pins -hor_layers [lindex $pin_hor_layers 0] -ver_layers $pin_ver_layer \
   -min_distance $pin_spacing_tracks -min_distance_in_tracks \
