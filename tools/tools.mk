@@ -9,6 +9,11 @@ PNR = $(PIN) laypnr -no_splash -threads $(THREADS) -exit
 EQUIV = $(PIN) tools/equiv.sh
 OPENROAD = $(PIN) openroad -no_splash -threads $(THREADS) -exit
 
+# Flat timing of the top with its tiles
+# laypnr keeps the nets of every SPEF read into a corner, so each tile's SPEF is read under its
+# instance path on top of the top's own.
+TIMER = $(PNR)
+
 # Options of the layout tool's own
 # The tree builder spends skew on timing unless -max_skew bounds it (ps).
 CTS_ARGS = -max_skew 20
