@@ -2,7 +2,6 @@
 
 LAYOUT_CHECK_DIR := build/layout_checks
 LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
-STA = $(PIN) sta -no_splash -threads $(THREADS) -exit
 
 # Layouts under check
 # The routed layout is the one judged. TILE_LAYOUT_STAGE=place or TOP_LAYOUT_STAGE=place checks
@@ -111,57 +110,47 @@ $(LAYOUT_CHECK_DIR)/$(TILE).place.spef: $(TILE_DIR)/place.def scripts/estimate_p
 $(LAYOUT_CHECK_DIR)/$(TOP).place.spef: $(TOP_DIR)/place.def scripts/estimate_parasitics.tcl
 	$(call estimate_spef,$(TOP),)
 
-# One SPEF a corner for the whole design
-# A corner's inputs are noted in a file that changes only with them, so that a change of stage
-# merges again even where the new inputs are older.
-TILE_INSTANCES := $(foreach index,0 1 2 3 4 5 6 7,u_tile_$(index))
-.PHONY: layout-check-inputs
-layout-check-inputs:
-$(LAYOUT_CHECK_DIR)/flat_%.inputs: layout-check-inputs
-	@mkdir -p $(@D)
-	@echo "$(FLAT_TOP_SPEF_$*) $(FLAT_TILE_SPEF_$*)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-define flat_spef_rule
-$(LAYOUT_CHECK_DIR)/flat_$(1).spef: $(LAYOUT_CHECK_DIR)/flat_$(1).inputs $(FLAT_TOP_SPEF_$(1)) $(FLAT_TILE_SPEF_$(1)) \
-    scripts/merge_spef.py
-	@python3 scripts/merge_spef.py --top $(FLAT_TOP_SPEF_$(1)) --block $(FLAT_TILE_SPEF_$(1)) \
-	  --instances $(TILE_INSTANCES) --output $$@.new > $$@.log 2>&1 || { cat $$@.log; rm -f $$@.new; exit 1; }
-	@mv $$@.new $$@
-endef
-$(foreach corner,ss ff,$(eval $(call flat_spef_rule,$(corner))))
+# Parasitics of the routed levels come with their stage's database
+$(TILE_DIR)/final.spef: $(TILE_DIR)/final.odb
+	@test -f $@
+$(TOP_DIR)/final.spef: $(TOP_DIR)/final.odb
+	@test -f $@
 
-# Where both corners have the same parasitics, as with one extraction, the slow corner's file serves
-FLAT_SPEF_SS_FILE := $(LAYOUT_CHECK_DIR)/flat_ss.spef
-FLAT_SPEF_FF_FILE := $(if $(and $(filter $(FLAT_TOP_SPEF_ss),$(FLAT_TOP_SPEF_ff)),$(filter $(FLAT_TILE_SPEF_ss),$(FLAT_TILE_SPEF_ff))),$(FLAT_SPEF_SS_FILE),$(LAYOUT_CHECK_DIR)/flat_ff.spef)
-
+FLAT_INPUTS = $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) \
+  $(sort $(FLAT_TOP_SPEF_ss) $(FLAT_TOP_SPEF_ff) $(FLAT_TILE_SPEF_ss) $(FLAT_TILE_SPEF_ff))
 FLAT_ENV = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-  FLAT_SPEF_SS=$(FLAT_SPEF_SS_FILE) FLAT_SPEF_FF=$(FLAT_SPEF_FF_FILE) \
+  FLAT_TOP_SPEF_SS=$(FLAT_TOP_SPEF_ss) FLAT_TOP_SPEF_FF=$(FLAT_TOP_SPEF_ff) \
+  FLAT_TILE_SPEF_SS=$(FLAT_TILE_SPEF_ss) FLAT_TILE_SPEF_FF=$(FLAT_TILE_SPEF_ff) \
   FLAT_ESTIMATED="$(strip $(FLAT_ESTIMATED))"
 
 # Flat timing of every crossing, at SS and FF, in each mode
-# The timer's warnings stay in the log; the report shows the figures.
-flat-timing: $(FLAT_SPEF_SS_FILE) $(FLAT_SPEF_FF_FILE)
-	@status=0; \
+# The timer's messages stay in the log; the report holds the figures.
+flat-timing: $(FLAT_INPUTS)
+	@mkdir -p $(LAYOUT_CHECK_DIR); status=0; \
 	for mode in func shift; do \
 	  env $(FLAT_ENV) FLAT_MODE=$$mode FLAT_SDC=constraints/$(TOP).$$mode.sdc FLAT_CLOCKS=$(FLAT_CLOCKS) \
-	    $(STA) scripts/flat_timing.tcl > $(LAYOUT_CHECK_DIR)/flat_timing.$$mode.log 2>&1 || status=1; \
-	  grep -v '^Warning' $(LAYOUT_CHECK_DIR)/flat_timing.$$mode.log > $(LAYOUT_CHECK_DIR)/flat_timing.$$mode.rpt; \
+	    $(TIMER) scripts/flat_timing.tcl > $(LAYOUT_CHECK_DIR)/flat_timing.$$mode.log 2>&1 || status=1; \
+	  sed -n '/^flat timing, mode/,$$p' $(LAYOUT_CHECK_DIR)/flat_timing.$$mode.log | grep -v -E '^(Warning|\[WARNING)' \
+	    > $(LAYOUT_CHECK_DIR)/flat_timing.$$mode.rpt; \
 	  cat $(LAYOUT_CHECK_DIR)/flat_timing.$$mode.rpt; \
 	  grep -q "^flat timing $$mode: PASS" $(LAYOUT_CHECK_DIR)/flat_timing.$$mode.rpt || status=1; \
-	  grep -q "^flat timing $$mode: " $(LAYOUT_CHECK_DIR)/flat_timing.$$mode.rpt || echo "flat timing $$mode: FAIL (no result)"; \
+	  grep -q "^flat timing $$mode: " $(LAYOUT_CHECK_DIR)/flat_timing.$$mode.rpt \
+	    || { echo "flat timing $$mode: FAIL (no result)"; tail -5 $(LAYOUT_CHECK_DIR)/flat_timing.$$mode.log; }; \
 	done; \
 	exit $$status
 
 # Clock skew over both levels, one corner a session
-skew-check: $(FLAT_SPEF_SS_FILE) $(FLAT_SPEF_FF_FILE)
-	@status=0; \
+skew-check: $(FLAT_INPUTS)
+	@mkdir -p $(LAYOUT_CHECK_DIR); status=0; \
 	for corner in ss ff; do \
 	  env $(FLAT_ENV) FLAT_CORNERS=$$corner FLAT_MODE=func FLAT_SDC=constraints/$(TOP).func.sdc \
-	    SKEW_TARGET=$(SKEW_TARGET) $(STA) scripts/skew_check.tcl > $(LAYOUT_CHECK_DIR)/skew.$$corner.log 2>&1 || status=1; \
-	  grep -v '^Warning' $(LAYOUT_CHECK_DIR)/skew.$$corner.log > $(LAYOUT_CHECK_DIR)/skew.$$corner.rpt; \
+	    SKEW_TARGET=$(SKEW_TARGET) $(TIMER) scripts/skew_check.tcl > $(LAYOUT_CHECK_DIR)/skew.$$corner.log 2>&1 || status=1; \
+	  sed -n '/^skew check at/,$$p' $(LAYOUT_CHECK_DIR)/skew.$$corner.log | grep -v -E '^(Warning|\[WARNING)' \
+	    > $(LAYOUT_CHECK_DIR)/skew.$$corner.rpt; \
 	  cat $(LAYOUT_CHECK_DIR)/skew.$$corner.rpt; \
 	  grep -q "^skew check $$corner: PASS" $(LAYOUT_CHECK_DIR)/skew.$$corner.rpt || status=1; \
-	  grep -q "^skew check $$corner: " $(LAYOUT_CHECK_DIR)/skew.$$corner.rpt || echo "skew check $$corner: FAIL (no result)"; \
+	  grep -q "^skew check $$corner: " $(LAYOUT_CHECK_DIR)/skew.$$corner.rpt \
+	    || { echo "skew check $$corner: FAIL (no result)"; tail -5 $(LAYOUT_CHECK_DIR)/skew.$$corner.log; }; \
 	done; \
 	exit $$status
 
@@ -170,3 +159,32 @@ skew-check: $(FLAT_SPEF_SS_FILE) $(FLAT_SPEF_FF_FILE)
 layout-check-faults:
 	@python3 scripts/layout_check_faults.py --tile-lef $(TILE_LEF) --tile-def $(TILE_LAYOUT_DEF) \
 	  --top-def $(TOP_LAYOUT_DEF) --lef $(LAYOUT_LEFS) --out $(LAYOUT_CHECK_DIR)/faults
+
+# Flat timing on a faster clock and on a tile SPEF cut in half, each of which it must fail
+FLAT_FAULT_DIR := $(LAYOUT_CHECK_DIR)/faults
+define flat_fault
+env $(FLAT_ENV) $(2) FLAT_MODE=func FLAT_CLOCKS=$(FLAT_CLOCKS) \
+  $(TIMER) scripts/flat_timing.tcl > $(FLAT_FAULT_DIR)/$(1).log 2>&1; \
+if [ $$? -ne 0 ] && grep -q "^flat timing func: FAIL" $(FLAT_FAULT_DIR)/$(1).log; then \
+  echo "flat timing, $(3): fails as it must ($$(grep -m1 '^$(4)' $(FLAT_FAULT_DIR)/$(1).log | cut -c1-100))"; \
+  passed=$$((passed + 1)); \
+else \
+  echo "flat timing, $(3): DID NOT FAIL"; failed=$$((failed + 1)); \
+fi;
+endef
+
+.PHONY: flat-timing-faults
+flat-timing-faults: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_FAULT_DIR); passed=0; failed=0; \
+	sed 's/^set core_period 833$$/set core_period 600/' constraints/$(TOP).func.sdc > $(FLAT_FAULT_DIR)/fast_clock.sdc; \
+	if cmp -s constraints/$(TOP).func.sdc $(FLAT_FAULT_DIR)/fast_clock.sdc; then \
+	  echo "flat timing, core_clk at 600 ps: fault not planted"; failed=$$((failed + 1)); \
+	else \
+	  $(call flat_fault,fast_clock,FLAT_SDC=$(FLAT_FAULT_DIR)/fast_clock.sdc,core_clk at 600 ps,violation) \
+	fi; \
+	nets=$$(grep -c '^\*D_NET' $(FLAT_TILE_SPEF_ss)); \
+	awk -v half=$$((nets / 2)) '/^\*D_NET/ { count++ } count <= half' $(FLAT_TILE_SPEF_ss) > $(FLAT_FAULT_DIR)/tile_half.spef; \
+	$(call flat_fault,tile_half,FLAT_SDC=constraints/$(TOP).func.sdc FLAT_TILE_SPEF_SS=$(FLAT_FAULT_DIR)/tile_half.spef \
+	  FLAT_TILE_SPEF_FF=$(FLAT_FAULT_DIR)/tile_half.spef,half the tile's nets left out of its SPEF,parasitics) \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

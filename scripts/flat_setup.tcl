@@ -49,20 +49,55 @@ dict for {master count} $unknown {
 }
 
 # Parasitics
-# One SPEF a corner holds the top's nets and every tile instance's, each under its path, because
-# the timer keeps only the last SPEF read into a corner.
+# The top's SPEF comes first, then the tile's once under each instance, so that every tile
+# instance carries its own extracted nets.
 foreach corner $corners {
-  set spef $::env(FLAT_SPEF_[string toupper $corner])
-  if {![file readable $spef]} {
-    error "no parasitics file $spef"
+  set tag [string toupper $corner]
+  foreach name [list FLAT_TOP_SPEF_$tag FLAT_TILE_SPEF_$tag] {
+    if {![file readable $::env($name)]} {
+      error "$name: no parasitics file $::env($name)"
+    }
   }
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(FLAT_TOP_SPEF_$tag)
+  foreach tile $tiles {
+    read_spef -corner $corner -path $tile $::env(FLAT_TILE_SPEF_$tag)
+  }
+}
+
+# Parasitics coverage
+# A driver may lack parasitics only where its net reaches no load, as an adder's unused carry
+# does. A net that leaves through a hierarchy pin counts as loaded.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set partial 0
+regexp {Found (\d+) partially} $annotation -> partial
+set unloaded 0
+set loaded {}
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  set net [expr {$pin ne "" ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+  set loads [expr {$net eq "" ? {} : [get_pins -quiet -of_objects $net -filter "direction == input || is_hierarchical == 1"]}]
+  if {[llength $loads] == 0} {
+    incr unloaded
+  } else {
+    lappend loaded $name
+  }
+}
+set parasitic_faults [expr {[llength $loaded] + $partial}]
+set parasitic_note "parasitics: $unloaded drivers without any on nets without loads, [llength $loaded] on loaded nets, $partial with some pins left out"
+if {[llength $loaded] > 0} {
+  append parasitic_note ", first [lrange $loaded 0 4]"
 }
 
 # What the figures rest on
 set estimated [expr {[info exists ::env(FLAT_ESTIMATED)] ? $::env(FLAT_ESTIMATED) : ""}]
 set basis {}
-foreach {level netlist} [list top $::env(FLAT_TOP_NETLIST) tile $::env(FLAT_TILE_NETLIST)] {
+foreach level {top tile} {
+  set tag [string toupper $level]
   set kind [expr {$level in $estimated ? "estimated from placement" : "extracted"}]
-  lappend basis "$level: $netlist, parasitics $kind"
+  set files [lsort -unique [lmap corner $corners {set ::env(FLAT_${tag}_SPEF_[string toupper $corner])}]]
+  lappend basis "$level: $::env(FLAT_${tag}_NETLIST), parasitics $kind ([join $files {, }])"
 }

@@ -61,12 +61,7 @@ if {$estimated ne "" || $clocks ne "propagated"} {
   puts "ESTIMATE: [join [concat [lmap level $estimated {string cat $level " parasitics from placement"}] \
     [expr {$clocks ne "propagated" ? {{ideal clocks}} : {}}]] {, }], so these figures are no sign-off"
 }
-with_output_to_variable annotation {report_parasitic_annotation}
-set bare ?
-set partial ?
-regexp {Found (\d+) unannotated} $annotation -> bare
-regexp {Found (\d+) partially} $annotation -> partial
-puts "parasitics: $bare drivers without any, $partial with some pins left out (dangling tile outputs and ports among them)"
+puts $parasitic_note
 
 set crossings [lsort -unique [lmap entry [dict keys $worst] {lrange $entry 0 1}]]
 set order [concat port top $tiles]
@@ -112,7 +107,7 @@ dict for {entry value} $worst {
 
 set found [llength [lmap crossing $crossings {expr {[lindex $crossing 0] ne [lindex $crossing 1] ? 1 : [continue]}}]]
 puts "crossings: $found, with negative slack: $failures (slacks in ps)"
-set verdict [expr {$found > 0 && $failures == 0 ? "PASS" : "FAIL"}]
+set verdict [expr {$found > 0 && $failures == 0 && $parasitic_faults == 0 ? "PASS" : "FAIL"}]
 if {$estimated ne "" || $clocks ne "propagated"} {
   set verdict "$verdict (estimate)"
 }

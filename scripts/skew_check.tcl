@@ -45,6 +45,7 @@ puts "skew check at $corner, mode $::env(FLAT_MODE) ($::env(FLAT_SDC)), clocks p
 foreach line $basis {
   puts $line
 }
+puts $parasitic_note
 if {$estimated ne ""} {
   puts "ESTIMATE: [join [lmap level $estimated {string cat $level " parasitics from placement"}] {, }], so these figures are no sign-off"
 }
@@ -56,7 +57,7 @@ if {$port_net ne ""} {
   puts "core_clk port net: $direct loads on it directly[expr {$direct > 64 ? ", so the top has no clock tree yet" : ""}]"
 }
 
-set failures 0
+set failures $parasitic_faults
 set core [arrivals core_clk]
 if {[dict size $core] == 0} {
   error "no core_clk register found"
