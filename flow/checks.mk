@@ -1,8 +1,8 @@
 # Netlist checks: scan shift through every chain, and control outputs known after a reset from X
 
 CHECK_DIR ?= build/checks
-TILE_CHECK_NETLIST ?= $(TILE_DIR)/place.v
-TOP_CHECK_NETLIST ?= $(TOP_DIR)/place.v
+TILE_CHECK_NETLIST ?= $(TILE_DIR)/final.v
+TOP_CHECK_NETLIST ?= $(TOP_DIR)/final.v
 
 # The top is placed on the routed tile's views, so its checks take the routed tile's netlist.
 TOP_CHECK_TILE_NETLIST ?= $(TILE_DIR)/final.v
@@ -15,6 +15,8 @@ $(TILE_DIR)/place.v: $(TILE_DIR)/place.odb
 $(TILE_DIR)/final.v: $(TILE_DIR)/final.odb
 	@test -f $@
 $(TOP_DIR)/place.v: $(TOP_DIR)/place.odb
+	@test -f $@
+$(TOP_DIR)/final.v: $(TOP_DIR)/final.odb
 	@test -f $@
 
 .PHONY: tile-scan-check top-scan-check tile-xcheck top-xcheck
