@@ -13,6 +13,9 @@ include flow/top.mk
 include flow/checks.mk
 include flow/layout_checks.mk
 
+# Whole sign-off
+include flow/signoff.mk
+
 # Continuous integration
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8

@@ -1,0 +1,30 @@
+# Whole sign-off of both levels with the project's own checks, outside CI
+
+SIGNOFF_DIR := build/signoff
+SIGNOFF_STEPS := signoff-build signoff-tile signoff-top \
+  pin-check util-check channel-check holdbuf-check slvt-check skew-check flat-timing \
+  tile-scan-check top-scan-check tile-xcheck top-xcheck layout-check-faults flat-timing-faults
+
+# Every step runs even after a failure, and the target fails at the end if any did. Under make -n
+# the driver lists each step's commands instead.
+.PHONY: signoff signoff-build signoff-tile signoff-top
+signoff:
+	+@SIGNOFF_DRY_RUN=$(findstring n,$(firstword -$(MAKEFLAGS))) scripts/signoff.sh $(SIGNOFF_DIR) $(SIGNOFF_STEPS)
+
+# Both levels from RTL to GDS, with the tile's views and the top's bump feed points
+signoff-build: tile-finish tile-views top-finish top-gds top-bumps
+
+# One whole run of one level; only SIGNOFF PASS passes, so an open item fails the step too
+define signoff_run
+	@mkdir -p $(SIGNOFF_DIR)
+	@$(PIN) $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(1) \
+	  > $(SIGNOFF_DIR)/$(1).out 2>&1; status=$$?; \
+	cat $(SIGNOFF_DIR)/$(1).out; \
+	[ $$status -eq 0 ] && tail -1 $(SIGNOFF_DIR)/$(1).out | grep -qE '^SIGNOFF PASS( |$$)'
+endef
+
+# The top's level check reads the tile's run, so the tile runs first.
+signoff-tile:
+	$(call signoff_run,$(TILE))
+signoff-top:
+	$(call signoff_run,$(TOP))

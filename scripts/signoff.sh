@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Runs each sign-off step as its own make target and writes a summary of the results
+# Usage: signoff.sh DIR STEP...
+set -u
+cd "$(dirname "$0")/.."
+dir=$1
+shift
+
+# Dry run
+if [ -n "${SIGNOFF_DRY_RUN:-}" ]; then
+  for step in "$@"; do
+    echo "=== $step"
+    make --no-print-directory "$step"
+  done
+  exit 0
+fi
+
+logs=$dir/logs
+summary=$dir/summary.txt
+mkdir -p "$logs"
+: > "$summary.new"
+passed=0
+failed=0
+failures=()
+for step in "$@"; do
+  echo "=== $step"
+  start=$(date +%s)
+  make --no-print-directory "$step" > "$logs/$step.log" 2>&1
+  status=$?
+  seconds=$(( $(date +%s) - start ))
+  if [ "$status" -eq 0 ]; then
+    result=PASS
+    passed=$((passed + 1))
+  else
+    result=FAIL
+    failed=$((failed + 1))
+    failures+=("$step")
+  fi
+
+  # Verdict lines of the step, with the figures that they carry
+  {
+    echo "$step: $result in $seconds s (log $logs/$step.log)"
+    grep -E 'PASS|FAIL|passed, [0-9]+ failed|fails as it must|DID NOT FAIL|^(layout|utilization|hold share|SLVT share|core_clk skew|cfg_clk mean|channels|mismatches|crossings|violation):' \
+      "$logs/$step.log" | grep -v '^make' | head -40 | sed 's/^/    /'
+  } | tee -a "$summary.new"
+done
+
+{
+  [ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"
+  echo "$passed passed, $failed failed"
+} | tee -a "$summary.new"
+mv "$summary.new" "$summary"
+[ "$failed" -eq 0 ]
