@@ -256,9 +256,7 @@ foreach inst [$block getInsts] {
 # Setup repair
 # Repair goes on the global routes, which price the tile feeds as routed, and they follow its edits.
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
 repair_design -case_ports
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
 
 # Hold repair

@@ -134,17 +134,10 @@ proc repair_hold {} {
   set_case_analysis 0 [get_ports scan_en]
   set_dont_use $::hold_cells
 }
-# Slew repair sees scan_en's tree only with the enable free: under case analysis its nets are
-# constant, and 85 scan enable pins were left over the slew limit.
-proc repair_slew {} {
-  unset_case_analysis [get_ports scan_en]
-  repair_design -case_ports
-  set_case_analysis 0 [get_ports scan_en]
-}
 set places [cell_places]
 global_route -start_incremental
 repair_hold
-repair_slew
+repair_design -case_ports
 repair_hold
 detailed_placement
 refresh_routes $places
