@@ -23,10 +23,10 @@ ci:
 	@scripts/ci.sh
 
 ci-bench-top:
-	$(SIGNOFF) run signoff/mamey_gae.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/mamey_gae.bench
+	$(SIGNOFF) run signoff/mamey_gae.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/mamey_gae.bench
 
 ci-bench-tile:
-	$(SIGNOFF) run signoff/gae_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/gae_tile.bench
+	$(SIGNOFF) run signoff/gae_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/gae_tile.bench
 
 ci-early-tile: $(TILE_DIR)/place.odb
 	$(SIGNOFF) run signoff/gae_tile.toml --early $(TILE_DIR)/place.def -j $(SIGNOFF_CORES) --out $(CI_DIR)/gae_tile.early
