@@ -401,8 +401,8 @@ tied low, and its ``e_scan_fwd`` is looped back into its ``e_scan_ret``, in an
 end strip east of tile 7.
 
 Scan. In shift mode (``scan_en`` high) the chain runs from ``scan_in``
-through the top's flip-flops, into tile 0's ``w_scan_fwd``, through the
-flip-flops of tiles 0 to 7, around the end strip and back west along the
-``scan_ret`` feedthroughs to ``scan_out``. Shift runs at 200 MHz on both
-clocks. ASAP7 scan flip-flops have only an inverted output, so the chain
-inverts at some stages; the shift test accounts for it.
+into tile 0's ``w_scan_fwd``, through the flip-flops of tiles 0 to 7, around
+the end strip and back west along the ``scan_ret`` feedthroughs out of tile
+0's ``w_scan_ret``, then through the top's flip-flops to ``scan_out``. Shift
+runs at 200 MHz on both clocks. ASAP7 scan flip-flops have only an inverted
+output, so the chain inverts at some stages; the shift test accounts for it.
