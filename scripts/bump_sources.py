@@ -3,10 +3,11 @@
 
 Every 40 um x 40 um bump cell, counted from the die's origin, holds one VDD and one VSS bump with
 a 16 um pad on M9: VDD centred in the cell's lower left quarter and VSS in its upper right one. A
-bump feeds the grid wherever the M9 straps of its own net run under its pad, so each strap gets a
-point on its centre line every 2 um along the part under the pad. A single point at the pad's
-centre left the current to spread through the thin M9 strap and read about five times the drop.
-Pads over the notch have no strap under them and feed nothing.
+bump feeds the grid wherever an M9 strap of its own net has its centre line under the pad, so each
+such strap gets a point on that line every 2 um along the part under the pad, kept half a step
+inside the pad's edges and the strap's ends. A single point at the pad's centre left the current
+to spread through a thin M9 strap and read about five times the drop. Pads over the notch have no
+strap under them and feed nothing.
 
 The points are written into the sign-off configuration between two marker lines, in place of
 what stood there before.
@@ -20,7 +21,7 @@ END = "# End of bump feed points"
 
 
 def read_straps(path, layer):
-    """M9 centre lines by net as (x1, y1, x2, y2, half width), in um, and the die."""
+    """M9 centre lines by net as (x1, y1, x2, y2), in um, and the die."""
     units = 1000.0
     die = None
     straps = {}
@@ -43,15 +44,14 @@ def read_straps(path, layer):
             elif inside and words[0] == "-":
                 net = words[1]
             elif inside and net and re.search(r"\b%s\s+\d+" % layer, line) and "STRIPE" in line:
-                match = re.search(r"%s\s+(\d+).*?\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)" % layer, line)
+                match = re.search(r"%s\s+\d+.*?\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)" % layer, line)
                 if not match:
                     continue
-                width, x1, y1, x2, y2 = match.groups()
+                x1, y1, x2, y2 = match.groups()
                 x2 = x1 if x2 == "*" else x2
                 y2 = y1 if y2 == "*" else y2
                 x1, y1, x2, y2 = (float(value) / units for value in (x1, y1, x2, y2))
-                straps.setdefault(net, []).append(
-                    (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2), float(width) / units / 2))
+                straps.setdefault(net, []).append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
     if die is None:
         sys.exit("no DIEAREA in %s" % path)
     return die, straps
@@ -82,11 +82,14 @@ def feed_points(die, straps, pitch, pad, step):
                 if left < die[0] or right > die[2] or bottom < die[1] or top > die[3]:
                     continue
                 found = []
-                for x1, y1, x2, y2, half in straps.get(net, []):
-                    if x1 == x2 and left + half <= x1 <= right - half and y1 <= top and y2 >= bottom:
-                        found.extend((x1, y) for y in spread(max(y1, bottom) + half, min(y2, top) - half, step))
-                    elif y1 == y2 and bottom + half <= y1 <= top - half and x1 <= right and x2 >= left:
-                        found.extend((x, y1) for x in spread(max(x1, left) + half, min(x2, right) - half, step))
+                inset = step / 2
+                for x1, y1, x2, y2 in straps.get(net, []):
+                    if x1 == x2 and left <= x1 <= right and y1 <= top - 2 * inset and y2 >= bottom + 2 * inset:
+                        low, high = max(y1, bottom) + inset, min(y2, top) - inset
+                        found.extend((x1, y) for y in spread(low, high, step))
+                    elif y1 == y2 and bottom <= y1 <= top and x1 <= right - 2 * inset and x2 >= left + 2 * inset:
+                        low, high = max(x1, left) + inset, min(x2, right) - inset
+                        found.extend((x, y1) for x in spread(low, high, step))
                 if found:
                     points[net].extend(found)
                 else:

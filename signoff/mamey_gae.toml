@@ -88,6 +88,6 @@ output_ns = [0.0, 1.0]
 
 # Bump feed points, written by scripts/bump_sources.py from the routed DEF; not edited by hand
 [power]
-sources.VDD = [["M9", 15.432, 2.951], ["M9", 15.432, 4.732], ["M9", 15.432, 6.513], ["M9", 15.432, 8.294], ["M9", 15.432, 10.075], ["M9", 15.432, 11.857], ["M9", 15.432, 13.638], ["M9", 15.432, 15.419], ["M9", 15.432, 17.200], ["M9", 15.432, 42.800], ["M9", 15.432, 44.600], ["M9", 15.432, 46.400], ["M9", 15.432, 48.200], ["M9", 15.432, 50.000], ["M9", 15.432, 51.800], ["M9", 15.432, 53.600], ["M9", 15.432, 55.400], ["M9", 15.432, 57.200], ["M9", 15.432, 82.800], ["M9", 15.432, 84.600], ["M9", 15.432, 86.400], ["M9", 15.432, 88.200], ["M9", 15.432, 90.000], ["M9", 15.432, 91.800], ["M9", 15.432, 93.600], ["M9", 15.432, 95.400], ["M9", 15.432, 97.200], ["M9", 15.432, 122.800], ["M9", 15.432, 124.600], ["M9", 15.432, 126.400], ["M9", 15.432, 128.200], ["M9", 15.432, 130.000], ["M9", 15.432, 131.800], ["M9", 15.432, 133.600], ["M9", 15.432, 135.400], ["M9", 15.432, 137.200], ["M9", 55.432, 2.951], ["M9", 55.432, 4.732], ["M9", 55.432, 6.513], ["M9", 55.432, 8.294], ["M9", 55.432, 10.075], ["M9", 55.432, 11.857], ["M9", 55.432, 13.638], ["M9", 55.432, 15.419], ["M9", 55.432, 17.200], ["M9", 55.432, 42.800], ["M9", 55.432, 44.600], ["M9", 55.432, 46.400], ["M9", 55.432, 48.200], ["M9", 55.432, 50.000], ["M9", 55.432, 51.800], ["M9", 55.432, 53.600], ["M9", 55.432, 55.400], ["M9", 55.432, 57.200], ["M9", 55.432, 82.800], ["M9", 55.432, 84.600], ["M9", 55.432, 86.400], ["M9", 55.432, 88.200], ["M9", 55.432, 90.000], ["M9", 55.432, 91.800], ["M9", 55.432, 93.600], ["M9", 55.432, 95.400], ["M9", 55.432, 97.200], ["M9", 55.432, 122.800], ["M9", 55.432, 124.600], ["M9", 55.432, 126.400], ["M9", 55.432, 128.200], ["M9", 55.432, 130.000], ["M9", 55.432, 131.800], ["M9", 55.432, 133.600], ["M9", 55.432, 135.400], ["M9", 55.432, 137.200], ["M9", 95.432, 2.951], ["M9", 95.432, 4.732], ["M9", 95.432, 6.513], ["M9", 95.432, 8.294], ["M9", 95.432, 10.075], ["M9", 95.432, 11.857], ["M9", 95.432, 13.638], ["M9", 95.432, 15.419], ["M9", 95.432, 17.200], ["M9", 95.432, 42.800], ["M9", 95.432, 44.600], ["M9", 95.432, 46.400], ["M9", 95.432, 48.200], ["M9", 95.432, 50.000], ["M9", 95.432, 51.800], ["M9", 95.432, 53.600], ["M9", 95.432, 55.400], ["M9", 95.432, 57.200], ["M9", 95.432, 82.800], ["M9", 95.432, 84.600], ["M9", 95.432, 86.400], ["M9", 95.432, 88.200], ["M9", 95.432, 90.000], ["M9", 95.432, 91.800], ["M9", 95.432, 93.600], ["M9", 95.432, 95.400], ["M9", 95.432, 97.200], ["M9", 95.432, 122.800], ["M9", 95.432, 124.600], ["M9", 95.432, 126.400], ["M9", 95.432, 128.200], ["M9", 95.432, 130.000], ["M9", 95.432, 131.800], ["M9", 95.432, 133.600], ["M9", 95.432, 135.400], ["M9", 95.432, 137.200], ["M9", 135.432, 2.951], ["M9", 135.432, 4.732], ["M9", 135.432, 6.513], ["M9", 135.432, 8.294], ["M9", 135.432, 10.075], ["M9", 135.432, 11.857], ["M9", 135.432, 13.638], ["M9", 135.432, 15.419], ["M9", 135.432, 17.200], ["M9", 135.432, 42.800], ["M9", 135.432, 44.600], ["M9", 135.432, 46.400], ["M9", 135.432, 48.200], ["M9", 135.432, 50.000], ["M9", 135.432, 51.800], ["M9", 135.432, 53.600], ["M9", 135.432, 55.400], ["M9", 135.432, 57.200], ["M9", 135.432, 82.800], ["M9", 135.432, 84.600], ["M9", 135.432, 86.400], ["M9", 135.432, 88.200], ["M9", 135.432, 90.000], ["M9", 135.432, 91.800], ["M9", 135.432, 93.600], ["M9", 135.432, 95.400], ["M9", 135.432, 97.200], ["M9", 135.432, 122.800], ["M9", 135.432, 124.600], ["M9", 135.432, 126.400], ["M9", 135.432, 128.200], ["M9", 135.432, 130.000], ["M9", 135.432, 131.800], ["M9", 135.432, 133.600], ["M9", 135.432, 135.400], ["M9", 135.432, 137.200], ["M9", 175.432, 2.951], ["M9", 175.432, 4.732], ["M9", 175.432, 6.513], ["M9", 175.432, 8.294], ["M9", 175.432, 10.075], ["M9", 175.432, 11.857], ["M9", 175.432, 13.638], ["M9", 175.432, 15.419], ["M9", 175.432, 17.200], ["M9", 175.432, 42.800], ["M9", 175.432, 44.600], ["M9", 175.432, 46.400], ["M9", 175.432, 48.200], ["M9", 175.432, 50.000], ["M9", 175.432, 51.800], ["M9", 175.432, 53.600], ["M9", 175.432, 55.400], ["M9", 175.432, 57.200], ["M9", 175.432, 82.800], ["M9", 175.432, 84.600], ["M9", 175.432, 86.400], ["M9", 175.432, 88.200], ["M9", 175.432, 90.000], ["M9", 175.432, 91.800], ["M9", 175.432, 93.600], ["M9", 175.432, 95.400], ["M9", 175.432, 97.200], ["M9", 175.432, 122.800], ["M9", 175.432, 124.600], ["M9", 175.432, 126.400], ["M9", 175.432, 128.200], ["M9", 175.432, 130.000], ["M9", 175.432, 131.800], ["M9", 175.432, 133.600], ["M9", 175.432, 135.400], ["M9", 175.432, 137.200], ["M9", 215.432, 2.951], ["M9", 215.432, 4.732], ["M9", 215.432, 6.513], ["M9", 215.432, 8.294], ["M9", 215.432, 10.075], ["M9", 215.432, 11.857], ["M9", 215.432, 13.638], ["M9", 215.432, 15.419], ["M9", 215.432, 17.200], ["M9", 215.432, 42.800], ["M9", 215.432, 44.600], ["M9", 215.432, 46.400], ["M9", 215.432, 48.200], ["M9", 215.432, 50.000], ["M9", 215.432, 51.800], ["M9", 215.432, 53.600], ["M9", 215.432, 55.400], ["M9", 215.432, 57.200], ["M9", 255.432, 2.951], ["M9", 255.432, 4.732], ["M9", 255.432, 6.513], ["M9", 255.432, 8.294], ["M9", 255.432, 10.075], ["M9", 255.432, 11.857], ["M9", 255.432, 13.638], ["M9", 255.432, 15.419], ["M9", 255.432, 17.200], ["M9", 255.432, 42.800], ["M9", 255.432, 44.600], ["M9", 255.432, 46.400], ["M9", 255.432, 48.200], ["M9", 255.432, 50.000], ["M9", 255.432, 51.800], ["M9", 255.432, 53.600], ["M9", 255.432, 55.400], ["M9", 255.432, 57.200], ["M9", 295.432, 2.951], ["M9", 295.432, 4.732], ["M9", 295.432, 6.513], ["M9", 295.432, 8.294], ["M9", 295.432, 10.075], ["M9", 295.432, 11.857], ["M9", 295.432, 13.638], ["M9", 295.432, 15.419], ["M9", 295.432, 17.200], ["M9", 295.432, 42.800], ["M9", 295.432, 44.600], ["M9", 295.432, 46.400], ["M9", 295.432, 48.200], ["M9", 295.432, 50.000], ["M9", 295.432, 51.800], ["M9", 295.432, 53.600], ["M9", 295.432, 55.400], ["M9", 295.432, 57.200], ["M9", 335.432, 2.951], ["M9", 335.432, 4.732], ["M9", 335.432, 6.513], ["M9", 335.432, 8.294], ["M9", 335.432, 10.075], ["M9", 335.432, 11.857], ["M9", 335.432, 13.638], ["M9", 335.432, 15.419], ["M9", 335.432, 17.200], ["M9", 335.432, 42.800], ["M9", 335.432, 44.600], ["M9", 335.432, 46.400], ["M9", 335.432, 48.200], ["M9", 335.432, 50.000], ["M9", 335.432, 51.800], ["M9", 335.432, 53.600], ["M9", 335.432, 55.400], ["M9", 335.432, 57.200], ["M9", 375.432, 2.951], ["M9", 375.432, 4.732], ["M9", 375.432, 6.513], ["M9", 375.432, 8.294], ["M9", 375.432, 10.075], ["M9", 375.432, 11.857], ["M9", 375.432, 13.638], ["M9", 375.432, 15.419], ["M9", 375.432, 17.200], ["M9", 375.432, 42.800], ["M9", 375.432, 44.600], ["M9", 375.432, 46.400], ["M9", 375.432, 48.200], ["M9", 375.432, 50.000], ["M9", 375.432, 51.800], ["M9", 375.432, 53.600], ["M9", 375.432, 55.400], ["M9", 375.432, 57.200], ["M9", 415.432, 2.951], ["M9", 415.432, 4.732], ["M9", 415.432, 6.513], ["M9", 415.432, 8.294], ["M9", 415.432, 10.075], ["M9", 415.432, 11.857], ["M9", 415.432, 13.638], ["M9", 415.432, 15.419], ["M9", 415.432, 17.200], ["M9", 415.432, 42.800], ["M9", 415.432, 44.600], ["M9", 415.432, 46.400], ["M9", 415.432, 48.200], ["M9", 415.432, 50.000], ["M9", 415.432, 51.800], ["M9", 415.432, 53.600], ["M9", 415.432, 55.400], ["M9", 415.432, 57.200], ["M9", 455.432, 2.951], ["M9", 455.432, 4.732], ["M9", 455.432, 6.513], ["M9", 455.432, 8.294], ["M9", 455.432, 10.075], ["M9", 455.432, 11.857], ["M9", 455.432, 13.638], ["M9", 455.432, 15.419], ["M9", 455.432, 17.200], ["M9", 455.432, 42.800], ["M9", 455.432, 44.600], ["M9", 455.432, 46.400], ["M9", 455.432, 48.200], ["M9", 455.432, 50.000], ["M9", 455.432, 51.800], ["M9", 455.432, 53.600], ["M9", 455.432, 55.400], ["M9", 455.432, 57.200], ["M9", 495.432, 2.951], ["M9", 495.432, 4.732], ["M9", 495.432, 6.513], ["M9", 495.432, 8.294], ["M9", 495.432, 10.075], ["M9", 495.432, 11.857], ["M9", 495.432, 13.638], ["M9", 495.432, 15.419], ["M9", 495.432, 17.200], ["M9", 495.432, 42.800], ["M9", 495.432, 44.600], ["M9", 495.432, 46.400], ["M9", 495.432, 48.200], ["M9", 495.432, 50.000], ["M9", 495.432, 51.800], ["M9", 495.432, 53.600], ["M9", 495.432, 55.400], ["M9", 495.432, 57.200], ["M9", 535.432, 2.951], ["M9", 535.432, 4.732], ["M9", 535.432, 6.513], ["M9", 535.432, 8.294], ["M9", 535.432, 10.075], ["M9", 535.432, 11.857], ["M9", 535.432, 13.638], ["M9", 535.432, 15.419], ["M9", 535.432, 17.200], ["M9", 535.432, 42.800], ["M9", 535.432, 44.600], ["M9", 535.432, 46.400], ["M9", 535.432, 48.200], ["M9", 535.432, 50.000], ["M9", 535.432, 51.800], ["M9", 535.432, 53.600], ["M9", 535.432, 55.400], ["M9", 535.432, 57.200], ["M9", 575.432, 2.951], ["M9", 575.432, 4.732], ["M9", 575.432, 6.513], ["M9", 575.432, 8.294], ["M9", 575.432, 10.075], ["M9", 575.432, 11.857], ["M9", 575.432, 13.638], ["M9", 575.432, 15.419], ["M9", 575.432, 17.200], ["M9", 575.432, 42.800], ["M9", 575.432, 44.600], ["M9", 575.432, 46.400], ["M9", 575.432, 48.200], ["M9", 575.432, 50.000], ["M9", 575.432, 51.800], ["M9", 575.432, 53.600], ["M9", 575.432, 55.400], ["M9", 575.432, 57.200], ["M9", 615.432, 2.951], ["M9", 615.432, 4.732], ["M9", 615.432, 6.513], ["M9", 615.432, 8.294], ["M9", 615.432, 10.075], ["M9", 615.432, 11.857], ["M9", 615.432, 13.638], ["M9", 615.432, 15.419], ["M9", 615.432, 17.200], ["M9", 615.432, 42.800], ["M9", 615.432, 44.600], ["M9", 615.432, 46.400], ["M9", 615.432, 48.200], ["M9", 615.432, 50.000], ["M9", 615.432, 51.800], ["M9", 615.432, 53.600], ["M9", 615.432, 55.400], ["M9", 615.432, 57.200], ["M9", 655.432, 2.951], ["M9", 655.432, 4.732], ["M9", 655.432, 6.513], ["M9", 655.432, 8.294], ["M9", 655.432, 10.075], ["M9", 655.432, 11.857], ["M9", 655.432, 13.638], ["M9", 655.432, 15.419], ["M9", 655.432, 17.200], ["M9", 655.432, 42.800], ["M9", 655.432, 44.600], ["M9", 655.432, 46.400], ["M9", 655.432, 48.200], ["M9", 655.432, 50.000], ["M9", 655.432, 51.800], ["M9", 655.432, 53.600], ["M9", 655.432, 55.400], ["M9", 655.432, 57.200], ["M9", 695.432, 2.951], ["M9", 695.432, 4.732], ["M9", 695.432, 6.513], ["M9", 695.432, 8.294], ["M9", 695.432, 10.075], ["M9", 695.432, 11.857], ["M9", 695.432, 13.638], ["M9", 695.432, 15.419], ["M9", 695.432, 17.200], ["M9", 695.432, 42.800], ["M9", 695.432, 44.600], ["M9", 695.432, 46.400], ["M9", 695.432, 48.200], ["M9", 695.432, 50.000], ["M9", 695.432, 51.800], ["M9", 695.432, 53.600], ["M9", 695.432, 55.400], ["M9", 695.432, 57.200]]
-sources.VSS = [["M9", 25.432, 22.800], ["M9", 25.432, 24.600], ["M9", 25.432, 26.400], ["M9", 25.432, 28.200], ["M9", 25.432, 30.000], ["M9", 25.432, 31.800], ["M9", 25.432, 33.600], ["M9", 25.432, 35.400], ["M9", 25.432, 37.200], ["M9", 25.432, 62.800], ["M9", 25.432, 64.600], ["M9", 25.432, 66.400], ["M9", 25.432, 68.200], ["M9", 25.432, 70.000], ["M9", 25.432, 71.800], ["M9", 25.432, 73.600], ["M9", 25.432, 75.400], ["M9", 25.432, 77.200], ["M9", 25.432, 102.800], ["M9", 25.432, 104.600], ["M9", 25.432, 106.400], ["M9", 25.432, 108.200], ["M9", 25.432, 110.000], ["M9", 25.432, 111.800], ["M9", 25.432, 113.600], ["M9", 25.432, 115.400], ["M9", 25.432, 117.200], ["M9", 25.432, 142.800], ["M9", 25.432, 144.600], ["M9", 25.432, 146.400], ["M9", 25.432, 148.200], ["M9", 25.432, 150.000], ["M9", 25.432, 151.800], ["M9", 25.432, 153.600], ["M9", 25.432, 155.400], ["M9", 25.432, 157.200], ["M9", 65.432, 22.800], ["M9", 65.432, 24.600], ["M9", 65.432, 26.400], ["M9", 65.432, 28.200], ["M9", 65.432, 30.000], ["M9", 65.432, 31.800], ["M9", 65.432, 33.600], ["M9", 65.432, 35.400], ["M9", 65.432, 37.200], ["M9", 65.432, 62.800], ["M9", 65.432, 64.600], ["M9", 65.432, 66.400], ["M9", 65.432, 68.200], ["M9", 65.432, 70.000], ["M9", 65.432, 71.800], ["M9", 65.432, 73.600], ["M9", 65.432, 75.400], ["M9", 65.432, 77.200], ["M9", 65.432, 102.800], ["M9", 65.432, 104.600], ["M9", 65.432, 106.400], ["M9", 65.432, 108.200], ["M9", 65.432, 110.000], ["M9", 65.432, 111.800], ["M9", 65.432, 113.600], ["M9", 65.432, 115.400], ["M9", 65.432, 117.200], ["M9", 65.432, 142.800], ["M9", 65.432, 144.600], ["M9", 65.432, 146.400], ["M9", 65.432, 148.200], ["M9", 65.432, 150.000], ["M9", 65.432, 151.800], ["M9", 65.432, 153.600], ["M9", 65.432, 155.400], ["M9", 65.432, 157.200], ["M9", 105.432, 22.800], ["M9", 105.432, 24.600], ["M9", 105.432, 26.400], ["M9", 105.432, 28.200], ["M9", 105.432, 30.000], ["M9", 105.432, 31.800], ["M9", 105.432, 33.600], ["M9", 105.432, 35.400], ["M9", 105.432, 37.200], ["M9", 105.432, 62.800], ["M9", 105.432, 64.600], ["M9", 105.432, 66.400], ["M9", 105.432, 68.200], ["M9", 105.432, 70.000], ["M9", 105.432, 71.800], ["M9", 105.432, 73.600], ["M9", 105.432, 75.400], ["M9", 105.432, 77.200], ["M9", 105.432, 102.800], ["M9", 105.432, 104.600], ["M9", 105.432, 106.400], ["M9", 105.432, 108.200], ["M9", 105.432, 110.000], ["M9", 105.432, 111.800], ["M9", 105.432, 113.600], ["M9", 105.432, 115.400], ["M9", 105.432, 117.200], ["M9", 105.432, 142.800], ["M9", 105.432, 144.600], ["M9", 105.432, 146.400], ["M9", 105.432, 148.200], ["M9", 105.432, 150.000], ["M9", 105.432, 151.800], ["M9", 105.432, 153.600], ["M9", 105.432, 155.400], ["M9", 105.432, 157.200], ["M9", 145.432, 22.800], ["M9", 145.432, 24.600], ["M9", 145.432, 26.400], ["M9", 145.432, 28.200], ["M9", 145.432, 30.000], ["M9", 145.432, 31.800], ["M9", 145.432, 33.600], ["M9", 145.432, 35.400], ["M9", 145.432, 37.200], ["M9", 145.432, 62.800], ["M9", 145.432, 64.600], ["M9", 145.432, 66.400], ["M9", 145.432, 68.200], ["M9", 145.432, 70.000], ["M9", 145.432, 71.800], ["M9", 145.432, 73.600], ["M9", 145.432, 75.400], ["M9", 145.432, 77.200], ["M9", 145.432, 102.800], ["M9", 145.432, 104.600], ["M9", 145.432, 106.400], ["M9", 145.432, 108.200], ["M9", 145.432, 110.000], ["M9", 145.432, 111.800], ["M9", 145.432, 113.600], ["M9", 145.432, 115.400], ["M9", 145.432, 117.200], ["M9", 145.432, 142.800], ["M9", 145.432, 144.600], ["M9", 145.432, 146.400], ["M9", 145.432, 148.200], ["M9", 145.432, 150.000], ["M9", 145.432, 151.800], ["M9", 145.432, 153.600], ["M9", 145.432, 155.400], ["M9", 145.432, 157.200], ["M9", 185.432, 22.800], ["M9", 185.432, 24.600], ["M9", 185.432, 26.400], ["M9", 185.432, 28.200], ["M9", 185.432, 30.000], ["M9", 185.432, 31.800], ["M9", 185.432, 33.600], ["M9", 185.432, 35.400], ["M9", 185.432, 37.200], ["M9", 185.432, 62.800], ["M9", 185.432, 64.600], ["M9", 185.432, 66.400], ["M9", 185.432, 68.200], ["M9", 185.432, 70.000], ["M9", 185.432, 71.800], ["M9", 185.432, 73.600], ["M9", 185.432, 75.400], ["M9", 185.432, 77.200], ["M9", 185.432, 102.800], ["M9", 185.432, 104.600], ["M9", 185.432, 106.400], ["M9", 185.432, 108.200], ["M9", 185.432, 110.000], ["M9", 185.432, 111.800], ["M9", 185.432, 113.600], ["M9", 185.432, 115.400], ["M9", 185.432, 117.200], ["M9", 185.432, 142.800], ["M9", 185.432, 144.600], ["M9", 185.432, 146.400], ["M9", 185.432, 148.200], ["M9", 185.432, 150.000], ["M9", 185.432, 151.800], ["M9", 185.432, 153.600], ["M9", 185.432, 155.400], ["M9", 185.432, 157.200], ["M9", 225.432, 22.800], ["M9", 225.432, 24.600], ["M9", 225.432, 26.400], ["M9", 225.432, 28.200], ["M9", 225.432, 30.000], ["M9", 225.432, 31.800], ["M9", 225.432, 33.600], ["M9", 225.432, 35.400], ["M9", 225.432, 37.200], ["M9", 225.432, 62.800], ["M9", 225.432, 64.520], ["M9", 225.432, 66.240], ["M9", 265.432, 22.800], ["M9", 265.432, 24.600], ["M9", 265.432, 26.400], ["M9", 265.432, 28.200], ["M9", 265.432, 30.000], ["M9", 265.432, 31.800], ["M9", 265.432, 33.600], ["M9", 265.432, 35.400], ["M9", 265.432, 37.200], ["M9", 265.432, 62.800], ["M9", 265.432, 64.520], ["M9", 265.432, 66.240], ["M9", 305.432, 22.800], ["M9", 305.432, 24.600], ["M9", 305.432, 26.400], ["M9", 305.432, 28.200], ["M9", 305.432, 30.000], ["M9", 305.432, 31.800], ["M9", 305.432, 33.600], ["M9", 305.432, 35.400], ["M9", 305.432, 37.200], ["M9", 305.432, 62.800], ["M9", 305.432, 64.520], ["M9", 305.432, 66.240], ["M9", 345.432, 22.800], ["M9", 345.432, 24.600], ["M9", 345.432, 26.400], ["M9", 345.432, 28.200], ["M9", 345.432, 30.000], ["M9", 345.432, 31.800], ["M9", 345.432, 33.600], ["M9", 345.432, 35.400], ["M9", 345.432, 37.200], ["M9", 345.432, 62.800], ["M9", 345.432, 64.520], ["M9", 345.432, 66.240], ["M9", 385.432, 22.800], ["M9", 385.432, 24.600], ["M9", 385.432, 26.400], ["M9", 385.432, 28.200], ["M9", 385.432, 30.000], ["M9", 385.432, 31.800], ["M9", 385.432, 33.600], ["M9", 385.432, 35.400], ["M9", 385.432, 37.200], ["M9", 385.432, 62.800], ["M9", 385.432, 64.520], ["M9", 385.432, 66.240], ["M9", 425.432, 22.800], ["M9", 425.432, 24.600], ["M9", 425.432, 26.400], ["M9", 425.432, 28.200], ["M9", 425.432, 30.000], ["M9", 425.432, 31.800], ["M9", 425.432, 33.600], ["M9", 425.432, 35.400], ["M9", 425.432, 37.200], ["M9", 425.432, 62.800], ["M9", 425.432, 64.520], ["M9", 425.432, 66.240], ["M9", 465.432, 22.800], ["M9", 465.432, 24.600], ["M9", 465.432, 26.400], ["M9", 465.432, 28.200], ["M9", 465.432, 30.000], ["M9", 465.432, 31.800], ["M9", 465.432, 33.600], ["M9", 465.432, 35.400], ["M9", 465.432, 37.200], ["M9", 465.432, 62.800], ["M9", 465.432, 64.520], ["M9", 465.432, 66.240], ["M9", 505.432, 22.800], ["M9", 505.432, 24.600], ["M9", 505.432, 26.400], ["M9", 505.432, 28.200], ["M9", 505.432, 30.000], ["M9", 505.432, 31.800], ["M9", 505.432, 33.600], ["M9", 505.432, 35.400], ["M9", 505.432, 37.200], ["M9", 505.432, 62.800], ["M9", 505.432, 64.520], ["M9", 505.432, 66.240], ["M9", 545.432, 22.800], ["M9", 545.432, 24.600], ["M9", 545.432, 26.400], ["M9", 545.432, 28.200], ["M9", 545.432, 30.000], ["M9", 545.432, 31.800], ["M9", 545.432, 33.600], ["M9", 545.432, 35.400], ["M9", 545.432, 37.200], ["M9", 545.432, 62.800], ["M9", 545.432, 64.520], ["M9", 545.432, 66.240], ["M9", 585.432, 22.800], ["M9", 585.432, 24.600], ["M9", 585.432, 26.400], ["M9", 585.432, 28.200], ["M9", 585.432, 30.000], ["M9", 585.432, 31.800], ["M9", 585.432, 33.600], ["M9", 585.432, 35.400], ["M9", 585.432, 37.200], ["M9", 585.432, 62.800], ["M9", 585.432, 64.520], ["M9", 585.432, 66.240], ["M9", 625.432, 22.800], ["M9", 625.432, 24.600], ["M9", 625.432, 26.400], ["M9", 625.432, 28.200], ["M9", 625.432, 30.000], ["M9", 625.432, 31.800], ["M9", 625.432, 33.600], ["M9", 625.432, 35.400], ["M9", 625.432, 37.200], ["M9", 625.432, 62.800], ["M9", 625.432, 64.520], ["M9", 625.432, 66.240], ["M9", 665.432, 22.800], ["M9", 665.432, 24.600], ["M9", 665.432, 26.400], ["M9", 665.432, 28.200], ["M9", 665.432, 30.000], ["M9", 665.432, 31.800], ["M9", 665.432, 33.600], ["M9", 665.432, 35.400], ["M9", 665.432, 37.200], ["M9", 665.432, 62.800], ["M9", 665.432, 64.520], ["M9", 665.432, 66.240]]
+sources.VDD = [["M9", 10.000, 3.151], ["M9", 10.000, 5.129], ["M9", 10.000, 7.108], ["M9", 10.000, 9.086], ["M9", 10.000, 11.065], ["M9", 10.000, 13.043], ["M9", 10.000, 15.022], ["M9", 10.000, 17.000], ["M9", 10.000, 43.000], ["M9", 10.000, 45.000], ["M9", 10.000, 47.000], ["M9", 10.000, 49.000], ["M9", 10.000, 51.000], ["M9", 10.000, 53.000], ["M9", 10.000, 55.000], ["M9", 10.000, 57.000], ["M9", 10.000, 83.000], ["M9", 10.000, 85.000], ["M9", 10.000, 87.000], ["M9", 10.000, 89.000], ["M9", 10.000, 91.000], ["M9", 10.000, 93.000], ["M9", 10.000, 95.000], ["M9", 10.000, 97.000], ["M9", 10.000, 123.000], ["M9", 10.000, 125.000], ["M9", 10.000, 127.000], ["M9", 10.000, 129.000], ["M9", 10.000, 131.000], ["M9", 10.000, 133.000], ["M9", 10.000, 135.000], ["M9", 10.000, 137.000], ["M9", 50.000, 3.151], ["M9", 50.000, 5.129], ["M9", 50.000, 7.108], ["M9", 50.000, 9.086], ["M9", 50.000, 11.065], ["M9", 50.000, 13.043], ["M9", 50.000, 15.022], ["M9", 50.000, 17.000], ["M9", 50.000, 43.000], ["M9", 50.000, 45.000], ["M9", 50.000, 47.000], ["M9", 50.000, 49.000], ["M9", 50.000, 51.000], ["M9", 50.000, 53.000], ["M9", 50.000, 55.000], ["M9", 50.000, 57.000], ["M9", 50.000, 83.000], ["M9", 50.000, 85.000], ["M9", 50.000, 87.000], ["M9", 50.000, 89.000], ["M9", 50.000, 91.000], ["M9", 50.000, 93.000], ["M9", 50.000, 95.000], ["M9", 50.000, 97.000], ["M9", 50.000, 123.000], ["M9", 50.000, 125.000], ["M9", 50.000, 127.000], ["M9", 50.000, 129.000], ["M9", 50.000, 131.000], ["M9", 50.000, 133.000], ["M9", 50.000, 135.000], ["M9", 50.000, 137.000], ["M9", 90.000, 3.151], ["M9", 90.000, 5.129], ["M9", 90.000, 7.108], ["M9", 90.000, 9.086], ["M9", 90.000, 11.065], ["M9", 90.000, 13.043], ["M9", 90.000, 15.022], ["M9", 90.000, 17.000], ["M9", 90.000, 43.000], ["M9", 90.000, 45.000], ["M9", 90.000, 47.000], ["M9", 90.000, 49.000], ["M9", 90.000, 51.000], ["M9", 90.000, 53.000], ["M9", 90.000, 55.000], ["M9", 90.000, 57.000], ["M9", 90.000, 83.000], ["M9", 90.000, 85.000], ["M9", 90.000, 87.000], ["M9", 90.000, 89.000], ["M9", 90.000, 91.000], ["M9", 90.000, 93.000], ["M9", 90.000, 95.000], ["M9", 90.000, 97.000], ["M9", 90.000, 123.000], ["M9", 90.000, 125.000], ["M9", 90.000, 127.000], ["M9", 90.000, 129.000], ["M9", 90.000, 131.000], ["M9", 90.000, 133.000], ["M9", 90.000, 135.000], ["M9", 90.000, 137.000], ["M9", 130.000, 3.151], ["M9", 130.000, 5.129], ["M9", 130.000, 7.108], ["M9", 130.000, 9.086], ["M9", 130.000, 11.065], ["M9", 130.000, 13.043], ["M9", 130.000, 15.022], ["M9", 130.000, 17.000], ["M9", 130.000, 43.000], ["M9", 130.000, 45.000], ["M9", 130.000, 47.000], ["M9", 130.000, 49.000], ["M9", 130.000, 51.000], ["M9", 130.000, 53.000], ["M9", 130.000, 55.000], ["M9", 130.000, 57.000], ["M9", 130.000, 83.000], ["M9", 130.000, 85.000], ["M9", 130.000, 87.000], ["M9", 130.000, 89.000], ["M9", 130.000, 91.000], ["M9", 130.000, 93.000], ["M9", 130.000, 95.000], ["M9", 130.000, 97.000], ["M9", 130.000, 123.000], ["M9", 130.000, 125.000], ["M9", 130.000, 127.000], ["M9", 130.000, 129.000], ["M9", 130.000, 131.000], ["M9", 130.000, 133.000], ["M9", 130.000, 135.000], ["M9", 130.000, 137.000], ["M9", 170.000, 3.151], ["M9", 170.000, 5.129], ["M9", 170.000, 7.108], ["M9", 170.000, 9.086], ["M9", 170.000, 11.065], ["M9", 170.000, 13.043], ["M9", 170.000, 15.022], ["M9", 170.000, 17.000], ["M9", 170.000, 43.000], ["M9", 170.000, 45.000], ["M9", 170.000, 47.000], ["M9", 170.000, 49.000], ["M9", 170.000, 51.000], ["M9", 170.000, 53.000], ["M9", 170.000, 55.000], ["M9", 170.000, 57.000], ["M9", 170.000, 83.000], ["M9", 170.000, 85.000], ["M9", 170.000, 87.000], ["M9", 170.000, 89.000], ["M9", 170.000, 91.000], ["M9", 170.000, 93.000], ["M9", 170.000, 95.000], ["M9", 170.000, 97.000], ["M9", 170.000, 123.000], ["M9", 170.000, 125.000], ["M9", 170.000, 127.000], ["M9", 170.000, 129.000], ["M9", 170.000, 131.000], ["M9", 170.000, 133.000], ["M9", 170.000, 135.000], ["M9", 170.000, 137.000], ["M9", 210.000, 3.151], ["M9", 210.000, 5.129], ["M9", 210.000, 7.108], ["M9", 210.000, 9.086], ["M9", 210.000, 11.065], ["M9", 210.000, 13.043], ["M9", 210.000, 15.022], ["M9", 210.000, 17.000], ["M9", 210.000, 43.000], ["M9", 210.000, 45.000], ["M9", 210.000, 47.000], ["M9", 210.000, 49.000], ["M9", 210.000, 51.000], ["M9", 210.000, 53.000], ["M9", 210.000, 55.000], ["M9", 210.000, 57.000], ["M9", 250.000, 3.151], ["M9", 250.000, 5.129], ["M9", 250.000, 7.108], ["M9", 250.000, 9.086], ["M9", 250.000, 11.065], ["M9", 250.000, 13.043], ["M9", 250.000, 15.022], ["M9", 250.000, 17.000], ["M9", 250.000, 43.000], ["M9", 250.000, 45.000], ["M9", 250.000, 47.000], ["M9", 250.000, 49.000], ["M9", 250.000, 51.000], ["M9", 250.000, 53.000], ["M9", 250.000, 55.000], ["M9", 250.000, 57.000], ["M9", 290.000, 3.151], ["M9", 290.000, 5.129], ["M9", 290.000, 7.108], ["M9", 290.000, 9.086], ["M9", 290.000, 11.065], ["M9", 290.000, 13.043], ["M9", 290.000, 15.022], ["M9", 290.000, 17.000], ["M9", 290.000, 43.000], ["M9", 290.000, 45.000], ["M9", 290.000, 47.000], ["M9", 290.000, 49.000], ["M9", 290.000, 51.000], ["M9", 290.000, 53.000], ["M9", 290.000, 55.000], ["M9", 290.000, 57.000], ["M9", 330.000, 3.151], ["M9", 330.000, 5.129], ["M9", 330.000, 7.108], ["M9", 330.000, 9.086], ["M9", 330.000, 11.065], ["M9", 330.000, 13.043], ["M9", 330.000, 15.022], ["M9", 330.000, 17.000], ["M9", 330.000, 43.000], ["M9", 330.000, 45.000], ["M9", 330.000, 47.000], ["M9", 330.000, 49.000], ["M9", 330.000, 51.000], ["M9", 330.000, 53.000], ["M9", 330.000, 55.000], ["M9", 330.000, 57.000], ["M9", 370.000, 3.151], ["M9", 370.000, 5.129], ["M9", 370.000, 7.108], ["M9", 370.000, 9.086], ["M9", 370.000, 11.065], ["M9", 370.000, 13.043], ["M9", 370.000, 15.022], ["M9", 370.000, 17.000], ["M9", 370.000, 43.000], ["M9", 370.000, 45.000], ["M9", 370.000, 47.000], ["M9", 370.000, 49.000], ["M9", 370.000, 51.000], ["M9", 370.000, 53.000], ["M9", 370.000, 55.000], ["M9", 370.000, 57.000], ["M9", 410.000, 3.151], ["M9", 410.000, 5.129], ["M9", 410.000, 7.108], ["M9", 410.000, 9.086], ["M9", 410.000, 11.065], ["M9", 410.000, 13.043], ["M9", 410.000, 15.022], ["M9", 410.000, 17.000], ["M9", 410.000, 43.000], ["M9", 410.000, 45.000], ["M9", 410.000, 47.000], ["M9", 410.000, 49.000], ["M9", 410.000, 51.000], ["M9", 410.000, 53.000], ["M9", 410.000, 55.000], ["M9", 410.000, 57.000], ["M9", 450.000, 3.151], ["M9", 450.000, 5.129], ["M9", 450.000, 7.108], ["M9", 450.000, 9.086], ["M9", 450.000, 11.065], ["M9", 450.000, 13.043], ["M9", 450.000, 15.022], ["M9", 450.000, 17.000], ["M9", 450.000, 43.000], ["M9", 450.000, 45.000], ["M9", 450.000, 47.000], ["M9", 450.000, 49.000], ["M9", 450.000, 51.000], ["M9", 450.000, 53.000], ["M9", 450.000, 55.000], ["M9", 450.000, 57.000], ["M9", 490.000, 3.151], ["M9", 490.000, 5.129], ["M9", 490.000, 7.108], ["M9", 490.000, 9.086], ["M9", 490.000, 11.065], ["M9", 490.000, 13.043], ["M9", 490.000, 15.022], ["M9", 490.000, 17.000], ["M9", 490.000, 43.000], ["M9", 490.000, 45.000], ["M9", 490.000, 47.000], ["M9", 490.000, 49.000], ["M9", 490.000, 51.000], ["M9", 490.000, 53.000], ["M9", 490.000, 55.000], ["M9", 490.000, 57.000], ["M9", 530.000, 3.151], ["M9", 530.000, 5.129], ["M9", 530.000, 7.108], ["M9", 530.000, 9.086], ["M9", 530.000, 11.065], ["M9", 530.000, 13.043], ["M9", 530.000, 15.022], ["M9", 530.000, 17.000], ["M9", 530.000, 43.000], ["M9", 530.000, 45.000], ["M9", 530.000, 47.000], ["M9", 530.000, 49.000], ["M9", 530.000, 51.000], ["M9", 530.000, 53.000], ["M9", 530.000, 55.000], ["M9", 530.000, 57.000], ["M9", 570.000, 3.151], ["M9", 570.000, 5.129], ["M9", 570.000, 7.108], ["M9", 570.000, 9.086], ["M9", 570.000, 11.065], ["M9", 570.000, 13.043], ["M9", 570.000, 15.022], ["M9", 570.000, 17.000], ["M9", 570.000, 43.000], ["M9", 570.000, 45.000], ["M9", 570.000, 47.000], ["M9", 570.000, 49.000], ["M9", 570.000, 51.000], ["M9", 570.000, 53.000], ["M9", 570.000, 55.000], ["M9", 570.000, 57.000], ["M9", 610.000, 3.151], ["M9", 610.000, 5.129], ["M9", 610.000, 7.108], ["M9", 610.000, 9.086], ["M9", 610.000, 11.065], ["M9", 610.000, 13.043], ["M9", 610.000, 15.022], ["M9", 610.000, 17.000], ["M9", 610.000, 43.000], ["M9", 610.000, 45.000], ["M9", 610.000, 47.000], ["M9", 610.000, 49.000], ["M9", 610.000, 51.000], ["M9", 610.000, 53.000], ["M9", 610.000, 55.000], ["M9", 610.000, 57.000], ["M9", 650.000, 3.151], ["M9", 650.000, 5.129], ["M9", 650.000, 7.108], ["M9", 650.000, 9.086], ["M9", 650.000, 11.065], ["M9", 650.000, 13.043], ["M9", 650.000, 15.022], ["M9", 650.000, 17.000], ["M9", 650.000, 43.000], ["M9", 650.000, 45.000], ["M9", 650.000, 47.000], ["M9", 650.000, 49.000], ["M9", 650.000, 51.000], ["M9", 650.000, 53.000], ["M9", 650.000, 55.000], ["M9", 650.000, 57.000], ["M9", 690.000, 3.151], ["M9", 690.000, 5.129], ["M9", 690.000, 7.108], ["M9", 690.000, 9.086], ["M9", 690.000, 11.065], ["M9", 690.000, 13.043], ["M9", 690.000, 15.022], ["M9", 690.000, 17.000], ["M9", 690.000, 43.000], ["M9", 690.000, 45.000], ["M9", 690.000, 47.000], ["M9", 690.000, 49.000], ["M9", 690.000, 51.000], ["M9", 690.000, 53.000], ["M9", 690.000, 55.000], ["M9", 690.000, 57.000]]
+sources.VSS = [["M9", 30.000, 23.000], ["M9", 30.000, 25.000], ["M9", 30.000, 27.000], ["M9", 30.000, 29.000], ["M9", 30.000, 31.000], ["M9", 30.000, 33.000], ["M9", 30.000, 35.000], ["M9", 30.000, 37.000], ["M9", 30.000, 63.000], ["M9", 30.000, 65.000], ["M9", 30.000, 67.000], ["M9", 30.000, 69.000], ["M9", 30.000, 71.000], ["M9", 30.000, 73.000], ["M9", 30.000, 75.000], ["M9", 30.000, 77.000], ["M9", 30.000, 103.000], ["M9", 30.000, 105.000], ["M9", 30.000, 107.000], ["M9", 30.000, 109.000], ["M9", 30.000, 111.000], ["M9", 30.000, 113.000], ["M9", 30.000, 115.000], ["M9", 30.000, 117.000], ["M9", 30.000, 143.000], ["M9", 30.000, 145.000], ["M9", 30.000, 147.000], ["M9", 30.000, 149.000], ["M9", 30.000, 151.000], ["M9", 30.000, 153.000], ["M9", 30.000, 155.000], ["M9", 30.000, 157.000], ["M9", 70.000, 23.000], ["M9", 70.000, 25.000], ["M9", 70.000, 27.000], ["M9", 70.000, 29.000], ["M9", 70.000, 31.000], ["M9", 70.000, 33.000], ["M9", 70.000, 35.000], ["M9", 70.000, 37.000], ["M9", 70.000, 63.000], ["M9", 70.000, 65.000], ["M9", 70.000, 67.000], ["M9", 70.000, 69.000], ["M9", 70.000, 71.000], ["M9", 70.000, 73.000], ["M9", 70.000, 75.000], ["M9", 70.000, 77.000], ["M9", 70.000, 103.000], ["M9", 70.000, 105.000], ["M9", 70.000, 107.000], ["M9", 70.000, 109.000], ["M9", 70.000, 111.000], ["M9", 70.000, 113.000], ["M9", 70.000, 115.000], ["M9", 70.000, 117.000], ["M9", 70.000, 143.000], ["M9", 70.000, 145.000], ["M9", 70.000, 147.000], ["M9", 70.000, 149.000], ["M9", 70.000, 151.000], ["M9", 70.000, 153.000], ["M9", 70.000, 155.000], ["M9", 70.000, 157.000], ["M9", 110.000, 23.000], ["M9", 110.000, 25.000], ["M9", 110.000, 27.000], ["M9", 110.000, 29.000], ["M9", 110.000, 31.000], ["M9", 110.000, 33.000], ["M9", 110.000, 35.000], ["M9", 110.000, 37.000], ["M9", 110.000, 63.000], ["M9", 110.000, 65.000], ["M9", 110.000, 67.000], ["M9", 110.000, 69.000], ["M9", 110.000, 71.000], ["M9", 110.000, 73.000], ["M9", 110.000, 75.000], ["M9", 110.000, 77.000], ["M9", 110.000, 103.000], ["M9", 110.000, 105.000], ["M9", 110.000, 107.000], ["M9", 110.000, 109.000], ["M9", 110.000, 111.000], ["M9", 110.000, 113.000], ["M9", 110.000, 115.000], ["M9", 110.000, 117.000], ["M9", 110.000, 143.000], ["M9", 110.000, 145.000], ["M9", 110.000, 147.000], ["M9", 110.000, 149.000], ["M9", 110.000, 151.000], ["M9", 110.000, 153.000], ["M9", 110.000, 155.000], ["M9", 110.000, 157.000], ["M9", 150.000, 23.000], ["M9", 150.000, 25.000], ["M9", 150.000, 27.000], ["M9", 150.000, 29.000], ["M9", 150.000, 31.000], ["M9", 150.000, 33.000], ["M9", 150.000, 35.000], ["M9", 150.000, 37.000], ["M9", 150.000, 63.000], ["M9", 150.000, 65.000], ["M9", 150.000, 67.000], ["M9", 150.000, 69.000], ["M9", 150.000, 71.000], ["M9", 150.000, 73.000], ["M9", 150.000, 75.000], ["M9", 150.000, 77.000], ["M9", 150.000, 103.000], ["M9", 150.000, 105.000], ["M9", 150.000, 107.000], ["M9", 150.000, 109.000], ["M9", 150.000, 111.000], ["M9", 150.000, 113.000], ["M9", 150.000, 115.000], ["M9", 150.000, 117.000], ["M9", 150.000, 143.000], ["M9", 150.000, 145.000], ["M9", 150.000, 147.000], ["M9", 150.000, 149.000], ["M9", 150.000, 151.000], ["M9", 150.000, 153.000], ["M9", 150.000, 155.000], ["M9", 150.000, 157.000], ["M9", 190.000, 23.000], ["M9", 190.000, 25.000], ["M9", 190.000, 27.000], ["M9", 190.000, 29.000], ["M9", 190.000, 31.000], ["M9", 190.000, 33.000], ["M9", 190.000, 35.000], ["M9", 190.000, 37.000], ["M9", 190.000, 63.000], ["M9", 190.000, 65.000], ["M9", 190.000, 67.000], ["M9", 190.000, 69.000], ["M9", 190.000, 71.000], ["M9", 190.000, 73.000], ["M9", 190.000, 75.000], ["M9", 190.000, 77.000], ["M9", 190.000, 103.000], ["M9", 190.000, 105.000], ["M9", 190.000, 107.000], ["M9", 190.000, 109.000], ["M9", 190.000, 111.000], ["M9", 190.000, 113.000], ["M9", 190.000, 115.000], ["M9", 190.000, 117.000], ["M9", 190.000, 143.000], ["M9", 190.000, 145.000], ["M9", 190.000, 147.000], ["M9", 190.000, 149.000], ["M9", 190.000, 151.000], ["M9", 190.000, 153.000], ["M9", 190.000, 155.000], ["M9", 190.000, 157.000], ["M9", 230.000, 23.000], ["M9", 230.000, 25.000], ["M9", 230.000, 27.000], ["M9", 230.000, 29.000], ["M9", 230.000, 31.000], ["M9", 230.000, 33.000], ["M9", 230.000, 35.000], ["M9", 230.000, 37.000], ["M9", 230.000, 63.000], ["M9", 230.000, 64.520], ["M9", 230.000, 66.040], ["M9", 270.000, 23.000], ["M9", 270.000, 25.000], ["M9", 270.000, 27.000], ["M9", 270.000, 29.000], ["M9", 270.000, 31.000], ["M9", 270.000, 33.000], ["M9", 270.000, 35.000], ["M9", 270.000, 37.000], ["M9", 270.000, 63.000], ["M9", 270.000, 64.520], ["M9", 270.000, 66.040], ["M9", 310.000, 23.000], ["M9", 310.000, 25.000], ["M9", 310.000, 27.000], ["M9", 310.000, 29.000], ["M9", 310.000, 31.000], ["M9", 310.000, 33.000], ["M9", 310.000, 35.000], ["M9", 310.000, 37.000], ["M9", 310.000, 63.000], ["M9", 310.000, 64.520], ["M9", 310.000, 66.040], ["M9", 350.000, 23.000], ["M9", 350.000, 25.000], ["M9", 350.000, 27.000], ["M9", 350.000, 29.000], ["M9", 350.000, 31.000], ["M9", 350.000, 33.000], ["M9", 350.000, 35.000], ["M9", 350.000, 37.000], ["M9", 350.000, 63.000], ["M9", 350.000, 64.520], ["M9", 350.000, 66.040], ["M9", 390.000, 23.000], ["M9", 390.000, 25.000], ["M9", 390.000, 27.000], ["M9", 390.000, 29.000], ["M9", 390.000, 31.000], ["M9", 390.000, 33.000], ["M9", 390.000, 35.000], ["M9", 390.000, 37.000], ["M9", 390.000, 63.000], ["M9", 390.000, 64.520], ["M9", 390.000, 66.040], ["M9", 430.000, 23.000], ["M9", 430.000, 25.000], ["M9", 430.000, 27.000], ["M9", 430.000, 29.000], ["M9", 430.000, 31.000], ["M9", 430.000, 33.000], ["M9", 430.000, 35.000], ["M9", 430.000, 37.000], ["M9", 430.000, 63.000], ["M9", 430.000, 64.520], ["M9", 430.000, 66.040], ["M9", 470.000, 23.000], ["M9", 470.000, 25.000], ["M9", 470.000, 27.000], ["M9", 470.000, 29.000], ["M9", 470.000, 31.000], ["M9", 470.000, 33.000], ["M9", 470.000, 35.000], ["M9", 470.000, 37.000], ["M9", 470.000, 63.000], ["M9", 470.000, 64.520], ["M9", 470.000, 66.040], ["M9", 510.000, 23.000], ["M9", 510.000, 25.000], ["M9", 510.000, 27.000], ["M9", 510.000, 29.000], ["M9", 510.000, 31.000], ["M9", 510.000, 33.000], ["M9", 510.000, 35.000], ["M9", 510.000, 37.000], ["M9", 510.000, 63.000], ["M9", 510.000, 64.520], ["M9", 510.000, 66.040], ["M9", 550.000, 23.000], ["M9", 550.000, 25.000], ["M9", 550.000, 27.000], ["M9", 550.000, 29.000], ["M9", 550.000, 31.000], ["M9", 550.000, 33.000], ["M9", 550.000, 35.000], ["M9", 550.000, 37.000], ["M9", 550.000, 63.000], ["M9", 550.000, 64.520], ["M9", 550.000, 66.040], ["M9", 590.000, 23.000], ["M9", 590.000, 25.000], ["M9", 590.000, 27.000], ["M9", 590.000, 29.000], ["M9", 590.000, 31.000], ["M9", 590.000, 33.000], ["M9", 590.000, 35.000], ["M9", 590.000, 37.000], ["M9", 590.000, 63.000], ["M9", 590.000, 64.520], ["M9", 590.000, 66.040], ["M9", 630.000, 23.000], ["M9", 630.000, 25.000], ["M9", 630.000, 27.000], ["M9", 630.000, 29.000], ["M9", 630.000, 31.000], ["M9", 630.000, 33.000], ["M9", 630.000, 35.000], ["M9", 630.000, 37.000], ["M9", 630.000, 63.000], ["M9", 630.000, 64.520], ["M9", 630.000, 66.040], ["M9", 670.000, 23.000], ["M9", 670.000, 25.000], ["M9", 670.000, 27.000], ["M9", 670.000, 29.000], ["M9", 670.000, 31.000], ["M9", 670.000, 33.000], ["M9", 670.000, 35.000], ["M9", 670.000, 37.000], ["M9", 670.000, 63.000], ["M9", 670.000, 64.520], ["M9", 670.000, 66.040]]
 # End of bump feed points

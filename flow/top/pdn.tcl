@@ -12,10 +12,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
-foreach layer {M5 M6 M7 M8 M9} {
+foreach layer {M5 M6 M7 M8} {
   set key [string tolower $layer]
   add_pdn_stripe -grid top -layer $layer -width [set ${key}_width] -pitch [set ${key}_pitch] -offset [set ${key}_offset]
 }
+add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -26,7 +27,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # Memories
 # Their supply pins are M4 rails under an M4 obstruction, so M5 straps at a finer pitch cross each one.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeram_256x128}
-add_pdn_stripe -grid memories -layer M5 -width $m5_width -pitch $m5_macro_pitch -offset $m5_macro_offset
+add_pdn_stripe -grid memories -layer M5 -width $m5_macro_width -pitch $m5_macro_pitch -offset $m5_macro_offset
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
@@ -66,6 +67,27 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   }
 }
 puts "M7 straps cut across the band: $cuts"
+
+# Vias from M7 up to M8 straps over the band shut the pins in as the straps did, so they go too.
+set dropped 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box xMin] < $row_left || [$box yMax] <= $cut_bottom || [$box yMin] >= $cut_top} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] eq "M7"} {
+        odb::dbSBox_destroy $box
+        incr dropped
+      }
+    }
+  }
+}
+puts "M7 to M8 vias taken off the band: $dropped"
 
 # Straps below M7 off the tile row
 # pdngen stops the top's lower straps at the tiles' obstructions, but leaves pieces in the gaps

@@ -47,6 +47,7 @@ set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.4
 set m5_offset 1.08
+set m5_macro_width 0.216
 set m5_macro_pitch 2.16
 set m5_macro_offset 0.54
 set m6_width 0.288
@@ -55,12 +56,16 @@ set m6_offset 2.7
 set m7_width 0.544
 set m7_pitch 10.8
 set m7_offset 2.7
-set m8_width 1.6
-set m8_pitch 20.0
-set m8_offset 5.0
-set m9_width 1.6
-set m9_pitch 20.0
-set m9_offset 5.0
+# M8 at its maximum width, 1.2 um apart, so every strap meets the M9 under each bump column.
+set m8_width 2.0
+set m8_pitch 6.4
+set m8_offset 1.6
+# One M9 strap of each net under its column of bumps, as wide as the pad: VDD centred a quarter
+# cell from the die's origin and VSS three quarters.
+set bump_pad 16.0
+set m9_width $bump_pad
+set m9_pitch $bump_pitch
+set m9_offset [expr {$bump_pitch / 4 - $core_margin_x}]
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set band_cut_margin 0.5
