@@ -15,3 +15,4 @@ top-route-2,2026-12-23,mamey_gae,detailed route,16.6,0.0,-12.9,0,7,8255.0,slew a
 top-route-3,2026-12-23,mamey_gae,detailed route,33.2,0.0,8.8,0,7,8169.6,hold repaired after the tiles are balanced; slew repair with the case ports; far feeds at triple width; far ties under dont_touch; shorts of the incremental route cleared; tiles 186 to 205 ps at FF and 265 to 391 ps at SS against 600 to 656 ps at the leg's registers; hold cells 7.8%; leg 52.7%
 tile-signoff-4,2026-12-23,gae_tile,sign-off,10.4,0.0,3.2,0,0,2172.0,SIGNOFF PASS: 27 checks pass and 7 do not apply; rtl rests on random runs for 260 of 8884 points
 top-route-4,2026-12-23,mamey_gae,detailed route,26.8,0.0,8.6,0,7,8227.8,row clock tree through the tiles' repeaters; tile clock pins 383.1 to 383.8 ps at SS and 216.8 to 217.1 ps at FF; leg registers 585 to 651 ps at SS; hold cells 8.2%; leg 52.8%
+top-signoff-3,2026-12-23,mamey_gae,sign-off,36.0,0.0,8.4,0,7,8229.5,layout of top-route-4; 22 checks pass; open equiv rtl (tile 0 scan input) ir 7.5% electrical (85 scan enable pins) constrained (tile scan enables) levels
