@@ -2,12 +2,18 @@
 source [file join [file dirname [info script]] flat_setup.tcl]
 
 set mode $::env(FLAT_MODE)
-read_sdc $::env(FLAT_SDC)
 
 # Clocks
 # Before the top has a tree, its clock port drives every register on one unbuffered net, so
-# propagated arrivals would mean nothing. The estimate then keeps every clock ideal.
+# propagated arrivals would mean nothing. The estimate then keeps every clock ideal. With a tree,
+# the SDC is read as built, so that its port budgets count from the propagated mean arrival as in
+# sign-off; read with ideal clocks, scan_in's budget counted from time zero and missed hold into
+# tile 0 by 437 ps.
 set clocks [expr {[info exists ::env(FLAT_CLOCKS)] ? $::env(FLAT_CLOCKS) : "propagated"}]
+if {$clocks eq "propagated"} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(FLAT_SDC)
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
