@@ -16,3 +16,5 @@ top-route-3,2026-12-23,mamey_gae,detailed route,33.2,0.0,8.8,0,7,8169.6,hold rep
 tile-signoff-4,2026-12-23,gae_tile,sign-off,10.4,0.0,3.2,0,0,2172.0,SIGNOFF PASS: 27 checks pass and 7 do not apply; rtl rests on random runs for 260 of 8884 points
 top-route-4,2026-12-23,mamey_gae,detailed route,26.8,0.0,8.6,0,7,8227.8,row clock tree through the tiles' repeaters; tile clock pins 383.1 to 383.8 ps at SS and 216.8 to 217.1 ps at FF; leg registers 585 to 651 ps at SS; hold cells 8.2%; leg 52.8%
 top-signoff-3,2026-12-23,mamey_gae,sign-off,36.0,0.0,8.4,0,7,8229.5,layout of top-route-4; 22 checks pass; open equiv rtl (tile 0 scan input) ir 7.5% electrical (85 scan enable pins) constrained (tile scan enables) levels
+tile-signoff-5,2026-12-23,gae_tile,sign-off,10.4,0.0,3.2,0,0,2172.0,SIGNOFF PASS after the top's RTL change; figures recorded
+top-signoff-4,2026-12-23,mamey_gae,sign-off,25.3,0.0,8.0,0,7,8362.9,RTL freeze layout; 25 checks pass; ir passes at 2.01% and 2.11%; drc fails on M9 width (16 um straps); electrical open on 102 scan enable pins; levels passed in a run of its own after the tile's

@@ -7,22 +7,22 @@ gae_tile,excepted_endpoints,0
 gae_tile,exceptions,2
 gae_tile,hold_slack_ns,0.003248
 gae_tile,period_ns,0.833
-gae_tile,power_mw,7.3942
+gae_tile,power_mw,7.41562
 gae_tile,setup_slack_ns,0.010352
 gae_tile,synth_cells,11030
 gae_tile,timed_endpoints,12112
 gae_tile,wire_length_um,73616.7
 mamey_gae,bench_cycles_per_node,64
-mamey_gae,cell_area_um2,8256.57
-mamey_gae,core_area_um2,119947
-mamey_gae,die_area_um2,123172
+mamey_gae,cell_area_um2,8362.88
+mamey_gae,core_area_um2,120020
+mamey_gae,die_area_um2,123246
 mamey_gae,excepted_endpoints,53
-mamey_gae,exceptions,11
-mamey_gae,hold_slack_ns,-0.020029
+mamey_gae,exceptions,13
+mamey_gae,hold_slack_ns,0.007997
 mamey_gae,max_delays_ns,7.499
 mamey_gae,period_ns,0.833
-mamey_gae,power_mw,290.147
-mamey_gae,setup_slack_ns,0.031325
-mamey_gae,synth_cells,34385
+mamey_gae,power_mw,230.452
+mamey_gae,setup_slack_ns,0.025261
+mamey_gae,synth_cells,34661
 mamey_gae,timed_endpoints,58859
-mamey_gae,wire_length_um,678928
+mamey_gae,wire_length_um,692220

@@ -18,57 +18,62 @@ review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Not signed off. The RTL, the testbench, the constraints of both modes and
-the flow of both levels exist at full size, and both levels have been routed
-and taken to GDS. The tile's last whole sign-off run failed one check (rtl,
-on the naming of one array, since listed and passing alone); the top's first
-whole run failed seven, each listed in `signoff/pending`. RTL freeze is not
-declared yet. Each figure names the run or check that gave it; the runs are
-listed in [runs/runs.csv](runs/runs.csv) with a short record of each that
-decided something. All runs below use the RTL of commit 3f17fd2. The tile's
-figures come from the flow as committed in 681363f. The top's routed figures
-come from a layout made before the layout tool's crosstalk buffering was
-turned off (fe6b3ad); the committed top flow has only been placed since
-(top-place-3: 2,881 buffers, leg 50.0%, setup +36.7 ps).
+Not signed off. The tile passes its whole sign-off run (SIGNOFF PASS). The
+top has been routed and taken to GDS and through a whole run in both modes;
+what it still fails is listed in `signoff/pending` and under open items
+below. RTL freeze is declared: the RTL is that of commit 2230e31, and a
+later RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
+
+Each figure names the run or check that gave it. The runs are listed in
+[runs/runs.csv](runs/runs.csv), with a short record of each that decided
+something. The tile's figures come from tile-signoff-5 and the top's from
+top-signoff-4, both on the layouts built from commit ba7976c. The project's
+own checks ran on the same layouts (the flat timing fix of bf13935 changes
+only how the check reads the SDC).
 
 | target | required | measured | source |
 |---|---|---|---|
-| core_clk setup at SS, tile | 833 ps | +10.4 ps | tile-signoff-3 |
-| core_clk hold at FF, tile | >= 0 | +3.2 ps | tile-signoff-3 |
-| core_clk setup at SS, top | 833 ps | +48.8 ps | top-signoff-1 |
-| core_clk hold at FF, top | >= 0 | +2.9 ps | top-signoff-1 |
-| skew across tiles and top | 100 ps | not met: tile clock pins 223 to 418 ps, leg registers 628 to 668 ps at SS | top-route-1 flow report |
+| core_clk setup at SS, tile | 833 ps | +10.4 ps | tile-signoff-5 |
+| core_clk hold at FF, tile | >= 0 | +3.2 ps | tile-signoff-5 |
+| core_clk setup at SS, top | 833 ps | +25.3 ps | top-signoff-4 |
+| core_clk hold at FF, top | >= 0 | +8.0 ps | top-signoff-4 |
+| flat timing at every tile and port crossing | >= 0 at SS and FF, both modes | worst setup +115.0 ps (tile 7 to top), worst hold +34.9 ps at FF (tile 0 to top) | own flat timing check |
+| skew in core_clk across tiles and top | 100 ps | 54.4 ps at SS, 32.0 ps at FF | own skew check |
+| cfg_clk against core_clk | balanced | cfg_clk registers 620 to 623 ps against core_clk 602 to 651 ps at SS | top flow report |
 | sustained rate | 64 cycles per node | 64.00 in order and with interleaved reads | bench runs workload and interleave |
-| static IR drop | tile 0.5%, top 2.5% | tile 0.38%; top 16.1%, worst at the accumulator macros | tile-signoff-3, top-signoff-1 |
-| utilization | tile 58%, top 52% | tile 54.3% routed; leg 52.4% routed | tile-signoff-3, top-route-1 |
-| hold-buffer share | tile < 8%, top < 10% | tile 4.8%, top 7.1% | flow reports |
-| SLVT share | <= 32% | tile 17.7%, top 7.7% | flow reports |
+| static IR drop | tile 0.5%, top 2.5% | tile 0.38%; top 2.01% on VDD and 2.11% on VSS | tile-signoff-5, top-signoff-4 |
+| utilization | tile 58%, top 52% | tile 54.3%, leg 53.2% | own utilization check |
+| plain channels | 10 um | 0.24 um widest | own channel check |
+| hold-buffer share | tile < 8%, top < 10% | tile 4.76%, top 9.08% | own hold-buffer check |
+| SLVT share | <= 32% | tile 17.7%, top 6.7% | own SLVT check |
 | bench | every run passes | 12 of 12 | sign-off bench |
-| coverage | 90% lines and branches | pass at both levels | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | pass at both levels | sign-off mutants |
-| scan shift through every chain | pass | pass on placed netlists (top chain 35,074 flops) | own check |
-| control outputs known after reset | pass | pass on placed netlists | own check |
-| tile pin pairs | no mismatch | no mismatch | own check |
+| coverage | 90% lines and branches | 100% at both levels, no exclusion | sign-off coverage |
+| mutants | the limits' bars | pass at both levels | sign-off mutants |
+| scan shift through every chain | pass | pass on the routed netlists (one chain of 35,126 flops) | own scan check |
+| control outputs known after reset | pass | pass on the routed netlists | own four-state check |
+| tile pin pairs | no mismatch | no mismatch, tile 7's east inputs tied | own pin check |
 
 ## Open items
 
-- The top's sign-off misses in `signoff/pending`: the scan input of tile 0
-  in the equivalence and rtl checks, IR drop of 16.1% at the accumulator
-  macros with the bump feed points, parasitics on 2,226 nets,
-  slew at the tiles' tied clock repeater inputs, the tiles' scan enables
-  unconstrained for want of an arc in the tile view, and the tile's level.
-- The plan's length-matched clock trunk through the tiles' M6 band and
-  clock repeaters is not built; the repeaters' inputs are tied low in the
-  RTL, and the ordinary tree leaves about 200 to 400 ps between the tiles'
-  registers and the leg's. Flat timing across the levels with extracted
-  tiles has not been run on the routed top.
+- Top sign-off (top-signoff-4): 25 checks pass; drc fails on 23 markers of
+  the rule that keeps M9 at most 2 um wide, on the 16 um M9 straps under the
+  bump columns that brought the static drop from 7.5% to 2.01% and 2.11%;
+  electrical fails on the scan enable's slew (below). Both stand in
+  `signoff/pending`. The run's levels item failed only because the tile's run
+  was still going when the top's started; a levels run after both passes.
 - The tile's routed utilization is 54.3% against 58%, so its outline can
-  shrink at the next pass.
-- Five mutants survive in the top and four in the tile. Each was examined:
-  none changes an output port in any bench run from a zero or all-ones start
-  (a clock gate's edge, resets of registers that flush themselves within
-  three cycles, the tiles' unconnected clock repeaters).
-- RTL freeze is not declared.
+  shrink by about 6% of its core area at the next pass (specification, RTL
+  freeze). The leg is at 53.2% against 52% and can grow by about 2%.
+- The scan enable's tree at the top breaks the slew limit at about 100
+  pins. The layout tool's slew repair takes the enable's nets for constant
+  under case analysis; freeing the enable in the tree stage buffered them,
+  but crowded the AXI4 read data pins until the route left shorts, so that
+  change was taken back. Building that tree at placement is the next step.
+- The mutants that survive were each examined: none changes an output port
+  in any bench run (a clock gate's edge, resets of registers that flush
+  themselves within three cycles, an unused clock repeater's input in the
+  tile's own bench).
 
 ## Building and testing
 
@@ -81,12 +86,23 @@ The test command, which continuous integration runs:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks at both
-levels, the tile's flow through placement with its gates (unconstrained
-endpoints, unmatched constraints, illegal macros, unconnected supplies), the
-plan check, equivalence of the placed tile with its RTL, and the early
-constraint checks of both levels. It ends with a line `N passed, M failed`.
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks at both levels, the tile's flow through placement with its gates
+(unconstrained endpoints, unmatched constraints, illegal macros,
+unconnected supplies), the plan check, equivalence of the placed tile with
+its RTL, and the early constraint checks of both levels. It ends with a line
+`N passed, M failed`. On a clean clone of commit bf13935 it passed 7 of 7
+in 14 minutes 35 seconds on four cores.
+
+`make signoff` rebuilds both levels to GDS, runs the whole sign-off of the
+tile and then of the top (recording their figures in runs/signoff.csv), and
+runs every check of the project's own: pin pairs, utilization, channels,
+hold-buffer and SLVT shares, skew, flat timing, scan shift and four-state
+simulations of the routed netlists, and the checks' fault runs. It writes a
+summary to build/signoff/summary.txt and fails if any step failed. It runs
+outside CI.
 
 Other targets: `make tile-place`, `make top-place`, `make tile-views`,
+`make top-finish`, `make top-gds`, `make layout-checks`,
 `make tile-scan-check`, `make top-scan-check`, `make tile-xcheck`,
-`make top-xcheck`, `make layout-checks`.
+`make top-xcheck`.
