@@ -18,3 +18,4 @@ top-route-4,2026-12-23,mamey_gae,detailed route,26.8,0.0,8.6,0,7,8227.8,row cloc
 top-signoff-3,2026-12-23,mamey_gae,sign-off,36.0,0.0,8.4,0,7,8229.5,layout of top-route-4; 22 checks pass; open equiv rtl (tile 0 scan input) ir 7.5% electrical (85 scan enable pins) constrained (tile scan enables) levels
 tile-signoff-5,2026-12-23,gae_tile,sign-off,10.4,0.0,3.2,0,0,2172.0,SIGNOFF PASS after the top's RTL change; figures recorded
 top-signoff-4,2026-12-23,mamey_gae,sign-off,25.3,0.0,8.0,0,7,8362.9,RTL freeze layout; 25 checks pass; ir passes at 2.01% and 2.11%; drc fails on M9 width (16 um straps); electrical open on 102 scan enable pins; levels passed in a run of its own after the tile's
+top-grid-1,2026-12-23,mamey_gae,sign-off (ir drc routing grid lvs slack electrical parasitics only),29.3,0.0,9.3,0,7,,four 2 um M9 straps a bump column; drc passes; ir 2.87% on VDD; 119 scan enable pins over slew

@@ -16,7 +16,12 @@ foreach layer {M5 M6 M7 M8} {
   set key [string tolower $layer]
   add_pdn_stripe -grid top -layer $layer -width [set ${key}_width] -pitch [set ${key}_pitch] -offset [set ${key}_offset]
 }
-add_pdn_stripe -grid top -layer M9 -width $m9_width -pitch $m9_pitch -offset $m9_offset -starts_with POWER
+foreach net {VDD VSS} centre [list [expr {$bump_pitch / 4}] [expr {3 * $bump_pitch / 4}]] {
+  for {set index 0} {$index < $m9_straps} {incr index} {
+    set offset [expr {$centre - $core_margin_x + ($index - ($m9_straps - 1) / 2.0) * $m9_step}]
+    add_pdn_stripe -grid top -layer M9 -nets $net -width $m9_width -pitch $bump_pitch -offset $offset
+  }
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -60,12 +60,13 @@ set m7_offset 2.7
 set m8_width 2.0
 set m8_pitch 6.4
 set m8_offset 1.6
-# One M9 strap of each net under its column of bumps, as wide as the pad: VDD centred a quarter
-# cell from the die's origin and VSS three quarters.
-set bump_pad 16.0
-set m9_width $bump_pad
-set m9_pitch $bump_pitch
-set m9_offset [expr {$bump_pitch / 4 - $core_margin_x}]
+# M9 straps of each net in a group under its column of bumps, VDD centred a quarter cell from the
+# die's origin and VSS three quarters. The kit's rules allow M9 no wider than 2 um, and the grid
+# generator silently drops a strap 2 um or less from another of its net, so four straps
+# 2.2 um apart span 14.6 um of the 16 um pad.
+set m9_width 2.0
+set m9_step 4.2
+set m9_straps 4
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set band_cut_margin 0.5
