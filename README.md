@@ -27,26 +27,29 @@ named in its commit.
 
 Each figure names the run or check that gave it. The runs are listed in
 [runs/runs.csv](runs/runs.csv), with a short record of each that decided
-something. The tile's figures come from tile-signoff-5 and the top's from
-top-signoff-4, both on the layouts built from commit ba7976c. The project's
-own checks ran on the same layouts (the flat timing fix of bf13935 changes
-only how the check reads the SDC).
+something. The tile's figures come from tile-signoff-5 (commit ba7976c).
+The top's come from top-signoff-4, a whole run on the layout of commit
+ba7976c, except where the table names top-grid-1: the present grid (four
+M9 straps of 2 um under each bump column, commit f6af73a) was judged by
+the sign-off checks of the grid, drop, DRC, LVS, routing, slack, slew and
+parasitics only, and by the project's own checks. The picture is of that
+layout.
 
 | target | required | measured | source |
 |---|---|---|---|
 | core_clk setup at SS, tile | 833 ps | +10.4 ps | tile-signoff-5 |
 | core_clk hold at FF, tile | >= 0 | +3.2 ps | tile-signoff-5 |
-| core_clk setup at SS, top | 833 ps | +25.3 ps | top-signoff-4 |
-| core_clk hold at FF, top | >= 0 | +8.0 ps | top-signoff-4 |
+| core_clk setup at SS, top | 833 ps | +29.3 ps (+25.3 ps in the whole run) | top-grid-1, top-signoff-4 |
+| core_clk hold at FF, top | >= 0 | +9.3 ps (+8.0 ps in the whole run) | top-grid-1, top-signoff-4 |
 | flat timing at every tile and port crossing | >= 0 at SS and FF, both modes | worst setup +115.0 ps (tile 7 to top), worst hold +34.9 ps at FF (tile 0 to top) | own flat timing check |
-| skew in core_clk across tiles and top | 100 ps | 54.4 ps at SS, 32.0 ps at FF | own skew check |
+| skew in core_clk across tiles and top | 100 ps | 53.8 ps at SS, 31.9 ps at FF | own skew check on top-grid-1 |
 | cfg_clk against core_clk | balanced | cfg_clk registers 620 to 623 ps against core_clk 602 to 651 ps at SS | top flow report |
 | sustained rate | 64 cycles per node | 64.00 in order and with interleaved reads | bench runs workload and interleave |
-| static IR drop | tile 0.5%, top 2.5% | tile 0.38%; top 2.01% on VDD and 2.11% on VSS | tile-signoff-5, top-signoff-4 |
+| static IR drop | tile 0.5%, top 2.5% | tile 0.38%; top 2.87% on VDD, VSS within 2.5% (2.01% and 2.11% with 16 um M9 straps, which broke the M9 width rule) | tile-signoff-5, top-grid-1, top-signoff-4 |
 | utilization | tile 58%, top 52% | tile 54.3%, leg 53.2% | own utilization check |
 | plain channels | 10 um | 0.24 um widest | own channel check |
-| hold-buffer share | tile < 8%, top < 10% | tile 4.76%, top 9.08% | own hold-buffer check |
-| SLVT share | <= 32% | tile 17.7%, top 6.7% | own SLVT check |
+| hold-buffer share | tile < 8%, top < 10% | tile 4.76%, top 9.09% | own hold-buffer check |
+| SLVT share | <= 32% | tile 17.7%, top 5.6% | own SLVT check |
 | bench | every run passes | 12 of 12 | sign-off bench |
 | coverage | 90% lines and branches | 100% at both levels, no exclusion | sign-off coverage |
 | mutants | the limits' bars | pass at both levels | sign-off mutants |
@@ -56,12 +59,12 @@ only how the check reads the SDC).
 
 ## Open items
 
-- Top sign-off (top-signoff-4): 25 checks pass; drc fails on 23 markers of
-  the rule that keeps M9 at most 2 um wide, on the 16 um M9 straps under the
-  bump columns that brought the static drop from 7.5% to 2.01% and 2.11%;
-  electrical fails on the scan enable's slew (below). Both stand in
-  `signoff/pending`. The run's levels item failed only because the tile's run
-  was still going when the top's started; a levels run after both passes.
+- Top sign-off: top-signoff-4 passed 25 checks; its drc failed on the
+  16 um M9 straps that had brought the drop within 2.5%. With four straps of
+  2 um a column (top-grid-1) drc passes, but the drop on VDD is 2.87%
+  against 2.5%, under the upper accumulator row above the last VDD bump row
+  on the die. The scan enable's slew fails too (below). Both stand in
+  `signoff/pending`. No whole run has judged the present grid.
 - The tile's routed utilization is 54.3% against 58%, so its outline can
   shrink by about 6% of its core area at the next pass (specification, RTL
   freeze). The leg is at 53.2% against 52% and can grow by about 2%.
