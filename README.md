@@ -41,9 +41,9 @@ layout.
 | core_clk hold at FF, tile | >= 0 | +3.2 ps | tile-signoff-5 |
 | core_clk setup at SS, top | 833 ps | +29.3 ps (+25.3 ps in the whole run) | top-grid-1, top-signoff-4 |
 | core_clk hold at FF, top | >= 0 | +9.3 ps (+8.0 ps in the whole run) | top-grid-1, top-signoff-4 |
-| flat timing at every tile and port crossing | >= 0 at SS and FF, both modes | worst setup +115.0 ps (tile 7 to top), worst hold +34.9 ps at FF (tile 0 to top) | own flat timing check |
+| flat timing at every tile and port crossing | >= 0 at SS and FF, both modes | worst setup +115.6 ps at SS (tile 7 to top), worst hold +34.9 ps at FF (tile 0 to top) | own flat timing check on top-grid-1 |
 | skew in core_clk across tiles and top | 100 ps | 53.8 ps at SS, 31.9 ps at FF | own skew check on top-grid-1 |
-| cfg_clk against core_clk | balanced | cfg_clk registers 620 to 623 ps against core_clk 602 to 651 ps at SS | top flow report |
+| cfg_clk against core_clk | balanced | cfg_clk registers 618 to 621 ps against core_clk 599 to 648 ps (mean 614 ps) at SS | top-grid-1 flow report |
 | sustained rate | 64 cycles per node | 64.00 in order and with interleaved reads | bench runs workload and interleave |
 | static IR drop | tile 0.5%, top 2.5% | tile 0.38%; top 2.87% on VDD, VSS within 2.5% (2.01% and 2.11% with 16 um M9 straps, which broke the M9 width rule) | tile-signoff-5, top-grid-1, top-signoff-4 |
 | utilization | tile 58%, top 52% | tile 54.3%, leg 53.2% | own utilization check |
@@ -73,10 +73,13 @@ layout.
   under case analysis; freeing the enable in the tree stage buffered them,
   but crowded the AXI4 read data pins until the route left shorts, so that
   change was taken back. Building that tree at placement is the next step.
-- The mutants that survive were each examined: none changes an output port
-  in any bench run (a clock gate's edge, resets of registers that flush
-  themselves within three cycles, an unused clock repeater's input in the
-  tile's own bench).
+- Five mutants survive at the top (12, 13, 94, 104 and 105 in
+  top-signoff-4) and three in the tile (20, 21 and 105 in tile-signoff-5), all
+  survivors of the earlier runs, where each was examined: none changes an
+  output port in any bench run (a clock gate's edge, resets of registers
+  that flush themselves within three cycles). The tile's survivor 9, on a
+  clock repeater's input, is killed now that the row's tree uses the
+  repeaters.
 
 ## Building and testing
 
