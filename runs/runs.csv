@@ -19,3 +19,6 @@ top-signoff-3,2026-12-23,mamey_gae,sign-off,36.0,0.0,8.4,0,7,8229.5,layout of to
 tile-signoff-5,2026-12-23,gae_tile,sign-off,10.4,0.0,3.2,0,0,2172.0,SIGNOFF PASS after the top's RTL change; figures recorded
 top-signoff-4,2026-12-23,mamey_gae,sign-off,25.3,0.0,8.0,0,7,8362.9,RTL freeze layout; 25 checks pass; ir passes at 2.01% and 2.11%; drc fails on M9 width (16 um straps); electrical open on 102 scan enable pins; levels passed in a run of its own after the tile's
 top-grid-1,2026-12-23,mamey_gae,sign-off (ir drc routing grid lvs slack electrical parasitics only),29.3,0.0,9.3,0,7,,four 2 um M9 straps a bump column; drc passes; ir 2.87% on VDD; 119 scan enable pins over slew
+top-ir-1a,2026-12-23,mamey_gae,detailed route,20.8,0.0,0.5,5,7,8298.0,grid try: one 16 um M9 strap a net under each bump column and M8 2.0 um at 6.4 um pitch; drop 1.99% VDD and 2.10% VSS; fails the kit's M9 width rule (22 markers); 5 global route edges over the adjusted capacity by the AXI4 port buffers; hold cells 9.1%
+top-ir-1b,2026-12-23,mamey_gae,detailed route,21.0,0.0,-0.1,0,7,8296.6,committed grid: four 2 um M9 straps a net under each bump column; M8 2.0 um at 6.4 um pitch; macro M5 0.216 um; drop 2.86% VDD and 2.27% VSS; hold miss in the layout tool only; hold cells 9.05%
+top-ir-1c,2026-12-23,mamey_gae,detailed route,,,,0,9,,grid try: M9 nets interleaved at 6.67 um pitch; 2 M6 shorts by the AXI4 port buffers stopped extraction; on top-ir-1b's placement the drop read 2.65% VDD and 2.43% VSS
