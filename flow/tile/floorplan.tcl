@@ -32,8 +32,6 @@ set upper_rows [expr {int(ceil(($control_pins + 1) * $pin_step / $row_height))}]
 set control_rows [expr {$result_rows + $band_rows + $upper_rows}]
 
 # Height in whole PE rows, width from the area
-set side [expr {sqrt($core_target) / $row_height}]
-set byte_rows [expr {max(4, int(round(($side - $control_rows) / $pe_rows)))}]
 set core_rows [expr {$pe_rows * $byte_rows + $control_rows}]
 set core_height [expr {$core_rows * $row_height}]
 set core_sites [expr {int(ceil($core_target / $core_height / $site_width))}]

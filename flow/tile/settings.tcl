@@ -1,15 +1,18 @@
 # Tile layout settings, by stage
 
 # Floorplan
-set target_utilization 0.58
-set area_growth 1.2
+# Cells, taps and the tree grew by 12.3% from the scan netlist to the routed tile at RTL freeze.
+# The core is sized half a point above the 58% target, so the routed figure stays at or above it.
+set target_utilization 0.585
+set area_growth 1.123
 set pe_rows 16
+set byte_rows 13
 set row_height 0.27
 set site_width 0.054
 set core_margin_x 0.432
 set core_margin_y 0.54
 set tap_distance 25
-set boundary_density 0.5
+set boundary_density 0.4
 
 # Chain pins
 set pin_layer M4
