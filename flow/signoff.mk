@@ -24,8 +24,12 @@ define signoff_run
 	[ $$status -eq 0 ] && tail -1 $(SIGNOFF_DIR)/$(1).out | grep -qE '^SIGNOFF PASS( |$$)'
 endef
 
-# The top's level check reads the tile's run, so the tile runs first.
+# The top's level check and its power read the tile's finished run (a hardened block's power is its
+# own run's), and a run empties its folder when it starts. The tile therefore runs first, and the
+# top refuses to start while the tile's report is missing.
 signoff-tile:
 	$(call signoff_run,$(TILE))
 signoff-top:
+	@test -s $(SIGNOFF_DIR)/$(TILE)/report.json \
+	  || { echo "no finished sign-off run of $(TILE) in $(SIGNOFF_DIR)/$(TILE): run signoff-tile first"; exit 1; }
 	$(call signoff_run,$(TOP))
