@@ -71,5 +71,6 @@ set eco_delay_cells [concat $eco_insert_cells {
 # Fill
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
-# Abstract
+# Abstract and timing views
 set abstract_bloat 10
+set view_margin 3

@@ -44,7 +44,58 @@ unset_case_analysis [get_ports w_scan_en]
 source $platform/setRC.tcl
 read_spef $::env(STAGE_SPEF)
 
-write_timing_model -library_name gae_tile_$corner -cell_name gae_tile $out/gae_tile_$corner.lib
+write_timing_model -library_name gae_tile_$corner -cell_name gae_tile $out/gae_tile_$corner.raw.lib
+
+# Margin on the view's checks
+# Against flat timing with the tile's SPEF, the view asked up to 2.1 ps less hold at tile 0's
+# inputs and gave 1.2 ps less clock-to-output at FF, from reducing the tile's input side to a pin
+# capacitance and its tables. Every setup and hold table therefore asks 3 ps more, and every
+# clock-to-output table is 3 ps later in its late arc and earlier in its early one (the arc with
+# an sdf_cond, where the writer keeps the early times).
+proc shift_values {line delta} {
+  set parts [split $line "\""]
+  for {set index 1} {$index < [llength $parts]} {incr index 2} {
+    set values [lmap value [split [lindex $parts $index] ,] {format %.6g [expr {$value + $delta}]}]
+    lset parts $index [join $values ,]
+  }
+  return [join $parts "\""]
+}
+set channel [open $out/gae_tile_$corner.raw.lib]
+set lines [split [read $channel] \n]
+close $channel
+set channel [open $out/gae_tile_$corner.lib w]
+set kind ""
+set delta 0
+set table 0
+set inside 0
+foreach line $lines {
+  set word [lindex [regexp -inline {^\s*([a-z_]+)} $line] 1]
+  switch -- $word {
+    timing {set kind ""; set early 0}
+    timing_type {regexp {:\s*([a-z_]+)} $line -> kind}
+    sdf_cond {set early 1}
+    comment {set line "  comment : \"check tables widened by $view_margin ps against flat timing\";"}
+  }
+  if {$word in {rise_constraint fall_constraint} && $kind in {setup_rising hold_rising}} {
+    set table 1
+    set delta $view_margin
+  } elseif {$word in {cell_rise cell_fall} && $kind eq "rising_edge"} {
+    set table 1
+    set delta [expr {$early ? -$view_margin : $view_margin}]
+  } elseif {$word ne "" && $word ne "values"} {
+    set table 0
+  }
+  if {$table && $word eq "values"} {
+    set inside 1
+  }
+  if {$inside} {
+    set line [shift_values $line $delta]
+    set inside [expr {[string first ";" $line] < 0}]
+  }
+  puts $channel $line
+}
+close $channel
+file delete $out/gae_tile_$corner.raw.lib
 
 # Abstract, written with the SS view
 if {$corner ne "ss"} {
