@@ -16,6 +16,9 @@ include flow/layout_checks.mk
 # Whole sign-off
 include flow/signoff.mk
 
+# Hand-off views
+include flow/handoff.mk
+
 # Continuous integration
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8

@@ -1,0 +1,138 @@
+# Hand-off views of both levels from the final databases, with their checks and a manifest
+
+HANDOFF_DIR := build/handoff
+HANDOFF_REPORTS := $(HANDOFF_DIR)/reports
+HANDOFF_STEPS := $(HANDOFF_DIR)/.steps
+HANDOFF_CORNERS := SS FF TT
+HANDOFF_MODES := func shift
+
+# Sign-off runs whose parasitics and summaries are handed off
+# Each must have judged the level's final DEF as it is now, or the hand-off fails.
+HANDOFF_SIGNOFF_TILE ?= build/signoff/$(TILE)
+HANDOFF_SIGNOFF_TOP ?= build/signoff/$(TOP)
+
+HANDOFF_INPUTS := $(foreach file,odb def v gds spef,$(TILE_DIR)/final.$(file) $(TOP_DIR)/final.$(file)) \
+  $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TOP_TILE_VIEW_TYPICAL) \
+  $(foreach run,$(HANDOFF_SIGNOFF_TILE) $(HANDOFF_SIGNOFF_TOP),$(run)/report.json \
+    $(foreach corner,$(HANDOFF_CORNERS),$(run)/parasitics/$(corner).spef)) \
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(TILE).$(mode).sdc constraints/$(TOP).$(mode).sdc)
+
+# One file into the hand-off: $(1) source, $(2) place under the folder, $(3) step that made it
+define handoff_copy
+mkdir -p $(dir $(HANDOFF_DIR)/$(2)); cp $(1) $(HANDOFF_DIR)/$(2) || status=1; \
+printf '%s\t%s\n' '$(2)' '$(3)' >> $(HANDOFF_STEPS);
+endef
+
+# One check or writer into a report: $(1) report name, $(2) command, $(3) step
+# A failure is noted in status, so that every step runs before the target fails.
+define handoff_report
+mkdir -p $(HANDOFF_REPORTS); \
+$(2) > $(HANDOFF_REPORTS)/$(1) 2>&1 || { status=1; echo "FAILED: $(1)"; }; \
+grep -E '^(FAIL|STALE|[a-z_ ]+: (PASS|FAIL))' $(HANDOFF_REPORTS)/$(1) | tail -8; \
+printf '%s\t%s\n' 'reports/$(1)' '$(3)' >> $(HANDOFF_STEPS);
+endef
+
+# Views
+# The tile's typical view is the one that the top's sign-off reads for power and drop.
+define handoff_views
+$(call handoff_copy,$(TILE_LEF),$(TILE)/$(TILE).lef,make tile-views (flow/tile/views.tcl)) \
+$(call handoff_copy,$(TILE_LIB_SLOW),$(TILE)/$(TILE)_ss.lib,make tile-views (flow/tile/views.tcl)) \
+$(call handoff_copy,$(TILE_LIB_FAST),$(TILE)/$(TILE)_ff.lib,make tile-views (flow/tile/views.tcl)) \
+$(call handoff_copy,$(TOP_TILE_VIEW_TYPICAL),$(TILE)/$(TILE)_tt.lib,make top-finish (flow/tile/views.tcl)) \
+$(call handoff_copy,$(TILE_DIR)/final.gds,$(TILE)/$(TILE).gds,make tile-finish (flow/tile/merge_gds.py)) \
+$(call handoff_copy,$(TILE_DIR)/final.v,$(TILE)/$(TILE).v,make tile-finish (flow/tile/finish.tcl)) \
+$(call handoff_copy,$(TOP_DIR)/final.gds,$(TOP)/$(TOP).gds,make top-gds (flow/top/merge_gds.py)) \
+$(call handoff_copy,$(TOP_DIR)/final.v,$(TOP)/$(TOP).v,make top-finish (flow/top/finish.tcl))
+endef
+
+# Parasitics
+# Sign-off's extraction of each corner, so that the SPEF is the one the sign-off timed. The kit has
+# one set of extraction rules, so the three corners' files hold the same extraction.
+define handoff_parasitics
+$(foreach corner,$(HANDOFF_CORNERS),\
+$(call handoff_copy,$(HANDOFF_SIGNOFF_TILE)/parasitics/$(corner).spef,$(TILE)/$(TILE).$(corner).spef,signoff run $(HANDOFF_SIGNOFF_TILE) (parasitics)) \
+$(call handoff_copy,$(HANDOFF_SIGNOFF_TOP)/parasitics/$(corner).spef,$(TOP)/$(TOP).$(corner).spef,signoff run $(HANDOFF_SIGNOFF_TOP) (parasitics)))
+endef
+
+# Constraints of each mode, written out whole so that they read without the sign-off's SDC helper
+handoff_sdc_env = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$(HANDOFF_DIR)/$(1)/$(1).$(corner).spef \
+    HANDOFF_TILE_LIB_$(corner)=$(HANDOFF_DIR)/$(TILE)/$(TILE)_$(call lower,$(corner)).lib) \
+  HANDOFF_SDC_IN=constraints/$(1).$(2).sdc HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc
+lower = $(subst S,s,$(subst F,f,$(subst T,t,$(1))))
+define handoff_constraints
+$(foreach level,$(TILE) $(TOP),$(foreach mode,$(HANDOFF_MODES),\
+$(call handoff_report,sdc.$(level).$(mode).log,env $(call handoff_sdc_env,$(level),$(mode)) $(TIMER) scripts/handoff_sdc.tcl,scripts/handoff_sdc.tcl (make handoff)) \
+printf '%s\t%s\n' '$(level)/$(level).$(mode).sdc' 'scripts/handoff_sdc.tcl from constraints/$(level).$(mode).sdc (make handoff)' >> $(HANDOFF_STEPS);))
+endef
+
+# Checks of the views
+HANDOFF_SCAN_PORTS_$(TILE) := w_scan_en w_scan_fwd e_scan_fwd e_scan_ret w_scan_ret e_scan_en
+HANDOFF_SCAN_PORTS_$(TOP) := scan_en scan_in scan_out
+
+define handoff_checks
+$(call handoff_report,liberty_check.rpt,python3 scripts/liberty_check.py --lef $(HANDOFF_DIR)/$(TILE)/$(TILE).lef \
+  $(foreach corner,ss ff tt,--lib $(HANDOFF_DIR)/$(TILE)/$(TILE)_$(corner).lib),scripts/liberty_check.py (make handoff)) \
+$(call handoff_report,gds_check.rpt,$(PIN) klayout -zz -r scripts/gds_check.py -rd top=$(HANDOFF_DIR)/$(TOP)/$(TOP).gds \
+  -rd block=$(HANDOFF_DIR)/$(TILE)/$(TILE).gds -rd block_cell=$(TILE) -rd instances=8 -rd allow_empty='$(TOP_EMPTY_CELLS)',scripts/gds_check.py (make handoff)) \
+$(foreach level,$(TILE) $(TOP),$(call handoff_report,netlist_check.$(level).rpt,python3 scripts/netlist_scan_check.py \
+  --netlist $(HANDOFF_DIR)/$(level)/$(level).v --module $(level) --ports $(HANDOFF_SCAN_PORTS_$(level)),scripts/netlist_scan_check.py (make handoff)))
+endef
+
+# Reports of the layout checks and of sign-off
+# The layout checks run as make targets of their own. The final databases are taken as they are
+# (make -o), so that nothing of the flow is rebuilt under the hand-off.
+HANDOFF_KEEP := $(foreach file,odb,-o $(TILE_DIR)/final.$(file) -o $(TOP_DIR)/final.$(file))
+define handoff_layout_reports
+$(call handoff_report,flat_timing.log,$(MAKE) --no-print-directory $(HANDOFF_KEEP) flat-timing LAYOUT_CHECK_DIR=$(HANDOFF_REPORTS)/flat,make flat-timing (scripts/flat_timing.tcl)) \
+$(foreach mode,$(HANDOFF_MODES),printf '%s\t%s\n' 'reports/flat/flat_timing.$(mode).rpt' 'make flat-timing (scripts/flat_timing.tcl)' >> $(HANDOFF_STEPS); \
+  printf '%s\t%s\n' 'reports/flat/flat_timing.$(mode).log' 'make flat-timing (scripts/flat_timing.tcl)' >> $(HANDOFF_STEPS);) \
+$(call handoff_report,pin_check.log,$(MAKE) --no-print-directory pin-check LAYOUT_CHECK_DIR=$(HANDOFF_REPORTS)/pins,make pin-check (scripts/pin_check.py)) \
+printf '%s\t%s\n' 'reports/pins/pin.rpt' 'make pin-check (scripts/pin_check.py)' >> $(HANDOFF_STEPS);
+endef
+
+# Port timing of the top with the tiles' views, one corner a session
+handoff_port_env = PORT_CORNER=$(1) PORT_MODE=func PORT_SDC=constraints/$(TOP).func.sdc PORT_NETLIST=$(HANDOFF_DIR)/$(TOP)/$(TOP).v \
+  $(foreach corner,SS FF,PORT_SPEF_$(corner)=$(HANDOFF_DIR)/$(TOP)/$(TOP).$(corner).spef \
+    PORT_TILE_LIB_$(corner)=$(HANDOFF_DIR)/$(TILE)/$(TILE)_$(call lower,$(corner)).lib)
+define handoff_port_reports
+$(foreach corner,ss ff,$(call handoff_report,port_timing.$(corner).rpt,env $(call handoff_port_env,$(corner)) $(TIMER) scripts/port_timing.tcl,scripts/port_timing.tcl (make handoff)))
+endef
+
+# Outlines, notch and pins by edge
+define handoff_outline_reports
+$(call handoff_report,outline.$(TOP).rpt,python3 scripts/outline_report.py --def $(TOP_DIR)/final.def --notch,scripts/outline_report.py (make handoff)) \
+$(call handoff_report,outline.$(TILE).rpt,python3 scripts/outline_report.py --def $(TILE_DIR)/final.def,scripts/outline_report.py (make handoff))
+endef
+
+define handoff_signoff_reports
+$(call handoff_report,signoff.$(TILE).log,python3 scripts/handoff_manifest.py summary --report $(HANDOFF_SIGNOFF_TILE)/report.json \
+  --match $(TILE_DIR)/final.def --match $(TILE_DIR)/final.gds --out $(HANDOFF_REPORTS)/signoff.$(TILE).txt,scripts/handoff_manifest.py summary (make handoff)) \
+$(call handoff_report,signoff.$(TOP).log,python3 scripts/handoff_manifest.py summary --report $(HANDOFF_SIGNOFF_TOP)/report.json \
+  --match $(TOP_DIR)/final.def --out $(HANDOFF_REPORTS)/signoff.$(TOP).txt,scripts/handoff_manifest.py summary (make handoff)) \
+$(foreach level,$(TILE) $(TOP),printf '%s\t%s\n' 'reports/signoff.$(level).txt' 'scripts/handoff_manifest.py summary (make handoff)' >> $(HANDOFF_STEPS);) \
+$(call handoff_copy,$(HANDOFF_SIGNOFF_TILE)/report.json,reports/signoff.$(TILE).json,signoff run $(HANDOFF_SIGNOFF_TILE)) \
+$(call handoff_copy,$(HANDOFF_SIGNOFF_TOP)/report.json,reports/signoff.$(TOP).json,signoff run $(HANDOFF_SIGNOFF_TOP))
+endef
+
+.PHONY: handoff
+handoff:
+	@missing=$$(for file in $(HANDOFF_INPUTS); do [ -s $$file ] || echo $$file; done); \
+	if [ -n "$$missing" ]; then echo "handoff: FAIL, inputs missing:"; echo "$$missing" | sed 's/^/  /'; exit 1; fi
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_REPORTS) && : > $(HANDOFF_STEPS)
+	@status=0; \
+	echo "handoff: views and netlists"; $(handoff_views) \
+	echo "handoff: parasitics"; $(handoff_parasitics) \
+	echo "handoff: constraints"; $(handoff_constraints) \
+	echo "handoff: checks of the views"; $(handoff_checks) \
+	echo "handoff: layout checks"; $(handoff_layout_reports) \
+	echo "handoff: ports and outlines"; $(handoff_port_reports) $(handoff_outline_reports) \
+	echo "handoff: sign-off"; $(handoff_signoff_reports) \
+	python3 scripts/handoff_manifest.py manifest --dir $(HANDOFF_DIR) --steps $(HANDOFF_STEPS) || status=1; \
+	rm -f $(HANDOFF_STEPS); \
+	for level in $(TILE) $(TOP); do \
+	  echo "sign-off of $$level: $$(grep -h '^verdict' $(HANDOFF_REPORTS)/signoff.$$level.txt 2>/dev/null || echo 'no summary')"; \
+	done; \
+	echo "handoff: $$([ $$status -eq 0 ] && echo PASS || echo FAIL), $$(($$(wc -l < $(HANDOFF_DIR)/MANIFEST.tsv) - 2)) files in $(HANDOFF_DIR)"; \
+	exit $$status
+
