@@ -136,3 +136,27 @@ handoff:
 	echo "handoff: $$([ $$status -eq 0 ] && echo PASS || echo FAIL), $$(($$(wc -l < $(HANDOFF_DIR)/MANIFEST.tsv) - 2)) files in $(HANDOFF_DIR)"; \
 	exit $$status
 
+# Top timing with the tiles' views against flat timing
+# Each tile pin that crosses a level is timed both ways at SS and FF in each mode. The flat side
+# reads the tiles' SPEF under every instance, as the flat timing check does.
+VIEW_TIMING_DIR := build/view_timing
+VIEW_ENV = $(FLAT_ENV) VIEW_LIB_SS=$(TILE_LIB_SLOW) VIEW_LIB_FF=$(TILE_LIB_FAST)
+
+.PHONY: view-timing
+view-timing:
+	@missing=$$(for file in $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(FLAT_TOP_SPEF_ss) $(FLAT_TILE_SPEF_ss) \
+	  $(TILE_LIB_SLOW) $(TILE_LIB_FAST); do [ -s $$file ] || echo $$file; done); \
+	if [ -n "$$missing" ]; then echo "view timing: FAIL, inputs missing: $$missing"; exit 1; fi
+	@mkdir -p $(VIEW_TIMING_DIR); status=0; \
+	for mode in $(HANDOFF_MODES); do \
+	  for method in flat view; do \
+	    env $(VIEW_ENV) VIEW_METHOD=$$method VIEW_OUT=$(VIEW_TIMING_DIR)/$$method.$$mode.tsv FLAT_MODE=$$mode \
+	      FLAT_SDC=constraints/$(TOP).$$mode.sdc $(TIMER) scripts/view_timing.tcl > $(VIEW_TIMING_DIR)/$$method.$$mode.log 2>&1 \
+	      || { status=1; echo "view timing $$method $$mode: FAIL"; tail -5 $(VIEW_TIMING_DIR)/$$method.$$mode.log; }; \
+	    grep '^view timing' $(VIEW_TIMING_DIR)/$$method.$$mode.log; \
+	  done; \
+	done; \
+	python3 scripts/view_compare.py $(VIEW_TIMING_DIR)/*.tsv > $(VIEW_TIMING_DIR)/view_vs_flat.rpt || status=1; \
+	cat $(VIEW_TIMING_DIR)/view_vs_flat.rpt; \
+	exit $$status
+
