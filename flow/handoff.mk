@@ -160,3 +160,48 @@ view-timing:
 	cat $(VIEW_TIMING_DIR)/view_vs_flat.rpt; \
 	exit $$status
 
+# Each hand-off check on an input with a fault put in, which it must fail
+HANDOFF_FAULT_DIR := build/handoff_faults
+handoff_lib = $(HANDOFF_FAULT_DIR)/$(1).lib
+define handoff_fault
+if $(2) > $(HANDOFF_FAULT_DIR)/$(1).log 2>&1; then \
+  echo "$(1): DID NOT FAIL"; failed=$$((failed + 1)); \
+else \
+  echo "$(1): fails as it must ($$(grep -m1 -E '(FAIL|STALE)' $(HANDOFF_FAULT_DIR)/$(1).log | sed 's/^ *//' | cut -c1-100))"; passed=$$((passed + 1)); \
+fi;
+endef
+
+.PHONY: handoff-check-faults
+handoff-check-faults:
+	@mkdir -p $(HANDOFF_FAULT_DIR); passed=0; failed=0; \
+	sed '/pin("e_act_data\[0\]")/{n;s/direction : output/direction : input/}' $(TILE_LIB_SLOW) > $(call handoff_lib,direction); \
+	sed 's/pin("w_act_valid")/pin("w_act_valid_lost")/' $(TILE_LIB_SLOW) > $(call handoff_lib,missing_pin); \
+	sed '0,/timing_type : setup_rising/s//timing_type : removal_rising/' $(TILE_LIB_SLOW) > $(call handoff_lib,no_setup); \
+	sed 's/related_pin : "clk_rep_c_in"/related_pin : "clk_rep_w_in"/' $(TILE_LIB_FAST) > $(call handoff_lib,repeater); \
+	for fault in direction missing_pin no_setup repeater; do \
+	  if cmp -s $(TILE_LIB_SLOW) $(call handoff_lib,$$fault) || cmp -s $(TILE_LIB_FAST) $(call handoff_lib,$$fault); then \
+	    echo "liberty fault $$fault: not planted"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	$(foreach fault,direction missing_pin no_setup repeater,$(call handoff_fault,liberty_$(fault),python3 scripts/liberty_check.py \
+	  --lef $(TILE_LEF) --lib $(call handoff_lib,$(fault)))) \
+	sed '0,/^\(\s*\)SDFHx1_ASAP7_75t_R /s//\1DFFHQNx1_ASAP7_75t_R /' $(TILE_DIR)/final.v > $(HANDOFF_FAULT_DIR)/plain_flop.v; \
+	$(call handoff_fault,netlist_plain_flop,python3 scripts/netlist_scan_check.py --netlist $(HANDOFF_FAULT_DIR)/plain_flop.v \
+	  --module $(TILE) --ports $(HANDOFF_SCAN_PORTS_$(TILE))) \
+	$(call handoff_fault,netlist_scan_port,python3 scripts/netlist_scan_check.py --netlist $(TILE_DIR)/final.v \
+	  --module $(TILE) --ports $(HANDOFF_SCAN_PORTS_$(TILE)) scan_test_in) \
+	$(call handoff_fault,gds_instances,$(PIN) klayout -zz -r scripts/gds_check.py -rd top=$(TOP_DIR)/final.gds -rd block=$(TILE_DIR)/final.gds \
+	  -rd block_cell=$(TILE) -rd instances=9 -rd allow_empty='$(TOP_EMPTY_CELLS)') \
+	$(call handoff_fault,gds_empty_memory,$(PIN) klayout -zz -r scripts/gds_check.py -rd top=$(TOP_DIR)/final.gds -rd block=$(TILE_DIR)/final.gds \
+	  -rd block_cell=$(TILE) -rd instances=8 -rd allow_empty='fakeram.*') \
+	$(PIN) klayout -zz -r scripts/gds_drop_shape.py -rd in=$(TILE_DIR)/final.gds -rd out=$(HANDOFF_FAULT_DIR)/tile_short.gds \
+	  > $(HANDOFF_FAULT_DIR)/tile_short.log 2>&1; \
+	$(call handoff_fault,gds_block_content,$(PIN) klayout -zz -r scripts/gds_check.py -rd top=$(TOP_DIR)/final.gds \
+	  -rd block=$(HANDOFF_FAULT_DIR)/tile_short.gds -rd block_cell=$(TILE) -rd instances=8 -rd allow_empty='$(TOP_EMPTY_CELLS)') \
+	printf '{"name": "stale", "top": "$(TILE)", "verdict": "PASS", "checks": {}, "inputs": {"$(TILE_DIR)/final.def": "%064d"}}\n' 0 \
+	  > $(HANDOFF_FAULT_DIR)/stale_report.json; \
+	$(call handoff_fault,signoff_stale,python3 scripts/handoff_manifest.py summary --report $(HANDOFF_FAULT_DIR)/stale_report.json \
+	  --match $(TILE_DIR)/final.def --out $(HANDOFF_FAULT_DIR)/stale_summary.txt) \
+	$(call handoff_fault,outline_no_notch,python3 scripts/outline_report.py --def $(TILE_DIR)/final.def --notch) \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
