@@ -22,3 +22,5 @@ top-grid-1,2026-12-23,mamey_gae,sign-off (ir drc routing grid lvs slack electric
 top-ir-1a,2026-12-23,mamey_gae,detailed route,20.8,0.0,0.5,5,7,8298.0,grid try: one 16 um M9 strap a net under each bump column and M8 2.0 um at 6.4 um pitch; drop 1.99% VDD and 2.10% VSS; fails the kit's M9 width rule (22 markers); 5 global route edges over the adjusted capacity by the AXI4 port buffers; hold cells 9.1%
 top-ir-1b,2026-12-23,mamey_gae,detailed route,21.0,0.0,-0.1,0,7,8296.6,committed grid: four 2 um M9 straps a net under each bump column; M8 2.0 um at 6.4 um pitch; macro M5 0.216 um; drop 2.86% VDD and 2.27% VSS; hold miss in the layout tool only; hold cells 9.05%
 top-ir-1c,2026-12-23,mamey_gae,detailed route,,,,0,9,,grid try: M9 nets interleaved at 6.67 um pitch; 2 M6 shorts by the AXI4 port buffers stopped extraction; on top-ir-1b's placement the drop read 2.65% VDD and 2.43% VSS
+handoff-pins,2026-12-23,mamey_gae,hand-off,,,,,,,make handoff on the snapshot of tile-signoff-5 and top-grid-1: fails on the stale top sign-off folder (top-signoff-4); passes with the partial run of top-grid-1; GDS holds the tile in all 8 instances; pin check 0 mismatches
+handoff-views,2026-12-23,gae_tile,hand-off,,,,,,,tile views against flat timing at 2566 crossing pins: view optimistic by at most 2.1 ps hold and 1.2 ps clock-to-output at FF; a 3 ps margin on the views proposed; Liberty check passes on SS FF TT
