@@ -13,8 +13,10 @@ placed eight times along the south edge of an L-shaped outline.
 ![routed top](runs/top_layout.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
-its ports and registers in [doc/interface.rst](doc/interface.rst), and the
-review of the plan in [doc/design_review.rst](doc/design_review.rst).
+its ports and registers in [doc/interface.rst](doc/interface.rst), the
+review of the plan in [doc/design_review.rst](doc/design_review.rst), and
+what the chip team needs to place the block in
+[doc/integration.rst](doc/integration.rst).
 
 ## Status
 
@@ -107,6 +109,16 @@ hold-buffer and SLVT shares, skew, flat timing, scan shift and four-state
 simulations of the routed netlists, and the checks' fault runs. It writes a
 summary to build/signoff/summary.txt and fails if any step failed. It runs
 outside CI.
+
+`make handoff` writes the hand-off views of both levels from the final
+databases into build/handoff (GDS, netlists with scan, SPEF of each corner,
+SDC of each mode, the tile's abstract and timing views), runs their checks,
+flat timing, the pin check and port timing on them, adds the sign-off
+summaries and writes MANIFEST.tsv. It fails if an input is missing or if a
+level's sign-off run judged another DEF than the one handed off.
+`make view-timing` compares the top's timing with the tile's views against
+flat timing at every crossing, and `make handoff-check-faults` runs each
+hand-off check on a faulty input.
 
 Other targets: `make tile-place`, `make top-place`, `make tile-views`,
 `make top-finish`, `make top-gds`, `make layout-checks`,
