@@ -12,8 +12,13 @@ cycles of combination and of weight stream per batch, the 16 cycles from
 tile 7 to the top, the 518 ps left inside the block on AXI4 ports and the
 single weight lead that works in all tiles.
 
-Cases R1 to R10 are the review's findings. Cases L1 to L4 came up later, while
-the units were designed, and are kept in the same form.
+Cases R1 to R10 are the review's findings. Cases L1 to L4 came from a second
+review of the plan, made after design of the units had started and, like the
+first, from the plan and the requirements only. They are kept in the same form.
+
+The last column names the bench runs by their arguments (``+test=...``), as the
+bench section of the design's JSON lists them, and the project's own checks by
+their make targets.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +40,10 @@ the units were designed, and are kept in the same form.
        feeder ends each layer with a drain block. The layer is done after its
        last write response. The configuration is latched at the start, and a
        weight load command given during a layer is dropped.
-     - Bench: a one-batch layer with all 128 writes checked, two layers back
-       to back, and a start right after reset.
+     - Bench runs ``test=chain, case=chain`` (a one-batch layer with all 128
+       writes checked, then two batches back to back), ``test=layers,
+       case=chain, seed=3`` and ``test=reset_core, case=mixed`` (a start in the
+       first cycles after a reset).
    * - R2
      - Through traffic has priority and the result chain cannot stop. Tile 0's
        own words wait up to about 55 cycles, and a write stall of about 60
@@ -46,16 +53,17 @@ the units were designed, and are kept in the same form.
        specification. The feeder starts output block k only after block k-2's
        writes are accepted, so a stall stops both streams at a block
        boundary.
-     - Bench: write channel stalled for several hundred cycles in mid-layer,
-       every embedding checked. An assertion on result FIFO overflow.
+     - Bench run ``test=stall, case=mixed`` (write channel held low in
+       mid-layer, every embedding checked), with the assertion on result FIFO
+       overflow.
    * - R3
      - Tile 7's east inputs (result chain and scan return) have no driver, so
        tile 7 forwards unknowns and its own words never leave.
      - medium
      - An end strip east of tile 7, inside the outline, ties the result
        inputs low and loops the scan chain back.
-     - Four-state simulation of the routed top. The pin check lists tile 7's
-       east inputs as tied.
+     - ``make top-xcheck`` (four-state simulation of the routed top) and
+       ``make pin-check``, which lists tile 7's east inputs as tied.
    * - R4
      - A ``cfg_clk`` tree of about 70 ps against a ``core_clk`` insertion of
        about 350 ps costs about 140 ps of hold delay on each of about 370
@@ -65,8 +73,9 @@ the units were designed, and are kept in the same form.
      - ``cfg_clk`` is balanced to the leg's ``core_clk`` insertion at every
        corner. Every signal from the core to the configuration side is a
        level or is held for at least two core cycles.
-     - Flat timing and the skew script on ``cfg_clk`` against ``core_clk``.
-       Bench: a layer done on each core phase raises ``irq``.
+     - ``make flat-timing`` and ``make skew-check`` (``cfg_clk`` against
+       ``core_clk``). Bench run ``test=regs, case=mixed`` (a layer ending on
+       each core phase raises ``irq``).
    * - R5
      - A synchronous reset does not reach registers behind a clock gate that
        the reset itself closes. A tile's result valid bits stay set and send
@@ -74,8 +83,9 @@ the units were designed, and are kept in the same form.
      - medium
      - The clock gate wrapper ORs the synchronized reset into the enable. The
        reset minimum lengths include the gate's cycle.
-     - Bench: each reset from a random start state, alone and together.
-       Four-state simulation after reset.
+     - Bench runs ``test=reset_core``, ``test=reset_cfg`` and
+       ``test=reset_both`` (each ``case=mixed``, at the minimum lengths, alone
+       and together). ``make top-xcheck`` and ``make tile-xcheck``.
    * - R6
      - M7 is vertical, M8 and M9 carry power and the tiles own M1 to M6, so
        the top has no horizontal layer over the row for the clock. An
@@ -86,8 +96,8 @@ the units were designed, and are kept in the same form.
      - Each tile keeps an M6 band free and open in its abstract, with two
        clock repeaters under it. The top builds a length-matched tree from
        them.
-     - Flat skew across all tile and top registers, at most 100 ps at both
-       corners. The routed top's picture shows the trunk in the band.
+     - ``make skew-check``, at most 100 ps across all tile and top registers
+       at both corners. The routed top's picture shows the trunk in the band.
    * - R7
      - The 16 accumulator macros carry 48 mW. Packed in one corner they load
        one 40 um bump cell with 10 to 20 mW, about twice what the top's
@@ -97,15 +107,16 @@ the units were designed, and are kept in the same form.
        top's grid adds M7 straps and M5 straps over every macro. The macros
        stand in set rows and bank columns, so that no bump cell carries more
        than 9 mW (5.8 mW at worst in the first floorplan).
-     - IR-drop sign-off at both levels, with the bump points as sources. The
-       floorplan script checks the macro power of every bump cell.
+     - Sign-off's ir check at both levels, with the bump points as sources.
+       The top's floorplan stage checks the macro power of every bump cell.
    * - R8
      - An outline sized at 58% of the scan netlist's area ends at 63% to 72%
        after the clock tree, hold buffers and repair.
      - medium
      - Utilization is measured on the final routed layout, and outlines are
        sized from the scan netlist's area times about 1.2.
-     - Utilization script on the placed and the routed layout of both levels.
+     - ``make util-check`` on the placed and the routed layout of both
+       levels.
    * - R9
      - Every macro input needs 50 ps of hold at every corner. About 2,800
        macro inputs at one or two buffers each, with the scan and AXI4
@@ -114,7 +125,7 @@ the units were designed, and are kept in the same form.
      - ``wmask_in`` is tied high. Each macro's clock pins are balanced with
        the registers that launch into it, and hold repair may use delay
        cells.
-     - Hold-buffer share script at both levels.
+     - ``make holdbuf-check`` at both levels.
    * - R10
      - A read-modify-write from the macro's output to its write in one cycle
        needs 800 to 950 ps at the slow corner, more than the 833 ps period.
@@ -122,8 +133,8 @@ the units were designed, and are kept in the same form.
      - The read data is registered at the macro and the result before the
        write. The longer window needs no forwarding, because updates of one
        entry reach a bank at least four cycles apart (see L3).
-     - Placed timing of the bank pipelines at the slow corner. Aggregation
-       unit bench: the spacing of updates to one entry in every bank.
+     - Sign-off's slack check at SS. The aggregation unit's own testbench:
+       the spacing of updates to one entry in every bank.
    * - L1
      - Read data of different IDs may return in any order, so the next
        batch's beats can arrive ahead of the current batch's last beat, for a
@@ -134,8 +145,9 @@ the units were designed, and are kept in the same form.
        names one batch. A beat for a set not yet released waits in the read
        skid buffer with ``m_axi_rready`` low, and the release needs no more
        read data, so the wait cannot deadlock.
-     - Bench: read data reordered and interleaved across batch boundaries,
-       every embedding checked.
+     - Bench runs ``test=reorder, case=mixed`` (read data reordered across
+       IDs) and ``test=interleave, case=sustained``, every
+       embedding checked.
    * - L2
      - The drain block at a layer's end hands off the last output block. If
        it starts during a write stall, those words overwrite the gather
@@ -143,8 +155,9 @@ the units were designed, and are kept in the same form.
      - medium
      - The drain block counts as the next output block and needs the gather
        credit like any other.
-     - Bench: write channel stalled across a layer's last output block and
-       its drain block.
+     - Bench run ``test=stall, case=mixed`` (write channel held low just
+       before the end of a layer, across its last output block and the drain
+       block).
    * - L3
      - With the read and result registers, an update reads the macro's
        copy of its entry correctly only if the previous update of that entry
@@ -162,10 +175,10 @@ the units were designed, and are kept in the same form.
        reach a bank at least four cycles apart. The macro's read then always
        sees the earlier write, so no update waits and the pipeline has no
        forwarding registers.
-     - Aggregation unit bench: the spacing checked in every bank under
-       interleaved and reordered read data, and 62.4 cycles per node at 15
-       neighbors with in-order data. Top bench: interleaved read data at the
-       sustained rate.
+     - The aggregation unit's own testbench: the spacing checked in every
+       bank under interleaved and reordered read data, and 62.4 cycles per node
+       at 15 neighbors with in-order data. Bench run ``test=interleave,
+       case=sustained`` (64.00 cycles per node with interleaved read data).
    * - L4
      - Because through traffic goes first, the order in which words reach the
        top depends on how long each waited. A bare 32-bit word cannot be
@@ -174,5 +187,5 @@ the units were designed, and are kept in the same form.
      - Every result word carries the 3-bit number of the tile that made it,
        so the chain is 36 bits with its valid. A tile's words stay in order,
        and the collector places them by counting each tile's words.
-     - Bench: every embedding checked in the sustained workload and under
-       write stalls.
+     - Bench runs ``test=workload, case=workload`` and ``test=stall,
+       case=mixed``, every embedding checked.
