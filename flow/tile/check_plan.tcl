@@ -95,8 +95,9 @@ foreach opening $openings {
   }
   verdict [expr {$over && $right - $left <= 4 * $dbu}] [format "band opening %.2f to %.2f um over a repeater" [um $left] [um $right]]
 }
-verdict [expr {[llength $covered] > 0 && $open_length < 0.1 * [$die dx]}] \
-  [format "%s blockage over the band %.2f to %.2f um, %.1f um of %.1f open" $band_layer [um $band_bottom] [um $band_top] [um $open_length] [um [$die dx]]]
+verdict [expr {[llength $covered] > 0 && $open_length <= 4 * $dbu * [dict size $repeaters]}] \
+  [format "%s blockage over the band %.2f to %.2f um, %.1f um of %.1f open, at most 4 um over each of %d repeaters" \
+    $band_layer [um $band_bottom] [um $band_top] [um $open_length] [um [$die dx]] [dict size $repeaters]]
 
 set straps 0
 foreach net [$block getNets] {
