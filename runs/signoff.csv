@@ -1,17 +1,17 @@
 name,figure,value
 gae_tile,bench_cycles_per_node,64
-gae_tile,cell_area_um2,2172.01
-gae_tile,core_area_um2,4041.58
-gae_tile,die_area_um2,4165.86
+gae_tile,cell_area_um2,2183.59
+gae_tile,core_area_um2,3751.14
+gae_tile,die_area_um2,3870.58
 gae_tile,excepted_endpoints,0
 gae_tile,exceptions,2
-gae_tile,hold_slack_ns,0.003248
+gae_tile,hold_slack_ns,0.003655
 gae_tile,period_ns,0.833
-gae_tile,power_mw,7.41562
-gae_tile,setup_slack_ns,0.010352
+gae_tile,power_mw,7.51966
+gae_tile,setup_slack_ns,0.006366
 gae_tile,synth_cells,11030
 gae_tile,timed_endpoints,12112
-gae_tile,wire_length_um,73616.7
+gae_tile,wire_length_um,71717.6
 mamey_gae,bench_cycles_per_node,64
 mamey_gae,cell_area_um2,8362.88
 mamey_gae,core_area_um2,120020

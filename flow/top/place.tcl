@@ -48,7 +48,12 @@ puts "ties moved to the end strip: $moved"
 # ports, and the rest (the resets, handshakes that meet gates, outputs from gates) get one here,
 # under dont_touch so that repair keeps it. The clocks and scan_en, which case
 # analysis holds, are left out.
+# A buffer on an AXI4 port stands in the port fence beside its pin and register. Outside it, the
+# 256 read data buffers crowded the fence's west side, where global routing found 127% of what
+# detailed routing can fill.
+set port_group [$block findGroup axi_port]
 set buffered 0
+set fenced 0
 foreach term [$block getBTerms] {
   set net [$term getNet]
   set name [$term getName]
@@ -70,9 +75,13 @@ foreach term [$block getBTerms] {
       -buffer_name port_buffer -net_name port_buffer]
     set_dont_touch $buffer
     incr buffered
+    if {[string match m_axi_* $name]} {
+      $port_group addInst [sta::sta_to_db_inst $buffer]
+      incr fenced
+    }
   }
 }
-puts "ports given a buffer: $buffered"
+puts "ports given a buffer: $buffered, $fenced of them in the AXI4 port fence"
 
 # Electrical limits for repair
 # The fanout limit also gives scan_en, which case analysis holds, its buffer tree. The slew limit
@@ -84,9 +93,16 @@ set_max_transition $max_output_slew [all_outputs]
 global_placement -timing_driven -density $place_density
 
 # Repair
-# Nets of ports under case analysis are only buffered with -case_ports.
+# Nets of ports under case analysis are only buffered with -case_ports, and repair takes a net
+# that case analysis holds for one without transitions, so scan_en's tree met only the fanout
+# limit and broke the slew limit at over 100 pins. Its tree is built here with the enable live,
+# as in shift, so that its buffers are legalized with the rest of the leg. Later stages keep it
+# constant, so it is repaired with a margin for the routed wires: with none, one net of the tree
+# (a buffer driving 15 others) reached 380 ps once routed.
 estimate_parasitics -placement
-repair_design -case_ports
+unset_case_analysis [get_ports scan_en]
+repair_design -case_ports -slew_margin $scan_enable_slew_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
 
 # Legal placement

@@ -46,7 +46,22 @@ proc route_in_detail {} {
   detailed_route -bottom_routing_layer $::min_routing_layer -top_routing_layer $::max_routing_layer \
     -droute_end_iter $::route_iterations -output_drc [file rootname $::env(STAGE_OUT)].drc.rpt -verbose 1
 }
+proc violations {} {
+  set report [open [file rootname $::env(STAGE_OUT)].drc.rpt]
+  set count [regexp -all {violation type:} [read $report]]
+  close $report
+  return $count
+}
+
+# A call that stops with a few violations left, where their count falls too slowly, is followed
+# by further calls, which go on from its wires. The one after the first route left 23 at the AXI4
+# pins and the tile row's east end.
 route_in_detail
+for {set pass 0} {$pass < $route_extra_passes && [violations] > 0} {incr pass} {
+  puts "detailed route: [violations] violations left, another pass"
+  route_in_detail
+}
+write_db [file rootname $::env(STAGE_OUT)]_detail.odb
 
 # Clock balance on extracted wires
 # The global routes price long clock wires unlike their extraction, so the row and the leg are
@@ -114,6 +129,7 @@ proc clear_shorts {} {
     route_in_detail
   }
 }
+clear_shorts
 extract
 source [file join [file dirname [info script]] balance.tcl]
 

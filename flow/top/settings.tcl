@@ -1,8 +1,10 @@
 # Top layout settings, by stage
 
 # Floorplan
-set target_utilization 0.52
-set area_growth 1.2
+# Cells grew by 26% from the scan netlist to the routed leg at RTL freeze. The leg is sized half a
+# point above the 52% target, so the routed figure stays at or above it.
+set target_utilization 0.525
+set area_growth 1.26
 set row_height 0.27
 set site_width 0.054
 set core_margin_x 0.432
@@ -56,17 +58,20 @@ set m6_offset 2.7
 set m7_width 0.544
 set m7_pitch 10.8
 set m7_offset 2.7
+set m7_edge_inset 2.16
 # M8 at its maximum width, 1.2 um apart, so every strap meets the M9 under each bump column.
 set m8_width 2.0
 set m8_pitch 6.4
 set m8_offset 1.6
 # M9 straps of each net in a group under its column of bumps, VDD centred a quarter cell from the
-# die's origin and VSS three quarters. The kit's rules allow M9 no wider than 2 um, and the grid
-# generator silently drops a strap 2 um or less from another of its net, so four straps
-# 2.2 um apart span 14.6 um of the 16 um pad.
+# die's origin and VSS three quarters. The kit's rules allow M9 no wider than 2 um and want 1 um
+# between wide straps, so six straps at a 3 um step span 17 um, with 3 um to the other net's group.
+# The grid generator silently drops a strap 2 um or less from another of its net, so it draws every
+# second strap and the grid script copies each one 3 um east, with its vias to M8.
 set m9_width 2.0
-set m9_step 4.2
-set m9_straps 4
+set m9_step 6.0
+set m9_straps 3
+set m9_twin_step 3.0
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set band_cut_margin 0.5
@@ -82,12 +87,14 @@ set max_routing_layer M7
 set min_clock_layer M4
 set routing_adjustment 0.0
 set route_iterations 64
+set route_extra_passes 2
 
 # Placement
 set place_density uniform
 set port_buffer BUFx4_ASAP7_75t_R
 set max_fanout 24
 set max_output_slew 80
+set scan_enable_slew_margin 30
 
 # Clock tree
 # Each memory clock pin is hung on the register tree after the tree is built, on the branch of
