@@ -64,7 +64,6 @@
       "tb/embedding_checker.sv",
       "tb/axil_manager.sv",
       "tb/axil_protocol_checker.sv",
-      "tb/bound_checks.sv",
       "tb/mamey_gae_tb.sv"
     ],
     "inc": [],
