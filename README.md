@@ -73,13 +73,15 @@ layout.
   under case analysis; freeing the enable in the tree stage buffered them,
   but crowded the AXI4 read data pins until the route left shorts, so that
   change was taken back. Building that tree at placement is the next step.
-- Five mutants survive at the top (12, 13, 94, 104 and 105 in
-  top-signoff-4) and three in the tile (20, 21 and 105 in tile-signoff-5), all
-  survivors of the earlier runs, where each was examined: none changes an
-  output port in any bench run (a clock gate's edge, resets of registers
-  that flush themselves within three cycles). The tile's survivor 9, on a
-  clock repeater's input, is killed now that the row's tree uses the
-  repeaters.
+- Five mutants survive at the top (12, 13, 94, 104 and 105) and three in
+  the tile (20, 21 and 105) in the sign-off's mutant checks of commit
+  b68a980, which pass at both levels. None of them changes a port of the top
+  in any run, and the sign-off bench may not reach inside the design. Our
+  own run of the bench with checkers bound into the RTL
+  (`tb/run_bound_checks.sh`) catches 12 and 105 of the top and 21 of the
+  tile in every run. The specification (Verification, Surviving mutants)
+  gives the reason, cycle by cycle, why the other five change nothing that a
+  pin or port ever reads.
 
 ## Building and testing
 
