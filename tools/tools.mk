@@ -23,3 +23,6 @@ TOP_PNR_SETTINGS = tools/top_layout.tcl
 
 # Simulator hook for the netlist testbenches (scan shift, reset from X)
 SIM = $(PIN) tools/sim.sh
+
+# Simulator lines that mark a failed run: run-time errors and fatals, and compile errors
+SIM_FAILURE = ^(ERROR|FATAL): |^[^ :]+:[0-9]+: error: 
