@@ -9,6 +9,9 @@ include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk
 
+# RTL bench with bound checkers
+include flow/bench.mk
+
 # Netlist checks
 include flow/checks.mk
 include flow/layout_checks.mk

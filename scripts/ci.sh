@@ -6,6 +6,7 @@ cd "$(dirname "$0")/.."
 checks=(
   ci-bench-top
   ci-bench-tile
+  bound-checks
   tile-place-check
   tile-plan-check
   tile-equiv
