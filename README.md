@@ -53,6 +53,7 @@ layout.
 | bench | every run passes | 12 of 12 | sign-off bench |
 | coverage | 90% lines and branches | 100% at both levels, no exclusion | sign-off coverage |
 | mutants | the limits' bars | pass at both levels | sign-off mutants |
+| bound checkers: tile edge, clock gates, result latency, weight lead at tiles 0 and 7 | every run passes | 12 of 12 in 5.1 s on four cores | own bound bench, `make bound-checks` at commit a0deafc |
 | scan shift through every chain | pass | pass on the routed netlists (one chain of 35,126 flops) | own scan check |
 | control outputs known after reset | pass | pass on the routed netlists | own four-state check |
 | tile pin pairs | no mismatch | no mismatch, tile 7's east inputs tied | own pin check |
@@ -75,13 +76,17 @@ layout.
   change was taken back. Building that tree at placement is the next step.
 - Five mutants survive at the top (12, 13, 94, 104 and 105) and three in
   the tile (20, 21 and 105) in the sign-off's mutant checks of commit
-  b68a980, which pass at both levels. None of them changes a port of the top
-  in any run, and the sign-off bench may not reach inside the design. Our
-  own run of the bench with checkers bound into the RTL
-  (`tb/run_bound_checks.sh`) catches 12 and 105 of the top and 21 of the
-  tile in every run. The specification (Verification, Surviving mutants)
-  gives the reason, cycle by cycle, why the other five change nothing that a
-  pin or port ever reads.
+  b68a980, which pass at both levels. The sign-off's mutant check cannot see
+  any of them, because its bench sees only the top's ports and none of them
+  changes a port in any run. The bench with checkers bound into the RTL
+  (`make bound-checks`) catches 12 and 105 of the top and 21 of the tile in
+  every run. For 13, 104 and 94 of the top and 20 and 105 of the tile the
+  specification (Verification, Surviving mutants) gives the reason, cycle by
+  cycle, why they change nothing that a pin or port ever reads.
+- The tile's plan check failed in CI at commit a0deafc, on the 58% outline
+  of commit 4c9aab0. The M6 keep-out over the clock band leaves 5.9 um of
+  the 58.8 um die open, where the check allows less than a tenth of the
+  width.
 
 ## Building and testing
 
@@ -98,19 +103,26 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks at both levels, the tile's flow through placement with its gates
 (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies), the plan check, equivalence of the placed tile with
-its RTL, and the early constraint checks of both levels. It ends with a line
+its RTL, and the early constraint checks of both levels. It also runs the
+bench with bound checkers (`make bound-checks`), which repeats the twelve
+bench runs with checkers bound to the tile edge, the clock gates, the
+collector's input register and the weights of tiles 0 and 7, and writes its
+logs to build/bound_checks. It ends with a line
 `N passed, M failed`. On a clean clone of commit bf13935 it passed 7 of 7
-in 14 minutes 35 seconds on four cores.
+in 14 minutes 35 seconds on four cores. With the bound bench added, at
+commit a0deafc in a working tree with no earlier tile or top build, it took
+14 minutes 57 seconds on four cores, of which the bound bench took 5 seconds,
+and passed 7 of 8: the tile's plan check failed (open items).
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off of the
 tile and then of the top (recording their figures in runs/signoff.csv), and
 runs every check of the project's own: pin pairs, utilization, channels,
 hold-buffer and SLVT shares, skew, flat timing, scan shift and four-state
-simulations of the routed netlists, and the checks' fault runs. It writes a
-summary to build/signoff/summary.txt and fails if any step failed. It runs
-outside CI.
+simulations of the routed netlists, the bench with bound checkers, and the
+checks' fault runs. It writes a summary to build/signoff/summary.txt and
+fails if any step failed. It runs outside CI.
 
 Other targets: `make tile-place`, `make top-place`, `make tile-views`,
 `make top-finish`, `make top-gds`, `make layout-checks`,
 `make tile-scan-check`, `make top-scan-check`, `make tile-xcheck`,
-`make top-xcheck`.
+`make top-xcheck`, `make bound-checks`.
