@@ -28,9 +28,10 @@ foreach net {VDD VSS} inset [list $m7_edge_inset [expr {$m7_edge_inset + $m7_pit
   add_pdn_stripe -grid top -layer M7 -nets $net -width $m7_width -pitch $m7_pitch -number_of_straps 1 \
     -offset [expr {$leg_right_um - $inset - $m7_width / 2 - $core_margin_x}]
 }
-foreach net {VDD VSS} centre [list [expr {$bump_pitch / 4}] [expr {3 * $bump_pitch / 4}]] {
-  for {set index 0} {$index < $m9_straps} {incr index} {
-    set offset [expr {$centre - $core_margin_x + ($index - ($m9_straps - 1) / 2.0) * $m9_step - $m9_twin_step / 2}]
+dict for {net group} $m9_groups {
+  lassign $group first count
+  for {set index 0} {$index < $count} {incr index} {
+    set offset [expr {$first - $core_margin_x + $index * $m9_step}]
     add_pdn_stripe -grid top -layer M9 -nets $net -width $m9_width -pitch $bump_pitch -offset $offset
   }
 }
@@ -45,8 +46,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 # Their supply pins are M4 rails under an M4 obstruction, so M5 straps at a finer pitch cross each one.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeram_256x128}
 add_pdn_stripe -grid memories -layer M5 -width $m5_macro_width -pitch $m5_macro_pitch -offset $m5_macro_offset
+add_pdn_stripe -grid memories -layer M7 -width $m7_width -pitch $m7_macro_pitch -offset $m7_macro_offset
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
+add_pdn_connect -grid memories -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid memories -layers {M7 M8}
 
 # Tiles
 # A tile brings its supply out on M6 straps, which the M7 straps cross.
@@ -56,8 +60,8 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 pdngen
 
 # M9 twin straps
-# Each M9 strap of the generator gets a twin 3 um east, and each of its vias to M8 a twin where
-# an M8 strap of the same net lies under the new place. Twins that would reach into the notch,
+# Each M9 strap of the generator that has another of its group 6 um east gets a twin between the
+# two, and each of its vias to M8 a twin where an M8 strap of the same net lies under the new place. Twins that would reach into the notch,
 # off the die or over no M8 strap of their net are left out.
 set m8 [$tech findLayer M8]
 set m9 [$tech findLayer M9]
@@ -92,8 +96,12 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
         lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
+    set starts [lsort -unique [lmap strap $straps {lindex $strap 0}]]
     foreach strap $straps {
       lassign $strap x1 y1 x2 y2
+      if {[lsearch -exact $starts [expr {$x1 + 2 * $shift}]] < 0} {
+        continue
+      }
       if {![clear_of_notch [expr {$x1 + $shift}] $y1 [expr {$x2 + $shift}] $y2]} {
         continue
       }

@@ -98,7 +98,7 @@ global_placement -timing_driven -density $place_density
 # limit and broke the slew limit at over 100 pins. Its tree is built here with the enable live,
 # as in shift, so that its buffers are legalized with the rest of the leg. Later stages keep it
 # constant, so it is repaired with a margin for the routed wires: with none, one net of the tree
-# (a buffer driving 15 others) reached 380 ps once routed.
+# (a buffer driving 15 others) reached 380 ps once routed, and with 30% 25 pins reached 358 ps.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design -case_ports -slew_margin $scan_enable_slew_margin

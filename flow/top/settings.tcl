@@ -1,9 +1,10 @@
 # Top layout settings, by stage
 
 # Floorplan
-# Cells grew by 26% from the scan netlist to the routed leg at RTL freeze. The leg is sized half a
-# point above the 52% target, so the routed figure stays at or above it.
-set target_utilization 0.525
+# Cells grew by 26% from the scan netlist to the routed leg at RTL freeze. The leg is sized a point
+# above the 52% target, so the routed figure stays at or above it: at half a point it came out at
+# 51.99%, since the new floorplan routes with fewer cells than the freeze's.
+set target_utilization 0.53
 set area_growth 1.26
 set row_height 0.27
 set site_width 0.054
@@ -59,19 +60,23 @@ set m7_width 0.544
 set m7_pitch 10.8
 set m7_offset 2.7
 set m7_edge_inset 2.16
+set m7_macro_pitch 4.32
+set m7_macro_offset 1.08
 # M8 at its maximum width, 1.2 um apart, so every strap meets the M9 under each bump column.
 set m8_width 2.0
 set m8_pitch 6.4
 set m8_offset 1.6
-# M9 straps of each net in a group under its column of bumps, VDD centred a quarter cell from the
-# die's origin and VSS three quarters. The kit's rules allow M9 no wider than 2 um and want 1 um
-# between wide straps, so six straps at a 3 um step span 17 um, with 3 um to the other net's group.
-# The grid generator silently drops a strap 2 um or less from another of its net, so it draws every
-# second strap and the grid script copies each one 3 um east, with its vias to M8.
+# M9 straps of each net in a group under its column of bumps, VDD in the cell's west half and VSS in
+# its east half. The kit's rules allow M9 no wider than 2 um and want 1 um between wide straps, so
+# the straps stand at a 3 um step, with 3 um between the groups. VDD, whose drop is the larger,
+# has seven straps (0.5 to 20.5 um in the cell) and VSS five (23.5 to 37.5 um); each pad lies over
+# five of its net's. The grid generator silently drops a strap 2 um or less from another of its
+# net, so it draws every second strap and the grid script copies each one 3 um east, with its
+# vias to M8, wherever the group goes on.
 set m9_width 2.0
 set m9_step 6.0
-set m9_straps 3
 set m9_twin_step 3.0
+set m9_groups {VDD {1.5 4} VSS {24.5 3}}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 set band_cut_margin 0.5
@@ -94,7 +99,7 @@ set place_density uniform
 set port_buffer BUFx4_ASAP7_75t_R
 set max_fanout 24
 set max_output_slew 80
-set scan_enable_slew_margin 30
+set scan_enable_slew_margin 50
 
 # Clock tree
 # Each memory clock pin is hung on the register tree after the tree is built, on the branch of
