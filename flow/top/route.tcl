@@ -139,8 +139,8 @@ balance_clocks
 # The global routes priced some long nets low: a delay cell that hold repair had put on a 22 fF
 # net reached 517 ps of slew once routed. One round of repair on the extracted wires, after the
 # clocks are balanced, mends such nets and the hold misses, and routes them again. The slew repair
-# takes in scan_en's tree, which broke the slew limit at 92 pins when left out, and may speed up a
-# delay cell, so hold is repaired again after it.
+# frees scan_en, whose tree from placement still left one net of 24 enable pins spread over 72 um
+# at 337 ps, and may speed up a delay cell, so hold is repaired again after it.
 proc repair_hold {} {
   unset_dont_use $::hold_cells
   unset_case_analysis [get_ports scan_en]
@@ -153,7 +153,9 @@ proc repair_hold {} {
 set places [cell_places]
 global_route -start_incremental
 repair_hold
+unset_case_analysis [get_ports scan_en]
 repair_design -case_ports
+set_case_analysis 0 [get_ports scan_en]
 repair_hold
 detailed_placement
 refresh_routes $places
