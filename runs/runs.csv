@@ -24,3 +24,10 @@ top-ir-1b,2026-12-23,mamey_gae,detailed route,21.0,0.0,-0.1,0,7,8296.6,committed
 top-ir-1c,2026-12-23,mamey_gae,detailed route,,,,0,9,,grid try: M9 nets interleaved at 6.67 um pitch; 2 M6 shorts by the AXI4 port buffers stopped extraction; on top-ir-1b's placement the drop read 2.65% VDD and 2.43% VSS
 handoff-pins,2026-12-23,mamey_gae,hand-off,,,,,,,make handoff on the snapshot of tile-signoff-5 and top-grid-1: fails on the stale top sign-off folder (top-signoff-4); passes with the partial run of top-grid-1; GDS holds the tile in all 8 instances; pin check 0 mismatches
 handoff-views,2026-12-23,gae_tile,hand-off,,,,,,,tile views against flat timing at 2566 crossing pins: view optimistic by at most 2.1 ps hold and 1.2 ps clock-to-output at FF; a 3 ps margin on the views proposed; Liberty check passes on SS FF TT
+tile-signoff-6,2026-12-23,gae_tile,sign-off,6.4,0.0,3.7,0,0,2183.6,SIGNOFF PASS at the 58% outline: die 3870.6 um2 (goal 3905); utilization 58.8%; edge strips at 40%; drop 0.27% VDD 0.29% VSS; 7.52 mW
+so_top_a,2026-12-23,mamey_gae,detailed route,34.7,0.0,5.7,0,5,,first route at the new outline: AXI4 port buffers in the port fence; six 2 um M9 straps a column; scan enable tree at placement; power 290.8 mW with the tiles counted; drop 2.74% VDD 2.19% VSS; 18 scan enable pins over slew; DRC and routing pass (the five router markers at tile 0 are false markers at a block edge)
+so_top_b,2026-12-23,mamey_gae,detailed route,24.7,0.0,11.4,0,5,,M8 out to the notch and an M7 strap of each net inside the leg's east edge; scan enable tree with a 30% slew margin; drop 2.62% VDD 2.19% VSS; slew, DRC, LVS and routing pass
+so_ir_e1,2026-12-23,mamey_gae,detailed route,19.9,0.0,12.0,0,5,,two M7 straps of each net over every macro; drop 2.50% VDD (17.5 mV) 1.60% VSS
+so_top_c,2026-12-23,mamey_gae,detailed route,22.6,0.0,11.9,0,5,,seven VDD and five VSS M9 straps a column; drop 2.42% VDD 1.73% VSS; slew passes; leg 51.99% fails the own utilization check
+so_top_e1,2026-12-23,mamey_gae,detailed route,31.7,0.0,12.0,0,5,,leg sized at 53%: utilization 52.7%; drop 2.33% VDD; 25 scan enable pins over slew at 358 ps (30% margin) and 337 ps (50% margin) on one net of 24 pins over 72 um
+so_top_e1c,2026-12-23,mamey_gae,detailed route,9.3,0.0,8.7,0,5,,slew repair on extracted wires with scan_en free: slew, slack and routing pass; hold cells 9.48% in the flow's count
