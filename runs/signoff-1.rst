@@ -43,6 +43,6 @@ Five worst setup paths of the top at SS are AXI4 read inputs into the read port'
 ``m_axi_rdata[175]``, ``[167]`` and ``[247]`` to ``u_read.beat_data`` +26.1 to +28.1 ps): the 290 ps
 port budget and the wire from the notch pins. The five worst hold paths at FF run from the read
 port's address registers to the write port's ``m_axi_wdata`` registers (+7.9 to +10.5 ps) and into
-``u_read.beat_data[251]`` (+11.1 ps), shift paths through the scan chain. The next step would be
+``u_read.beat_data[251]`` (+11.1 ps). The next step would be
 useful skew at the port registers rather than more delay cells. The tile's worst paths are in
 tile-signoff-6.

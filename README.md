@@ -20,75 +20,66 @@ what the chip team needs to place the block in
 
 ## Status
 
-Not signed off. The tile passes its whole sign-off run (SIGNOFF PASS). The
-top has been routed and taken to GDS and through a whole run in both modes;
-what it still fails is listed in `signoff/pending` and under open items
-below. RTL freeze is declared: the RTL is that of commit 2230e31, and a
-later RTL change needs a reason from a report, a review or a failing test,
-named in its commit.
+Signed off. Release 1.0 is commit c4036b5: one `make signoff` on a clean
+clone of it passed both levels' whole sign-off runs (SIGNOFF PASS) and every
+check of the project's own, and `signoff run --release` then passed at both
+levels ([runs/signoff-1.rst](runs/signoff-1.rst)). `signoff/pending` is
+empty. RTL freeze stands at commit 2230e31.
 
-Each figure names the run or check that gave it. The runs are listed in
-[runs/runs.csv](runs/runs.csv), with a short record of each that decided
-something. The tile's figures come from tile-signoff-5 (commit ba7976c).
-The top's come from top-signoff-4, a whole run on the layout of commit
-ba7976c, except where the table names top-grid-1: the present grid (four
-M9 straps of 2 um under each bump column, commit f6af73a) was judged by
-the sign-off checks of the grid, drop, DRC, LVS, routing, slack, slew and
-parasitics only, and by the project's own checks. The picture is of that
-layout.
+Every figure below comes from that make signoff run (commit c4036b5) unless
+its row names another. The runs are listed in [runs/runs.csv](runs/runs.csv),
+with a short record of each that decided something.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core_clk setup at SS, tile | 833 ps | +10.4 ps | tile-signoff-5 |
-| core_clk hold at FF, tile | >= 0 | +3.2 ps | tile-signoff-5 |
-| core_clk setup at SS, top | 833 ps | +29.3 ps (+25.3 ps in the whole run) | top-grid-1, top-signoff-4 |
-| core_clk hold at FF, top | >= 0 | +9.3 ps (+8.0 ps in the whole run) | top-grid-1, top-signoff-4 |
-| flat timing at every tile and port crossing | >= 0 at SS and FF, both modes | worst setup +115.6 ps at SS (tile 7 to top), worst hold +34.9 ps at FF (tile 0 to top) | own flat timing check on top-grid-1 |
-| skew in core_clk across tiles and top | 100 ps | 53.8 ps at SS, 31.9 ps at FF | own skew check on top-grid-1 |
-| cfg_clk against core_clk | balanced | cfg_clk registers 618 to 621 ps against core_clk 599 to 648 ps (mean 614 ps) at SS | top-grid-1 flow report |
-| sustained rate | 64 cycles per node | 64.00 in order and with interleaved reads | bench runs workload and interleave |
-| static IR drop | tile 0.5%, top 2.5% | tile 0.38%; top 2.87% on VDD, VSS within 2.5% (2.01% and 2.11% with 16 um M9 straps, which broke the M9 width rule) | tile-signoff-5, top-grid-1, top-signoff-4 |
-| utilization | tile 58%, top 52% | tile 54.3%, leg 53.2% | own utilization check |
-| plain channels | 10 um | 0.24 um widest | own channel check |
-| hold-buffer share | tile < 8%, top < 10% | tile 4.76%, top 9.09% | own hold-buffer check |
-| SLVT share | <= 32% | tile 17.7%, top 5.6% | own SLVT check |
-| bench | every run passes | 12 of 12 | sign-off bench |
-| coverage | 90% lines and branches | 100% at both levels, no exclusion | sign-off coverage |
-| mutants | the limits' bars | pass at both levels | sign-off mutants |
-| bound checkers: tile edge, clock gates, result latency, weight lead at tiles 0 and 7 | every run passes | 12 of 12 in 5.1 s on four cores | own bound bench, `make bound-checks` at commit a0deafc |
-| scan shift through every chain | pass | pass on the routed netlists (one chain of 35,126 flops) | own scan check |
-| control outputs known after reset | pass | pass on the routed netlists | own four-state check |
-| tile pin pairs | no mismatch | no mismatch, tile 7's east inputs tied | own pin check |
+| core_clk setup at SS | 833 ps | tile +6.4 ps, top +17.2 ps | sign-off slack |
+| core_clk hold at FF | >= 0 | tile +3.7 ps, top +7.9 ps | sign-off slack |
+| flat timing at every crossing | >= 0 at SS and FF, both modes | 18 crossings a mode, none negative; worst setup +87.7 ps (tile 7 to top, SS), worst hold +34.8 ps (top to tile 0, FF) | own flat timing check |
+| skew in core_clk across tiles and top | 100 ps | 46.9 ps at SS, 35.6 ps at FF | own skew check |
+| sustained rate | 64 cycles per node | 64 | sign-off bench |
+| static IR drop | tile 0.5%, top 2.5% | tile 0.27% VDD, 0.29% VSS; top 2.33% VDD, 1.73% VSS | sign-off ir |
+| outline | tile <= 3,905 um2, top <= 118,600 um2 | 3,870.6 um2; 117,199.9 um2 | sign-off goals |
+| utilization | tile 58%, top 52% | tile 58.8%, leg 53.0% | own utilization check |
+| plain channels | 10 um | 0.236 um widest | own channel check |
+| hold-buffer share | tile < 8%, top < 10% | 4.97%, 9.47% | own hold-buffer check |
+| SLVT share | <= 32% | tile 19.5%, top 6.0% | own SLVT check |
+| slew, capacitance, fanout | limits | pass at every corner in both modes | sign-off electrical |
+| bench, coverage, mutants | every run; 90%; the limits' bars | 12 of 12; 100%; tile 28 of 30, top 28 of 30 caught | sign-off |
+| bound checkers (tile edge, clock gates, result latency 2t + 2, weight lead at tiles 0 and 7) | every run passes | 12 of 12 | `make bound-checks` |
+| scan shift, four-state after reset | pass | pass on the routed netlists (35,126 flops in one chain) | own scan and four-state checks |
+| tile pin pairs | no mismatch | 0 mismatches | own pin check |
+
+Macro power for the drop is counted as sign-off counts it: each macro's
+Liberty figure under the bench's workload plus the limits' `power.macro_mw`
+(6.6 + 3 mW per `fakeregfile_64x64`, 3.4 + 8 mW per `fakeram_256x128`), and
+each tile at its own run's 7.52 mW, 290.4 mW in all
+([runs/top-power-1.rst](runs/top-power-1.rst)). Timing and power figures that
+touch the memories rest on typical-only models and are estimates.
+
+## Hand-off
+
+`make handoff` writes the views of both levels from the final databases into
+build/handoff with a manifest (see Building and testing), and
+[doc/integration.rst](doc/integration.rst) gives the chip team the outline,
+pins, clocks, resets, budgets and supply.
 
 ## Open items
 
-- Top sign-off: top-signoff-4 passed 25 checks; its drc failed on the
-  16 um M9 straps that had brought the drop within 2.5%. With four straps of
-  2 um a column (top-grid-1) drc passes, but the drop on VDD is 2.87%
-  against 2.5%, under the upper accumulator row above the last VDD bump row
-  on the die. The scan enable's slew fails too (below). Both stand in
-  `signoff/pending`. No whole run has judged the present grid.
-- The tile's routed utilization is 54.3% against 58%, so its outline can
-  shrink by about 6% of its core area at the next pass (specification, RTL
-  freeze). The leg is at 53.2% against 52% and can grow by about 2%.
-- The scan enable's tree at the top breaks the slew limit at about 100
-  pins. The layout tool's slew repair takes the enable's nets for constant
-  under case analysis; freeing the enable in the tree stage buffered them,
-  but crowded the AXI4 read data pins until the route left shorts, so that
-  change was taken back. Building that tree at placement is the next step.
-- Five mutants survive at the top (12, 13, 94, 104 and 105) and three in
-  the tile (20, 21 and 105) in the sign-off's mutant checks of commit
-  b68a980, which pass at both levels. The sign-off's mutant check cannot see
-  any of them, because its bench sees only the top's ports and none of them
-  changes a port in any run. The bench with checkers bound into the RTL
-  (`make bound-checks`) catches 12 and 105 of the top and 21 of the tile in
-  every run. For 13, 104 and 94 of the top and 20 and 105 of the tile the
-  specification (Verification, Surviving mutants) gives the reason, cycle by
-  cycle, why they change nothing that a pin or port ever reads.
-- The tile's plan check failed in CI at commit a0deafc, on the 58% outline
-  of commit 4c9aab0. The M6 keep-out over the clock band leaves 5.9 um of
-  the 58.8 um die open, where the check allows less than a tenth of the
-  width.
+- `make handoff` and `make view-timing` were not run on the release
+  databases in this session; the view comparison in runs/handoff-views.rst
+  and the integration notes' figures rest on the earlier snapshot, as those
+  documents say.
+- Five sign-off mutants survive at the top (12, 13, 94, 104, 105) and three
+  in the tile (20, 21, 105); sign-off's bench sees only the top's ports.
+  The bound bench catches 12, 105 and tile 21 (runs of the earlier checkers,
+  not repeated with the weight-lead checkers); the specification
+  (Verification) gives the cycle-by-cycle reason for the others.
+- The router's own checker leaves five markers on M4 at tile 0's west pins;
+  sign-off's routing check leaves them out as false markers at a block's
+  edge, and DRC passes (runs/top-closure-1.rst).
+- Input hops of the tile keep only 3.7 ps of hold and 6.4 ps of setup,
+  because the input registers' clock branch differs from the mean at both
+  corners (runs/tile-signoff-6.rst).
 
 ## Building and testing
 
@@ -110,11 +101,8 @@ bench with bound checkers (`make bound-checks`), which repeats the twelve
 bench runs with checkers bound to the tile edge, the clock gates, the
 collector's input register and the weights of tiles 0 and 7, and writes its
 logs to build/bound_checks. It ends with a line
-`N passed, M failed`. On a clean clone of commit bf13935 it passed 7 of 7
-in 14 minutes 35 seconds on four cores. With the bound bench added, at
-commit a0deafc in a working tree with no earlier tile or top build, it took
-14 minutes 57 seconds on four cores, of which the bound bench took 5 seconds,
-and passed 7 of 8: the tile's plan check failed (open items).
+`N passed, M failed`. On a clean clone of commit 1f3f39e, with an empty
+HOME, it passed 8 of 8 in 978 s on four cores.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off of the
 tile and then of the top (recording their figures in runs/signoff.csv), and
