@@ -9,41 +9,65 @@ ports and registers themselves are defined in the interface specification (Mamey
 Where the figures come from
 ---------------------------
 
-The figures below were read from a snapshot of the layouts, marked (snapshot) where they follow
-the outline or the layout: the tile of tile-signoff-5 (commit ba7976c) and the top of top-grid-1
-(commit f6af73a), with ``make handoff`` of commit bb0d5b9 run on them. The outlines are being
-shrunk, the tile to a die of at most 3,905 um2 and the top to at most 118,600 um2, so every
-outline, pin position and latency here will be refreshed from the final databases. The reports
-named under "Hand-off views" give them again.
+Every figure below was read from the final databases of both levels, built by the flow of commit
+c4036b5 at 8 threads, or comes from a sign-off run on them. The reading scripts were run on those
+databases as they stand: scripts/outline_report.py for the outline, notch and pins,
+scripts/port_timing.tcl for the ports, scripts/skew_check.tcl for the clock arrival at every
+register, and scripts/netlist_scan_check.py for the scan flip-flops. The clock insertion figures
+are those of the top's finish report. The sign-off runs quoted are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Checks
+     - Verdict
+   * - tile sign-off on the c4036b5 database
+     - ``gae_tile``
+     - all
+     - SIGNOFF PASS (figures as in tile-signoff-6)
+   * - so_top_e1c
+     - ``mamey_gae``
+     - routing, slack, electrical
+     - PARTIAL, all three pass
+   * - so_top_e1d
+     - ``mamey_gae``
+     - power, ir
+     - PARTIAL, both pass
+
+Both partial runs judged the top's final DEF of c4036b5. No whole sign-off run of the top on these
+databases had finished when the figures were taken.
 
 Outline and orientation
 -----------------------
 
 The block is an L inside a rectangular die. The top's logic and memories fill the west leg, the
 eight tiles stand in a row along the south edge east of the leg, and the rest of the rectangle is
-a notch left to the chip's router.
+a notch left to the chip's router. The tiles abut, so the row is eight tile widths long, and a
+6.48 um end strip east of tile 7 closes it.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Size (snapshot)
+     - Size
      - Source
    * - ``mamey_gae`` die
-     - 713.232 x 172.800 um (123,246 um2)
+     - 678.240 x 172.800 um (117,200 um2)
      - outline report of the top's DEF
    * - Notch
-     - x 200.448 to 713.232 um, y 68.040 to 172.800 um (512.784 x 104.760 um)
+     - x 201.312 to 678.240 um, y 68.040 to 172.800 um (476.928 x 104.760 um)
      - placement blockage of the top's DEF
    * - Area of the L
-     - 69,527 um2
+     - 67,237 um2
      - die less notch
    * - ``gae_tile``
-     - 63.234 x 65.880 um, CLASS BLOCK
-     - the tile's abstract
+     - 58.752 x 65.880 um (3,871 um2), CLASS BLOCK
+     - outline report of the tile's DEF, and the tile's abstract
    * - Tile row
-     - ``u_tile_0`` at (200.448, 2.160) um, then one tile width further east for each tile to
-       ``u_tile_7`` at (643.086, 2.160) um, all in orientation N
+     - ``u_tile_0`` at (201.312, 2.160) um, then 58.752 um further east for each tile to
+       ``u_tile_7`` at (612.576, 2.160) um, all in orientation N
      - outline report of the top's DEF
 
 The block was built and checked in orientation N only, and no run has judged it in any other. A
@@ -55,12 +79,13 @@ The notch
 
 The notch holds no cell, wire or supply strap of the block. Its outline is a placement blockage and
 a routing obstruction on every layer from M1 to M9 and Pad, so the chip's router may use the whole
-notch on all layers. The block's M8 and M9 straps stop at its edge.
+notch on all layers. The block's M8 and M9 straps stop short of its edge (Supply, below).
 
 Signals cross into the notch only along its west side, which is the leg's east edge. The 728 pins
-there are ``core_clk`` and ``core_rst_n`` at the inner corner and then the AXI4 channels B, AW, W,
-AR and R going north, alternating between M4 and M6. No pin lies on the notch's floor, the top
-edge of the tile row.
+there stand from y 69.120 to 171.744 um, with their east ends 0.096 um inside the notch's edge.
+``core_clk`` and ``core_rst_n`` are at the inner corner, and the AXI4 channels B, AW, W, AR and R
+follow going north, alternating between M4 and M6. No pin lies on the notch's floor, the top edge
+of the tile row.
 
 Pins by edge
 ------------
@@ -68,7 +93,7 @@ Pins by edge
 .. list-table::
    :header-rows: 1
 
-   * - Edge (snapshot)
+   * - Edge
      - Pins
      - Layers
      - Ports
@@ -80,53 +105,61 @@ Pins by edge
      - 102
      - M4
      - every ``s_axil_*`` port, ``irq``, ``cfg_clk``, ``cfg_rst_n``, and ``scan_out`` at the
-       south end
-   * - South edge, by tile 0
+       south end (y 12.144 um)
+   * - South edge, west of tile 0
      - 2
      - M5
-     - ``scan_en``, ``scan_in``
+     - ``scan_en`` (x 191.388 um), ``scan_in`` (x 200.220 um)
    * - North edge, east edge, notch floor
      - none
      -
      -
 
-The supply pins are 72 VDD and 71 VSS shapes on M9. The pin list is printed by
-scripts/outline_report.py from the top's DEF.
+The supply pins are 68 VDD and 51 VSS shapes on M9 and 36 VDD and 37 VSS shapes on M8, where the
+M8 straps meet the die's west edge and, along the tile row, its east edge. The pin list is printed
+by scripts/outline_report.py from the top's DEF (commit c4036b5).
 
 Clocks
 ------
 
 ``core_clk`` runs at 1.2 GHz (833 ps) and enters on M4 at the inner corner of the L, where the root
 of the block's tree is. The block's tree balances the leg's registers and the row, so the chip sees
-one insertion delay at the pin:
+one insertion delay at the pin. The figures are those of the top's finish report on the c4036b5
+database:
 
 .. list-table::
    :header-rows: 1
 
-   * - Arrival of the rising edge (snapshot, top's finish report)
+   * - Arrival of the rising edge
      - SS
      - FF
    * - Leg's ``core_clk`` registers, earliest, mean, latest
-     - 599.4, 614.0, 648.2 ps
-     - 314.5, 323.2, 346.4 ps
+     - 557.8, 573.5, 604.7 ps
+     - 296.4, 308.5, 332.0 ps
    * - Tiles' ``core_clk`` pins
-     - 410.3 to 411.3 ps
-     - 226.4 to 227.2 ps
+     - 373.5 to 375.4 ps
+     - 210.5 to 211.9 ps
+   * - Memories' clock pins
+     - 481.3 to 620.5 ps
+     - 260.5 to 340.0 ps
    * - Leg's ``cfg_clk`` registers, earliest, mean, latest
-     - 618.1, 619.7, 621.0 ps
-     - 320.6, 326.3, 328.5 ps
+     - 591.0, 593.0, 595.1 ps
+     - 305.3, 311.8, 313.8 ps
 
-The tiles' own trees add about 190 ps at SS and 105 ps at FF inside each tile (tile registers at a
-mean of 601 ps and 332 ps), so the tiles' registers arrive together with the leg's. The project's
-skew check on the flat layouts of top-grid-1 gave 53.8 ps at SS and 31.9 ps at FF over all
-34,708 registers, against 100 ps.
+The tiles' own trees add about 205 ps at SS and 113 ps at FF inside each tile. The project's skew
+check on the flat databases puts the tiles' registers at a mean of 578.4 to 580.4 ps at SS and
+323.9 to 325.3 ps at FF, so they arrive together with the leg's. Over all 34,708 registers it reads
+46.9 ps of skew at SS and 35.6 ps at FF, against 100 ps. With the early and late derates applied
+the same check prints 123.7 ps at SS and 75.2 ps at FF, and the target is held against the plain
+figure.
 
 ``cfg_clk`` runs at 600 MHz (1,666 ps). It must be divided from the source of ``core_clk`` outside
 the block, and its rising edges must coincide with every second rising edge of ``core_clk`` at the
 block's two clock pins. The block times the two clocks as one synchronous system, with every
 crossing a single-cycle path of 833 ps, so the chip's trees to the two pins must be balanced as
 they would be for one clock. Because the block balances ``cfg_clk`` to the leg's ``core_clk``
-insertion (above), the chip must not compensate for the block's latency on one clock only.
+insertion (above, 19.5 ps later on the mean at SS and 3.3 ps at FF), the chip must not compensate
+for the block's latency on one clock only.
 
 Uncertainty in the block's constraints is 25 ps for setup and 10 ps for hold, on both clocks and in
 every mode. The chip's clock jitter and skew between the two pins must fit in these figures.
@@ -162,7 +195,9 @@ Interfaces and their budgets
 The block's constraints give the outside world a fixed share of each port's cycle, counted from
 the mean clock arrival at the block's registers. Inside the block every AXI4 input goes straight
 into a flip-flop and every AXI4 output comes from one, except the valid and ready outputs, which
-the reset also forces low.
+the reset also forces low. The last column is read by scripts/port_timing.tcl on the top's netlist
+of c4036b5, with sign-off's extraction of so_top_e1c and the tiles as their views, one corner a
+session.
 
 .. list-table::
    :header-rows: 1
@@ -170,30 +205,30 @@ the reset also forces low.
    * - Interface
      - Outside the block
      - Inside the block
-     - Used inside, worst path at SS (snapshot)
+     - Used inside, worst path at SS
    * - AXI4 inputs (272)
      - 290 ps
      - 833 - 290 - 25 = 518 ps
-     - 470.8 ps (``m_axi_rdata[43]``), 47.2 ps left
+     - 500.7 ps (``m_axi_rvalid``), 17.3 ps left
    * - AXI4 outputs (454)
      - 290 ps, 5 fF load
      - 518 ps
-     - 402.6 ps (``m_axi_rready``), 115.4 ps left
+     - 380.1 ps (``m_axi_wstrb[17]``), 137.9 ps left
    * - AXI4-Lite inputs (57)
      - 750 ps
      - 1,666 - 750 - 25 = 891 ps
-     - 444.7 ps (``s_axil_wvalid``), 446.3 ps left
+     - 439.2 ps (``s_axil_wvalid``), 451.8 ps left
    * - AXI4-Lite outputs and ``irq`` (42)
      - 750 ps
      - 891 ps
-     - 385.5 ps (``s_axil_rdata[27]``), 505.5 ps left
+     - 418.0 ps (``s_axil_rdata[1]``), 473.0 ps left
 
-Hold at the ports needs nothing from outside: the constraints take a minimum outside delay of 0,
-and the worst port hold slack at FF was 18.4 ps (AXI4-Lite inputs) and 26.8 ps (AXI4 inputs). The
-figures above come from scripts/port_timing.tcl, one corner a session with the tiles as their
-views. Sign-off's own slack check on the same layout reads the worst AXI4 output at SS as 163.7 ps
-(``m_axi_rready``, top-grid-1), where our timer reads 115.4 ps. The difference was not traced, so
-the smaller figure is the one given.
+Hold at the ports needs nothing from outside. The constraints take a minimum outside delay of 0,
+and the worst port hold slack at FF was 16.6 ps (AXI4-Lite inputs), 26.7 ps (AXI4 outputs) and
+36.6 ps (AXI4 inputs). Sign-off's own slack check on the same layout (so_top_e1c) agrees on the
+AXI4 inputs at SS (17.2 ps on ``m_axi_rvalid``) but reads the worst AXI4 output at 173.6 ps
+(``m_axi_wstrb[17]``), where our timer reads 137.9 ps. The difference was not traced, so the
+smaller figure is the one given.
 
 Each port is driven in the constraints by a BUFx4 cell and loaded with 10 fF (5 fF on AXI4
 outputs). A chip that drives the AXI4 ports over a longer wire than these stand for must check the
@@ -203,17 +238,37 @@ Supply
 ------
 
 The supply comes from the die's micro-bump array, one VDD and one VSS bump in every 40 x 40 um
-cell, with 16 um pads on M9. The block owns M8 and M9 over the whole L: on M8, straps 2.0 um wide at
-6.4 um pitch, and on M9, four straps 2.0 um wide under each bump column (VDD centred at 10 + 40k um
-and VSS at 30 + 40k um from the block's west edge). The chip must not route on M8 or M9 over the
-L, and must put its bump columns where the block expects them, which means the block's origin must
-lie on the bump grid with the same offset in every one of the 32 placements.
+cell, with 16 um pads on M9 (VDD centred at 10 + 40k um and VSS at 30 + 40k um in x and y from the
+block's origin). The block owns M8 and M9 over the whole L. The chip must not route on M8 or M9
+over the L, and must put its bump columns where the block expects them, which means the block's
+origin must lie on the bump grid with the same offset in every one of the 32 placements.
+
+The grid above M6, as read from the top's DEF of c4036b5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+   * - M9
+     - 2 um wide at a 3 um step under each 40 um bump column, counted from the block's west edge:
+       seven VDD straps from 0.5 to 20.5 um and five VSS straps from 23.5 to 37.5 um. There are
+       17 columns (119 VDD and 85 VSS straps). Over the row the straps stop at y 67.04 um, below
+       the notch.
+   * - M8
+     - 2 um wide at 6.4 um pitch, VDD and VSS alternating. The ten of each net over the row run
+       across the whole die. Above the row they run from the west edge to x 199.152 um (VDD) and
+       197.804 um (VSS), short of the notch at 201.312 um.
+   * - M7
+     - 0.544 um wide at 10.8 um pitch over the leg and the row, cut across the tiles' clock band,
+       and one more strap of each net inside the leg's east edge (VDD at x 198.880 um, VSS at
+       193.480 um). Over every macro two straps of each net stand at 4.32 um pitch.
 
 The drop was analysed static, with ideal supplies at the feed points, which are the points of the
-M9 straps under the pads that lie over the L (1,472 for VDD and 1,168 for VSS in top-grid-1). A
-drop of at most 3% per rail is shared as 0.5% inside the tile and 2.5% in the top, and the two
-add. Nothing of the 3% is left for the bumps, the package or the chip's own grid, which the chip
-must budget separately.
+M9 straps under the pads that lie over the L (1,760 for VDD and 1,460 for VSS). A drop of at most
+3% per rail is shared as 0.5% inside the tile and 2.5% in the top, and the two add. Nothing of the
+3% is left for the bumps, the package or the chip's own grid, which the chip must budget
+separately.
 
 .. list-table::
    :header-rows: 1
@@ -222,26 +277,34 @@ must budget separately.
      - Limit
      - Measured
      - Run
-   * - Tile
+   * - Tile, VDD
      - 0.5%
-     - 0.38%
-     - tile-signoff-5
+     - 0.27% (1.9 mV)
+     - tile sign-off on the c4036b5 database
+   * - Tile, VSS
+     - 0.5%
+     - 0.29% (2.0 mV)
+     - tile sign-off on the c4036b5 database
    * - Top, VDD
      - 2.5%
-     - 2.87% (20.1 mV), fails
-     - top-grid-1
+     - 2.33% (16.3 mV), tiles counted at nothing
+     - so_top_e1d
    * - Top, VSS
      - 2.5%
-     - 2.29% (16.0 mV)
-     - top-grid-1
+     - 1.73% (12.1 mV), tiles counted at nothing
+     - so_top_e1d
 
-Sign-off counts each macro's power as its own Liberty figure plus the figure that the limits give
-under ``power.macro_mw``: an accumulator regfile (``fakeregfile_64x64``) as 6.6 + 3 mW and a
-weight RAM (``fakeram_256x128``) as 3.4 + 8 mW. The 16 regfiles and 4 RAMs thus count 199.4 mW of
-the top's 230.5 mW at TT in the bench's workload (top-signoff-4). The tile's typical view, which
-the top's power and drop analysis read, has no power groups, so those 230.5 mW hold nothing of the
-tiles. Each tile measured 7.42 mW on its own (tile-signoff-5), so the block draws about 59 mW more
-than the top's figure, and the top's drop analysis has not seen that current.
+Sign-off counts each macro's power as its own Liberty figure under the bench's workload plus the
+figure that the limits give under ``power.macro_mw``. In so_top_e1d the 16 accumulator regfiles
+(``fakeregfile_64x64``) read 6.6 + 3 mW each and the 4 weight RAMs (``fakeram_256x128``) 3.4 + 8 mW
+each, 199.4 mW of the top's 230.2 mW at TT. The rest of the top is 30.8 mW.
+
+A hardened tile counts at the power of its own sign-off run, 7.52 mW in the tile's run on the
+c4036b5 database, so the block draws about 290 mW with its eight tiles (230.2 + 8 x 7.52 mW).
+In so_top_e1d, however, every ``u_tile_*`` is listed at 0 W, and the run notes that the power of
+``gae_tile`` is only what Liberty and ``power.macro_mw`` state. The drop above has therefore not
+seen the tiles' 60.2 mW, and the top's drop with the tiles counted has not been measured on the
+final databases.
 
 Routing layers
 --------------
@@ -257,18 +320,20 @@ Routing layers
      - M1 and M2 rails, M5 and M6 straps, supply pins on M6
    * - ``mamey_gae``
      - M2 to M7
-     - up to M9, M7 straps over the leg and the row
+     - M1 and M2 rails, M5 and M6 straps in the leg, M7 to M9 over the leg and the row
 
-The chip may route over the block only inside the notch. Over the leg and the row every layer up to
-M9 is the block's.
+The layers are those with wire in the routing check of each level's sign-off run (the tile's run
+and so_top_e1c), which found no signal net above M7. The chip may route over the block only
+inside the notch. Over the leg and the row every layer up to M9 is the block's.
 
 Scan
 ----
 
 The block has full scan in one chain of 35,126 flip-flops (eight tiles of 2,855 and 12,286 in the
-top), from ``scan_in`` through tiles 0 to 7, around the end strip, back along the tiles' return
-feedthroughs and through the top's flip-flops to ``scan_out``. Shift runs with ``scan_en`` high at
-200 MHz (5 ns) on both clocks, which must then be driven at the same period. ASAP7 scan flip-flops
+top, counted by the netlist check on the routed netlists of c4036b5), from ``scan_in`` through
+tiles 0 to 7, around the end strip, back along the tiles' return feedthroughs and through the top's
+flip-flops to ``scan_out``. Shift runs with ``scan_en`` high at 200 MHz (5 ns) on both clocks,
+which must then be driven at the same period. ASAP7 scan flip-flops
 have only an inverted output, so the chain inverts at some stages, and a tester must take its
 polarity from a shift simulation of the netlist (``make top-scan-check``). Shift mode holds every
 clock gate open. The scan ports keep a fifth of the period outside in the functional mode and 1 ns
@@ -278,7 +343,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes these files into build/handoff, with MANIFEST.tsv giving each file's size,
-sha256, the step that made it and the commit.
+sha256, the step that made it and the commit. It has not yet been run on the databases of c4036b5,
+because it needs the top's sign-off folder to hold a run that judged the final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +365,8 @@ sha256, the step that made it and the commit.
    * - ``gae_tile/gae_tile.lef``
      - the tile's abstract, for reading the top's netlist and layout
    * - ``gae_tile/gae_tile_{ss,ff}.lib``
-     - the tile's timing views at the slow and fast corners, with both modes' arcs
+     - the tile's timing views at the slow and fast corners, with both modes' arcs, their check
+       tables widened by 3 ps against flat timing (stated in each view's ``comment``)
    * - ``gae_tile/gae_tile_tt.lib``
      - the tile's typical view, the one that the top's power and drop analysis read
    * - ``gae_tile/gae_tile.gds``, ``gae_tile.v``, ``gae_tile.{SS,FF,TT}.spef``, ``gae_tile.{func,shift}.sdc``
@@ -328,15 +395,15 @@ not see them.
 Open items
 ----------
 
-* The top is not signed off. Its drop on VDD is 2.87% against 2.5% (top-grid-1), and 119 scan enable
-  pins break the slew limit at SS. No whole sign-off run has judged the present top grid.
-* The outlines are being shrunk (tile die at most 3,905 um2, top at most 118,600 um2), so the
-  outline, notch, pin and latency figures above will change.
-* In the snapshot the top's sign-off folder (build/signoff/mamey_gae) holds top-signoff-4, which
-  judged an earlier top layout, so ``make handoff`` fails on the snapshot. It passes when pointed
-  at the partial run of top-grid-1 (``HANDOFF_SIGNOFF_TOP``), whose verdict is PARTIAL.
-* The tile's timing views read up to 2.1 ps less hold need and 1.2 ps less clock-to-output at FF
-  than flat timing (run record handoff-views). A margin on the views is proposed there and not yet
-  made.
-* The tiles' power is missing from the top's power and drop analysis (Supply, above).
+* The top is not signed off on the final databases. The partial runs so_top_e1c (routing, slack,
+  electrical) and so_top_e1d (power, drop) pass, and no whole run of the top had finished when
+  these figures were taken.
+* The tiles' power is missing from the top's power and drop analysis on the final databases
+  (Supply, above), so the 2.33% on VDD does not include the tiles' current.
+* ``make handoff`` has not been run on the final databases, so MANIFEST.tsv and the hand-off's
+  reports are still to be written from them.
+* The tile's views now carry a 3 ps margin. The comparison of views against flat timing (run record
+  handoff-views) was made on earlier layouts of both levels and has not been repeated on the final
+  databases.
+* Port timing and sign-off differ by 35.7 ps on the worst AXI4 output at SS (Interfaces, above).
 * The block has no abstract or timing view of its own, and it was checked in orientation N only.
