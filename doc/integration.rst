@@ -300,11 +300,10 @@ figure that the limits give under ``power.macro_mw``. In so_top_e1d the 16 accum
 each, 199.4 mW of the top's 230.2 mW at TT. The rest of the top is 30.8 mW.
 
 A hardened tile counts at the power of its own sign-off run, 7.52 mW in the tile's run on the
-c4036b5 database, so the block draws about 290 mW with its eight tiles (230.2 + 8 x 7.52 mW).
-In so_top_e1d, however, every ``u_tile_*`` is listed at 0 W, and the run notes that the power of
-``gae_tile`` is only what Liberty and ``power.macro_mw`` state. The drop above has therefore not
-seen the tiles' 60.2 mW, and the top's drop with the tiles counted has not been measured on the
-final databases.
+c4036b5 database. The top's whole run of make signoff (runs/signoff-1.rst) counts the eight tiles
+so and reads 290.4 mW, and its drop is 2.33% on VDD and 1.73% on VSS. The partial run so_top_e1d
+found no tile run and counted the tiles at nothing (230.2 mW), with the same worst drop, because
+the worst point lies in the leg, away from the tile row.
 
 Routing layers
 --------------
@@ -395,11 +394,8 @@ not see them.
 Open items
 ----------
 
-* The top is not signed off on the final databases. The partial runs so_top_e1c (routing, slack,
-  electrical) and so_top_e1d (power, drop) pass, and no whole run of the top had finished when
-  these figures were taken.
-* The tiles' power is missing from the top's power and drop analysis on the final databases
-  (Supply, above), so the 2.33% on VDD does not include the tiles' current.
+* The top's whole run and its release run on the final databases pass (runs/signoff-1.rst);
+  the figures above from partial runs agree with them where both exist.
 * ``make handoff`` has not been run on the final databases, so MANIFEST.tsv and the hand-off's
   reports are still to be written from them.
 * The tile's views now carry a 3 ps margin. The comparison of views against flat timing (run record
