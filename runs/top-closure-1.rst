@@ -87,3 +87,8 @@ with it slew, capacitance and fanout pass at every corner in both modes (so_top_
 region, whose congestion had turned the same change into shorts before, stayed clean. The drop on
 that layout is 2.33% on VDD and 1.73% on VSS (so_top_e1d), hold cells are 9.47% of the cell area
 and the SLVT share 6.0%.
+
+The partial runs so_ir_e1 and so_top_e1d were made in a scratch build whose tile had no sign-off
+run of its own, so they counted the tiles at nothing (230 mW). The whole run of ``make signoff``
+on the same layout (runs/signoff-1.rst) counts them (290.4 mW) and reads the same drop, 2.33% on
+VDD and 1.73% on VSS, since the worst points lie in the leg.
