@@ -302,8 +302,9 @@ each, 199.4 mW of the top's 230.2 mW at TT. The rest of the top is 30.8 mW.
 A hardened tile counts at the power of its own sign-off run, 7.52 mW in the tile's run on the
 c4036b5 database. The top's whole run of make signoff (runs/signoff-1.rst) counts the eight tiles
 so and reads 290.4 mW, and its drop is 2.33% on VDD and 1.73% on VSS. The partial run so_top_e1d
-found no tile run and counted the tiles at nothing (230.2 mW), with the same worst drop, because
-the worst point lies in the leg, away from the tile row.
+found no tile run and counted the tiles at nothing (230.2 mW), with the same worst drop to four
+places. Whether the tiles' current reaches sign-off's drop analysis was not traced, so the drop
+under the tile row with that current is not shown.
 
 Routing layers
 --------------

@@ -90,5 +90,6 @@ and the SLVT share 6.0%.
 
 The partial runs so_ir_e1 and so_top_e1d were made in a scratch build whose tile had no sign-off
 run of its own, so they counted the tiles at nothing (230 mW). The whole run of ``make signoff``
-on the same layout (runs/signoff-1.rst) counts them (290.4 mW) and reads the same drop, 2.33% on
-VDD and 1.73% on VSS, since the worst points lie in the leg.
+on the same layout (runs/signoff-1.rst) counts them (290.4 mW) and reads the same drop to four places,
+2.33% on VDD and 1.73% on VSS. Whether the tiles' current reaches sign-off's drop analysis at
+all was not traced, so the drop of the tile row under that current is not shown by these runs.
