@@ -45,7 +45,7 @@ $(TILE_DIR)/pdn.odb: $(call tile_stamps,$(TILE_DIR)/pins.odb flow/tile/pdn.tcl $
 	$(call tile_stage,pdn,STAGE_IN=$(TILE_DIR)/pins.odb)
 $(TILE_DIR)/scan.odb: $(call tile_stamps,$(TILE_DIR)/pdn.odb flow/tile/scan.tcl $(TILE_FLOW) $(TILE_SDC))
 	$(call tile_stage,scan,STAGE_IN=$(TILE_DIR)/pdn.odb)
-$(TILE_DIR)/place.odb: $(call tile_stamps,$(TILE_DIR)/scan.odb flow/tile/place.tcl $(TILE_FLOW) $(TILE_SDC))
+$(TILE_DIR)/place.odb: $(call tile_stamps,$(TILE_DIR)/scan.odb flow/tile/place.tcl flow/spares.tcl $(TILE_FLOW) $(TILE_SDC))
 	$(call tile_stage,place,STAGE_IN=$(TILE_DIR)/scan.odb)
 
 .PHONY: tile-synth tile-floorplan tile-pins tile-pdn tile-scan tile-place
@@ -59,7 +59,7 @@ tile-place: $(TILE_DIR)/place.odb
 
 # Clock tree, routing, ECO and finish
 TILE_REPORT := flow/tile/report.tcl
-$(TILE_DIR)/cts.odb: $(call tile_stamps,$(TILE_DIR)/place.odb flow/tile/cts.tcl $(TILE_REPORT) $(TILE_FLOW) $(TILE_SDC) tools/tools.mk)
+$(TILE_DIR)/cts.odb: $(call tile_stamps,$(TILE_DIR)/place.odb flow/tile/cts.tcl flow/spares.tcl $(TILE_REPORT) $(TILE_FLOW) $(TILE_SDC) tools/tools.mk)
 	$(call tile_stage,cts,STAGE_IN=$(TILE_DIR)/place.odb CTS_ARGS="$(CTS_ARGS)")
 $(TILE_DIR)/route.odb: $(call tile_stamps,$(TILE_DIR)/cts.odb flow/tile/route.tcl $(TILE_REPORT) $(TILE_FLOW) $(TILE_SDC))
 	$(call tile_stage,route,STAGE_IN=$(TILE_DIR)/cts.odb)

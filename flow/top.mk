@@ -52,7 +52,7 @@ $(TOP_DIR)/pdn.odb: $(call top_stamps,$(TOP_DIR)/macros.odb flow/top/pdn.tcl $(T
 	$(call top_stage,pdn,STAGE_IN=$(TOP_DIR)/macros.odb)
 $(TOP_DIR)/scan.odb: $(call top_stamps,$(TOP_DIR)/pdn.odb flow/top/scan.tcl $(TOP_FLOW) $(TOP_SDC))
 	$(call top_stage,scan,STAGE_IN=$(TOP_DIR)/pdn.odb)
-$(TOP_DIR)/place.odb: $(call top_stamps,$(TOP_DIR)/scan.odb flow/top/place.tcl $(TOP_FLOW) $(TOP_SDC))
+$(TOP_DIR)/place.odb: $(call top_stamps,$(TOP_DIR)/scan.odb flow/top/place.tcl flow/spares.tcl $(TOP_FLOW) $(TOP_SDC))
 	$(call top_stage,place,STAGE_IN=$(TOP_DIR)/scan.odb)
 
 # Pictures of the placed top, the whole die and the leg
@@ -75,7 +75,7 @@ top-image: $(TOP_DIR)/place.png
 
 # Clock tree, routing and finish
 TOP_REPORT := flow/top/report.tcl
-$(TOP_DIR)/cts.odb: $(call top_stamps,$(TOP_DIR)/place.odb flow/top/cts.tcl $(TOP_REPORT) $(TOP_FLOW) $(TOP_SDC) tools/tools.mk)
+$(TOP_DIR)/cts.odb: $(call top_stamps,$(TOP_DIR)/place.odb flow/top/cts.tcl flow/spares.tcl $(TOP_REPORT) $(TOP_FLOW) $(TOP_SDC) tools/tools.mk)
 	$(call top_stage,cts,STAGE_IN=$(TOP_DIR)/place.odb CTS_ARGS="$(CTS_ARGS)")
 $(TOP_DIR)/route.odb: $(call top_stamps,$(TOP_DIR)/cts.odb flow/top/route.tcl $(TOP_REPORT) $(TOP_FLOW) $(TOP_SDC))
 	$(call top_stage,route,STAGE_IN=$(TOP_DIR)/cts.odb)

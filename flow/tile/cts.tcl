@@ -13,6 +13,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Tree
 # The repeater nets carry the top's trunk and stay as they are, since no clock is defined on them.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$::env(CTS_ARGS)
+source [file join [file dirname [info script]] .. spares.tcl]
+keep_spare_flops
 
 # Port budgets against the built tree
 set ::clock_tree_built 1

@@ -21,6 +21,10 @@ repair_design
 set_case_analysis 0 [get_ports w_scan_en]
 repair_timing -setup -skip_pin_swap
 
+# Spare cells
+source [file join [file dirname [info script]] .. spares.tcl]
+place_spares
+
 # Legal placement
 detailed_placement
 check_placement -verbose

@@ -46,6 +46,23 @@ set place_density 0.65
 set max_fanout 24
 set max_output_slew 80
 
+# Spare cells
+# A grid at this pitch (um) leaves every cell within about one pitch of a group. The units that a
+# late fix most likely touches get a group of their own at their densest spot: the chain controls
+# at both edges, the item tags and ring control, the weight select and the result chain.
+set spare_pitch 24
+set spare_keepout {2.16 5.4}
+set spare_units {
+  chain_west 1 {rst_n_q* pos_q* shift_q* act_valid_q* act_first_q* act_hand_q* act_drain_q* act_layer_q*
+                act_node_q* wgt_valid_q* wgt_index_q*}
+  chain_east 1 {e_act_valid* e_act_first* e_act_hand* e_act_drain* e_act_layer* e_act_node* e_wgt_valid*
+                e_wgt_index* e_pos* e_cfg_shift*}
+  item_control 1 {item1_* item2_* u_ring.entry_valid* u_ring.hand_valid* u_ring.hand_odd*}
+  weight_select 1 {u_weights.g_shadow*.u_gate.* u_weights.u_active_gate.*}
+  result_west 1 {u_merge.res_valid* u_merge.res_tile* u_fifo.read_ptr* u_fifo.write_ptr* u_fifo.g_entry*.u_gate.*}
+  result_east 1 {res_valid_q* res_tile_q*}
+}
+
 # Clock tree
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}

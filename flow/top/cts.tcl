@@ -64,6 +64,8 @@ puts "tile clock and repeater pins taken off: [llength $row_pins]"
 
 # Tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$::env(CTS_ARGS)
+source [file join [file dirname [info script]] .. spares.tcl]
+keep_spare_flops
 
 # Ungated nets of each tree
 # Buffers only, so every net below a port carries its clock in phase. Gated branches are left out.

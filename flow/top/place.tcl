@@ -105,6 +105,12 @@ repair_design -case_ports -slew_margin $scan_enable_slew_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
 
+# Spare cells over the leg
+source [file join [file dirname [info script]] .. spares.tcl]
+set core [$block getCoreArea]
+place_spares [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [[odb::dbDoubleProperty_find $block leg_right] getValue] [expr {[$core yMax] / double($dbu)}]]
+
 # Legal placement
 detailed_placement
 check_placement -verbose

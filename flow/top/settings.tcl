@@ -101,6 +101,20 @@ set max_fanout 24
 set max_output_slew 80
 set scan_enable_slew_margin 50
 
+# Spare cells
+# A grid at this pitch (um) over the leg leaves every cell within about one pitch of a group. The
+# configuration registers, the layer control and the AXI4 read and write ports get groups of their
+# own at their densest spots. No group stands in a fence or within the margins (um) beside a
+# macro, wider on its pin side, where the macros' pins and supply straps take the tracks.
+set spare_pitch 24
+set spare_keepout {2.16 5.4}
+set spare_units {
+  config 3 {u_cfg_regs.*}
+  layer_control 2 {u_layer_ctrl.*}
+  read_port 2 {u_agg_unit.u_read.*}
+  write_port 2 {u_result_collect.u_write_port.*}
+}
+
 # Clock tree
 # Each memory clock pin is hung on the register tree after the tree is built, on the branch of
 # the registers that launch into the inputs it samples.
