@@ -99,6 +99,13 @@ define handoff_port_reports
 $(foreach corner,ss ff,$(call handoff_report,port_timing.$(corner).rpt,env $(call handoff_port_env,$(corner)) $(TIMER) scripts/port_timing.tcl,scripts/port_timing.tcl (make handoff)))
 endef
 
+# Spare cells of each level: names, cells, places and whether an edit has taken each
+define handoff_spare_lists
+$(foreach level,$(TILE) $(TOP),$(call handoff_report,spares.$(level).log,python3 scripts/spare_list.py \
+  --def $($(if $(filter $(TILE),$(level)),TILE,TOP)_DIR)/final.def --lef $(LAYOUT_LEFS) --out $(HANDOFF_DIR)/$(level)/$(level).spares.tsv,scripts/spare_list.py (make handoff)) \
+printf '%s\t%s\n' '$(level)/$(level).spares.tsv' 'scripts/spare_list.py from the final DEF (make handoff)' >> $(HANDOFF_STEPS);)
+endef
+
 # Outlines, notch and pins by edge
 define handoff_outline_reports
 $(call handoff_report,outline.$(TOP).rpt,python3 scripts/outline_report.py --def $(TOP_DIR)/final.def --notch,scripts/outline_report.py (make handoff)) \
@@ -127,6 +134,7 @@ handoff:
 	echo "handoff: checks of the views"; $(handoff_checks) \
 	echo "handoff: layout checks"; $(handoff_layout_reports) \
 	echo "handoff: ports and outlines"; $(handoff_port_reports) $(handoff_outline_reports) \
+	echo "handoff: spare cells"; $(handoff_spare_lists) \
 	echo "handoff: sign-off"; $(handoff_signoff_reports) \
 	python3 scripts/handoff_manifest.py manifest --dir $(HANDOFF_DIR) --steps $(HANDOFF_STEPS) || status=1; \
 	rm -f $(HANDOFF_STEPS); \

@@ -70,6 +70,16 @@ slvt-check:
 	  --limit $(SLVT_LIMIT)) \
 	exit $$status
 
+# Spare cells of each level, listed from its layout
+.PHONY: spare-lists
+spare-lists:
+	@status=0; \
+	$(call layout_check,spares.$(TILE),python3 scripts/spare_list.py --def $(TILE_LAYOUT_DEF) --lef $(LAYOUT_LEFS) \
+	  --out $(LAYOUT_CHECK_DIR)/$(TILE).spares.tsv) \
+	$(call layout_check,spares.$(TOP),python3 scripts/spare_list.py --def $(TOP_LAYOUT_DEF) --lef $(LAYOUT_LEFS) \
+	  --out $(LAYOUT_CHECK_DIR)/$(TOP).spares.tsv) \
+	exit $$status
+
 # Plain channels of the top
 CHANNEL_LIMIT := 10
 channel-check:

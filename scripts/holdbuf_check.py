@@ -13,6 +13,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--limit", type=float, required=True, help="percent of the cell area")
     parser.add_argument("--pattern", default=r"hold\w*?\d+", help="instance names that hold repair gives (hold12, hold_eco12)")
+    parser.add_argument("--spares", default=r"spare_g\d+_\w+",
+                        help="instance names of the spare cells, which the share leaves out of the cell area")
     parser.add_argument("--before", help="layout from before the repair, to list every cell added since")
     parser.add_argument("--expect-repair", action="store_true",
                         help="the layout has been through hold repair, so finding no hold cell is a failure")
@@ -21,6 +23,9 @@ def main():
     masters = layout_reader.read_lef(arguments.lef)
     layout = layout_reader.read_def(arguments.def_file, sections=("COMPONENTS",))
     pattern = re.compile(arguments.pattern)
+    spare_pattern = re.compile(arguments.spares)
+    spare_area = 0.0
+    spares = 0
     cell_area = 0.0
     hold_area = 0.0
     cells = 0
@@ -31,6 +36,10 @@ def main():
         if layout_reader.cell_kind(master) != "cell":
             continue
         area = master.width * master.height
+        if spare_pattern.fullmatch(component.name):
+            spare_area += area
+            spares += 1
+            continue
         cell_area += area
         cells += 1
         if pattern.fullmatch(component.name):
@@ -43,9 +52,12 @@ def main():
     print(f"hold cells: instances named {arguments.pattern}, the names that hold repair gives its buffers")
     for name, count in sorted(hold_masters.items(), key=lambda item: -item[1])[:8]:
         print(f"  {name:<28} {count:>6}")
-    print(f"cells: {cells}, {cell_area:.1f} um2 (standard cells without taps, fill, decap and macros)")
+    print(f"cells: {cells}, {cell_area:.1f} um2 (standard cells without taps, fill, decap, macros and spares)")
+    print(f"spare cells: {spares}, {spare_area:.1f} um2, left out of the cell area")
     print(f"hold cells: {hold_cells}, {hold_area:.1f} um2")
     print(f"hold share: {share:.2f}% of the cell area, limit {arguments.limit:.0f}%")
+    if spares:
+        print(f"with the spares in the cell area: {100.0 * hold_area / (cell_area + spare_area):.2f}%")
     if arguments.before:
         earlier = layout_reader.read_def(arguments.before, sections=("COMPONENTS",))
         added = {}

@@ -323,6 +323,35 @@ class Tracer:
         starts = [bit for bit in module.port_bits("input") if self.scan_ports.search(bit)]
         return [self.trace(top, start) for start in starts]
 
+    def idle_flops(self, top, path=""):
+        """Scan flops under TOP that hold nothing anyone reads, as a spare does: every input but the
+        clock on a constant (a tie cell's output or a literal), and the output open."""
+        names = []
+        module = self.modules[top]
+        loads = module.loads()
+        constants = set()
+        for instance in module.instances:
+            info = self.cells.get(instance.cell)
+            if info is not None and not info.inputs() and len(info.outputs()) == 1:
+                constants.update(instance.pins.get(info.outputs()[0], []))
+        for instance in module.instances:
+            if instance.cell in self.modules:
+                names += self.idle_flops(instance.cell, f"{path}{instance.name}/")
+                continue
+            if self.scan_flop(instance.cell) is None:
+                continue
+            info = self.cells[instance.cell]
+            inputs = [pin for pin in info.inputs() if pin != "CLK"]
+            tied = all(net in constants or net.startswith("1'b")
+                       for pin in inputs for net in instance.pins.get(pin, [None]) if net is not None)
+            tied = tied and all(pin in instance.pins for pin in inputs)
+            output = instance.pins.get(info.outputs()[0], [None])[0]
+            read = output is not None and (len(loads.get(output, [])) > 1
+                                           or module.direction.get(output.split("[")[0]) == "output")
+            if tied and not read:
+                names.append(path + instance.name)
+        return names
+
     def scan_flops(self, top, path=""):
         """Every scan flop in the hierarchy under TOP, by path."""
         names = []

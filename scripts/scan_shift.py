@@ -47,9 +47,11 @@ def main():
         on_chains.update(chain.flops)
         print(f"chain {chain.start} -> {chain.end}: {len(chain.flops)} flops, {chain.inversions} inversions "
               f"(parity {chain.inversions % 2})")
+    # Spare flops stand off the chains: every input but the clock is tied and the output is open.
     flops = tracer.scan_flops(arguments.top)
-    left_out = sorted(set(flops) - on_chains)
-    print(f"scan flops: {len(flops)}, on chains: {len(on_chains)}")
+    idle = set(tracer.idle_flops(arguments.top)) - on_chains
+    left_out = sorted(set(flops) - on_chains - idle)
+    print(f"scan flops: {len(flops)}, on chains: {len(on_chains)}, idle spares off the chains: {len(idle)}")
     print(f"trace {time.time() - start:.0f} s")
     if left_out:
         print(f"FAIL: {len(left_out)} scan flops on no chain: " + " ".join(left_out[:10])
