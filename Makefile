@@ -19,6 +19,9 @@ include flow/layout_checks.mk
 # Whole sign-off
 include flow/signoff.mk
 
+# Metal-only ECO
+include flow/eco.mk
+
 # Hand-off views
 include flow/handoff.mk
 
