@@ -178,7 +178,7 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $out.congestion.rpt
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -droute_end_iter $route_iterations -bridge_antennas -output_drc $out.drc.rpt -verbose 1
+  -droute_end_iter $route_iterations -output_drc $out.drc.rpt -verbose 1
 check_antennas -report_file $out.antenna.rpt
 
 # Fill again, and nothing of the base moved
