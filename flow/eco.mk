@@ -21,7 +21,7 @@ $(TOP_ECO_DIR)/final.odb: $(TOP_ECO_DIR)/base.sha256 $(call top_stamps,$(ECO) fl
 	@echo "$(TOP): metal-only ECO $(ECO_NAME)"
 	@for file in def v gds spef rpt; do cp $(TOP_DIR)/final.$$file $(@D)/base.$$file; done
 	@start=$$(date +%s); \
-	env STAGE_IN=$(TOP_DIR)/final.odb ECO_FILE=$(ECO) ECO_SETUP=flow/top/setup.tcl ECO_REPORT=$(TOP_REPORT) \
+	env STAGE_IN=$(TOP_DIR)/final.odb ECO_BASE_SPEF=$(TOP_DIR)/final.spef ECO_FILE=$(ECO) ECO_SETUP=flow/top/setup.tcl ECO_REPORT=$(TOP_REPORT) \
 	  ECO_TOP_LAYER=$(TOP_ECO_TOP_LAYER) $(TOP_TILE_ENV) SDC_FILE=$(TOP_SDC) TOOL_SETTINGS=$(TOP_PNR_SETTINGS) STAGE_OUT=$@ \
 	  $(PNR) flow/eco_metal.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }; \
 	echo "eco $$(( $$(date +%s) - start )) s" > $(@D)/eco.time
@@ -47,7 +47,8 @@ top-eco: $(TOP_ECO_DIR)/final.odb
 top-eco-gds: $(TOP_ECO_DIR)/final.gds
 top-eco-diff: $(TOP_ECO_DIR)/gds_diff.rpt
 
-# Whole sign-off of the ECO's layout against its base, in a folder of its own
+# Whole sign-off of the ECO's layout against its base, in a folder of its own, its figures recorded
+# under the variant's name in runs/signoff.csv
 TOP_ECO_SIGNOFF_DIR = $(SIGNOFF_DIR)/$(TOP).eco.$(ECO_NAME)
 .PHONY: top-eco-signoff
 top-eco-signoff:
@@ -55,7 +56,7 @@ top-eco-signoff:
 	@test -s $(SIGNOFF_DIR)/$(TILE)/report.json \
 	  || { echo "no finished sign-off run of $(TILE) in $(SIGNOFF_DIR)/$(TILE): run signoff-tile first"; exit 1; }
 	@mkdir -p $(SIGNOFF_DIR)
-	@$(PIN) $(SIGNOFF) run signoff/$(TOP).eco.toml -D layout=$(TOP_ECO_DIR) -j $(SIGNOFF_CORES) --out $(TOP_ECO_SIGNOFF_DIR) \
+	@$(PIN) $(SIGNOFF) run signoff/$(TOP).eco.toml -D layout=$(TOP_ECO_DIR) -j $(SIGNOFF_CORES) --record --out $(TOP_ECO_SIGNOFF_DIR) \
 	  > $(TOP_ECO_SIGNOFF_DIR).out 2>&1; status=$$?; \
 	cat $(TOP_ECO_SIGNOFF_DIR).out; \
 	[ $$status -eq 0 ] && tail -1 $(TOP_ECO_SIGNOFF_DIR).out | grep -qE '^SIGNOFF PASS( |$$)'

@@ -1,6 +1,4 @@
-# Metal-only ECO on a level's final database: spare cells taken into use and nets rewired from a
-# description, then only the touched nets routed again. No cell is placed, moved, resized, added or
-# removed, so every layer below the first metal stays as it was, and the stage fails if one did.
+# Metal-only ECO on a level's final database: spares taken into use and nets rewired from a description
 set ::clock_tree_built 1
 source $::env(ECO_SETUP)
 source [file join [file dirname [info script]] spares.tcl]
@@ -32,6 +30,45 @@ proc wire_prints {} {
 set base_cells [cell_states]
 set base_wires [wire_prints]
 
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+proc find_iterm {name pin} {
+  set iterm [[find_inst $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: $name has no pin $pin"
+  }
+  return $iterm
+}
+
+# Slack through every load that an edit moves, on the base's extraction and again at the end
+proc load_slacks {pins} {
+  set slacks {}
+  foreach pin $pins {
+    set setup [find_timing_paths -path_delay max -corner slow -through [get_pins $pin]]
+    set hold [find_timing_paths -path_delay min -corner fast -through [get_pins $pin]]
+    lappend slacks [list [get_property $setup slack] [get_property $hold slack]]
+  }
+  return $slacks
+}
+set moved_loads {}
+set description [open $::env(ECO_FILE)]
+foreach line [split [read $description] "\n"] {
+  set words [regexp -all -inline {\S+} [regsub {#.*$} $line {}]]
+  if {[lindex $words 0] eq "connect" && ![string match ${spare_prefix}* [lindex $words 1]]} {
+    if {[[find_iterm [lindex $words 1] [lindex $words 2]] isInputSignal]} {
+      lappend moved_loads [lindex $words 1]/[lindex $words 2]
+    }
+  }
+}
+close $description
+read_spef $::env(ECO_BASE_SPEF)
+set base_slacks [load_slacks $moved_loads]
+
 # Description
 # One edit a line, tab or space separated, # for comments:
 #   take INSTANCE            a free spare cell into use; its inputs leave the group's ties
@@ -48,20 +85,6 @@ proc touch {net} {
     dict set ::touched [$net getName] $net
     $net setDoNotTouch 0
   }
-}
-proc find_inst {name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $name"
-  }
-  return $inst
-}
-proc find_iterm {name pin} {
-  set iterm [[find_inst $name] findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "eco: $name has no pin $pin"
-  }
-  return $iterm
 }
 
 set taken {}
@@ -227,4 +250,8 @@ write_verilog -remove_cells $fillers $out.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out.spef
 read_spef $out.spef
+foreach pin $moved_loads before $base_slacks after [load_slacks $moved_loads] {
+  puts [format "eco: slack through %s, setup at SS %.1f -> %.1f ps, hold at FF %.1f -> %.1f ps" $pin \
+    [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1]]
+}
 source $::env(ECO_REPORT)
