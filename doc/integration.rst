@@ -339,6 +339,11 @@ polarity from a shift simulation of the netlist (``make top-scan-check``). Shift
 clock gate open. The scan ports keep a fifth of the period outside in the functional mode and 1 ns
 in shift mode.
 
+From release 1.1 the block also holds 134 spare flip-flops (10 in each tile and 54 in the top)
+that stand off the chain, with every input but the clock tied and the output open, so the chain
+keeps its length. A metal-only fix that takes one into use links it into the chain by the same
+edit, and the chain then grows by one.
+
 Hand-off views
 --------------
 
@@ -371,6 +376,9 @@ because it needs the top's sign-off folder to hold a run that judged the final D
      - the tile's typical view, the one that the top's power and drop analysis read
    * - ``gae_tile/gae_tile.gds``, ``gae_tile.v``, ``gae_tile.{SS,FF,TT}.spef``, ``gae_tile.{func,shift}.sdc``
      - the tile's layout, netlist, extraction and constraints, for flat timing of the block
+   * - ``gae_tile/gae_tile.spares.tsv``, ``mamey_gae/mamey_gae.spares.tsv``
+     - from release 1.1, each level's spare cells by group, with cell, place and whether an edit
+       has taken each, written by scripts/spare_list.py from the final DEF
    * - ``reports/``
      - the Liberty, GDS and netlist checks, flat timing in both modes, the pin check, port timing,
        the outline report, and the summary and report of the sign-off run of each level
