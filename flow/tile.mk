@@ -136,5 +136,26 @@ tile-equiv: $(TILE_DIR)/place.odb
 
 tile-ci: tile-place-check tile-plan-check tile-equiv
 
+# The plan check on a placed tile whose first spare flop has its scan enable moved onto w_scan_en,
+# so that it is neither idle nor on the chain; the check must fail
+.PHONY: tile-plan-check-faults
+tile-plan-check-faults: $(TILE_DIR)/place.odb
+	@mkdir -p $(TILE_DIR)/check/faults
+	@sed -e '/^    - spare_g00_low /s/ ( spare_g00_sdfhx1_0 SE )//' \
+	  -e '/^    - w_scan_en ( PIN w_scan_en )/s/( PIN w_scan_en )/( PIN w_scan_en ) ( spare_g00_sdfhx1_0 SE )/' \
+	  $(TILE_DIR)/place.def > $(TILE_DIR)/check/faults/spare_enable.def
+	@if cmp -s $(TILE_DIR)/place.def $(TILE_DIR)/check/faults/spare_enable.def; then \
+	  echo "plan check, spare flop on the scan enable: fault not planted"; echo "0 passed, 1 failed"; exit 1; \
+	fi
+	@env PLAN_DEF=$(TILE_DIR)/check/faults/spare_enable.def PLAN_FILE=$(TILE_DIR)/floorplan.plan \
+	  $(OPENROAD) flow/tile/check_plan.tcl > $(TILE_DIR)/check/faults/spare_enable.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL chain w_scan_fwd to e_scan_fwd through 2855 of 2856" $(TILE_DIR)/check/faults/spare_enable.log; then \
+	  echo "plan check, spare flop on the scan enable: fails as it must ($$(grep -m1 '^FAIL' $(TILE_DIR)/check/faults/spare_enable.log))"; \
+	  echo "1 passed, 0 failed"; \
+	else \
+	  echo "plan check, spare flop on the scan enable: DID NOT FAIL"; grep -E '^(FAIL|plan check)' $(TILE_DIR)/check/faults/spare_enable.log; \
+	  echo "0 passed, 1 failed"; exit 1; \
+	fi
+
 .PHONY: FORCE
 FORCE:

@@ -284,17 +284,45 @@ proc loads_through_buffers {net} {
   }
   return $found
 }
+# A spare flop stands off the chain while it is idle: every input but its clock on a tie cell, and
+# its output open.
+proc tied {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [string match TIE* [[[$other getInst] getMaster] getName]]
+    }
+  }
+  return 0
+}
+proc idle_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $pin ne "CLK" && ![tied $iterm]} {
+      return 0
+    }
+  }
+  set output [[$inst findITerm QN] getNet]
+  expr {$output eq "NULL" || [llength [$output getITerms]] == 1}
+}
 set flops {}
+set idle {}
 set plain 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[string match SDF* $name]} {
+  if {[string match SDF* $name] && [idle_spare $inst]} {
+    lappend idle $inst
+  } elseif {[string match SDF* $name]} {
     dict set flops [$inst getName] 0
   } elseif {[regexp {^(DFF|DHL|DLL)} $name]} {
     incr plain
   }
 }
 verdict [expr {$plain == 0}] "every flop a scan flop ($plain without a scan input)"
+verdict 1 "idle spare flops off the chain, every input but the clock tied and the output open: [llength $idle]"
 set net [[$block findBTerm w_scan_fwd] getNet]
 set length 0
 set broken ""
@@ -340,7 +368,7 @@ set gates 0
 set enables 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[string match SDF* $name] || [string match ICG* $name]} {
+  if {([string match SDF* $name] && $inst ni $idle) || [string match ICG* $name]} {
     incr enables
   }
   if {[string match ICG* $name]} {
