@@ -31,3 +31,6 @@ so_ir_e1,2026-12-23,mamey_gae,detailed route,19.9,0.0,12.0,0,5,,two M7 straps of
 so_top_c,2026-12-23,mamey_gae,detailed route,22.6,0.0,11.9,0,5,,seven VDD and five VSS M9 straps a column; drop 2.42% VDD 1.73% VSS; slew passes; leg 51.99% fails the own utilization check
 so_top_e1,2026-12-23,mamey_gae,detailed route,31.7,0.0,12.0,0,5,,leg sized at 53%: utilization 52.7%; drop 2.33% VDD; 25 scan enable pins over slew at 358 ps (30% margin) and 337 ps (50% margin) on one net of 24 pins over 72 um
 so_top_e1c,2026-12-23,mamey_gae,detailed route,9.3,0.0,8.7,0,5,,slew repair on extracted wires with scan_en free: slew, slack and routing pass; hold cells 9.48% in the flow's count
+so_tile_sp1,2026-12-24,gae_tile,sign-off,5.4,0.0,5.0,0,0,2192.1,10 spare groups (150 cells) after global placement; SIGNOFF PASS; utilization 59.0% (58.6% without spares); hold cells 5.71%; drop 0.31% VDD 0.34% VSS
+so_top_sp1,2026-12-24,mamey_gae,sign-off,39.4,0.0,11.1,0,7,8378.0,54 spare groups (810 cells) over the leg; SIGNOFF PASS; leg 53.0% (52.8% without spares); hold cells 8.63%; drop 2.32% VDD 1.72% VSS; router markers only at tile 0's west pins
+top-eco-1,2026-12-24,mamey_gae,metal-only ECO,39.4,0.0,11.1,0,7,8378.0,inverter pair from spare_g00 after u_cfg_regs.layer_pending; SIGNOFF PASS; frozen: 0 cells moved, 4 nets rerouted; GDS differs on M1 to M4 and V1 to V3 only

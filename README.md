@@ -56,6 +56,45 @@ each tile at its own run's 7.52 mW, 290.4 mW in all
 ([runs/top-power-1.rst](runs/top-power-1.rst)). Timing and power figures that
 touch the memories rest on typical-only models and are estimates.
 
+## Release 1.1 in development: spare cells and metal-only ECO
+
+This branch adds spare-cell groups to both levels and a metal-only ECO stage,
+so that a fix found after the base masks costs only metal and via masks. The
+groups (a scan flip-flop, NAND, NOR, inverters, AND-OR and OR-AND gates and a
+buffer on two ties) stand on a 24 um grid and beside the control units: 10
+groups in the tile and 54 in the top's leg, 150 and 810 cells. The
+specification (Floorplan, Spare cells and Metal-only ECO) gives the mix, the
+count and the stage. Both levels pass their whole sign-off runs with the
+spares ([runs/spares-1.rst](runs/spares-1.rst)), and the first ECO, an
+inverter pair spliced from the spares into a configuration control net,
+changed no cell and only M1 to M4 and V1 to V3
+([runs/top-eco-1.rst](runs/top-eco-1.rst)). Nothing of this is in release
+1.0.
+
+| figure | release 1.0 | with spares | source |
+|---|---|---|---|
+| tile setup / hold at SS / FF | +6.4 / +3.7 ps | +5.4 / +5.0 ps | sign-off slack |
+| top setup / hold at SS / FF | +17.2 / +7.9 ps | +39.4 / +11.1 ps | sign-off slack |
+| tile utilization (spares left out) | 58.8% | 59.0% (58.6%) | own utilization check |
+| leg utilization (spares left out) | 53.0% | 53.0% (52.8%) | own utilization check |
+| hold-buffer share, tile / top (spares in the cell area) | 4.97% / 9.47% | 5.71% / 8.63% (5.67% / 8.54%) | own hold-buffer check |
+| static drop, top VDD / VSS | 2.33% / 1.73% | 2.32% / 1.72% | sign-off ir |
+| power, tile / top | 7.52 / 290.4 mW | 7.29 / 288.3 mW | sign-off power |
+
+`make top-eco ECO=eco/NAME.tsv` runs the ECO stage on the top's final
+database and writes build/mamey_gae/eco/NAME/ beside the base, `make
+top-eco-gds`, `make top-eco-diff` and `make top-eco-diff-faults` write and
+compare its GDS, and `make top-eco-signoff` runs the whole sign-off on
+signoff/mamey_gae.eco.toml. `make spare-lists` lists each level's spares, and
+the hand-off carries the same lists.
+
+Open on this branch: `make signoff`, `make ci` and `make handoff` have not
+been run as whole commands on these layouts (their steps were run one by
+one, as the two run records list, except the bound checkers and the
+hand-off). The ECO stage has been run on the top only, and never with an
+edit that takes a spare flip-flop, which must also link it into the scan
+chain. The tile has no ECO target of its own yet.
+
 ## Hand-off
 
 `make handoff` writes the views of both levels from the final databases into
@@ -122,7 +161,9 @@ level's sign-off run judged another DEF than the one handed off.
 flat timing at every crossing, and `make handoff-check-faults` runs each
 hand-off check on a faulty input.
 
-Other targets: `make tile-place`, `make top-place`, `make tile-views`,
+Other targets: `make spare-lists`, `make scan-check-faults`, `make top-eco`,
+`make top-eco-gds`, `make top-eco-diff`, `make top-eco-diff-faults`,
+`make top-eco-signoff`, `make tile-place`, `make top-place`, `make tile-views`,
 `make top-finish`, `make top-gds`, `make layout-checks`,
 `make tile-scan-check`, `make top-scan-check`, `make tile-xcheck`,
 `make top-xcheck`, `make bound-checks`.
