@@ -64,6 +64,7 @@ The skew check read 45.6 ps at SS and 29.6 ps at FF over 34,838 registers (targe
 timing found no negative slack on the 18 crossings in either mode, and its two fault runs failed as
 they must. The tile's CI gates passed: the placement gate in both modes, the plan check (which now
 counts the 10 idle spares apart, and fails on a copy whose first spare has its enable on
-``w_scan_en``), equivalence of the placed tile with its RTL, and the early sign-off run. Not run on
-these layouts: ``make signoff`` and ``make ci`` as whole commands, the bound checkers (the RTL is
-unchanged), ``make handoff`` and ``make view-timing``.
+``w_scan_en``), equivalence of the placed tile with its RTL, and the early sign-off run. ``make
+handoff`` passed on these layouts with 47 files, the two spare lists among them, and its 11 fault
+runs failed as they must. Not run on these layouts: ``make signoff`` and ``make ci`` as whole
+commands, the bound checkers (the RTL is unchanged) and ``make view-timing``.

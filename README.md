@@ -88,10 +88,11 @@ compare its GDS, and `make top-eco-signoff` runs the whole sign-off on
 signoff/mamey_gae.eco.toml. `make spare-lists` lists each level's spares, and
 the hand-off carries the same lists.
 
-Open on this branch: `make signoff`, `make ci` and `make handoff` have not
-been run as whole commands on these layouts (their steps were run one by
-one, as the two run records list, except the bound checkers and the
-hand-off). The ECO stage has been run on the top only, and never with an
+`make handoff` on these layouts passed, with 47 files and both spare lists
+in its manifest, and `make handoff-check-faults` failed 11 of 11 as it must.
+Open on this branch: `make signoff` and `make ci` have not been run as whole
+commands on these layouts (their steps were run one by one, as the two run
+records list, except the bound checkers). The ECO stage has been run on the top only, and never with an
 edit that takes a spare flip-flop, which must also link it into the scan
 chain. The tile has no ECO target of its own yet.
 
