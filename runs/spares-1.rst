@@ -66,5 +66,6 @@ they must. The tile's CI gates passed: the placement gate in both modes, the pla
 counts the 10 idle spares apart, and fails on a copy whose first spare has its enable on
 ``w_scan_en``), equivalence of the placed tile with its RTL, and the early sign-off run. ``make
 handoff`` passed on these layouts with 47 files, the two spare lists among them, and its 11 fault
-runs failed as they must. Not run on these layouts: ``make signoff`` and ``make ci`` as whole
-commands, the bound checkers (the RTL is unchanged) and ``make view-timing``.
+runs failed as they must. ``make ci`` passed 8 of 8 in 1,515 s on four cores, the bound checkers
+(12 of 12) among them. Not run on these layouts: ``make signoff`` as one command and ``make
+view-timing``.

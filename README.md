@@ -90,9 +90,10 @@ the hand-off carries the same lists.
 
 `make handoff` on these layouts passed, with 47 files and both spare lists
 in its manifest, and `make handoff-check-faults` failed 11 of 11 as it must.
-Open on this branch: `make signoff` and `make ci` have not been run as whole
-commands on these layouts (their steps were run one by one, as the two run
-records list, except the bound checkers). The ECO stage has been run on the top only, and never with an
+`make ci` passed 8 of 8 in 1,515 s on four cores of this build, the bound
+checkers (12 of 12) among them. Open on this branch: `make signoff` has not
+been run as one command on these layouts; its steps were run one by one, as
+the two run records list. The ECO stage has been run on the top only, and never with an
 edit that takes a spare flip-flop, which must also link it into the scan
 chain. The tile has no ECO target of its own yet.
 
