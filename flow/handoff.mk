@@ -171,6 +171,11 @@ else \
 fi;
 endef
 
+# Port timing against the reference register of the constraints, as the timer reads them, which
+# the reference check must fail (the worst AXI4 output at SS then reads 137.9 ps on c4036b5)
+handoff_fault_port_env = PORT_CORNER=ss PORT_MODE=func PORT_SDC=constraints/$(TOP).func.sdc PORT_NETLIST=$(TOP_DIR)/final.v \
+  PORT_SPEF_SS=$(HANDOFF_SIGNOFF_TOP)/parasitics/SS.spef PORT_TILE_LIB_SS=$(TILE_LIB_SLOW)
+
 .PHONY: handoff-check-faults
 handoff-check-faults:
 	@mkdir -p $(HANDOFF_FAULT_DIR); passed=0; failed=0; \
@@ -203,5 +208,7 @@ handoff-check-faults:
 	$(call handoff_fault,signoff_stale,python3 scripts/handoff_manifest.py summary --report $(HANDOFF_FAULT_DIR)/stale_report.json \
 	  --match $(TILE_DIR)/final.def --out $(HANDOFF_FAULT_DIR)/stale_summary.txt) \
 	$(call handoff_fault,outline_no_notch,python3 scripts/outline_report.py --def $(TILE_DIR)/final.def --notch) \
+	$(call handoff_fault,port_reference_register,env $(call handoff_fault_port_env) PORT_REFERENCE=register \
+	  $(TIMER) scripts/port_timing.tcl) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
