@@ -193,11 +193,13 @@ Interfaces and their budgets
 ----------------------------
 
 The block's constraints give the outside world a fixed share of each port's cycle, counted from
-the mean clock arrival at the block's registers. Inside the block every AXI4 input goes straight
-into a flip-flop and every AXI4 output comes from one, except the valid and ready outputs, which
-the reset also forces low. The last column is read by scripts/port_timing.tcl on the top's netlist
-of c4036b5, with sign-off's extraction of so_top_e1c and the tiles as their views, one corner a
-session.
+the mean clock arrival at the block's registers. On c4036b5 that mean is 536.9 ps for ``core_clk``
+and 556.3 ps for ``cfg_clk`` at SS (290.1 and 293.9 ps at FF). Inside the block every AXI4 input
+goes straight into a flip-flop and every AXI4 output comes from one, except the valid and ready
+outputs, which the reset also forces low. The last column is read by scripts/port_timing.tcl on
+the top's netlist of c4036b5, with the extraction of the top's sign-off run in make signoff and the
+tiles as their views, one corner a session. The script times every port from the mean itself
+(runs/port-timing-1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -209,26 +211,29 @@ session.
    * - AXI4 inputs (272)
      - 290 ps
      - 833 - 290 - 25 = 518 ps
-     - 500.7 ps (``m_axi_rvalid``), 17.3 ps left
+     - 463.2 ps (``m_axi_rvalid``), 54.8 ps left
    * - AXI4 outputs (454)
      - 290 ps, 5 fF load
      - 518 ps
-     - 380.1 ps (``m_axi_wstrb[17]``), 137.9 ps left
+     - 382.1 ps (``m_axi_wstrb[17]``), 135.9 ps left
    * - AXI4-Lite inputs (57)
      - 750 ps
      - 1,666 - 750 - 25 = 891 ps
-     - 439.2 ps (``s_axil_wvalid``), 451.8 ps left
+     - 404.4 ps (``s_axil_wvalid``), 486.6 ps left
    * - AXI4-Lite outputs and ``irq`` (42)
      - 750 ps
      - 891 ps
-     - 418.0 ps (``s_axil_rdata[1]``), 473.0 ps left
+     - 439.9 ps (``s_axil_rdata[1]``), 451.1 ps left
 
 Hold at the ports needs nothing from outside. The constraints take a minimum outside delay of 0,
-and the worst port hold slack at FF was 16.6 ps (AXI4-Lite inputs), 26.7 ps (AXI4 outputs) and
-36.6 ps (AXI4 inputs). Sign-off's own slack check on the same layout (so_top_e1c) agrees on the
-AXI4 inputs at SS (17.2 ps on ``m_axi_rvalid``) but reads the worst AXI4 output at 173.6 ps
-(``m_axi_wstrb[17]``), where our timer reads 137.9 ps. The difference was not traced, so the
-smaller figure is the one given.
+and the worst port hold slack at FF is 30.0 ps (AXI4 outputs), 34.9 ps (AXI4-Lite inputs),
+40.8 ps (AXI4-Lite outputs) and 57.5 ps (AXI4 inputs).
+
+Sign-off's slack check counts the same budgets from the clock arrival of one register near the
+mean, which its timer takes late at setup and early at hold. At SS it therefore reads the worst
+AXI4 input 37.6 ps worse (17.2 ps on ``m_axi_rvalid``) and the worst AXI4 output 37.7 ps better
+(173.6 ps on ``m_axi_wstrb[17]``) than the count from the mean. The figures in the table are the
+ones to build on.
 
 Each port is driven in the constraints by a BUFx4 cell and loaded with 10 fF (5 fF on AXI4
 outputs). A chip that drives the AXI4 ports over a longer wire than these stand for must check the
@@ -402,5 +407,7 @@ Open items
 * The tile's views now carry a 3 ps margin. The comparison of views against flat timing (run record
   handoff-views) was made on earlier layouts of both levels and has not been repeated on the final
   databases.
-* Port timing and sign-off differ by 35.7 ps on the worst AXI4 output at SS (Interfaces, above).
+* Sign-off reads the ports against one register's derated clock arrival rather than the mean
+  (Interfaces and their budgets, above). Its check passes either way, and the table gives the
+  count from the mean.
 * The block has no abstract or timing view of its own, and it was checked in orientation N only.
