@@ -32,3 +32,4 @@ so_top_c,2026-12-23,mamey_gae,detailed route,22.6,0.0,11.9,0,5,,seven VDD and fi
 so_top_e1,2026-12-23,mamey_gae,detailed route,31.7,0.0,12.0,0,5,,leg sized at 53%: utilization 52.7%; drop 2.33% VDD; 25 scan enable pins over slew at 358 ps (30% margin) and 337 ps (50% margin) on one net of 24 pins over 72 um
 so_top_e1c,2026-12-23,mamey_gae,detailed route,9.3,0.0,8.7,0,5,,slew repair on extracted wires with scan_en free: slew, slack and routing pass; hold cells 9.48% in the flow's count
 port-timing-1,2026-12-24,mamey_gae,port timing,,,,,,,release databases with the top sign-off extraction: ports counted from the mean clock arrival; worst AXI4 output 135.9 ps at SS (was 137.9 against the reference register; sign-off 173.6 takes its late arrival); worst AXI4 input 54.8 ps (both timers 17.2); check of the reference fails on the old method
+top-markers-1,2026-12-24,mamey_gae,detailed route,,,,,5,,the five router markers on M4 at tile 0 west pins: the five nets that drop a V3 via onto a pin inside the abstract M4 obstruction; the checker that sign-off runs raises none there; the kit deck reads the GDS clean at all five; sign-off DRC sampled two of them
