@@ -52,7 +52,7 @@ Constraints                           constraints/mamey_gae.func.sdc   the same 
 
 Everything on the data side agrees within 0.1 ps. The driver is the same BUFx4 on every input,
 and the load, derates, parasitics and constraints are the same files. The two reference registers
-are both the register nearest the mean (each helper picks its own among equals, 0.01 ps apart).
+are both the register nearest the mean (the SDC picks one in each timer, 0.01 ps apart).
 The 35.7 ps lies wholly in how each timer takes that register's clock arrival for an output. Our
 timer treats it as a capture clock, early, and credits back the part of the tree it shares with the
 launching register. Sign-off's timer takes it with the data path's own sense, late at setup, and
