@@ -17,10 +17,21 @@ HANDOFF_INPUTS := $(foreach file,odb def v gds spef,$(TILE_DIR)/final.$(file) $(
     $(foreach corner,$(HANDOFF_CORNERS),$(run)/parasitics/$(corner).spef)) \
   $(foreach mode,$(HANDOFF_MODES),constraints/$(TILE).$(mode).sdc constraints/$(TOP).$(mode).sdc)
 
+# Products of the build that the hand-off reads
+# make signoff lists them in its run's ledger (scripts/run_ledger.py), and the hand-off fails unless
+# every one of them was made by that one run, which passed, at this commit, and is unchanged since.
+HANDOFF_PRODUCTS := $(filter build/%,$(HANDOFF_INPUTS))
+HANDOFF_RUNS := $(SIGNOFF_DIR)/runs.tsv
+HANDOFF_LEDGER := $(SIGNOFF_DIR)/ledger.tsv
+
+.PHONY: run-products
+run-products:
+	@echo $(HANDOFF_PRODUCTS)
+
 # One file into the hand-off: $(1) source, $(2) place under the folder, $(3) step that made it
 define handoff_copy
 mkdir -p $(dir $(HANDOFF_DIR)/$(2)); cp $(1) $(HANDOFF_DIR)/$(2) || status=1; \
-printf '%s\t%s\n' '$(2)' '$(3)' >> $(HANDOFF_STEPS);
+printf '%s\t%s\t%s\n' '$(2)' '$(3)' '$(1)' >> $(HANDOFF_STEPS);
 endef
 
 # One check or writer into a report: $(1) report name, $(2) command, $(3) step
@@ -121,6 +132,9 @@ handoff:
 	if [ -n "$$missing" ]; then echo "handoff: FAIL, inputs missing:"; echo "$$missing" | sed 's/^/  /'; exit 1; fi
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_REPORTS) && : > $(HANDOFF_STEPS)
 	@status=0; \
+	echo "handoff: the run that made the products"; \
+	$(call handoff_report,run_check.rpt,python3 scripts/run_ledger.py check --runs $(HANDOFF_RUNS) --ledger $(HANDOFF_LEDGER) \
+	  --commit $$(git rev-parse HEAD) $(HANDOFF_PRODUCTS),scripts/run_ledger.py check (make handoff)) \
 	echo "handoff: views and netlists"; $(handoff_views) \
 	echo "handoff: parasitics"; $(handoff_parasitics) \
 	echo "handoff: constraints"; $(handoff_constraints) \
@@ -128,7 +142,8 @@ handoff:
 	echo "handoff: layout checks"; $(handoff_layout_reports) \
 	echo "handoff: ports and outlines"; $(handoff_port_reports) $(handoff_outline_reports) \
 	echo "handoff: sign-off"; $(handoff_signoff_reports) \
-	python3 scripts/handoff_manifest.py manifest --dir $(HANDOFF_DIR) --steps $(HANDOFF_STEPS) || status=1; \
+	python3 scripts/handoff_manifest.py manifest --dir $(HANDOFF_DIR) --steps $(HANDOFF_STEPS) \
+	  --runs $(HANDOFF_RUNS) --ledger $(HANDOFF_LEDGER) || status=1; \
 	rm -f $(HANDOFF_STEPS); \
 	for level in $(TILE) $(TOP); do \
 	  echo "sign-off of $$level: $$(grep -h '^verdict' $(HANDOFF_REPORTS)/signoff.$$level.txt 2>/dev/null || echo 'no summary')"; \
@@ -148,6 +163,9 @@ view-timing:
 	  $(TILE_LIB_SLOW) $(TILE_LIB_FAST); do [ -s $$file ] || echo $$file; done); \
 	if [ -n "$$missing" ]; then echo "view timing: FAIL, inputs missing: $$missing"; exit 1; fi
 	@mkdir -p $(VIEW_TIMING_DIR); status=0; \
+	python3 scripts/run_ledger.py check --runs $(HANDOFF_RUNS) --ledger $(HANDOFF_LEDGER) --commit $$(git rev-parse HEAD) \
+	  $(sort $(FLAT_INPUTS) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)) > $(VIEW_TIMING_DIR)/run_check.rpt 2>&1 || status=1; \
+	cat $(VIEW_TIMING_DIR)/run_check.rpt; \
 	for mode in $(HANDOFF_MODES); do \
 	  for method in flat view; do \
 	    env $(VIEW_ENV) VIEW_METHOD=$$method VIEW_OUT=$(VIEW_TIMING_DIR)/$$method.$$mode.tsv FLAT_MODE=$$mode \
@@ -203,5 +221,21 @@ handoff-check-faults:
 	$(call handoff_fault,signoff_stale,python3 scripts/handoff_manifest.py summary --report $(HANDOFF_FAULT_DIR)/stale_report.json \
 	  --match $(TILE_DIR)/final.def --out $(HANDOFF_FAULT_DIR)/stale_summary.txt) \
 	$(call handoff_fault,outline_no_notch,python3 scripts/outline_report.py --def $(TILE_DIR)/final.def --notch) \
+	awk -F'\t' 'BEGIN {OFS = "\t"} NR > 2 && !done {$$3 = sprintf("%064d", 0); done = 1} 1' $(HANDOFF_LEDGER) \
+	  > $(HANDOFF_FAULT_DIR)/ledger_changed.tsv; \
+	awk -F'\t' 'BEGIN {OFS = "\t"} NR > 2 && !done {$$5 = "signoff-0000000000-19700101T000000Z"; done = 1} 1' $(HANDOFF_LEDGER) \
+	  > $(HANDOFF_FAULT_DIR)/ledger_other_run.tsv; \
+	awk -F'\t' 'BEGIN {OFS = "\t"} {lines[NR] = $$0} END {for (n = 1; n < NR; n++) print lines[n]; \
+	  $$0 = lines[NR]; $$7 = 1; print}' $(HANDOFF_RUNS) > $(HANDOFF_FAULT_DIR)/runs_failed.tsv; \
+	$(call handoff_fault,run_changed,python3 scripts/run_ledger.py check --runs $(HANDOFF_RUNS) \
+	  --ledger $(HANDOFF_FAULT_DIR)/ledger_changed.tsv $(HANDOFF_PRODUCTS)) \
+	$(call handoff_fault,run_other,python3 scripts/run_ledger.py check --runs $(HANDOFF_RUNS) \
+	  --ledger $(HANDOFF_FAULT_DIR)/ledger_other_run.tsv $(HANDOFF_PRODUCTS)) \
+	$(call handoff_fault,run_failed,python3 scripts/run_ledger.py check --runs $(HANDOFF_FAULT_DIR)/runs_failed.tsv \
+	  --ledger $(HANDOFF_LEDGER) $(HANDOFF_PRODUCTS)) \
+	$(call handoff_fault,run_commit,python3 scripts/run_ledger.py check --runs $(HANDOFF_RUNS) \
+	  --ledger $(HANDOFF_LEDGER) --commit $(shell printf '%040d' 0) $(HANDOFF_PRODUCTS)) \
+	$(call handoff_fault,run_unlisted,python3 scripts/run_ledger.py check --runs $(HANDOFF_RUNS) \
+	  --ledger $(HANDOFF_LEDGER) $(HANDOFF_PRODUCTS) $(TOP_DIR)/place.odb) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -80,38 +80,72 @@ def summary(arguments):
     return 1 if faults else 0
 
 
+def ledger_runs(arguments):
+    """The ledger's run, and the run that made each product it lists."""
+    lines = Path(arguments.ledger).read_text().splitlines()
+    run = lines[0].split("run ", 1)[1].split(",", 1)[0]
+    made = {}
+    for line in lines[2:]:
+        fields = line.split("\t")
+        if len(fields) != 5:
+            raise ValueError(f"{arguments.ledger}: unparsed line '{line[:80]}'")
+        made[fields[0]] = fields[4]
+    commits = {}
+    for line in Path(arguments.runs).read_text().splitlines()[2:]:
+        fields = line.split("\t")
+        commits[fields[0]] = fields[1]
+    if run not in commits:
+        raise ValueError(f"run {run} of the ledger is not in {arguments.runs}")
+    return run, made, commits
+
+
 def manifest(arguments):
-    """Every file of the folder with its size, digest, the step that made it and the commit."""
+    """Every file of the folder with its size, digest, the step and run that made it, and the commit."""
     root = Path(arguments.dir)
+    run, made, commits = ledger_runs(arguments)
     steps = {}
+    runs = {}
     for line in Path(arguments.steps).read_text().splitlines():
         if line.strip():
-            path, step = line.split("\t", 1)
-            steps[path] = step
+            fields = line.split("\t")
+            steps[fields[0]] = fields[1]
+            if len(fields) > 2:
+                runs[fields[0]] = made.get(fields[2], f"none ({fields[2]} is not in the ledger)")
+            else:
+                runs[fields[0]] = f"make handoff on {run}"
     head, dirty = commit()
     note = "clean" if not dirty else f"dirty: {len(dirty)} tracked files changed ({', '.join(line.split()[-1] for line in dirty[:5])})"
     out = root / arguments.name
     files = sorted(path for path in root.rglob("*") if path.is_file() and path != out and path.name != Path(arguments.steps).name)
     rows = []
     unknown = []
+    foreign = []
     for path in files:
         relative = str(path.relative_to(root))
         step = steps.get(relative)
         if step is None:
             unknown.append(relative)
             step = "unknown"
-        rows.append("\t".join([relative, str(path.stat().st_size), sha256(path), step, head]))
+        maker = runs.get(relative, "unknown")
+        if maker.startswith("none"):
+            foreign.append(f"{relative}: {maker}")
+        elif not maker.endswith(run):
+            foreign.append(f"{relative}: made by {maker}, not by {run}")
+        rows.append("\t".join([relative, str(path.stat().st_size), sha256(path), step, maker,
+                               commits.get(maker.split()[-1], head)]))
     missing = sorted(set(steps) - {str(path.relative_to(root)) for path in files})
     with open(out, "w") as handle:
-        handle.write(f"# written by scripts/handoff_manifest.py; commit {head}, tree {note}\n")
-        handle.write("path\tbytes\tsha256\tstep\tcommit\n")
+        handle.write(f"# written by scripts/handoff_manifest.py from run {run}; checkout {head}, tree {note}\n")
+        handle.write("path\tbytes\tsha256\tstep\trun\tcommit\n")
         handle.write("\n".join(rows) + "\n")
     print(f"manifest: {out}, {len(rows)} files, commit {head[:12]} ({note})")
     for relative in unknown:
         print(f"FAIL no step recorded for {relative}")
     for relative in missing:
         print(f"FAIL {relative} recorded but not written")
-    return 1 if unknown or missing or not rows else 0
+    for fault in foreign:
+        print(f"FAIL {fault}")
+    return 1 if unknown or missing or foreign or not rows else 0
 
 
 def main():
@@ -125,6 +159,8 @@ def main():
     whole.add_argument("--dir", required=True)
     whole.add_argument("--steps", required=True)
     whole.add_argument("--name", default="MANIFEST.tsv")
+    whole.add_argument("--runs", required=True, help="the make signoff runs of the build folder")
+    whole.add_argument("--ledger", required=True, help="the products of the run handed off")
     arguments = parser.parse_args()
     try:
         return summary(arguments) if arguments.command == "summary" else manifest(arguments)

@@ -18,6 +18,10 @@ fi
 logs=$dir/logs
 summary=$dir/summary.txt
 mkdir -p "$logs"
+
+# The run's name, against which the ledger at the end sets each product
+run=$(python3 scripts/run_ledger.py start --runs "$dir/runs.tsv") || { echo "$run"; exit 1; }
+echo "run $run"
 : > "$summary.new"
 passed=0
 failed=0
@@ -45,9 +49,26 @@ for step in "$@"; do
   } | tee -a "$summary.new"
 done
 
+# Products of the run
+# Written last, so that the ledger holds the digests of what the checks above read. A product
+# that this run did not rewrite is named with the run that did.
+echo "=== run-ledger"
+if python3 scripts/run_ledger.py record --runs "$dir/runs.tsv" --run "$run" --out "$dir/ledger.tsv" \
+    $(make --no-print-directory -s run-products) > "$logs/run-ledger.log" 2>&1; then
+  passed=$((passed + 1))
+  echo "run-ledger: PASS (log $logs/run-ledger.log)" | tee -a "$summary.new"
+else
+  failed=$((failed + 1))
+  failures+=(run-ledger)
+  echo "run-ledger: FAIL (log $logs/run-ledger.log)" | tee -a "$summary.new"
+fi
+sed 's/^/    /' "$logs/run-ledger.log" | grep -v '^    note:' | tee -a "$summary.new"
+
 {
+  echo "run $run"
   [ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"
   echo "$passed passed, $failed failed"
 } | tee -a "$summary.new"
 mv "$summary.new" "$summary"
+python3 scripts/run_ledger.py finish --runs "$dir/runs.tsv" --run "$run" --passed "$passed" --failed "$failed"
 [ "$failed" -eq 0 ]
