@@ -22,6 +22,9 @@ include flow/signoff.mk
 # Hand-off views
 include flow/handoff.mk
 
+# The top's own views for the chip
+include flow/top_views.mk
+
 # Continuous integration
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8

@@ -1,0 +1,80 @@
+# The top's own abstract and timing views for the chip, written from the final top database, with their checks
+
+TOP_VIEW_DIR := $(TOP_DIR)/views
+TOP_VIEW_CHECK_DIR := $(TOP_VIEW_DIR)/check
+TOP_VIEW_FLOW := flow/top/views.tcl flow/top/view_settings.tcl
+TOP_VIEW_SDC := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+
+# Views for the hand-off
+# SS and FF in both modes, and TT in the functional mode for power. The abstract comes from the
+# SS functional session; its twin gives the L as OVERLAP shapes too.
+TOP_LEF := $(TOP_VIEW_DIR)/$(TOP).lef
+TOP_LEF_OVERLAP := $(TOP_VIEW_DIR)/$(TOP)_overlap.lef
+TOP_LIB_SLOW_FUNC := $(TOP_VIEW_DIR)/$(TOP)_ss_func.lib
+TOP_LIB_SLOW_SHIFT := $(TOP_VIEW_DIR)/$(TOP)_ss_shift.lib
+TOP_LIB_FAST_FUNC := $(TOP_VIEW_DIR)/$(TOP)_ff_func.lib
+TOP_LIB_FAST_SHIFT := $(TOP_VIEW_DIR)/$(TOP)_ff_shift.lib
+TOP_LIB_TYPICAL := $(TOP_VIEW_DIR)/$(TOP)_tt_func.lib
+TOP_VIEW_LIBS := $(TOP_LIB_SLOW_FUNC) $(TOP_LIB_SLOW_SHIFT) $(TOP_LIB_FAST_FUNC) $(TOP_LIB_FAST_SHIFT) $(TOP_LIB_TYPICAL)
+TOP_VIEW_FILES := $(TOP_LEF) $(TOP_LEF_OVERLAP) $(TOP_VIEW_LIBS)
+
+# Parasitics of each corner
+# The flow's extraction of the final database, which its timing and clock balance were closed on.
+# Sign-off's own extraction (parasitics/CORNER.spef of its run) can be given instead.
+TOP_VIEW_SPEF_ss ?= $(TOP_DIR)/final.spef
+TOP_VIEW_SPEF_ff ?= $(TOP_VIEW_SPEF_ss)
+TOP_VIEW_SPEF_tt ?= $(TOP_VIEW_SPEF_ss)
+
+# Tiles as their views at the same corner
+top_view_corner = $(word 1,$(subst _, ,$(1)))
+top_view_mode = $(word 2,$(subst _, ,$(1)))
+top_view_tile_lib = $(if $(filter ss,$(1)),$(TILE_LIB_SLOW),$(if $(filter ff,$(1)),$(TILE_LIB_FAST),$(TOP_TILE_VIEW_TYPICAL)))
+
+# One corner and mode a session
+$(TOP_VIEW_DIR)/$(TOP)_%.lib: $(call top_stamps,$(TOP_DIR)/final.odb $(sort $(TOP_VIEW_SPEF_ss) $(TOP_VIEW_SPEF_ff) $(TOP_VIEW_SPEF_tt)) \
+  $(TOP_VIEW_FLOW) $(TOP_VIEW_SDC) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TOP_TILE_VIEW_TYPICAL))
+	@echo "$(TOP): $* view"
+	@mkdir -p $(@D)
+	@env STAGE_IN=$(TOP_DIR)/final.odb STAGE_SPEF=$(TOP_VIEW_SPEF_$(call top_view_corner,$*)) \
+	  SDC_FILE=constraints/$(TOP).$(call top_view_mode,$*).sdc VIEW_CORNER=$(call top_view_corner,$*) \
+	  VIEW_MODE=$(call top_view_mode,$*) TILE_VIEW_LIB=$(call top_view_tile_lib,$(call top_view_corner,$*)) VIEW_DIR=$(@D) \
+	  $(PNR) flow/top/views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+$(TOP_LEF) $(TOP_LEF_OVERLAP): $(TOP_LIB_SLOW_FUNC)
+	@test -f $@
+
+# Abstract read back and held to the DEF
+# Both readers read the abstract with the kit's technology LEF, and its twin with a run-time copy
+# of it in which the OVERLAP layer, commented out in the kit, is defined.
+TOP_VIEW_TECH := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef
+TOP_VIEW_TECH_OVERLAP := $(TOP_VIEW_CHECK_DIR)/tech_overlap.lef
+TOP_ABSTRACT_READERS := openroad pnr
+top_abstract_reader = $(if $(filter pnr,$(1)),$(PNR),$(OPENROAD))
+
+# One read-back and its check: $(1) reader, $(2) abstract, $(3) technology LEF, $(4) listing, $(5) check options
+define top_abstract_check
+env ABSTRACT_TECH=$(3) ABSTRACT_LEF=$(2) ABSTRACT_LIST=$(4).tsv $(call top_abstract_reader,$(1)) flow/top/check_abstract.tcl \
+  > $(4).log 2>&1 || { status=1; tail -5 $(4).log; }; \
+echo "$(1), $(notdir $(2)): $$(grep -h '^abstract read back' $(4).log || echo 'no read-back line')"; \
+python3 scripts/abstract_check.py --listing $(4).tsv --def $(TOP_DIR)/final.def $(5) || status=1;
+endef
+
+$(TOP_VIEW_CHECK_DIR)/abstract.rpt: $(TOP_LEF) $(TOP_LEF_OVERLAP) $(TOP_DIR)/final.def flow/top/check_abstract.tcl \
+  scripts/abstract_check.py scripts/outline_report.py
+	@mkdir -p $(@D)
+	@sed -e 's/^#LAYER OVERLAP/LAYER OVERLAP/' -e 's/^#  TYPE OVERLAP ;/  TYPE OVERLAP ;/' -e 's/^#END OVERLAP/END OVERLAP/' \
+	  $(TOP_VIEW_TECH) > $(TOP_VIEW_TECH_OVERLAP)
+	@grep -q '^LAYER OVERLAP' $(TOP_VIEW_TECH_OVERLAP) || { echo "no OVERLAP layer to define in $(TOP_VIEW_TECH)"; exit 1; }
+	@status=0; { \
+	$(foreach reader,$(TOP_ABSTRACT_READERS),\
+	  $(call top_abstract_check,$(reader),$(TOP_LEF),$(TOP_VIEW_TECH),$(@D)/abstract.$(reader),) \
+	  $(call top_abstract_check,$(reader),$(TOP_LEF_OVERLAP),$(TOP_VIEW_TECH_OVERLAP),$(@D)/abstract_overlap.$(reader),--overlap)) \
+	} > $@.new 2>&1; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
+# Views held to the abstract
+$(TOP_VIEW_CHECK_DIR)/liberty.rpt: $(TOP_VIEW_LIBS) $(TOP_LEF) scripts/liberty_check.py signoff/$(TOP).toml
+	@mkdir -p $(@D)
+	@python3 scripts/liberty_check.py --level top --lef $(TOP_LEF) --allow signoff/$(TOP).toml \
+	  $(foreach lib,$(TOP_VIEW_LIBS),--lib $(lib)) > $@.new; status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
+.PHONY: top-views
+top-views: $(TOP_VIEW_CHECK_DIR)/abstract.rpt $(TOP_VIEW_CHECK_DIR)/liberty.rpt
