@@ -78,3 +78,54 @@ $(TOP_VIEW_CHECK_DIR)/liberty.rpt: $(TOP_VIEW_LIBS) $(TOP_LEF) scripts/liberty_c
 
 .PHONY: top-views
 top-views: $(TOP_VIEW_CHECK_DIR)/abstract.rpt $(TOP_VIEW_CHECK_DIR)/liberty.rpt
+
+# Each check of the views on an input with a fault put in, which it must fail
+TOP_VIEW_FAULT_DIR := $(TOP_VIEW_DIR)/faults
+top_view_fault_file = $(TOP_VIEW_FAULT_DIR)/$(1)
+top_view_liberty = python3 scripts/liberty_check.py --level top --lef $(2) --allow $(3) --lib $(1)
+define top_view_fault
+if $(2) > $(TOP_VIEW_FAULT_DIR)/$(1).log 2>&1; then \
+  echo "$(1): DID NOT FAIL"; failed=$$((failed + 1)); \
+else \
+  echo "$(1): fails as it must ($$(grep -m1 'FAIL' $(TOP_VIEW_FAULT_DIR)/$(1).log | sed 's/^ *//' | cut -c1-110))"; passed=$$((passed + 1)); \
+fi;
+endef
+# A faulty abstract is read back as the real one is, then checked
+top_view_readback = env ABSTRACT_TECH=$(2) ABSTRACT_LEF=$(1) ABSTRACT_LIST=$(1).tsv $(OPENROAD) flow/top/check_abstract.tcl \
+  > $(1).read.log 2>&1 && python3 scripts/abstract_check.py --listing $(1).tsv --def $(TOP_DIR)/final.def
+
+.PHONY: top-views-check-faults
+top-views-check-faults: $(TOP_VIEW_FILES) $(TOP_VIEW_CHECK_DIR)/abstract.rpt
+	@rm -rf $(TOP_VIEW_FAULT_DIR) && mkdir -p $(TOP_VIEW_FAULT_DIR); passed=0; failed=0; \
+	sed '/pin("m_axi_rdata\[0\]")/{n;s/direction : input/direction : output/}' $(TOP_LIB_SLOW_FUNC) > $(call top_view_fault_file,direction.lib); \
+	sed 's/pin("m_axi_rvalid")/pin("m_axi_rvalid_lost")/' $(TOP_LIB_SLOW_FUNC) > $(call top_view_fault_file,missing_pin.lib); \
+	sed '0,/timing_type : setup_rising/s//timing_type : removal_rising/' $(TOP_LIB_SLOW_FUNC) > $(call top_view_fault_file,no_setup.lib); \
+	sed '0,/timing_type : rising_edge/s//timing_type : falling_edge/' $(TOP_LIB_FAST_FUNC) > $(call top_view_fault_file,no_clock_to_output.lib); \
+	sed '/pin("scan_in")/,/timing_type : setup_rising/s/timing_type : setup_rising/timing_type : removal_rising/' \
+	  $(TOP_LIB_SLOW_SHIFT) > $(call top_view_fault_file,shift_scan_in.lib); \
+	for fault in direction missing_pin no_setup no_clock_to_output shift_scan_in; do \
+	  if cmp -s $(TOP_LIB_SLOW_FUNC) $(call top_view_fault_file,$$fault.lib) || cmp -s $(TOP_LIB_FAST_FUNC) $(call top_view_fault_file,$$fault.lib) \
+	    || cmp -s $(TOP_LIB_SLOW_SHIFT) $(call top_view_fault_file,$$fault.lib); then \
+	    echo "liberty fault $$fault: not planted"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	$(foreach fault,direction missing_pin no_setup no_clock_to_output shift_scan_in,$(call top_view_fault,liberty_$(fault),\
+	  $(call top_view_liberty,$(call top_view_fault_file,$(fault).lib),$(TOP_LEF),signoff/$(TOP).toml))) \
+	sed 's/what = "constant_output"/what = "constant_output_dropped"/' signoff/$(TOP).toml > $(call top_view_fault_file,no_allow.toml); \
+	cmp -s signoff/$(TOP).toml $(call top_view_fault_file,no_allow.toml) && { echo "allow fault: not planted"; failed=$$((failed + 1)); }; \
+	$(call top_view_fault,liberty_no_allow,$(call top_view_liberty,$(TOP_LIB_SLOW_FUNC),$(TOP_LEF),$(call top_view_fault_file,no_allow.toml))) \
+	awk '/^  PIN m_axi_rvalid$$/{skip=1} !skip{print} /^  END m_axi_rvalid$$/{skip=0}' $(TOP_LEF) > $(call top_view_fault_file,pin_dropped.lef); \
+	sed '/^  PIN m_axi_rready$$/,/^  END m_axi_rready$$/s/DIRECTION OUTPUT/DIRECTION INPUT/' $(TOP_LEF) > $(call top_view_fault_file,direction.lef); \
+	sed '/^    LAYER M5 ;$$/a\     RECT  300.000 100.000 310.000 110.000 ;' $(TOP_LEF) > $(call top_view_fault_file,notch_obstruction.lef); \
+	sed '/^    LAYER M4 ;$$/a\     RECT  201.100 69.100 201.312 69.170 ;' $(TOP_LEF) > $(call top_view_fault_file,lane_blocked.lef); \
+	for fault in pin_dropped direction notch_obstruction lane_blocked; do \
+	  if cmp -s $(TOP_LEF) $(call top_view_fault_file,$$fault.lef); then echo "abstract fault $$fault: not planted"; failed=$$((failed + 1)); fi; \
+	done; \
+	$(foreach fault,pin_dropped direction notch_obstruction lane_blocked,$(call top_view_fault,abstract_$(fault),\
+	  $(call top_view_readback,$(call top_view_fault_file,$(fault).lef),$(TOP_VIEW_TECH)))) \
+	$(call top_view_fault,liberty_pin_dropped,$(call top_view_liberty,$(TOP_LIB_SLOW_FUNC),$(call top_view_fault_file,pin_dropped.lef),signoff/$(TOP).toml)) \
+	$(call top_view_fault,abstract_no_overlap,python3 scripts/abstract_check.py --overlap --listing $(TOP_VIEW_CHECK_DIR)/abstract.openroad.tsv \
+	  --def $(TOP_DIR)/final.def) \
+	$(call top_view_fault,abstract_overlap_stock_tech,$(call top_view_readback,$(TOP_LEF_OVERLAP),$(TOP_VIEW_TECH)) --overlap) \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
