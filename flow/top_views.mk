@@ -79,6 +79,34 @@ $(TOP_VIEW_CHECK_DIR)/liberty.rpt: $(TOP_VIEW_LIBS) $(TOP_LEF) scripts/liberty_c
 .PHONY: top-views
 top-views: $(TOP_VIEW_CHECK_DIR)/abstract.rpt $(TOP_VIEW_CHECK_DIR)/liberty.rpt
 
+# Views against the top's own timing
+# Each port is timed from the final database with the tiles as their views, and from the top's
+# own view in a shell of its ports, at SS and FF in each mode, one corner and mode a session.
+TOP_VIEW_TIMING_DIR := build/top_view_timing
+TOP_VIEW_TIMING_RUNS := $(foreach method,top view,$(foreach mode,func shift,$(foreach corner,ss ff,$(method).$(mode).$(corner))))
+top_view_timing_word = $(word $(2),$(subst ., ,$(1)))
+top_view_lib = $(TOP_VIEW_DIR)/$(TOP)_$(2)_$(1).lib
+
+$(TOP_VIEW_TIMING_DIR)/%.tsv: $(TOP_DIR)/final.odb $(TOP_DIR)/final.v $(sort $(TOP_VIEW_SPEF_ss) $(TOP_VIEW_SPEF_ff)) \
+  $(TOP_VIEW_LIBS) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TOP_VIEW_SDC) scripts/top_view_timing.tcl
+	@mkdir -p $(@D)
+	@env TOP_TIMING_METHOD=$(call top_view_timing_word,$*,1) TOP_TIMING_MODE=$(call top_view_timing_word,$*,2) \
+	  TOP_TIMING_CORNER=$(call top_view_timing_word,$*,3) TOP_TIMING_OUT=$@.new \
+	  TOP_TIMING_SDC=constraints/$(TOP).$(call top_view_timing_word,$*,2).sdc TOP_TIMING_DB=$(TOP_DIR)/final.odb \
+	  TOP_TIMING_NETLIST=$(TOP_DIR)/final.v TOP_TIMING_SPEF=$(TOP_VIEW_SPEF_$(call top_view_timing_word,$*,3)) \
+	  TOP_TIMING_TILE_LIB=$(call top_view_tile_lib,$(call top_view_timing_word,$*,3)) \
+	  TOP_TIMING_VIEW_LIB=$(call top_view_lib,$(call top_view_timing_word,$*,2),$(call top_view_timing_word,$*,3)) \
+	  $(TIMER) scripts/top_view_timing.tcl > $(TOP_VIEW_TIMING_DIR)/$*.log 2>&1 || { tail -20 $(TOP_VIEW_TIMING_DIR)/$*.log; exit 1; }
+	@grep -h '^top view timing' $(TOP_VIEW_TIMING_DIR)/$*.log
+	@mv $@.new $@
+
+.PHONY: top-view-timing
+top-view-timing: $(foreach run,$(TOP_VIEW_TIMING_RUNS),$(TOP_VIEW_TIMING_DIR)/$(run).tsv) scripts/top_view_compare.py
+	@python3 scripts/top_view_compare.py $(foreach lib,$(TOP_LIB_SLOW_FUNC) $(TOP_LIB_FAST_FUNC),\
+	  --note "$(notdir $(lib)): $$(sed -n 's/^ *comment : "\(.*\)";$$/\1/p' $(lib))") \
+	  $(foreach run,$(TOP_VIEW_TIMING_RUNS),$(TOP_VIEW_TIMING_DIR)/$(run).tsv) > $(TOP_VIEW_TIMING_DIR)/compare.rpt; \
+	status=$$?; cat $(TOP_VIEW_TIMING_DIR)/compare.rpt; exit $$status
+
 # Each check of the views on an input with a fault put in, which it must fail
 TOP_VIEW_FAULT_DIR := $(TOP_VIEW_DIR)/faults
 top_view_fault_file = $(TOP_VIEW_FAULT_DIR)/$(1)
@@ -94,8 +122,11 @@ endef
 top_view_readback = env ABSTRACT_TECH=$(2) ABSTRACT_LEF=$(1) ABSTRACT_LIST=$(1).tsv $(OPENROAD) flow/top/check_abstract.tcl \
   > $(1).read.log 2>&1 && python3 scripts/abstract_check.py --listing $(1).tsv --def $(TOP_DIR)/final.def
 
+TOP_VIEW_TIMING_TABLES := $(foreach run,$(TOP_VIEW_TIMING_RUNS),$(TOP_VIEW_TIMING_DIR)/$(run).tsv)
+top_view_compare_fault = python3 scripts/top_view_compare.py $(filter-out $(TOP_VIEW_TIMING_DIR)/view.func.ff.tsv,$(TOP_VIEW_TIMING_TABLES)) $(1)
+
 .PHONY: top-views-check-faults
-top-views-check-faults: $(TOP_VIEW_FILES) $(TOP_VIEW_CHECK_DIR)/abstract.rpt
+top-views-check-faults: $(TOP_VIEW_FILES) $(TOP_VIEW_CHECK_DIR)/abstract.rpt $(TOP_VIEW_TIMING_TABLES)
 	@rm -rf $(TOP_VIEW_FAULT_DIR) && mkdir -p $(TOP_VIEW_FAULT_DIR); passed=0; failed=0; \
 	sed '/pin("m_axi_rdata\[0\]")/{n;s/direction : input/direction : output/}' $(TOP_LIB_SLOW_FUNC) > $(call top_view_fault_file,direction.lib); \
 	sed 's/pin("m_axi_rvalid")/pin("m_axi_rvalid_lost")/' $(TOP_LIB_SLOW_FUNC) > $(call top_view_fault_file,missing_pin.lib); \
@@ -127,5 +158,13 @@ top-views-check-faults: $(TOP_VIEW_FILES) $(TOP_VIEW_CHECK_DIR)/abstract.rpt
 	$(call top_view_fault,abstract_no_overlap,python3 scripts/abstract_check.py --overlap --listing $(TOP_VIEW_CHECK_DIR)/abstract.openroad.tsv \
 	  --def $(TOP_DIR)/final.def) \
 	$(call top_view_fault,abstract_overlap_stock_tech,$(call top_view_readback,$(TOP_LEF_OVERLAP),$(TOP_VIEW_TECH)) --overlap) \
+	awk -F '\t' -v OFS='\t' '$$4 == "s_axil_wdata[5]" && $$6 == "hold" {$$7 = sprintf("%.2f", $$7 + 5)} 1' \
+	  $(TOP_VIEW_TIMING_DIR)/view.func.ff.tsv > $(call top_view_fault_file,optimistic.tsv); \
+	grep -v 'm_axi_rdata\[7\]' $(TOP_VIEW_TIMING_DIR)/view.func.ff.tsv > $(call top_view_fault_file,port_lost.tsv); \
+	for fault in optimistic port_lost; do \
+	  if cmp -s $(TOP_VIEW_TIMING_DIR)/view.func.ff.tsv $(call top_view_fault_file,$$fault.tsv); then \
+	    echo "comparison fault $$fault: not planted"; failed=$$((failed + 1)); fi; \
+	done; \
+	$(foreach fault,optimistic port_lost,$(call top_view_fault,compare_$(fault),$(call top_view_compare_fault,$(call top_view_fault_file,$(fault).tsv)))) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
