@@ -48,9 +48,12 @@ read_spef $::env(STAGE_SPEF)
 
 write_timing_model -library_name $name -cell_name mamey_gae $out/$name.raw.lib
 
-# Margin on the view's checks
-# Every setup and hold table asks view_margin more, and every clock-to-output table is that much
-# later in its late arc and earlier in its early one (the arc with an sdf_cond).
+# Margins on the view's checks and clock-to-output
+# Every setup and hold table asks its margin more, and every clock-to-output table is the output
+# margin later in its late arc and earlier in its early one (the arc with an sdf_cond).
+set hold_margin [dict get $view_hold_margin $corner]
+set note "setup tables widened by $view_setup_margin ps, hold by $hold_margin ps and clock-to-output by\
+  $view_output_margin ps against the top's own timing"
 proc shift_values {line delta} {
   set parts [split $line "\""]
   for {set index 1} {$index < [llength $parts]} {incr index 2} {
@@ -76,16 +79,16 @@ foreach line $lines {
     timing_type {regexp {:\s*([a-z_]+)} $line -> kind}
     sdf_cond {set early 1}
     comment {
-      set line "  comment : \"check tables widened by $view_margin ps against the top's own timing\";"
+      set line "  comment : \"$note\";"
       set commented 1
     }
   }
   if {$word in {rise_constraint fall_constraint} && $kind in {setup_rising hold_rising}} {
     set table 1
-    set delta $view_margin
+    set delta [expr {$kind eq "setup_rising" ? $view_setup_margin : $hold_margin}]
   } elseif {$word in {cell_rise cell_fall} && $kind eq "rising_edge"} {
     set table 1
-    set delta [expr {$early ? -$view_margin : $view_margin}]
+    set delta [expr {$early ? -$view_output_margin : $view_output_margin}]
   } elseif {$word ne "" && $word ne "values"} {
     set table 0
   }
