@@ -62,6 +62,20 @@ def lane(box, die, notch):
     return None
 
 
+def read_tracks(path):
+    """{(layer, axis): (start, step)} of the DEF's TRACKS statements, in microns."""
+    text = open(path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    return {(layer, axis): (int(start) / units, int(step) / units)
+            for axis, start, step, layer in re.findall(r"^TRACKS ([XY]) (-?\d+) DO \d+ STEP (\d+) LAYER (\S+) ;", text, re.M)}
+
+
+def on_track(value, track):
+    start, step = track
+    offset = (value - start) / step
+    return abs(offset - round(offset)) < 1e-3
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--listing", required=True, help="check_abstract.tcl listing")
@@ -132,6 +146,33 @@ def main():
                 faults.append(f"{pin['name']}: {layer} obstruction {box} between the pin and its edge")
                 break
     verdict(not faults, "every signal pin has a free lane on its layer to the edge that it faces", faults)
+
+    # Tracks in each orientation
+    # A pin along a west or east edge sits on a track across it, one on the south edge along it.
+    # Mirrored, the track must lie as far from the other edge, which the die's size decides.
+    tracks = read_tracks(arguments.def_file)
+    placed = defaultdict(int)
+    missing = set()
+    faults = []
+    for pin in signal:
+        left, bottom, right, top = pin["box"]
+        axis = "X" if abs(bottom - die[1]) < EPSILON else "Y"
+        track = tracks.get((pin["layer"], axis))
+        if track is None:
+            missing.add(f"{pin['layer']} {axis}")
+            continue
+        centre = (left + right) / 2 if axis == "X" else (bottom + top) / 2
+        size = width if axis == "X" else height
+        mirrored = {"X": ("FN", "S"), "Y": ("FS", "S")}[axis]
+        for orientation in ("N", "FN", "FS", "S"):
+            value = size - centre if orientation in mirrored else centre
+            placed[orientation] += on_track(value, track)
+        if not on_track(centre, track):
+            faults.append(f"{pin['name']}: {pin['layer']} at {centre:.3f} um, off the tracks from {track[0]:.3f} every {track[1]:.3f} um")
+    print("signal pins on their layer's tracks, the tracks kept at the block's origin: " +
+          ", ".join(f"{orientation} {placed[orientation]}" for orientation in ("N", "FN", "FS", "S")) + f" of {len(signal)}")
+    verdict(not faults and not missing, "every signal pin lies on its layer's tracks in orientation N",
+            faults + [f"no tracks for {name}" for name in sorted(missing)])
 
     # Supply
     def in_l(box):
