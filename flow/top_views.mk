@@ -19,11 +19,22 @@ TOP_VIEW_LIBS := $(TOP_LIB_SLOW_FUNC) $(TOP_LIB_SLOW_SHIFT) $(TOP_LIB_FAST_FUNC)
 TOP_VIEW_FILES := $(TOP_LEF) $(TOP_LEF_OVERLAP) $(TOP_VIEW_LIBS)
 
 # Parasitics of each corner
-# The flow's extraction of the final database, which its timing and clock balance were closed on.
-# Sign-off's own extraction (parasitics/CORNER.spef of its run) can be given instead.
-TOP_VIEW_SPEF_ss ?= $(TOP_DIR)/final.spef
-TOP_VIEW_SPEF_ff ?= $(TOP_VIEW_SPEF_ss)
-TOP_VIEW_SPEF_tt ?= $(TOP_VIEW_SPEF_ss)
+# Sign-off's own extraction of the final database, which the block was judged on and which the
+# hand-off carries. The flow's final.spef reads up to 15 ps apart from it at single ports (more
+# hold on some AXI4-Lite outputs), so a view written from it could be optimistic against sign-off.
+# The run must have judged the final DEF as it is now.
+TOP_VIEW_SIGNOFF ?= build/signoff/$(TOP)
+TOP_VIEW_SPEF_ss ?= $(TOP_VIEW_SIGNOFF)/parasitics/SS.spef
+TOP_VIEW_SPEF_ff ?= $(TOP_VIEW_SIGNOFF)/parasitics/FF.spef
+TOP_VIEW_SPEF_tt ?= $(TOP_VIEW_SIGNOFF)/parasitics/TT.spef
+TOP_VIEW_SIGNOFF_MATCH := $(TOP_VIEW_DIR)/signoff.txt
+$(TOP_VIEW_SIGNOFF)/report.json $(TOP_VIEW_SIGNOFF)/parasitics/%.spef:
+	@test -s $@ || { echo "$@: no sign-off run of $(TOP) there; the views need its extraction"; exit 1; }
+$(TOP_VIEW_SIGNOFF_MATCH): $(TOP_VIEW_SIGNOFF)/report.json $(TOP_DIR)/final.def scripts/handoff_manifest.py
+	@mkdir -p $(@D)
+	@python3 scripts/handoff_manifest.py summary --report $< --match $(TOP_DIR)/final.def --out $@.new > /dev/null \
+	  || { grep -E '^(STALE|signoff summary)' $@.new; exit 1; }
+	@mv $@.new $@
 
 # Tiles as their views at the same corner
 top_view_corner = $(word 1,$(subst _, ,$(1)))
@@ -31,7 +42,8 @@ top_view_mode = $(word 2,$(subst _, ,$(1)))
 top_view_tile_lib = $(if $(filter ss,$(1)),$(TILE_LIB_SLOW),$(if $(filter ff,$(1)),$(TILE_LIB_FAST),$(TOP_TILE_VIEW_TYPICAL)))
 
 # One corner and mode a session
-$(TOP_VIEW_DIR)/$(TOP)_%.lib: $(call top_stamps,$(TOP_DIR)/final.odb $(sort $(TOP_VIEW_SPEF_ss) $(TOP_VIEW_SPEF_ff) $(TOP_VIEW_SPEF_tt)) \
+$(TOP_VIEW_DIR)/$(TOP)_%.lib: $(call top_stamps,$(TOP_DIR)/final.odb $(TOP_VIEW_SIGNOFF_MATCH) \
+  $(sort $(TOP_VIEW_SPEF_ss) $(TOP_VIEW_SPEF_ff) $(TOP_VIEW_SPEF_tt)) \
   $(TOP_VIEW_FLOW) $(TOP_VIEW_SDC) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TOP_TILE_VIEW_TYPICAL))
 	@echo "$(TOP): $* view"
 	@mkdir -p $(@D)
