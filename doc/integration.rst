@@ -380,8 +380,48 @@ extraction rules, so the SS, FF and TT files of a level hold the same extraction
 digests in the manifest show. ``make handoff`` fails if a level's sign-off run judged another DEF
 than the one handed off, and it reads each SPEF against the handed-off netlist.
 
-There is no abstract LEF and no timing view of ``mamey_gae`` itself in the hand-off. A chip that
-places the block from an abstract must have one written from the final top database.
+The block's own views
+---------------------
+
+``make top-views`` writes an abstract and timing views of ``mamey_gae`` itself from the final top
+database into build/mamey_gae/views. They are not yet part of ``make handoff``. The run that made
+and checked them is described in the run record "Hand-off: the top's own abstract and timing
+views".
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Use
+   * - ``mamey_gae.lef``
+     - the abstract, CLASS BLOCK with the die as its size. It obstructs the leg and the row on M1
+       to M9 and leaves the notch free. Each signal pin has a free lane to its edge, and VDD and
+       VSS are the M9 straps.
+   * - ``mamey_gae_overlap.lef``
+     - the same with the L as two OVERLAP shapes, for a technology LEF that defines an OVERLAP
+       layer. ASAP7's has it commented out, and OpenROAD then drops every obstruction of the
+       macro, so the plain abstract carries none.
+   * - ``mamey_gae_{ss,ff}_{func,shift}.lib``
+     - timing views at the slow and fast corners in each mode
+   * - ``mamey_gae_tt_func.lib``
+     - the typical view, for power
+
+A placer that reads only the bounding box keeps the notch for the block, while the router may use
+it on every layer. The chip must place anything of its own in the notch by hand, with the overlap
+check off, or read the OVERLAP twin.
+
+The views' delay arcs (clock-to-output, and each reset to the outputs that it forces low) carry no
+derate, so the chip must derate them as its own cells, as the block's constraints do with 1.05
+late and 0.95 early. The check tables already hold the block's own derates, and no view holds the
+block's clock uncertainty. Against the block's own timing on sign-off's extraction the views are
+widened by 3 ps on setup, 10 ps on hold at SS (6 ps at FF) and 3 ps on clock-to-output, and no port
+reads optimistic. ``m_axi_wstrb[3]`` and ``m_axi_wstrb[17]`` read about 260 ps later in the view
+than in the layout at SS, so a chip timed on the view sees them miss their budget there. ``scan_en``
+has no arc, since each mode holds it constant.
+
+The views hold in any orientation, but a mirrored copy moves the pins and the notch with it. With
+the chip's tracks at the block's offsets, an FS or S copy puts every M4 and M6 pin half a pitch off
+its track, and FN puts the two M5 pins on the south edge off theirs.
 
 Estimates
 ---------
@@ -403,4 +443,5 @@ Open items
   handoff-views) was made on earlier layouts of both levels and has not been repeated on the final
   databases.
 * Port timing and sign-off differ by 35.7 ps on the worst AXI4 output at SS (Interfaces, above).
-* The block has no abstract or timing view of its own, and it was checked in orientation N only.
+* The block's own abstract and views are not yet in the hand-off, and the block was checked in
+  orientation N only.

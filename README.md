@@ -122,6 +122,13 @@ level's sign-off run judged another DEF than the one handed off.
 flat timing at every crossing, and `make handoff-check-faults` runs each
 hand-off check on a faulty input.
 
+`make top-views` writes the top's own abstract and timing views from the
+final top database into build/mamey_gae/views and checks them against the
+DEF and the abstract, `make top-view-timing` compares them port by port with
+the top's own timing, and `make top-views-check-faults` runs those checks on
+faulty inputs (run record [Hand-off: the top's own abstract and timing
+views](runs/handoff-top-views.rst)).
+
 Other targets: `make tile-place`, `make top-place`, `make tile-views`,
 `make top-finish`, `make top-gds`, `make layout-checks`,
 `make tile-scan-check`, `make top-scan-check`, `make tile-xcheck`,
