@@ -19,11 +19,11 @@ include flow/layout_checks.mk
 # Whole sign-off
 include flow/signoff.mk
 
+# The top's own views for the chip, ahead of the hand-off, which lists them
+include flow/top_views.mk
+
 # Hand-off views
 include flow/handoff.mk
-
-# The top's own views for the chip
-include flow/top_views.mk
 
 # Continuous integration
 SIGNOFF ?= signoff

@@ -28,8 +28,10 @@ TOP_VIEW_SPEF_ss ?= $(TOP_VIEW_SIGNOFF)/parasitics/SS.spef
 TOP_VIEW_SPEF_ff ?= $(TOP_VIEW_SIGNOFF)/parasitics/FF.spef
 TOP_VIEW_SPEF_tt ?= $(TOP_VIEW_SIGNOFF)/parasitics/TT.spef
 TOP_VIEW_SIGNOFF_MATCH := $(TOP_VIEW_DIR)/signoff.txt
-$(TOP_VIEW_SIGNOFF)/report.json $(TOP_VIEW_SIGNOFF)/parasitics/%.spef:
+$(TOP_VIEW_SIGNOFF)/report.json:
 	@test -s $@ || { echo "$@: no sign-off run of $(TOP) there; the views need its extraction"; exit 1; }
+$(TOP_VIEW_SIGNOFF)/parasitics/%.spef:
+	@test -s $@ || { echo "$@: no sign-off extraction of $(TOP) there"; exit 1; }
 $(TOP_VIEW_SIGNOFF_MATCH): $(TOP_VIEW_SIGNOFF)/report.json $(TOP_DIR)/final.def scripts/handoff_manifest.py
 	@mkdir -p $(@D)
 	@python3 scripts/handoff_manifest.py summary --report $< --match $(TOP_DIR)/final.def --out $@.new > /dev/null \
@@ -178,5 +180,10 @@ top-views-check-faults: $(TOP_VIEW_FILES) $(TOP_VIEW_CHECK_DIR)/abstract.rpt $(T
 	    echo "comparison fault $$fault: not planted"; failed=$$((failed + 1)); fi; \
 	done; \
 	$(foreach fault,optimistic port_lost,$(call top_view_fault,compare_$(fault),$(call top_view_compare_fault,$(call top_view_fault_file,$(fault).tsv)))) \
+	sed 's|"$(TOP_DIR)/final.def": "[0-9a-f]*"|"$(TOP_DIR)/final.def": "$(shell printf '%064d' 0)"|' $(TOP_VIEW_SIGNOFF)/report.json \
+	  > $(call top_view_fault_file,stale_report.json); \
+	cmp -s $(TOP_VIEW_SIGNOFF)/report.json $(call top_view_fault_file,stale_report.json) && { echo "stale run fault: not planted"; failed=$$((failed + 1)); }; \
+	$(call top_view_fault,signoff_stale,python3 scripts/handoff_manifest.py summary --report $(call top_view_fault_file,stale_report.json) \
+	  --match $(TOP_DIR)/final.def --out $(call top_view_fault_file,stale_summary.txt)) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
