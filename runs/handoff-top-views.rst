@@ -117,7 +117,7 @@ shift and capture is therefore not in any view, as it is not in the block's cons
 Fault run
 ~~~~~~~~~
 
-``make top-views-check-faults`` gave 15 passed, 0 failed::
+``make top-views-check-faults`` gave 16 passed, 0 failed::
 
   liberty_direction: fails as it must (FAIL m_axi_rdata[0]: output in the view, INPUT in the abstract)
   liberty_missing_pin: fails as it must (FAIL m_axi_rvalid: not in the view)
@@ -134,12 +134,15 @@ Fault run
   abstract_overlap_stock_tech: fails as it must (FAIL 0 obstructions, none in the notch)
   compare_optimistic: fails as it must (FAIL s_axil_wdata[5]: the view reads +2.61 ps optimistic at ff (hold, func), over the 1 ps allowed)
   compare_port_lost: fails as it must (FAIL m_axi_rdata[7] ff hold func: not in the view's table)
+  signoff_stale: fails as it must (signoff summary mamey_gae: FAIL, the run judged other files)
 
 The no-allow fault takes the constant outputs off a copy of the sign-off configuration, so the 37
 outputs without arcs fail, which shows that they are not let through silently. The OVERLAP twin
 read with the kit's own technology LEF loses all its obstructions and fails, which is why the
 OVERLAP shapes are kept out of the abstract. The optimistic fault adds 5 ps to one hold slack of
-the view's FF table, which with the 6 ps margin leaves it 2.61 ps optimistic.
+the view's FF table, which with the 6 ps margin leaves it 2.61 ps optimistic. The stale fault
+gives the sign-off report another digest for final.def, and the match that the views wait for
+refuses it.
 
 Views against the top's own timing
 ----------------------------------

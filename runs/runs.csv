@@ -31,4 +31,4 @@ so_ir_e1,2026-12-23,mamey_gae,detailed route,19.9,0.0,12.0,0,5,,two M7 straps of
 so_top_c,2026-12-23,mamey_gae,detailed route,22.6,0.0,11.9,0,5,,seven VDD and five VSS M9 straps a column; drop 2.42% VDD 1.73% VSS; slew passes; leg 51.99% fails the own utilization check
 so_top_e1,2026-12-23,mamey_gae,detailed route,31.7,0.0,12.0,0,5,,leg sized at 53%: utilization 52.7%; drop 2.33% VDD; 25 scan enable pins over slew at 358 ps (30% margin) and 337 ps (50% margin) on one net of 24 pins over 72 um
 so_top_e1c,2026-12-23,mamey_gae,detailed route,9.3,0.0,8.7,0,5,,slew repair on extracted wires with scan_en free: slew, slack and routing pass; hold cells 9.48% in the flow's count
-handoff-top-views,2026-12-24,mamey_gae,hand-off,,,,,,,own abstract and five views from the final top database on sign-off extraction: abstract and Liberty checks pass; without margins the views read up to 8.2 ps optimistic on hold; margins of 3 ps setup 10/6 ps hold and 3 ps clock-to-output leave none of 6294 port checks optimistic; 15 planted faults fail
+handoff-top-views,2026-12-24,mamey_gae,hand-off,,,,,,,own abstract and five views from the final top database on sign-off extraction: abstract and Liberty checks pass; without margins the views read up to 8.2 ps optimistic on hold; margins of 3 ps setup 10/6 ps hold and 3 ps clock-to-output leave none of 6294 port checks optimistic; 16 planted faults fail
