@@ -3,10 +3,11 @@ Hand-off: the top's own abstract and timing views
 
 The chip places 32 copies of ``mamey_gae`` from views, so the block now gets an abstract LEF and
 Liberty views of its own, written from the final top database as the tile's are. The layout is
-unchanged. This record covers the views of commit aca3bae, written by ``make top-views`` from the
-databases that ``make signoff`` built at commit 3947ed1 (top final.def sha256 4b2d764cd39d), with
-the parasitics of that run's top sign-off (SIGNOFF PASS, 29 passed). Everything here ran on one
-core at one thread.
+unchanged. This record covers the views that ``make top-views`` wrote with the scripts of commit
+aca3bae (the checks, comparison and fault run as of commit 5b0a87e) from the databases that
+``make signoff`` built at commit 3947ed1 (top final.def sha256 4b2d764cd39d), with
+the parasitics of that run's top sign-off (SIGNOFF PASS, 29 passed). Every run was pinned to one
+or two cores with as many threads.
 
 What is written
 ---------------
@@ -54,10 +55,10 @@ wider than the pin on each side and behind it, so the chip's router reaches it f
 L. The supply pins are the M9 straps, 119 of VDD and 85 of VSS, where the chip's bumps join the
 block. The M8 edge shapes that the DEF also lists as supply pins are left under the obstruction.
 ``write_abstract_lef`` gave the signal pins only, because it obstructs the whole die, notch
-included (tools/README.rst).
+included (Tools, Notes).
 
-The kit's technology LEF has its OVERLAP layer commented out. With it, OpenROAD reports the layer
-as undefined and drops every obstruction of the macro, so the abstract holds no OVERLAP shapes. Its
+The kit's technology LEF has its OVERLAP layer commented out. Read with that LEF, OpenROAD reports
+the layer as undefined and drops every obstruction of the macro, so the abstract holds no OVERLAP shapes. Its
 twin ``mamey_gae_overlap.lef`` adds the L as two OVERLAP rectangles (the leg and the row) for a
 technology LEF that defines the layer.
 
