@@ -13,6 +13,7 @@ HANDOFF_SIGNOFF_TOP ?= build/signoff/$(TOP)
 
 HANDOFF_INPUTS := $(foreach file,odb def v gds spef,$(TILE_DIR)/final.$(file) $(TOP_DIR)/final.$(file)) \
   $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TOP_TILE_VIEW_TYPICAL) \
+  $(TOP_VIEW_FILES) $(TOP_VIEW_CHECK_DIR)/abstract.rpt $(TOP_VIEW_CHECK_DIR)/liberty.rpt $(TOP_VIEW_TIMING_DIR)/compare.rpt \
   $(foreach run,$(HANDOFF_SIGNOFF_TILE) $(HANDOFF_SIGNOFF_TOP),$(run)/report.json \
     $(foreach corner,$(HANDOFF_CORNERS),$(run)/parasitics/$(corner).spef)) \
   $(foreach mode,$(HANDOFF_MODES),constraints/$(TILE).$(mode).sdc constraints/$(TOP).$(mode).sdc)
@@ -53,6 +54,11 @@ $(call handoff_copy,$(TOP_TILE_VIEW_TYPICAL),$(TILE)/$(TILE)_tt.lib,make top-fin
 $(call handoff_copy,$(TILE_DIR)/final.gds,$(TILE)/$(TILE).gds,make tile-finish (flow/tile/merge_gds.py)) \
 $(call handoff_copy,$(TILE_DIR)/final.v,$(TILE)/$(TILE).v,make tile-finish (flow/tile/finish.tcl)) \
 $(call handoff_copy,$(TOP_DIR)/final.gds,$(TOP)/$(TOP).gds,make top-gds (flow/top/merge_gds.py)) \
+$(call handoff_copy,$(TOP_LEF),$(TOP)/$(TOP).lef,make top-views (flow/top/views.tcl)) \
+$(call handoff_copy,$(TOP_LEF_OVERLAP),$(TOP)/$(TOP)_overlap.lef,make top-views (flow/top/views.tcl)) \
+$(foreach lib,$(TOP_VIEW_LIBS),$(call handoff_copy,$(lib),$(TOP)/$(notdir $(lib)),make top-views (flow/top/views.tcl))) \
+$(call handoff_copy,$(TOP_VIEW_CHECK_DIR)/abstract.rpt,reports/abstract.$(TOP).rpt,make top-views (scripts/abstract_check.py)) \
+$(call handoff_copy,$(TOP_VIEW_TIMING_DIR)/compare.rpt,reports/view_timing.$(TOP).rpt,make top-view-timing (scripts/top_view_compare.py)) \
 $(call handoff_copy,$(TOP_DIR)/final.v,$(TOP)/$(TOP).v,make top-finish (flow/top/finish.tcl))
 endef
 
@@ -84,6 +90,8 @@ HANDOFF_SCAN_PORTS_$(TOP) := scan_en scan_in scan_out
 define handoff_checks
 $(call handoff_report,liberty_check.rpt,python3 scripts/liberty_check.py --lef $(HANDOFF_DIR)/$(TILE)/$(TILE).lef \
   $(foreach corner,ss ff tt,--lib $(HANDOFF_DIR)/$(TILE)/$(TILE)_$(corner).lib),scripts/liberty_check.py (make handoff)) \
+$(call handoff_report,liberty_check.$(TOP).rpt,python3 scripts/liberty_check.py --level top --lef $(HANDOFF_DIR)/$(TOP)/$(TOP).lef \
+  --allow signoff/$(TOP).toml $(foreach lib,$(TOP_VIEW_LIBS),--lib $(HANDOFF_DIR)/$(TOP)/$(notdir $(lib))),scripts/liberty_check.py (make handoff)) \
 $(call handoff_report,gds_check.rpt,$(PIN) klayout -zz -r scripts/gds_check.py -rd top=$(HANDOFF_DIR)/$(TOP)/$(TOP).gds \
   -rd block=$(HANDOFF_DIR)/$(TILE)/$(TILE).gds -rd block_cell=$(TILE) -rd instances=8 -rd allow_empty='$(TOP_EMPTY_CELLS)',scripts/gds_check.py (make handoff)) \
 $(foreach level,$(TILE) $(TOP),$(call handoff_report,netlist_check.$(level).rpt,python3 scripts/netlist_scan_check.py \
@@ -195,7 +203,7 @@ handoff_fault_port_env = PORT_CORNER=ss PORT_MODE=func PORT_SDC=constraints/$(TO
   PORT_SPEF_SS=$(HANDOFF_SIGNOFF_TOP)/parasitics/SS.spef PORT_TILE_LIB_SS=$(TILE_LIB_SLOW)
 
 .PHONY: handoff-check-faults
-handoff-check-faults:
+handoff-check-faults: top-views-check-faults
 	@mkdir -p $(HANDOFF_FAULT_DIR); passed=0; failed=0; \
 	sed '/pin("e_act_data\[0\]")/{n;s/direction : output/direction : input/}' $(TILE_LIB_SLOW) > $(call handoff_lib,direction); \
 	sed 's/pin("w_act_valid")/pin("w_act_valid_lost")/' $(TILE_LIB_SLOW) > $(call handoff_lib,missing_pin); \

@@ -1,9 +1,9 @@
 # Whole sign-off of both levels with the project's own checks, outside CI
 
 SIGNOFF_DIR := build/signoff
-SIGNOFF_STEPS := signoff-build signoff-tile signoff-top \
+SIGNOFF_STEPS := signoff-build signoff-tile signoff-top top-views top-view-timing \
   pin-check util-check channel-check holdbuf-check slvt-check skew-check flat-timing \
-  tile-scan-check top-scan-check tile-xcheck top-xcheck bound-checks layout-check-faults flat-timing-faults
+  tile-scan-check top-scan-check tile-xcheck top-xcheck bound-checks layout-check-faults flat-timing-faults top-views-check-faults
 
 # Every step runs even after a failure, and the target fails at the end if any did. Under make -n
 # the driver lists each step's commands instead.

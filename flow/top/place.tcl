@@ -51,9 +51,15 @@ puts "ties moved to the end strip: $moved"
 # A buffer on an AXI4 port stands in the port fence beside its pin and register. Outside it, the
 # 256 read data buffers crowded the fence's west side, where global routing found 127% of what
 # detailed routing can fill.
+# An output whose net also drives another output's buffer (synthesis fans m_axi_wstrb[1] to [15]
+# out of the port net of [0], and scan_out into s_axil_rdata[11]) gets a buffer of its own, and
+# those loads move ahead of it. On the port net they put one port's outside load into another
+# port's path, and the block's timing view then read m_axi_wstrb[3] and [17] about 260 ps later
+# than the layout does.
 set port_group [$block findGroup axi_port]
 set buffered 0
 set fenced 0
+set separated 0
 foreach term [$block getBTerms] {
   set net [$term getNet]
   set name [$term getName]
@@ -61,6 +67,21 @@ foreach term [$block getBTerms] {
     continue
   }
   set bare 0
+  set shared {}
+  if {[$term getIoType] eq "OUTPUT"} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      foreach other [[$iterm getInst] getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [llength [[$other getNet] getBTerms]] > 0} {
+          lappend shared $iterm
+          set bare 1
+          break
+        }
+      }
+    }
+  }
   foreach iterm [$net getITerms] {
     set cell [[$iterm getInst] getMaster]
     if {[$term getIoType] eq "INPUT" && [$iterm isInputSignal] && ![regexp {^(BUF|HB|INV|SDF)} [$cell getName]]} {
@@ -75,13 +96,19 @@ foreach term [$block getBTerms] {
       -buffer_name port_buffer -net_name port_buffer]
     set_dont_touch $buffer
     incr buffered
+    set feed [[[sta::sta_to_db_inst $buffer] findITerm A] getNet]
+    foreach iterm $shared {
+      $iterm disconnect
+      $iterm connect $feed
+      incr separated
+    }
     if {[string match m_axi_* $name]} {
       $port_group addInst [sta::sta_to_db_inst $buffer]
       incr fenced
     }
   }
 }
-puts "ports given a buffer: $buffered, $fenced of them in the AXI4 port fence"
+puts "ports given a buffer: $buffered, $fenced of them in the AXI4 port fence, $separated other ports' buffers moved off their nets"
 
 # Electrical limits for repair
 # The fanout limit also gives scan_en, which case analysis holds, its buffer tree. The slew limit
