@@ -31,3 +31,6 @@ so_ir_e1,2026-12-23,mamey_gae,detailed route,19.9,0.0,12.0,0,5,,two M7 straps of
 so_top_c,2026-12-23,mamey_gae,detailed route,22.6,0.0,11.9,0,5,,seven VDD and five VSS M9 straps a column; drop 2.42% VDD 1.73% VSS; slew passes; leg 51.99% fails the own utilization check
 so_top_e1,2026-12-23,mamey_gae,detailed route,31.7,0.0,12.0,0,5,,leg sized at 53%: utilization 52.7%; drop 2.33% VDD; 25 scan enable pins over slew at 358 ps (30% margin) and 337 ps (50% margin) on one net of 24 pins over 72 um
 so_top_e1c,2026-12-23,mamey_gae,detailed route,9.3,0.0,8.7,0,5,,slew repair on extracted wires with scan_en free: slew, slack and routing pass; hold cells 9.48% in the flow's count
+so_ir_a,2026-12-24,mamey_gae,detailed route,,,,,,,sign-off power and ir on the make signoff databases with the tile's report: 290.4 mW; drop 2.3336% VDD 1.7261% VSS in the leg; at the tiles' nodes 4.23 mV (0.60%) VDD at u_tile_0 and 4.65 mV (0.66%) VSS at u_tile_1
+so_ir_b,2026-12-24,mamey_gae,detailed route,,,,,,,as so_ir_a with the tile's run folder renamed under build/; sign-off still found its report there and counted 290.4 mW
+so_ir_b2,2026-12-24,mamey_gae,detailed route,,,,,,,as so_ir_a with no report of the tile under build/: 230.2 mW; same worst drop in the leg; tiles' nodes at 0.008 mV at most
