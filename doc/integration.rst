@@ -293,6 +293,14 @@ separately.
      - 2.5%
      - 1.73% (12.1 mV), tiles counted at nothing
      - so_top_e1d
+   * - Top at the tiles, VDD
+     - 2.5%
+     - 0.60% (4.2 mV at ``u_tile_0``), tiles at 7.52 mW
+     - so_ir_a
+   * - Top at the tiles, VSS
+     - 2.5%
+     - 0.66% (4.6 mV at ``u_tile_1``), tiles at 7.52 mW
+     - so_ir_a
 
 Sign-off counts each macro's power as its own Liberty figure under the bench's workload plus the
 figure that the limits give under ``power.macro_mw``. In so_top_e1d the 16 accumulator regfiles
@@ -303,8 +311,12 @@ A hardened tile counts at the power of its own sign-off run, 7.52 mW in the tile
 c4036b5 database. The top's whole run of make signoff (runs/signoff-1.rst) counts the eight tiles
 so and reads 290.4 mW, and its drop is 2.33% on VDD and 1.73% on VSS. The partial run so_top_e1d
 found no tile run and counted the tiles at nothing (230.2 mW), with the same worst drop to four
-places. Whether the tiles' current reaches sign-off's drop analysis was not traced, so the drop
-under the tile row with that current is not shown.
+places. Sign-off's drop analysis does draw each tile's current, at the tile's M6 supply pins
+(run record top-ir-2). The tiles add at most 4.6 mV at their own nodes and nothing measurable at
+the leg's worst points, which lie in the upper accumulator row, so both runs read the same. With
+the tile's own drop added, the worst tile comes to 0.88% on VDD and 0.95% on VSS of the 3%. The
+analysis draws a tile's current at the middle of each pin strap, which we take to overstate the
+top's part at the tiles.
 
 Routing layers
 --------------
