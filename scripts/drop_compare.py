@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Static drop at the tiles of the top, read from sign-off's voltage files of one or more runs.
-
-Each tile instance appears in a voltage file as one node, the point where its current is drawn.
-The first run given is the reference, and every other run is compared with it at each tile, at
-the reference's worst point outside the tiles, and over every pin outside the tiles.
-"""
+"""Static drop at the top's tiles, from sign-off's voltage files of one or more runs."""
 import argparse
 import csv
 import os
@@ -12,7 +7,6 @@ import re
 import sys
 
 HEADER = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
-SWAPPED = {"E", "W", "FE", "FW"}
 
 
 def fail(message):
@@ -64,11 +58,10 @@ def tile_places(path, cell, size):
                 if units is None:
                     fail(f"{path} places {cell} before its UNITS line")
                 name, x, y, orient = match.groups()
-                width, height = size[::-1] if orient in SWAPPED else size
-                left, bottom = int(x) / units, int(y) / units
                 if orient != "N":
                     fail(f"{name} is placed {orient}; only N is read")
-                places[name] = (left, bottom, left + width, bottom + height)
+                left, bottom = int(x) / units, int(y) / units
+                places[name] = (left, bottom, left + size[0], bottom + size[1])
     if not places:
         fail(f"no placed {cell} in {path}")
     return places
@@ -163,7 +156,7 @@ def main():
     parser.add_argument("--grid-layer", default="M7", help="the top's layer that joins the tiles' pins")
     parser.add_argument("--currents", action="store_true",
                         help="also sum the reference's via currents onto each tile's pins")
-    parser.add_argument("runs", nargs="+", metavar="NAME=DIR", help="sign-off out folders, the reference first")
+    parser.add_argument("runs", nargs="+", metavar="NAME=DIR", help="sign-off out folders; the first is the one the others are compared with")
     args = parser.parse_args()
 
     runs = []
@@ -224,7 +217,7 @@ def main():
             shared = set(rest) & set(reference_rest)
             if len(shared) != len(reference_rest):
                 fail(f"{name} and {results[0][0]} differ in their pins outside the tiles")
-            change = max(shared, key=lambda node: abs(rest[node] - reference_rest[node]))
+            change = max(sorted(shared), key=lambda node: abs(rest[node] - reference_rest[node]))
             print(f"  largest change outside the tiles, {name} against {results[0][0]}: "
                   f"{1e3 * (rest[change] - reference_rest[change]):+.4f} mV at {change[0]} ({change[1]:.2f}, {change[2]:.2f}), "
                   f"{len(shared)} pins")
