@@ -26,11 +26,14 @@ handoff-pins,2026-12-23,mamey_gae,hand-off,,,,,,,make handoff on the snapshot of
 handoff-views,2026-12-23,gae_tile,hand-off,,,,,,,tile views against flat timing at 2566 crossing pins: view optimistic by at most 2.1 ps hold and 1.2 ps clock-to-output at FF; a 3 ps margin on the views proposed; Liberty check passes on SS FF TT
 tile-signoff-6,2026-12-23,gae_tile,sign-off,6.4,0.0,3.7,0,0,2183.6,SIGNOFF PASS at the 58% outline: die 3870.6 um2 (goal 3905); utilization 58.8%; edge strips at 40%; drop 0.27% VDD 0.29% VSS; 7.52 mW
 so_top_a,2026-12-23,mamey_gae,detailed route,34.7,0.0,5.7,0,5,,first route at the new outline: AXI4 port buffers in the port fence; six 2 um M9 straps a column; scan enable tree at placement; power 290.8 mW with the tiles counted; drop 2.74% VDD 2.19% VSS; 18 scan enable pins over slew; DRC and routing pass (the five router markers at tile 0 are false markers at a block edge)
-so_top_b,2026-12-23,mamey_gae,detailed route,24.7,0.0,11.4,0,5,,M8 out to the notch and an M7 strap of each net inside the leg's east edge; scan enable tree with a 30% slew margin; drop 2.62% VDD 2.19% VSS; slew, DRC, LVS and routing pass
+so_top_b,2026-12-23,mamey_gae,detailed route,24.7,0.0,11.4,0,5,,"M8 out to the notch and an M7 strap of each net inside the leg's east edge; scan enable tree with a 30% slew margin; drop 2.62% VDD 2.19% VSS; slew, DRC, LVS and routing pass"
 so_ir_e1,2026-12-23,mamey_gae,detailed route,19.9,0.0,12.0,0,5,,two M7 straps of each net over every macro; drop 2.50% VDD (17.5 mV) 1.60% VSS
 so_top_c,2026-12-23,mamey_gae,detailed route,22.6,0.0,11.9,0,5,,seven VDD and five VSS M9 straps a column; drop 2.42% VDD 1.73% VSS; slew passes; leg 51.99% fails the own utilization check
 so_top_e1,2026-12-23,mamey_gae,detailed route,31.7,0.0,12.0,0,5,,leg sized at 53%: utilization 52.7%; drop 2.33% VDD; 25 scan enable pins over slew at 358 ps (30% margin) and 337 ps (50% margin) on one net of 24 pins over 72 um
-so_top_e1c,2026-12-23,mamey_gae,detailed route,9.3,0.0,8.7,0,5,,slew repair on extracted wires with scan_en free: slew, slack and routing pass; hold cells 9.48% in the flow's count
+so_top_e1c,2026-12-23,mamey_gae,detailed route,9.3,0.0,8.7,0,5,,"slew repair on extracted wires with scan_en free: slew, slack and routing pass; hold cells 9.48% in the flow's count"
 port-timing-1,2026-12-24,mamey_gae,port timing,,,,,,,release databases with the top sign-off extraction: ports counted from the mean clock arrival; worst AXI4 output 135.9 ps at SS (was 137.9 against the reference register; sign-off 173.6 takes its late arrival); worst AXI4 input 54.8 ps (both timers 17.2); check of the reference fails on the old method
 top-markers-1,2026-12-24,mamey_gae,detailed route,,,,,5,,the five router markers on M4 at tile 0 west pins: the five nets that drop a V3 via onto a pin inside the abstract M4 obstruction; the checker that sign-off runs raises none there; the kit deck reads the GDS clean at all five; sign-off DRC sampled two of them
 handoff-top-views,2026-12-24,mamey_gae,hand-off,,,,,,,own abstract and five views from the final top database on sign-off extraction: abstract and Liberty checks pass; without margins the views read up to 8.2 ps optimistic on hold; margins of 3 ps setup 10/6 ps hold and 3 ps clock-to-output leave none of 6294 port checks optimistic; 16 planted faults fail
+so_ir_a,2026-12-24,mamey_gae,detailed route,,,,,,,sign-off power and ir on the make signoff databases with the tile's report: 290.4 mW; drop 2.3336% VDD 1.7261% VSS in the leg; at the tiles' nodes 4.23 mV (0.60%) VDD at u_tile_0 and 4.65 mV (0.66%) VSS at u_tile_1
+so_ir_b,2026-12-24,mamey_gae,detailed route,,,,,,,as so_ir_a with the tile's run folder renamed under build/; sign-off still found its report there and counted 290.4 mW
+so_ir_b2,2026-12-24,mamey_gae,detailed route,,,,,,,as so_ir_a with no report of the tile under build/: 230.2 mW; same worst drop in the leg; tiles' nodes at 0.008 mV at most
