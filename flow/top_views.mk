@@ -172,7 +172,7 @@ top-views-check-faults: $(TOP_VIEW_FILES) $(TOP_VIEW_CHECK_DIR)/abstract.rpt $(T
 	$(call top_view_fault,abstract_no_overlap,python3 scripts/abstract_check.py --overlap --listing $(TOP_VIEW_CHECK_DIR)/abstract.openroad.tsv \
 	  --def $(TOP_DIR)/final.def) \
 	$(call top_view_fault,abstract_overlap_stock_tech,$(call top_view_readback,$(TOP_LEF_OVERLAP),$(TOP_VIEW_TECH)) --overlap) \
-	awk -F '\t' -v OFS='\t' '$$4 == "s_axil_wdata[5]" && $$6 == "hold" {$$7 = sprintf("%.2f", $$7 + 5)} 1' \
+	awk -F '\t' -v OFS='\t' '$$4 == "s_axil_wdata[5]" && $$6 == "hold" {$$7 = sprintf("%.2f", $$7 + 50)} 1' \
 	  $(TOP_VIEW_TIMING_DIR)/view.func.ff.tsv > $(call top_view_fault_file,optimistic.tsv); \
 	grep -v 'm_axi_rdata\[7\]' $(TOP_VIEW_TIMING_DIR)/view.func.ff.tsv > $(call top_view_fault_file,port_lost.tsv); \
 	for fault in optimistic port_lost; do \

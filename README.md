@@ -101,23 +101,33 @@ bench with bound checkers (`make bound-checks`), which repeats the twelve
 bench runs with checkers bound to the tile edge, the clock gates, the
 collector's input register and the weights of tiles 0 and 7, and writes its
 logs to build/bound_checks. It ends with a line
-`N passed, M failed`. On a clean clone of commit 1f3f39e, with an empty
-HOME, it passed 8 of 8 in 978 s on four cores.
+`N passed, M failed`. On a clean clone of commit ed3c369, with an empty
+HOME, it passed 8 of 8 in 1,453 s on three cores.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off of the
-tile and then of the top (recording their figures in runs/signoff.csv), and
-runs every check of the project's own: pin pairs, utilization, channels,
-hold-buffer and SLVT shares, skew, flat timing, scan shift and four-state
-simulations of the routed netlists, the bench with bound checkers, and the
-checks' fault runs. It writes a summary to build/signoff/summary.txt and
-fails if any step failed. It runs outside CI.
+tile and then of the top (recording their figures in runs/signoff.csv),
+writes the top's own abstract and timing views from the top's final
+database and sign-off's extraction and compares them with the top's own
+timing, and runs every check of the project's own: pin pairs, utilization,
+channels, hold-buffer and SLVT shares, skew, flat timing, scan shift and
+four-state simulations of the routed netlists, the bench with bound
+checkers, and the checks' fault runs. Each run gets a name
+(`signoff-COMMIT-TIME`, listed in build/signoff/runs.tsv), and its last step
+writes build/signoff/ledger.tsv, which gives every product that the
+hand-off reads with its digest and the run that wrote it. It writes a
+summary to build/signoff/summary.txt and fails if any step failed. It runs
+outside CI.
 
 `make handoff` writes the hand-off views of both levels from the final
 databases into build/handoff (GDS, netlists with scan, SPEF of each corner,
-SDC of each mode, the tile's abstract and timing views), runs their checks,
-flat timing, the pin check and port timing on them, adds the sign-off
-summaries and writes MANIFEST.tsv. It fails if an input is missing or if a
-level's sign-off run judged another DEF than the one handed off.
+SDC of each mode, the abstracts and timing views of the tile and of the top),
+runs their checks, flat timing, the pin check and port timing on them, adds
+the sign-off summaries and writes MANIFEST.tsv, which gives each file's
+digest, the step and run that made it and the commit. It fails if an input
+is missing, if a level's sign-off run judged another DEF than the one handed
+off, or if any product it reads was not made by the last `make signoff` run
+of this commit, on a clean tree, unchanged since, or if that run failed.
+`make view-timing` holds its inputs to the same run.
 `make view-timing` compares the top's timing with the tile's views against
 flat timing at every crossing, and `make handoff-check-faults` runs each
 hand-off check on a faulty input.
