@@ -80,8 +80,18 @@ if {$reference eq "mean"} {
 proc timed_reference {port direction check outside} {
   set option [expr {$direction eq "input" ? "-from" : "-to"}]
   set delay [expr {$check eq "setup" ? "max" : "min"}]
-  with_output_to_variable text [list report_checks $option $port -path_delay $delay -format full -digits 3]
+  with_output_to_variable report [list report_checks $option $port -path_delay $delay -format full -digits 3]
   set number {(-?[0-9]+\.[0-9]+)}
+
+  # The report can hold a path of another group first, such as the reset's maximum delay into the
+  # AXI4 valid outputs, which has no clock edge: keep the first path that is timed from a clock.
+  set text ""
+  foreach path [lrange [split [string map [list "Startpoint:" \x01] $report] \x01] 1 end] {
+    if {[regexp -line "^\\s*$number\\s+$number\\s+clock \\S+ \\((rise|fall) edge\\)" $path]} {
+      set text $path
+      break
+    }
+  }
   set edges [regexp -all -inline -line "^\\s*$number\\s+$number\\s+clock \\S+ \\((rise|fall) edge\\)" $text]
   if {![regexp -line "^\\s*$number\\s+$number\\s+\[v^\]?\\s*$direction external delay" $text -> external_delay external_time]} {
     return ""
