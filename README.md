@@ -20,66 +20,103 @@ what the chip team needs to place the block in
 
 ## Status
 
-Signed off. Release 1.0 is commit c4036b5: one `make signoff` on a clean
-clone of it passed both levels' whole sign-off runs (SIGNOFF PASS) and every
-check of the project's own, and `signoff run --release` then passed at both
-levels ([runs/signoff-1.rst](runs/signoff-1.rst)). `signoff/pending` is
+Signed off. Release 1.0.1 is commit 0d29b5e. One `make signoff` on a clean
+clone of it (run signoff-0d29b5e79f-20261224T074129Z) passed both levels'
+whole sign-off runs (SIGNOFF PASS) and every check of the project's own,
+`make handoff`, `make view-timing` and `make handoff-check-faults` then
+passed on the databases of that run, and `signoff run --release` passed at
+both levels on the same databases
+([runs/release-1.0.1.rst](runs/release-1.0.1.rst)). `signoff/pending` is
 empty. RTL freeze stands at commit 2230e31.
 
-Every figure below comes from that make signoff run (commit c4036b5) unless
+Every figure below comes from that make signoff run (commit 0d29b5e) unless
 its row names another. The runs are listed in [runs/runs.csv](runs/runs.csv),
 with a short record of each that decided something.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core_clk setup at SS | 833 ps | tile +6.4 ps, top +17.2 ps | sign-off slack |
-| core_clk hold at FF | >= 0 | tile +3.7 ps, top +7.9 ps | sign-off slack |
-| flat timing at every crossing | >= 0 at SS and FF, both modes | 18 crossings a mode, none negative; worst setup +87.7 ps (tile 7 to top, SS), worst hold +34.8 ps (top to tile 0, FF) | own flat timing check |
-| skew in core_clk across tiles and top | 100 ps | 46.9 ps at SS, 35.6 ps at FF | own skew check |
+| core_clk setup at SS | 833 ps | tile +6.4 ps, top +32.4 ps | sign-off slack |
+| core_clk hold at FF | >= 0 | tile +3.7 ps, top +8.3 ps | sign-off slack |
+| flat timing at every crossing | >= 0 at SS and FF, both modes | 18 crossings a mode, none negative; worst setup +79.1 ps (tile 7 to top, SS), worst hold +34.3 ps (top to tile 0, FF) | own flat timing check |
+| skew in core_clk across tiles and top | 100 ps | 44.4 ps at SS, 35.7 ps at FF | own skew check |
 | sustained rate | 64 cycles per node | 64 | sign-off bench |
-| static IR drop | tile 0.5%, top 2.5% | tile 0.27% VDD, 0.29% VSS; top 2.33% VDD, 1.73% VSS | sign-off ir |
+| static IR drop | tile 0.5%, top 2.5% | tile 0.27% VDD, 0.29% VSS; top 2.32% VDD, 1.73% VSS in the leg, 0.60% VDD and 0.66% VSS at the tiles' pins | sign-off ir; drop at the tiles by scripts/drop_compare.py on its voltage files |
 | outline | tile <= 3,905 um2, top <= 118,600 um2 | 3,870.6 um2; 117,199.9 um2 | sign-off goals |
-| utilization | tile 58%, top 52% | tile 58.8%, leg 53.0% | own utilization check |
+| utilization | tile 58%, top 52% | tile 58.8%, leg 52.9% | own utilization check |
 | plain channels | 10 um | 0.236 um widest | own channel check |
-| hold-buffer share | tile < 8%, top < 10% | 4.97%, 9.47% | own hold-buffer check |
-| SLVT share | <= 32% | tile 19.5%, top 6.0% | own SLVT check |
+| hold-buffer share | tile < 8%, top < 10% | 4.97%, 8.81% | own hold-buffer check |
+| SLVT share | <= 32% | tile 19.5%, top 6.9% | own SLVT check |
 | slew, capacitance, fanout | limits | pass at every corner in both modes | sign-off electrical |
 | bench, coverage, mutants | every run; 90%; the limits' bars | 12 of 12; 100%; tile 28 of 30, top 28 of 30 caught | sign-off |
 | bound checkers (tile edge, clock gates, result latency 2t + 2, weight lead at tiles 0 and 7) | every run passes | 12 of 12 | `make bound-checks` |
 | scan shift, four-state after reset | pass | pass on the routed netlists (35,126 flops in one chain) | own scan and four-state checks |
 | tile pin pairs | no mismatch | 0 mismatches | own pin check |
+| the top's views against its own timing | at most 1 ps optimistic at any port | none of 6,294 port checks optimistic by more than 1 ps | `make top-view-timing` |
+| the tile's views against flat timing | at most the 3 ps margin | largest optimistic difference 3.7 ps at one pin, the scan input's budget reference (below) | `make view-timing` |
 
 Macro power for the drop is counted as sign-off counts it: each macro's
 Liberty figure under the bench's workload plus the limits' `power.macro_mw`
 (6.6 + 3 mW per `fakeregfile_64x64`, 3.4 + 8 mW per `fakeram_256x128`), and
 each tile at its own run's 7.52 mW, 290.4 mW in all
-([runs/top-power-1.rst](runs/top-power-1.rst)). Timing and power figures that
-touch the memories rest on typical-only models and are estimates.
+([runs/top-power-1.rst](runs/top-power-1.rst)). The drop analysis draws each
+tile's current (10.7 mA) from the top's grid at the tile's M6 supply pins.
+The leg's worst points lie about 90 um north of the row and do not move with
+that current, which is why the top's figure reads the same with the tiles at
+nothing. At the tiles' pins the top's grid drops 0.60% on VDD (tile 0) and
+0.66% on VSS (tile 1); with the tile's own drop that is 0.88% and 0.95%,
+within 3% per rail ([runs/top-ir-2.rst](runs/top-ir-2.rst)). Timing and
+power figures that touch the memories rest on typical-only models and are
+estimates.
+
+The lock check compares the project's copies of the locked limits with the
+locked originals where those stand beside the checkout, as they did for the
+release run, and passed. In a clone without them it reads "not applicable".
+
+## Releases
+
+| release | commit | what changed | record |
+|---|---|---|---|
+| 1.0 | c4036b5 | both levels signed off from one make signoff | [runs/signoff-1.rst](runs/signoff-1.rst) |
+| 1.0.1 | 0d29b5e | the top's own abstract and timing views; an output that drove another output's buffer has its own port buffer (layout of the top only); port timing counted from the mean clock arrival; the hand-off taken from one make signoff run, with a run ledger; the drop at the tiles' pins shown | [runs/release-1.0.1.rst](runs/release-1.0.1.rst) |
+
+Each release builds from its own commit with `make signoff`.
 
 ## Hand-off
 
 `make handoff` writes the views of both levels from the final databases into
 build/handoff with a manifest (see Building and testing), and
 [doc/integration.rst](doc/integration.rst) gives the chip team the outline,
-pins, clocks, resets, budgets and supply.
+pins, clocks, resets, budgets and supply. The top's own abstract
+(`mamey_gae.lef`, with an OVERLAP twin that gives the L) and its timing views
+at SS and FF in both modes and TT are in it. Their delay arcs carry no
+on-chip-variation derate, so the chip must derate them as the block's
+constraints do (1.05 late, 0.95 early).
 
 ## Open items
 
-- `make handoff` and `make view-timing` were not run on the release
-  databases in this session; the view comparison in runs/handoff-views.rst
-  and the integration notes' figures rest on the earlier snapshot, as those
-  documents say.
 - Five sign-off mutants survive at the top (12, 13, 94, 104, 105) and three
   in the tile (20, 21, 105); sign-off's bench sees only the top's ports.
   The bound bench catches 12, 105 and tile 21 (runs of the earlier checkers,
   not repeated with the weight-lead checkers); the specification
   (Verification) gives the cycle-by-cycle reason for the others.
-- The router's own checker leaves five markers on M4 at tile 0's west pins;
-  sign-off's routing check leaves them out as false markers at a block's
-  edge, and DRC passes (runs/top-closure-1.rst).
+- The router's own checker leaves five M4 spacing markers at tile 0's west
+  pins, where five top nets drop their V3 via onto a pin that lies inside
+  the tile abstract's M4 obstruction. Sign-off's routing check runs another
+  checker, which raises none there. The kit's deck reads the merged GDS
+  clean at all five, but sign-off's DRC sampled only two of them
+  ([runs/top-markers-1.rst](runs/top-markers-1.rst)).
+- Sign-off's slack check reads the output ports against the reference
+  register's late clock arrival rather than the mean that the budgets count
+  from, 37.7 ps optimistic on the worst AXI4 output at release 1.0; its
+  check passes either way, and the integration notes give the count from
+  the mean ([runs/port-timing-1.rst](runs/port-timing-1.rst)).
 - Input hops of the tile keep only 3.7 ps of hold and 6.4 ps of setup,
   because the input registers' clock branch differs from the mean at both
   corners (runs/tile-signoff-6.rst).
+- The block was checked in orientation N only, and no chip placer or router
+  was run on its abstract. The drop at the tiles is an estimate that draws
+  each tile's current at the middle of its pins (runs/top-ir-2.rst).
+- Spare cells and a metal-only ECO stage are not in this release.
 
 ## Building and testing
 
