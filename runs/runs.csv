@@ -37,4 +37,4 @@ handoff-top-views,2026-12-24,mamey_gae,hand-off,,,,,,,own abstract and five view
 so_ir_a,2026-12-24,mamey_gae,detailed route,,,,,,,sign-off power and ir on the make signoff databases with the tile's report: 290.4 mW; drop 2.3336% VDD 1.7261% VSS in the leg; at the tiles' nodes 4.23 mV (0.60%) VDD at u_tile_0 and 4.65 mV (0.66%) VSS at u_tile_1
 so_ir_b,2026-12-24,mamey_gae,detailed route,,,,,,,as so_ir_a with the tile's run folder renamed under build/; sign-off still found its report there and counted 290.4 mW
 so_ir_b2,2026-12-24,mamey_gae,detailed route,,,,,,,as so_ir_a with no report of the tile under build/: 230.2 mW; same worst drop in the leg; tiles' nodes at 0.008 mV at most
-signoff-0d29b5e79f-20261224T074129Z,2026-12-24,both,sign-off,32.4,0.0,8.3,0,0,8348.5,"release 1.0.1: make signoff 21 passed 0 failed; SIGNOFF PASS at both levels; make handoff, view-timing, handoff-check-faults and --release at both levels pass on its databases; top setup and hold are the top's, the tile's are +6.4 and +3.7 ps"
+signoff-0d29b5e79f-20261224T074129Z,2026-12-24,both,sign-off,32.4,0.0,8.3,0,5,8348.5,"release 1.0.1: make signoff 21 passed 0 failed; SIGNOFF PASS at both levels; make handoff, view-timing, handoff-check-faults and --release at both levels pass on its databases; top setup and hold are the top's, the tile's are +6.4 and +3.7 ps"
