@@ -9,35 +9,42 @@ ports and registers themselves are defined in the interface specification (Mamey
 Where the figures come from
 ---------------------------
 
-Every figure below was read from the final databases of both levels, built by the flow of commit
-c4036b5 at 8 threads, or comes from a sign-off run on them. The reading scripts were run on those
-databases as they stand: scripts/outline_report.py for the outline, notch and pins,
-scripts/port_timing.tcl for the ports, scripts/skew_check.tcl for the clock arrival at every
-register, and scripts/netlist_scan_check.py for the scan flip-flops. The clock insertion figures
-are those of the top's finish report. The sign-off runs quoted are these:
+Every figure below comes from one clean run of ``make signoff`` at commit 0d29b5e (run
+signoff-0d29b5e79f-20261224T074129Z, 21 steps passed and none failed) and from the steps that read
+its databases afterwards: ``make handoff``, ``make view-timing`` and the release runs of sign-off
+at both levels. The hand-off's reports in build/handoff/reports hold most of the figures, and the
+report is named where a figure is given. The clock insertion figures are those of the top's finish
+report (build/mamey_gae/final.rpt), the skew figures those of the run's skew check, and the drop
+figures those of the top's sign-off run with its voltage files.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
+   * - Step on run signoff-0d29b5e79f-20261224T074129Z
      - Level
-     - Checks
      - Verdict
-   * - tile sign-off on the c4036b5 database
+   * - sign-off in ``make signoff``
      - ``gae_tile``
-     - all
-     - SIGNOFF PASS (figures as in tile-signoff-6)
-   * - so_top_e1c
+     - SIGNOFF PASS, 27 passed
+   * - sign-off in ``make signoff``
      - ``mamey_gae``
-     - routing, slack, electrical
-     - PARTIAL, all three pass
-   * - so_top_e1d
+     - SIGNOFF PASS, 29 passed
+   * - ``signoff run --release``
+     - ``gae_tile``
+     - SIGNOFF PASS, 28 passed
+   * - ``signoff run --release``
      - ``mamey_gae``
-     - power, ir
-     - PARTIAL, both pass
+     - SIGNOFF PASS, 30 passed
+   * - ``make handoff``
+     - both
+     - PASS, 54 files, every product made by the run
+   * - ``make view-timing``
+     - both
+     - PASS, 2,566 tile pins timed with the tiles flat and as their views (run record
+       "Hand-off: the tile's timing views against flat timing")
 
-Both partial runs judged the top's final DEF of c4036b5. No whole sign-off run of the top on these
-databases had finished when the figures were taken.
+The release runs judged the same inputs, with the same digests, as the sign-off runs of ``make
+signoff``, and every figure of their reports but the simulation time is the same.
 
 Outline and orientation
 -----------------------
@@ -45,7 +52,7 @@ Outline and orientation
 The block is an L inside a rectangular die. The top's logic and memories fill the west leg, the
 eight tiles stand in a row along the south edge east of the leg, and the rest of the rectangle is
 a notch left to the chip's router. The tiles abut, so the row is eight tile widths long, and a
-6.48 um end strip east of tile 7 closes it.
+6.48 um end strip east of tile 7 (x 671.328 to 677.808 um) closes it.
 
 .. list-table::
    :header-rows: 1
@@ -55,24 +62,40 @@ a notch left to the chip's router. The tiles abut, so the row is eight tile widt
      - Source
    * - ``mamey_gae`` die
      - 678.240 x 172.800 um (117,200 um2)
-     - outline report of the top's DEF
+     - reports/outline.mamey_gae.rpt
    * - Notch
      - x 201.312 to 678.240 um, y 68.040 to 172.800 um (476.928 x 104.760 um)
-     - placement blockage of the top's DEF
+     - reports/outline.mamey_gae.rpt, from the placement blockage
    * - Area of the L
      - 67,237 um2
-     - die less notch
+     - reports/outline.mamey_gae.rpt
    * - ``gae_tile``
      - 58.752 x 65.880 um (3,871 um2), CLASS BLOCK
-     - outline report of the tile's DEF, and the tile's abstract
+     - reports/outline.gae_tile.rpt and the tile's abstract
    * - Tile row
      - ``u_tile_0`` at (201.312, 2.160) um, then 58.752 um further east for each tile to
        ``u_tile_7`` at (612.576, 2.160) um, all in orientation N
-     - outline report of the top's DEF
+     - reports/outline.mamey_gae.rpt
 
-The block was built and checked in orientation N only, and no run has judged it in any other. A
-chip that places it mirrored or rotated must repeat its timing, drop and DRC checks in that
-orientation, and must keep the bump offsets given under "Supply".
+The block was built and checked in orientation N only. No timing, drop or DRC run has judged it in
+any other, and a chip that places it otherwise must repeat those checks in that orientation. A
+mirrored copy moves the pins, the notch and the supply straps with it:
+
+* FN (mirrored about the y axis) puts the leg in the east and the notch in the north-west. The
+  AXI4 pins then face west into the notch, and the AXI4-Lite pins, ``cfg_clk`` and ``scan_out``
+  are on the east edge.
+* FS (mirrored about the x axis) puts the tile row along the north edge and the notch in the
+  south-east, and ``scan_en`` and ``scan_in`` move to the north edge.
+* S does both, with the notch in the south-west.
+
+With the chip's tracks at the same offsets from the block's origin as in N, the abstract check
+counts 830 of 832 signal pins on their tracks in FN (the two M5 pins on the south edge are off),
+2 in FS and none in S. The die is 3,600 M4 pitches and 2,700 M6 pitches tall, so mirrored about x
+every M4 and M6 pin lands half a pitch off its track, and an FS or S copy needs its own pin
+placement. The bump offsets under "Supply" hold for N. For the pads to land on the M9 straps as
+they do in N, the block's origin must sit 21.76 um into the bump grid in x under FN, 7.2 um in y
+under FS, and both under S. These offsets follow from the die size and were not run (run record
+"Hand-off: the top's own abstract and timing views", Mirrored placement).
 
 The notch
 ---------
@@ -82,7 +105,7 @@ a routing obstruction on every layer from M1 to M9 and Pad, so the chip's router
 notch on all layers. The block's M8 and M9 straps stop short of its edge (Supply, below).
 
 Signals cross into the notch only along its west side, which is the leg's east edge. The 728 pins
-there stand from y 69.120 to 171.744 um, with their east ends 0.096 um inside the notch's edge.
+there stand from y 69.120 to 171.744 um, with their east ends 0.096 um short of the notch's edge.
 ``core_clk`` and ``core_rst_n`` are at the inner corner, and the AXI4 channels B, AW, W, AR and R
 follow going north, alternating between M4 and M6. No pin lies on the notch's floor, the top edge
 of the tile row.
@@ -105,7 +128,7 @@ Pins by edge
      - 102
      - M4
      - every ``s_axil_*`` port, ``irq``, ``cfg_clk``, ``cfg_rst_n``, and ``scan_out`` at the
-       south end (y 12.144 um)
+       south end (y 12.156 um)
    * - South edge, west of tile 0
      - 2
      - M5
@@ -116,16 +139,15 @@ Pins by edge
      -
 
 The supply pins are 68 VDD and 51 VSS shapes on M9 and 36 VDD and 37 VSS shapes on M8, where the
-M8 straps meet the die's west edge and, along the tile row, its east edge. The pin list is printed
-by scripts/outline_report.py from the top's DEF (commit c4036b5).
+M8 straps meet the die's west edge and, along the tile row, its east edge. The pins by edge are
+those of reports/outline.mamey_gae.rpt, and the coordinates are read from the top's final DEF.
 
 Clocks
 ------
 
 ``core_clk`` runs at 1.2 GHz (833 ps) and enters on M4 at the inner corner of the L, where the root
 of the block's tree is. The block's tree balances the leg's registers and the row, so the chip sees
-one insertion delay at the pin. The figures are those of the top's finish report on the c4036b5
-database:
+one insertion delay at the pin. The figures are those of the top's finish report:
 
 .. list-table::
    :header-rows: 1
@@ -134,32 +156,32 @@ database:
      - SS
      - FF
    * - Leg's ``core_clk`` registers, earliest, mean, latest
-     - 557.8, 573.5, 604.7 ps
-     - 296.4, 308.5, 332.0 ps
+     - 582.0, 600.1, 626.4 ps
+     - 312.1, 326.5, 345.1 ps
    * - Tiles' ``core_clk`` pins
-     - 373.5 to 375.4 ps
-     - 210.5 to 211.9 ps
+     - 406.7 to 410.6 ps
+     - 226.9 to 229.2 ps
    * - Memories' clock pins
-     - 481.3 to 620.5 ps
-     - 260.5 to 340.0 ps
+     - 493.2 to 666.9 ps
+     - 272.8 to 366.6 ps
    * - Leg's ``cfg_clk`` registers, earliest, mean, latest
-     - 591.0, 593.0, 595.1 ps
-     - 305.3, 311.8, 313.8 ps
+     - 618.0, 620.3, 621.9 ps
+     - 319.2, 324.1, 326.4 ps
 
-The tiles' own trees add about 205 ps at SS and 113 ps at FF inside each tile. The project's skew
-check on the flat databases puts the tiles' registers at a mean of 578.4 to 580.4 ps at SS and
-323.9 to 325.3 ps at FF, so they arrive together with the leg's. Over all 34,708 registers it reads
-46.9 ps of skew at SS and 35.6 ps at FF, against 100 ps. With the early and late derates applied
-the same check prints 123.7 ps at SS and 75.2 ps at FF, and the target is held against the plain
-figure.
+The tiles' own trees add about 205 ps at SS and 114 ps at FF inside each tile. The skew check of the
+run, which times both levels flat, puts the tiles' registers at a mean of 611.3 to 616.0 ps at SS
+and 340.3 to 343.0 ps at FF, so they arrive together with the leg's. Over all 34,708 registers it
+reads 44.4 ps of skew at SS and 35.7 ps at FF, against 100 ps. With the early and late derates
+applied the same check prints 123.9 ps at SS and 77.2 ps at FF, and the target is held against the
+plain figure.
 
 ``cfg_clk`` runs at 600 MHz (1,666 ps). It must be divided from the source of ``core_clk`` outside
 the block, and its rising edges must coincide with every second rising edge of ``core_clk`` at the
 block's two clock pins. The block times the two clocks as one synchronous system, with every
 crossing a single-cycle path of 833 ps, so the chip's trees to the two pins must be balanced as
 they would be for one clock. Because the block balances ``cfg_clk`` to the leg's ``core_clk``
-insertion (above, 19.5 ps later on the mean at SS and 3.3 ps at FF), the chip must not compensate
-for the block's latency on one clock only.
+insertion (20.2 ps later on the mean at SS and 2.3 ps earlier at FF, in the skew check), the chip
+must not compensate for the block's latency on one clock only.
 
 Uncertainty in the block's constraints is 25 ps for setup and 10 ps for hold, on both clocks and in
 every mode. The chip's clock jitter and skew between the two pins must fit in these figures.
@@ -193,13 +215,13 @@ Interfaces and their budgets
 ----------------------------
 
 The block's constraints give the outside world a fixed share of each port's cycle, counted from
-the mean clock arrival at the block's registers. On c4036b5 that mean is 536.9 ps for ``core_clk``
-and 556.3 ps for ``cfg_clk`` at SS (290.1 and 293.9 ps at FF). Inside the block every AXI4 input
+the mean clock arrival at the block's registers. In this run that mean is 563.7 ps for ``core_clk``
+and 582.5 ps for ``cfg_clk`` at SS (308.3 and 305.3 ps at FF). Inside the block every AXI4 input
 goes straight into a flip-flop and every AXI4 output comes from one, except the valid and ready
-outputs, which the reset also forces low. The last column is read by scripts/port_timing.tcl on
-the top's netlist of c4036b5, with the extraction of the top's sign-off run in make signoff and the
-tiles as their views, one corner a session. The script times every port from the mean itself
-(runs/port-timing-1.rst).
+outputs, which the reset also forces low. The last column comes from reports/port_timing.ss.rpt,
+which scripts/port_timing.tcl writes from the handed-off netlist and SPEF of the top with the tiles
+as their views, one corner a session. The script times every port from the mean itself (run
+record "Port timing: the worst AXI4 output at 137.9 ps here and 173.6 ps in sign-off").
 
 .. list-table::
    :header-rows: 1
@@ -211,29 +233,30 @@ tiles as their views, one corner a session. The script times every port from the
    * - AXI4 inputs (272)
      - 290 ps
      - 833 - 290 - 25 = 518 ps
-     - 463.2 ps (``m_axi_rvalid``), 54.8 ps left
+     - 393.0 ps (``m_axi_rdata[160]``), 125.0 ps left
    * - AXI4 outputs (454)
      - 290 ps, 5 fF load
      - 518 ps
-     - 382.1 ps (``m_axi_wstrb[17]``), 135.9 ps left
+     - 344.8 ps (``m_axi_araddr[34]``), 173.2 ps left
    * - AXI4-Lite inputs (57)
      - 750 ps
      - 1,666 - 750 - 25 = 891 ps
-     - 404.4 ps (``s_axil_wvalid``), 486.6 ps left
+     - 408.2 ps (``s_axil_arvalid``), 482.8 ps left
    * - AXI4-Lite outputs and ``irq`` (42)
      - 750 ps
      - 891 ps
-     - 439.9 ps (``s_axil_rdata[1]``), 451.1 ps left
+     - 456.1 ps (``s_axil_rdata[12]``), 434.9 ps left
 
 Hold at the ports needs nothing from outside. The constraints take a minimum outside delay of 0,
-and the worst port hold slack at FF is 30.0 ps (AXI4 outputs), 34.9 ps (AXI4-Lite inputs),
-40.8 ps (AXI4-Lite outputs) and 57.5 ps (AXI4 inputs).
+and the worst port hold slack at FF (reports/port_timing.ff.rpt) is 31.1 ps on the AXI4 inputs,
+35.6 ps on the AXI4 outputs, 35.7 ps on the AXI4-Lite inputs and 43.4 ps on the AXI4-Lite outputs.
 
 Sign-off's slack check counts the same budgets from the clock arrival of one register near the
 mean, which its timer takes late at setup and early at hold. At SS it therefore reads the worst
-AXI4 input 37.6 ps worse (17.2 ps on ``m_axi_rvalid``) and the worst AXI4 output 37.7 ps better
-(173.6 ps on ``m_axi_wstrb[17]``) than the count from the mean. The figures in the table are the
-ones to build on.
+AXI4 input 41.5 ps worse (83.5 ps on ``m_axi_rdata[160]``) and the worst AXI4 output 41.4 ps better
+(214.6 ps on ``m_axi_araddr[34]``) than the count from the mean. At FF it reads the worst AXI4 input
+hold as 8.3 ps (``m_axi_rdata[127]``), where the count from the mean gives 31.1 ps. The figures in the table are the ones
+to build on.
 
 Each port is driven in the constraints by a BUFx4 cell and loaded with 10 fF (5 fF on AXI4
 outputs). A chip that drives the AXI4 ports over a longer wire than these stand for must check the
@@ -248,7 +271,7 @@ block's origin). The block owns M8 and M9 over the whole L. The chip must not ro
 over the L, and must put its bump columns where the block expects them, which means the block's
 origin must lie on the bump grid with the same offset in every one of the 32 placements.
 
-The grid above M6, as read from the top's DEF of c4036b5:
+The grid above M6, as read from the top's final DEF:
 
 .. list-table::
    :header-rows: 1
@@ -281,47 +304,47 @@ separately.
    * - Level
      - Limit
      - Measured
-     - Run
+     - Source
    * - Tile, VDD
      - 0.5%
-     - 0.27% (1.9 mV)
-     - tile sign-off on the c4036b5 database
+     - 0.274% (1.92 mV)
+     - tile's sign-off
    * - Tile, VSS
      - 0.5%
-     - 0.29% (2.0 mV)
-     - tile sign-off on the c4036b5 database
+     - 0.285% (2.0 mV)
+     - tile's sign-off
    * - Top, VDD
      - 2.5%
-     - 2.33% (16.3 mV), tiles counted at nothing
-     - so_top_e1d
+     - 2.321% (16.25 mV at ``u_agg_unit.u_acc_s1_b3_h1.u_macro``)
+     - top's sign-off
    * - Top, VSS
      - 2.5%
-     - 1.73% (12.1 mV), tiles counted at nothing
-     - so_top_e1d
+     - 1.725% (12.08 mV at ``u_agg_unit.u_acc_s1_b0_h0.u_macro``)
+     - top's sign-off
    * - Top at the tiles, VDD
      - 2.5%
-     - 0.60% (4.2 mV at ``u_tile_0``), tiles at 7.52 mW
-     - so_ir_a
+     - 0.604% (4.23 mV at ``u_tile_0``)
+     - scripts/drop_compare.py on the top's voltage files
    * - Top at the tiles, VSS
      - 2.5%
-     - 0.66% (4.6 mV at ``u_tile_1``), tiles at 7.52 mW
-     - so_ir_a
+     - 0.664% (4.65 mV at ``u_tile_1``)
+     - scripts/drop_compare.py on the top's voltage files
 
 Sign-off counts each macro's power as its own Liberty figure under the bench's workload plus the
-figure that the limits give under ``power.macro_mw``. In so_top_e1d the 16 accumulator regfiles
+figure that the limits give under ``power.macro_mw``. In the top's run the 16 accumulator regfiles
 (``fakeregfile_64x64``) read 6.6 + 3 mW each and the 4 weight RAMs (``fakeram_256x128``) 3.4 + 8 mW
-each, 199.4 mW of the top's 230.2 mW at TT. The rest of the top is 30.8 mW.
+each, 199.4 mW of the top's 290.4 mW at TT. A hardened tile counts at the power of its own sign-off
+run, 7.52 mW, so the eight tiles add 60.2 mW. The rest of the top is 30.8 mW.
 
-A hardened tile counts at the power of its own sign-off run, 7.52 mW in the tile's run on the
-c4036b5 database. The top's whole run of make signoff (runs/signoff-1.rst) counts the eight tiles
-so and reads 290.4 mW, and its drop is 2.33% on VDD and 1.73% on VSS. The partial run so_top_e1d
-found no tile run and counted the tiles at nothing (230.2 mW), with the same worst drop to four
-places. Sign-off's drop analysis does draw each tile's current, at the tile's M6 supply pins
-(run record top-ir-2). The tiles add at most 4.6 mV at their own nodes and nothing measurable at
-the leg's worst points, which lie in the upper accumulator row, so both runs read the same. With
-the tile's own drop added, the worst tile comes to 0.88% on VDD and 0.95% on VSS of the 3%. The
-analysis draws a tile's current at the middle of each pin strap, which we take to overstate the
-top's part at the tiles.
+Sign-off's drop analysis draws each tile's current (10.74 mA, which is 7.52 mW at 0.7 V) at the
+tile's M6 supply pins, where the top's M7 straps join them (run record "Top: the tiles' current in
+sign-off's drop analysis"). The drop at each tile's node was read from the top run's voltage files
+with ``scripts/drop_compare.py --currents``, as that record describes. The worst tile reads 4.23 mV
+on VDD and 4.65 mV on VSS, beside 16.25 mV and 12.08 mV at the leg's worst points, which lie in the
+upper accumulator row. The tiles' current does not reach those points, because the feed points over
+the row take it first. With the tile's own drop added, the worst tile comes to 0.88% on VDD and
+0.95% on VSS of the 3%. The analysis draws a tile's current at the middle of each pin strap, which
+we take to overstate the top's part at the tiles.
 
 Routing layers
 --------------
@@ -339,29 +362,32 @@ Routing layers
      - M2 to M7
      - M1 and M2 rails, M5 and M6 straps in the leg, M7 to M9 over the leg and the row
 
-The layers are those with wire in the routing check of each level's sign-off run (the tile's run
-and so_top_e1c), which found no signal net above M7. The chip may route over the block only
-inside the notch. Over the leg and the row every layer up to M9 is the block's.
+The signal layers are those with wire in the routing check of each level's sign-off, which found no
+signal net above M6 in the tile and none above M7 in the top. The chip may route over the block
+only inside the notch. Over the leg and the row every layer up to M9 is the block's.
 
 Scan
 ----
 
 The block has full scan in one chain of 35,126 flip-flops (eight tiles of 2,855 and 12,286 in the
-top, counted by the netlist check on the routed netlists of c4036b5), from ``scan_in`` through
-tiles 0 to 7, around the end strip, back along the tiles' return feedthroughs and through the top's
-flip-flops to ``scan_out``. Shift runs with ``scan_en`` high at 200 MHz (5 ns) on both clocks,
-which must then be driven at the same period. ASAP7 scan flip-flops
-have only an inverted output, so the chain inverts at some stages, and a tester must take its
-polarity from a shift simulation of the netlist (``make top-scan-check``). Shift mode holds every
-clock gate open. The scan ports keep a fifth of the period outside in the functional mode and 1 ns
-in shift mode.
+top, counted in the handed-off netlists by reports/netlist_check.gae_tile.rpt and
+reports/netlist_check.mamey_gae.rpt), from ``scan_in`` through tiles 0 to 7, around the end strip,
+back along the tiles' return feedthroughs and through the top's flip-flops to ``scan_out``. Shift
+runs with ``scan_en`` high at 200 MHz (5 ns) on both clocks, which must then be driven at the same
+period. ASAP7 scan flip-flops have only an inverted output, so the chain inverts at some stages, and
+a tester must take its polarity from a shift simulation of the netlist (``make top-scan-check``).
+Shift mode holds every clock gate open. The scan ports keep a fifth of the period outside in the
+functional mode and 1 ns in shift mode.
 
 Hand-off views
 --------------
 
-``make handoff`` writes these files into build/handoff, with MANIFEST.tsv giving each file's size,
-sha256, the step that made it and the commit. It has not yet been run on the databases of c4036b5,
-because it needs the top's sign-off folder to hold a run that judged the final DEF.
+``make handoff`` writes these files into build/handoff. It first checks that every product it reads
+was made by the run above at this commit and is unchanged since (reports/run_check.rpt, 32 files),
+and it fails if a level's sign-off judged another DEF than the one handed off. MANIFEST.tsv lists
+the 54 files with the columns path, bytes, sha256, step, run and commit. The step names the make
+target or script that made the file, and the run is the ``make signoff`` run, or ``make handoff``
+on that run for the files that the hand-off writes itself.
 
 .. list-table::
    :header-rows: 1
@@ -369,9 +395,9 @@ because it needs the top's sign-off folder to hold a run that judged the final D
    * - File
      - Use
    * - ``mamey_gae/mamey_gae.gds``
-     - the block's layout, with the tile's GDS in all eight instances (checked by
-       scripts/gds_check.py). The 20 memories are empty cells, because the kit has no layout for
-       them, and the chip must put the real macros' layouts in their place.
+     - the block's layout, with the tile's GDS in all eight instances (reports/gds_check.rpt). The
+       20 memories are empty cells, because the kit has no layout for them, and the chip must put
+       the real macros' layouts in their place.
    * - ``mamey_gae/mamey_gae.v``
      - the routed netlist with scan, instantiating ``gae_tile`` eight times
    * - ``mamey_gae/mamey_gae.{SS,FF,TT}.spef``
@@ -379,6 +405,10 @@ because it needs the top's sign-off folder to hold a run that judged the final D
    * - ``mamey_gae/mamey_gae.{func,shift}.sdc``
      - the block's constraints of each mode, written out by the timer so that they read without
        the project's helper procedures
+   * - ``mamey_gae/mamey_gae.lef``, ``mamey_gae/mamey_gae_overlap.lef``
+     - the block's abstract and its OVERLAP twin (The block's own views, below)
+   * - ``mamey_gae/mamey_gae_{ss,ff}_{func,shift}.lib``, ``mamey_gae/mamey_gae_tt_func.lib``
+     - the block's five timing views (The block's own views, below)
    * - ``gae_tile/gae_tile.lef``
      - the tile's abstract, for reading the top's netlist and layout
    * - ``gae_tile/gae_tile_{ss,ff}.lib``
@@ -389,21 +419,24 @@ because it needs the top's sign-off folder to hold a run that judged the final D
    * - ``gae_tile/gae_tile.gds``, ``gae_tile.v``, ``gae_tile.{SS,FF,TT}.spef``, ``gae_tile.{func,shift}.sdc``
      - the tile's layout, netlist, extraction and constraints, for flat timing of the block
    * - ``reports/``
-     - the Liberty, GDS and netlist checks, flat timing in both modes, the pin check, port timing,
-       the outline report, and the summary and report of the sign-off run of each level
+     - the run check, the Liberty checks of both levels' views, the abstract check, the GDS and
+       netlist checks, flat timing in both modes, the pin check, port timing at SS and FF, the
+       outline reports, the comparison of the block's views with its own timing, and the summary
+       and report of each level's sign-off
 
 The SPEF of each level is the one that sign-off extracted and timed. ASAP7 has one set of
 extraction rules, so the SS, FF and TT files of a level hold the same extraction, as their equal
-digests in the manifest show. ``make handoff`` fails if a level's sign-off run judged another DEF
-than the one handed off, and it reads each SPEF against the handed-off netlist.
+digests in the manifest show. The manifest's header marks the checkout as dirty, because the
+top's sign-off in ``make signoff`` writes its figures into runs/signoff.csv. No other tracked file
+differed from commit 0d29b5e.
 
 The block's own views
 ---------------------
 
-``make top-views`` writes an abstract and timing views of ``mamey_gae`` itself from the final top
-database into build/mamey_gae/views. They are not yet part of ``make handoff``. The run that made
-and checked them is described in the run record "Hand-off: the top's own abstract and timing
-views".
+``make signoff`` writes an abstract and timing views of ``mamey_gae`` itself from the final top
+database, after the top's sign-off, whose extraction they read. ``make handoff`` copies them with
+their checks. Their checks and comparison are described in the run record "Hand-off: the top's own
+abstract and timing views".
 
 .. list-table::
    :header-rows: 1
@@ -413,7 +446,7 @@ views".
    * - ``mamey_gae.lef``
      - the abstract, CLASS BLOCK with the die as its size. It obstructs the leg and the row on M1
        to M9 and leaves the notch free. Each signal pin has a free lane to its edge, and VDD and
-       VSS are the M9 straps.
+       VSS are the M9 straps (119 and 85 shapes).
    * - ``mamey_gae_overlap.lef``
      - the same with the L as two OVERLAP shapes, for a technology LEF that defines an OVERLAP
        layer. ASAP7's has it commented out, and OpenROAD then drops every obstruction of the
@@ -428,17 +461,16 @@ it on every layer. The chip must place anything of its own in the notch by hand,
 check off, or read the OVERLAP twin.
 
 The views' delay arcs (clock-to-output, and each reset to the outputs that it forces low) carry no
-derate, so the chip must derate them as its own cells, as the block's constraints do with 1.05
-late and 0.95 early. The check tables already hold the block's own derates, and no view holds the
-block's clock uncertainty. Against the block's own timing on sign-off's extraction the views are
-widened by 3 ps on setup, 10 ps on hold at SS (6 ps at FF) and 3 ps on clock-to-output, and no port
-reads optimistic. ``m_axi_wstrb[3]`` and ``m_axi_wstrb[17]`` read about 260 ps later in the view
-than in the layout at SS, so a chip timed on the view sees them miss their budget there. ``scan_en``
-has no arc, since each mode holds it constant.
+derate. The chip must derate them as it derates its own cells, as the block's constraints do with
+1.05 late and 0.95 early. The check tables already hold the block's own derates, and no view holds
+the block's clock uncertainty. Against the block's own timing on sign-off's extraction the views
+are widened by 3 ps on setup, 10 ps on hold at SS (6 ps at FF) and 3 ps on clock-to-output.
+Compared port by port in this run (reports/view_timing.mamey_gae.rpt), no port reads more than
+0.02 ps optimistic in 6,294 comparisons. ``scan_en`` has no arc, since each mode holds it constant.
 
-The views hold in any orientation, but a mirrored copy moves the pins and the notch with it. With
-the chip's tracks at the block's offsets, an FS or S copy puts every M4 and M6 pin half a pitch off
-its track, and FN puts the two M5 pins on the south edge off theirs.
+The views hold in any orientation, since the layout, its parasitics and the clock's arrival at
+every register do not change with it. Where a mirrored copy puts the pins is given under "Outline
+and orientation".
 
 Estimates
 ---------
@@ -452,15 +484,11 @@ not see them.
 Open items
 ----------
 
-* The top's whole run and its release run on the final databases pass (runs/signoff-1.rst);
-  the figures above from partial runs agree with them where both exist.
-* ``make handoff`` has not been run on the final databases, so MANIFEST.tsv and the hand-off's
-  reports are still to be written from them.
-* The tile's views now carry a 3 ps margin. The comparison of views against flat timing (run record
-  handoff-views) was made on earlier layouts of both levels and has not been repeated on the final
-  databases.
+* The block was built and checked in orientation N only. A mirrored copy needs its own pin
+  placement, and its bump offsets were derived but not run.
 * Sign-off reads the ports against one register's derated clock arrival rather than the mean
   (Interfaces and their budgets, above). Its check passes either way, and the table gives the
   count from the mean.
-* The block's own abstract and views are not yet in the hand-off, and the block was checked in
-  orientation N only.
+* The top's drop at the tiles is read with each tile's current drawn at the middle of its pin
+  straps. A run with the current spread along the pins was not made.
+
