@@ -2,12 +2,25 @@ Hand-off: the tile's timing views against flat timing
 =====================================================
 
 The top is signed off with each tile read as its Liberty view, while the flat timing check reads
-every tile as its netlist with its own SPEF. Before the views go to the chip team we compared the
-two methods at every crossing. ``make view-timing`` (scripts/view_timing.tcl and
+every tile as its netlist with its own SPEF. Before the views go to the chip team the two methods
+are compared at every crossing. ``make view-timing`` (scripts/view_timing.tcl and
 scripts/view_compare.py) times each tile pin that crosses a level both ways, at SS and FF in both
-modes, and keeps the worst setup and hold path through it. The run used a snapshot of the layouts
-of tile-signoff-5 (tile, commit ba7976c) and top-grid-1 (top, commit f6af73a), with the views that
-``make tile-views`` wrote from that tile, and the scripts of commit bb0d5b9.
+modes, and keeps the worst setup and hold path through it. Both sides read the top's netlist and
+the flow's extraction of it. The flat side adds the tile's netlist and SPEF under every instance,
+and the view side reads ``gae_tile_ss.lib`` and ``gae_tile_ff.lib``.
+
+``make view-timing`` was run after ``make handoff`` on the databases of ``make signoff`` run
+signoff-0d29b5e79f-20261224T074129Z, in a clean clone of commit 0d29b5e, with the scripts of that
+commit. Its run
+check holds every input to that run::
+
+  run check: PASS, 6 files against run signoff-0d29b5e79f-20261224T074129Z
+  view timing flat func: 2566 pins in 1 s
+  view timing view func: 2566 pins in 0 s
+  view compare: PASS
+
+The views carry a margin of 3 ps on every setup and hold table and on their clock-to-output arcs,
+stated in each view's ``comment`` ("check tables widened by 3 ps against flat timing").
 
 Liberty check
 -------------
@@ -15,14 +28,15 @@ Liberty check
 scripts/liberty_check.py holds each view to the abstract: every signal pin of the LEF is in the
 view with its direction, the 317 chain inputs (the scan enable included, since the views leave it
 free) have setup and hold arcs to ``core_clk`` with rise and fall tables, the 316 chain outputs
-have clock-to-output arcs, and the two repeaters and two feedthroughs keep their arcs. On the
-snapshot all three views pass::
+have clock-to-output arcs, and the two repeaters and two feedthroughs keep their arcs. ``make
+handoff`` runs it on the three handed-off views, and all pass (reports/liberty_check.rpt)::
 
   build/handoff/gae_tile/gae_tile_ss.lib: 641 signal pins of the abstract; 317 inputs, 316 outputs, 2 repeaters, 2 feedthroughs
     0 faults
   liberty check: PASS
 
-``make handoff-check-faults`` runs it on four views with a fault put in, and each fails::
+``make handoff-check-faults`` on the same build runs it on four views with a fault put in, and
+each fails::
 
   liberty_direction: fails as it must (FAIL e_act_data[0]: input in the view, OUTPUT in the abstract)
   liberty_missing_pin: fails as it must (FAIL w_act_valid: not in the view)
@@ -32,77 +46,95 @@ snapshot all three views pass::
 Views against flat timing
 -------------------------
 
-Worst slack of each crossing class in the functional mode (ps). The difference is view minus
-flat, so a positive figure means that the view asks for less than the flat design needs. The last
-column is the largest such difference at any one pin of the class.
+Worst slack of each crossing class in the functional mode (ps), from build/view_timing/
+view_vs_flat.rpt. The difference is view minus flat, so a positive figure means that the view asks
+for less than the flat design needs. The last column is the largest such difference at any one pin
+of the class.
 
-============== ====== ====== ======= ======= ======= ==========
-Crossing       Corner Check  Flat    View    Diff    Worst pin
-============== ====== ====== ======= ======= ======= ==========
-tile to tile   SS     setup  390.8   390.3   -0.5    +0.4
-tile to tile   FF     hold   68.7    68.7    +0.0    +0.8
-tile to tile   SS     hold   152.0   151.9   -0.2    +0.9
-top to tile    SS     setup  283.1   281.6   -1.5    -1.4
-top to tile    FF     hold   40.4    41.8    +1.4    +2.1
-port to tile   SS     setup  327.5   315.2   -12.3   -12.3
-port to tile   SS     hold   87.6    96.7    +9.1    +9.1
-port to tile   FF     hold   37.1    32.7    -4.4    -4.4
-tile to top    SS     setup  115.6   115.5   -0.0    +0.7
-tile to top    FF     setup  403.9   404.1   +0.3    +1.2
-tile to top    FF     hold   34.9    33.1    -1.8    -1.4
-============== ====== ====== ======= ======= ======= ==========
+============== ====== ====== ======= ======= ======= ========== =====
+Crossing       Corner Check  Flat    View    Diff    Worst pin  Pins
+============== ====== ====== ======= ======= ======= ========== =====
+tile to tile   SS     setup  404.6   398.0   -6.6    -5.8       2212
+tile to tile   FF     setup  603.8   597.4   -6.4    -6.0       2212
+tile to tile   SS     hold   153.4   146.2   -7.2    -4.7       2212
+tile to tile   FF     hold   70.4    64.3    -6.1    -4.6       2212
+top to tile    SS     setup  301.1   296.8   -4.3    -4.3       276
+top to tile    FF     setup  576.4   571.7   -4.7    -4.6       276
+top to tile    SS     hold   111.3   109.1   -2.2    -2.1       276
+top to tile    FF     hold   34.3    32.6    -1.7    -1.6       276
+port to tile   SS     setup  154.8   155.5   +0.7    +0.7       1
+port to tile   FF     setup  412.1   415.8   +3.7    +3.7       1
+port to tile   SS     hold   225.5   213.0   -12.4   -12.4      1
+port to tile   FF     hold   92.8    82.1    -10.7   -10.7      1
+tile to top    SS     setup  79.1    73.8    -5.3    -2.5       38
+tile to top    FF     setup  401.1   394.6   -6.5    -2.0       38
+tile to top    SS     hold   110.0   105.6   -4.4    -1.7       38
+tile to top    FF     hold   44.5    40.1    -4.4    -1.6       38
+============== ====== ====== ======= ======= ======= ========== =====
 
 The shift mode gives the same hold figures and the same differences. Of the 20,216 pins, corners,
-checks and modes compared, the view is optimistic in 10,219 and by more than 1 ps in 628. The
-largest differences at one pin::
+checks and modes compared, the view is optimistic in 4 and by more than 1 ps in 2::
 
-  +2.1 func   ff    66.6    68.7  u_tile_0/w_rst_n, tile_rst_n$_DFF_P_/QN -> u_tile_0/rst_n_q$_DFF_P_/D
-  +1.5 func   ff    61.8    63.2  u_tile_0/w_wgt_data[34], u_weight_store.w_wgt_data[34]$_DFF_P_/QN -> u_tile_0/wgt_data_q[34]$_DFF_P_/D
-  +1.2 func   ff   631.2   632.4  u_tile_0/w_res_data[8], u_tile_0/u_merge.res_data[8]$_DFF_P_/QN -> u_result_collect.word_data[8]$_DFF_P_/D
+  +3.7 shift  ff       3745.1   3748.8  u_tile_0/w_scan_fwd, scan_in -> u_tile_0/act_data_q[0]$_DFF_P_/SI
+  +3.7 func   ff        412.1    415.8  u_tile_0/w_scan_fwd, scan_in -> u_tile_0/act_data_q[0]$_DFF_P_/SI
+  +0.7 func   ss        154.8    155.5  u_tile_0/w_scan_fwd, scan_in -> u_tile_0/act_data_q[0]$_DFF_P_/SI
+  +0.7 shift  ss       3487.8   3488.5  u_tile_0/w_scan_fwd, scan_in -> u_tile_0/act_data_q[0]$_DFF_P_/SI
 
-The port-to-tile row is the scan input into tile 0, and its difference is not the view's. The
-port budget counts from the mean clock arrival at the registers, which with flat tiles includes
-their 22,840 registers and with views only the top's 11,868. At SS the reference moves by about
-10 ps, which takes setup and gives hold in equal parts. Sign-off times the top with the views, so
-its budget for ``scan_in`` is the one in the view column.
+All four are the setup of ``scan_in`` into tile 0. No pin of the tile-to-tile, top-to-tile or
+tile-to-top classes reads optimistic at all. The largest setup difference outside ``scan_in`` is
+-2.0 ps (``u_tile_0/w_res_data[1]`` at FF) and the largest hold difference -1.6 ps.
 
-Cause
------
+The scan input's reference
+--------------------------
 
-Laid side by side, the hold path into ``u_tile_0/w_rst_n`` at FF differs only inside the view's
-hold arc. The flat design has the tile's clock tree from its pin to ``rst_n_q`` at 106.4 ps (late)
-and the input's wire and hold cells at 69.8 ps (early), which with the flop's 5.7 ps of hold ask
-42.4 ps of the data after the clock at the pin. The view's hold arc gives 40.3 ps. The 10 ps of
-hold uncertainty in the tile's constraints is not in the arc (it would read about 50 ps), so the
-top's own uncertainty counts once, as it should. What is left, 1 to 2 ps, comes from reducing the
-tile's input side to a pin capacitance and a table. The launching inverter in the top reads 0.7 ps
-slower against the view, and the arc's tables are read between their points. A tile-to-tile hop
-agrees within 0.1 ps (97.7 ps flat, 97.7 ps view at ``u_tile_1/w_act_valid``), because the errors of
-the clock-to-output arc and of the hold arc cancel.
+The +3.7 ps on ``scan_in`` is larger than the 3 ps margin, but it does not come from the view. The
+port's outside delay counts from the register nearest the mean clock arrival, which the
+constraints pick in each session. With flat tiles the mean counts their 22,840 registers too, and
+these arrive later than the top's 11,868. The run's skew check gives the tiles a mean of 611.3 to
+616.0 ps against the top's 600.1 ps at SS (340.3 to 343.0 against 326.5 ps at FF), so the mean over
+all registers lies 8.8 ps later at SS and 9.9 ps later at FF. A later reference launches the port's
+data later, which takes setup slack and gives the same amount of hold.
 
-Proposed change to the views
-----------------------------
+To see it on the path we opened the two sessions of ``make view-timing`` on the same databases
+(functional mode) and reported the worst setup and hold path through ``u_tile_0/w_scan_fwd`` with
+the clock expanded. The flat session picks ``u_agg_unit.g_engine[2].u_engine.result[39]`` as the
+reference and the view session ``u_weight_store.u_wgt_3.wdata_q[48]``. The reference's clock
+arrival, late for setup and early for hold, in ps:
 
-flow/tile/views.tcl writes each view with ``write_timing_model`` and adds nothing to it. We
-propose that it widens the view's checks by a margin after writing it, and we have not changed it
-here. A margin of 3 ps covers the largest optimism seen (2.1 ps of hold and 1.2 ps of
-clock-to-output at FF) with room for the tile's next outline:
+====== ====== ======= ======= ==============
+Corner Check  Flat    View    Flat minus view
+====== ====== ======= ======= ==============
+SS     setup  606.04  600.35  5.69
+SS     hold   528.53  517.66  10.87
+FF     setup  335.43  326.53  8.90
+FF     hold   292.80  283.42  9.38
+====== ====== ======= ======= ==============
 
-* add the margin to every value of the ``rise_constraint`` and ``fall_constraint`` tables of the
-  ``setup_rising`` and ``hold_rising`` groups,
-* add it to the ``cell_rise`` and ``cell_fall`` tables of the late ``rising_edge`` groups and take
-  it from the early ones (the groups with an ``sdf_cond``, where this writer keeps early times),
-* state the margin in the view's ``comment`` attribute, so that the top's reader can see it.
+Taking the reference's part out of each difference leaves what the view itself adds:
 
-With that change every view slack in the table falls by about 3 ps. The worst hop hold at FF would
-read 65.7 ps and the worst top-to-tile hold 38.8 ps, both below the flat figures, and the view
-would then be conservative at every pin compared here. The change must be followed by a new run of
-``make view-timing`` and the Liberty check, and by the top's sign-off, which reads these views.
+====== ====== ========== ============== ==========
+Corner Check  View-flat  From reference From view
+====== ====== ========== ============== ==========
+SS     setup  +0.70      +5.69          -4.99
+SS     hold   -12.42     -10.87         -1.55
+FF     setup  +3.66      +8.90          -5.24
+FF     hold   -10.67     -9.38          -1.29
+====== ====== ========== ============== ==========
+
+At FF the reference moves setup and hold by nearly equal and opposite amounts (8.90 and 9.38 ps).
+At SS the two reference registers have different spreads between their early and late arrivals
+(77.5 ps flat, 82.7 ps view), so the two amounts differ, but they still have opposite signs. With
+the reference taken out, the view is pessimistic on ``scan_in`` at every corner and check, by 1.3 to
+5.2 ps. The 3 ps margin therefore covers every pin compared here.
+
+Sign-off times the top with the views, so its budget for ``scan_in`` is the one in the view column.
 
 Unchecked
 ---------
 
 The comparison covers the 2,566 tile pins that cross a level. It does not cover the clock
-repeaters' arcs against the flat tree; the skew check on the flat design stands for those. Minimum
-pulse width and minimum period of ``core_clk`` were not compared. The snapshot's layouts are being
-re-closed on a smaller tile outline, and the figures must be taken again on the final databases.
+repeaters' arcs against the flat tree, for which the skew check on the flat design stands. Minimum
+pulse width and minimum period of ``core_clk`` were not compared. Both sides read the flow's
+extraction of the top, not sign-off's. The reference figures above come from a session opened by
+hand on the release databases, which is not part of ``make view-timing``, and were taken in the
+functional mode only.
