@@ -142,7 +142,7 @@ outputs without arcs fail, which shows that they are not let through silently. T
 read with the kit's own technology LEF loses all its obstructions and fails, which is why the
 OVERLAP shapes are kept out of the abstract. The optimistic fault adds 50 ps to one hold slack of
 the view's FF table. At first it added 5 ps, which on the layout of that run left the port 2.61 ps
-optimistic; on the layout with the new port buffers (below) the port reads 7.8 ps pessimistic, 5 ps
+optimistic; on the layout with the new port buffers (runs/release-1.0.1.rst) the port reads 7.8 ps pessimistic, 5 ps
 no longer made it optimistic, and the fault run of make signoff failed with ``compare_optimistic:
 DID NOT FAIL``. With 50 ps the port reads 42.17 ps optimistic and the check fails. The stale fault
 gives the sign-off report another digest for final.def, and the match that the views wait for
