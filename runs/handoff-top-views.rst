@@ -223,14 +223,77 @@ theirs. ``m_axi_wstrb[3]`` and ``m_axi_wstrb[17]`` are driven by buffers on the 
 ``m_axi_wstrb[0]`` and ``m_axi_wstrb[16]``, and the view's late clock-to-output of each is about
 260 ps longer than the layout's path (-110.5 ps against +151.1 ps of budget slack on
 ``m_axi_wstrb[3]`` at SS, about 100 ps longer at FF). The view is pessimistic there, but a chip
-timed on it will see these two ports fail their budget at SS. The cause inside the timing model
-was not traced. Buffering both from the registers' nets instead of the port nets would be a
-layout change and is not made here.
+timed on it will see these two ports fail their budget at SS. The layout was changed afterwards,
+and the difference is gone on the release databases (Port buffers, below).
 
 The budget figures differ from sign-off's where the timers treat the reference register
 differently. The AXI4 outputs' FF hold of 9.1 ps takes the late clock at the reference register,
 where the port timing of the integration notes read 26.7 ps. The differences between view and top
 do not depend on it.
+
+Port buffers
+------------
+
+Synthesis fanned ``m_axi_wstrb[1]`` to ``[15]`` out of the port net of ``m_axi_wstrb[0]``, and
+``[17]`` to ``[31]`` out of that of ``[16]``. ``scan_out`` likewise drove the port buffer of
+``s_axil_rdata[11]``. The net of one output port thus carried the buffers of other outputs, so the
+outside load of one port sat in the path of another, and the view read ``m_axi_wstrb[3]`` and
+``[17]`` about 260 ps later than the layout. How the timing model came to that figure was not
+traced, because the fix belongs in the layout.
+
+Since commit 056537b the port buffering in flow/top/place.tcl gives such an output a buffer of its
+own and moves the other ports' buffers ahead of it, onto the net that feeds it. The placement log
+of the release run reads::
+
+  ports given a buffer: 338, 275 of them in the AXI4 port fence, 31 other ports' buffers moved off their nets
+
+The release run signoff-0d29b5e79f-20261224T074129Z (commit 0d29b5e) built the top with this
+change, wrote the views and ran ``make top-view-timing`` as part of ``make signoff``, on sign-off's
+extraction of that run (build/top_view_timing/compare.rpt). The two ports now read as their
+neighbours do, 3.7 ps pessimistic, which is the 3 ps clock-to-output margin and 0.7 ps of the
+model. Budget slack at SS setup (ps):
+
+===================== ======= ======= ======
+Port                  Top     View    Diff
+===================== ======= ======= ======
+``m_axi_wstrb[3]``    185.7   182.0   -3.7
+``m_axi_wstrb[17]``   198.2   194.5   -3.7
+===================== ======= ======= ======
+
+The worst slack of each class in the functional mode with the constraints' budgets, in ps, on the
+release databases. The difference is view minus top, and the last column is the largest
+difference at any one port of the class:
+
+========================= ====== ====== ======= ======= ======= =======
+Port class                Corner Check  Top     View    Diff    At port
+========================= ====== ====== ======= ======= ======= =======
+AXI4 inputs               SS     setup  83.1    80.5    -2.7    -2.6
+AXI4 inputs               FF     hold   9.8     3.3     -6.5    -6.3
+AXI4 outputs              SS     setup  131.4   127.8   -3.6    -3.6
+AXI4 outputs              FF     hold   14.3    11.8    -2.5    -2.4
+AXI4-Lite inputs          SS     setup  445.9   445.4   -0.5    -0.1
+AXI4-Lite inputs          FF     hold   17.0    10.1    -6.9    -1.8
+AXI4-Lite outputs, irq    SS     setup  398.0   390.8   -7.2    -6.8
+AXI4-Lite outputs, irq    FF     hold   24.6    24.0    -0.6    -0.4
+``scan_in``               SS     setup  155.1   152.8   -2.3    -2.3
+``scan_in``               FF     hold   84.0    77.3    -6.7    -6.7
+``scan_out``              FF     hold   44.7    44.1    -0.6    -0.6
+resets                    SS     setup  300.4   299.9   -0.5    -0.2
+========================= ====== ====== ======= ======= ======= =======
+
+The worst AXI4 output is now ``m_axi_araddr[34]``, where it was ``m_axi_wstrb[3]`` with the view's
+-162.4 ps. The shift mode gives the same hold figures and the same differences. Four comparisons
+read the view optimistic, all by less than 1 ps::
+
+  +0.02 func   ss     hold      145.74    145.76  s_axil_arready, u_cfg_regs.s_axil_arready$_DFF_P_/QN -> s_axil_arready
+  +0.01 func   ss     hold      207.17    207.18  s_axil_wready, u_cfg_regs.s_axil_wready$_DFF_P_/QN -> s_axil_wready
+  ports, corners, checks and modes compared: 6294, view optimistic in 4, by more than 1 ps in 0
+  top view compare: PASS
+
+The other two are the same two ports in the shift mode. The most pessimistic port is
+``s_axil_wdata[0]`` at SS hold (-13.3 ps), the 10 ps hold margin and 3.3 ps more. The layout change
+moved the whole placement, so the top's own figures differ from the earlier table too (131.4 ps
+against 98.3 ps on the worst AXI4 output at SS).
 
 Mirrored placement
 ------------------
@@ -271,5 +334,5 @@ Not checked
   differ only in their names and the period checks, because the timer keeps both the data and
   the scan paths of the scan flops in either mode. Both effects make a view more pessimistic, not
   less.
-* The cause of the ``m_axi_wstrb[3]`` and ``m_axi_wstrb[17]`` pessimism is not traced.
-* The new files are not yet part of ``make handoff`` or its manifest.
+* How the timing model turned a shared port net into 260 ps on ``m_axi_wstrb[3]`` and ``[17]`` was
+  not traced. The layout no longer has such a net.
