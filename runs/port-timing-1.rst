@@ -123,6 +123,40 @@ With the flow's own extraction (final.spef) in place of sign-off's, the worst AX
 129.4 ps after the fix and 128.2 ps before. Sign-off's extraction sets its own via resistances, so
 the hand-off's SPEF, which is sign-off's, is the one to read.
 
+Release run
+-----------
+
+``make handoff`` in the release build ran the script on the databases of ``make signoff`` run
+signoff-0d29b5e79f-20261224T074129Z, at commit 0d29b5e, with the handed-off netlist, sign-off's
+extraction and the tiles' views (reports/port_timing.ss.rpt and reports/port_timing.ff.rpt). That
+commit also makes the reference check read the first path of each report that is timed from a
+clock, since at FF the reset's maximum-delay path into ``m_axi_arvalid`` came first and the check
+had read 333.3 ps against a mean of 308.3 ps. Both corners pass, and every group's setup and hold
+reference equals the mean.
+
+The mean arrivals were 563.7 ps (``core_clk``) and 582.5 ps (``cfg_clk``) at SS, and 308.3 and
+305.3 ps at FF. The worst slack of each group (ps):
+
+======================== ======== ======= ======== ======= ==============================
+Group                    SS setup SS hold FF setup FF hold Worst setup path at SS
+======================== ======== ======= ======== ======= ==============================
+AXI4 inputs              125.0    74.7    308.1    31.1    ``m_axi_rdata[160]``
+AXI4 outputs             173.2    85.6    350.1    35.6    ``m_axi_araddr[34]``
+AXI4-Lite inputs         482.8    77.0    685.4    35.7    ``s_axil_arvalid``
+AXI4-Lite outputs, irq   434.9    116.5   680.5    43.4    ``s_axil_rdata[12]``
+``scan_in``              196.9    256.7   436.1    105.3   into ``u_tile_0/w_scan_fwd``
+``scan_out``             -        180.1   -        66.0
+======================== ======== ======= ======== ======= ==============================
+
+Sign-off's slack check of the same run takes ``u_agg_unit.u_fetch.next_first[181]`` as the
+``core_clk`` reference at SS and reads 83.5 ps on the worst AXI4 input (``m_axi_rdata[160]``) and
+214.6 ps on the worst AXI4 output (``m_axi_araddr[34]``). Against the count from the mean that is
+41.5 ps worse and 41.4 ps better, the same pattern as above. With the constraints' reference
+register (``PORT_REFERENCE=register``) the check fails, as ``make handoff-check-faults`` of the
+same build shows::
+
+  port_reference_register: fails as it must (port timing ss: FAIL (clock reference off the mean: AXI4 inputs setup 605.6, AXI4 inputs hold 521.9,)
+
 Not checked
 -----------
 
