@@ -117,10 +117,6 @@ constraints do (1.05 late, 0.95 early).
   was run on its abstract. The drop at the tiles is an estimate that draws
   each tile's current at the middle of its pins (runs/top-ir-2.rst).
 - Spare cells and a metal-only ECO stage are not in this release.
-- The comparison tables of runs/handoff-top-views.rst and the figures of
-  runs/port-timing-1.rst are those of the databases before the port-buffer
-  change; the release run's own comparison and port timing are in
-  runs/release-1.0.1.rst and the integration notes.
 
 ## Building and testing
 
