@@ -19,6 +19,9 @@ include flow/layout_checks.mk
 # Whole sign-off
 include flow/signoff.mk
 
+# The top's own views for the chip, ahead of the hand-off, which lists them
+include flow/top_views.mk
+
 # Metal-only ECO
 include flow/eco.mk
 

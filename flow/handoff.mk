@@ -13,14 +13,26 @@ HANDOFF_SIGNOFF_TOP ?= build/signoff/$(TOP)
 
 HANDOFF_INPUTS := $(foreach file,odb def v gds spef,$(TILE_DIR)/final.$(file) $(TOP_DIR)/final.$(file)) \
   $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TOP_TILE_VIEW_TYPICAL) \
+  $(TOP_VIEW_FILES) $(TOP_VIEW_CHECK_DIR)/abstract.rpt $(TOP_VIEW_CHECK_DIR)/liberty.rpt $(TOP_VIEW_TIMING_DIR)/compare.rpt \
   $(foreach run,$(HANDOFF_SIGNOFF_TILE) $(HANDOFF_SIGNOFF_TOP),$(run)/report.json \
     $(foreach corner,$(HANDOFF_CORNERS),$(run)/parasitics/$(corner).spef)) \
   $(foreach mode,$(HANDOFF_MODES),constraints/$(TILE).$(mode).sdc constraints/$(TOP).$(mode).sdc)
 
+# Products of the build that the hand-off reads
+# make signoff lists them in its run's ledger (scripts/run_ledger.py), and the hand-off fails unless
+# every one of them was made by that one run, which passed, at this commit, and is unchanged since.
+HANDOFF_PRODUCTS := $(filter build/%,$(HANDOFF_INPUTS))
+HANDOFF_RUNS := $(SIGNOFF_DIR)/runs.tsv
+HANDOFF_LEDGER := $(SIGNOFF_DIR)/ledger.tsv
+
+.PHONY: run-products
+run-products:
+	@echo $(HANDOFF_PRODUCTS)
+
 # One file into the hand-off: $(1) source, $(2) place under the folder, $(3) step that made it
 define handoff_copy
 mkdir -p $(dir $(HANDOFF_DIR)/$(2)); cp $(1) $(HANDOFF_DIR)/$(2) || status=1; \
-printf '%s\t%s\n' '$(2)' '$(3)' >> $(HANDOFF_STEPS);
+printf '%s\t%s\t%s\n' '$(2)' '$(3)' '$(1)' >> $(HANDOFF_STEPS);
 endef
 
 # One check or writer into a report: $(1) report name, $(2) command, $(3) step
@@ -42,6 +54,11 @@ $(call handoff_copy,$(TOP_TILE_VIEW_TYPICAL),$(TILE)/$(TILE)_tt.lib,make top-fin
 $(call handoff_copy,$(TILE_DIR)/final.gds,$(TILE)/$(TILE).gds,make tile-finish (flow/tile/merge_gds.py)) \
 $(call handoff_copy,$(TILE_DIR)/final.v,$(TILE)/$(TILE).v,make tile-finish (flow/tile/finish.tcl)) \
 $(call handoff_copy,$(TOP_DIR)/final.gds,$(TOP)/$(TOP).gds,make top-gds (flow/top/merge_gds.py)) \
+$(call handoff_copy,$(TOP_LEF),$(TOP)/$(TOP).lef,make top-views (flow/top/views.tcl)) \
+$(call handoff_copy,$(TOP_LEF_OVERLAP),$(TOP)/$(TOP)_overlap.lef,make top-views (flow/top/views.tcl)) \
+$(foreach lib,$(TOP_VIEW_LIBS),$(call handoff_copy,$(lib),$(TOP)/$(notdir $(lib)),make top-views (flow/top/views.tcl))) \
+$(call handoff_copy,$(TOP_VIEW_CHECK_DIR)/abstract.rpt,reports/abstract.$(TOP).rpt,make top-views (scripts/abstract_check.py)) \
+$(call handoff_copy,$(TOP_VIEW_TIMING_DIR)/compare.rpt,reports/view_timing.$(TOP).rpt,make top-view-timing (scripts/top_view_compare.py)) \
 $(call handoff_copy,$(TOP_DIR)/final.v,$(TOP)/$(TOP).v,make top-finish (flow/top/finish.tcl))
 endef
 
@@ -73,6 +90,8 @@ HANDOFF_SCAN_PORTS_$(TOP) := scan_en scan_in scan_out
 define handoff_checks
 $(call handoff_report,liberty_check.rpt,python3 scripts/liberty_check.py --lef $(HANDOFF_DIR)/$(TILE)/$(TILE).lef \
   $(foreach corner,ss ff tt,--lib $(HANDOFF_DIR)/$(TILE)/$(TILE)_$(corner).lib),scripts/liberty_check.py (make handoff)) \
+$(call handoff_report,liberty_check.$(TOP).rpt,python3 scripts/liberty_check.py --level top --lef $(HANDOFF_DIR)/$(TOP)/$(TOP).lef \
+  --allow signoff/$(TOP).toml $(foreach lib,$(TOP_VIEW_LIBS),--lib $(HANDOFF_DIR)/$(TOP)/$(notdir $(lib))),scripts/liberty_check.py (make handoff)) \
 $(call handoff_report,gds_check.rpt,$(PIN) klayout -zz -r scripts/gds_check.py -rd top=$(HANDOFF_DIR)/$(TOP)/$(TOP).gds \
   -rd block=$(HANDOFF_DIR)/$(TILE)/$(TILE).gds -rd block_cell=$(TILE) -rd instances=8 -rd allow_empty='$(TOP_EMPTY_CELLS)',scripts/gds_check.py (make handoff)) \
 $(foreach level,$(TILE) $(TOP),$(call handoff_report,netlist_check.$(level).rpt,python3 scripts/netlist_scan_check.py \
@@ -128,6 +147,9 @@ handoff:
 	if [ -n "$$missing" ]; then echo "handoff: FAIL, inputs missing:"; echo "$$missing" | sed 's/^/  /'; exit 1; fi
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_REPORTS) && : > $(HANDOFF_STEPS)
 	@status=0; \
+	echo "handoff: the run that made the products"; \
+	$(call handoff_report,run_check.rpt,python3 scripts/run_ledger.py check --runs $(HANDOFF_RUNS) --ledger $(HANDOFF_LEDGER) \
+	  --commit $$(git rev-parse HEAD) $(HANDOFF_PRODUCTS),scripts/run_ledger.py check (make handoff)) \
 	echo "handoff: views and netlists"; $(handoff_views) \
 	echo "handoff: parasitics"; $(handoff_parasitics) \
 	echo "handoff: constraints"; $(handoff_constraints) \
@@ -136,7 +158,8 @@ handoff:
 	echo "handoff: ports and outlines"; $(handoff_port_reports) $(handoff_outline_reports) \
 	echo "handoff: spare cells"; $(handoff_spare_lists) \
 	echo "handoff: sign-off"; $(handoff_signoff_reports) \
-	python3 scripts/handoff_manifest.py manifest --dir $(HANDOFF_DIR) --steps $(HANDOFF_STEPS) || status=1; \
+	python3 scripts/handoff_manifest.py manifest --dir $(HANDOFF_DIR) --steps $(HANDOFF_STEPS) \
+	  --runs $(HANDOFF_RUNS) --ledger $(HANDOFF_LEDGER) || status=1; \
 	rm -f $(HANDOFF_STEPS); \
 	for level in $(TILE) $(TOP); do \
 	  echo "sign-off of $$level: $$(grep -h '^verdict' $(HANDOFF_REPORTS)/signoff.$$level.txt 2>/dev/null || echo 'no summary')"; \
@@ -156,6 +179,9 @@ view-timing:
 	  $(TILE_LIB_SLOW) $(TILE_LIB_FAST); do [ -s $$file ] || echo $$file; done); \
 	if [ -n "$$missing" ]; then echo "view timing: FAIL, inputs missing: $$missing"; exit 1; fi
 	@mkdir -p $(VIEW_TIMING_DIR); status=0; \
+	python3 scripts/run_ledger.py check --runs $(HANDOFF_RUNS) --ledger $(HANDOFF_LEDGER) --commit $$(git rev-parse HEAD) \
+	  $(sort $(FLAT_INPUTS) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)) > $(VIEW_TIMING_DIR)/run_check.rpt 2>&1 || status=1; \
+	cat $(VIEW_TIMING_DIR)/run_check.rpt; \
 	for mode in $(HANDOFF_MODES); do \
 	  for method in flat view; do \
 	    env $(VIEW_ENV) VIEW_METHOD=$$method VIEW_OUT=$(VIEW_TIMING_DIR)/$$method.$$mode.tsv FLAT_MODE=$$mode \
@@ -179,8 +205,13 @@ else \
 fi;
 endef
 
+# Port timing against the reference register of the constraints, as the timer reads them, which
+# the reference check must fail (the worst AXI4 output at SS then reads 137.9 ps on c4036b5)
+handoff_fault_port_env = PORT_CORNER=ss PORT_MODE=func PORT_SDC=constraints/$(TOP).func.sdc PORT_NETLIST=$(TOP_DIR)/final.v \
+  PORT_SPEF_SS=$(HANDOFF_SIGNOFF_TOP)/parasitics/SS.spef PORT_TILE_LIB_SS=$(TILE_LIB_SLOW)
+
 .PHONY: handoff-check-faults
-handoff-check-faults:
+handoff-check-faults: top-views-check-faults
 	@mkdir -p $(HANDOFF_FAULT_DIR); passed=0; failed=0; \
 	sed '/pin("e_act_data\[0\]")/{n;s/direction : output/direction : input/}' $(TILE_LIB_SLOW) > $(call handoff_lib,direction); \
 	sed 's/pin("w_act_valid")/pin("w_act_valid_lost")/' $(TILE_LIB_SLOW) > $(call handoff_lib,missing_pin); \
@@ -211,5 +242,23 @@ handoff-check-faults:
 	$(call handoff_fault,signoff_stale,python3 scripts/handoff_manifest.py summary --report $(HANDOFF_FAULT_DIR)/stale_report.json \
 	  --match $(TILE_DIR)/final.def --out $(HANDOFF_FAULT_DIR)/stale_summary.txt) \
 	$(call handoff_fault,outline_no_notch,python3 scripts/outline_report.py --def $(TILE_DIR)/final.def --notch) \
+	$(call handoff_fault,port_reference_register,env $(call handoff_fault_port_env) PORT_REFERENCE=register \
+	  $(TIMER) scripts/port_timing.tcl) \
+	awk -F'\t' 'BEGIN {OFS = "\t"} NR > 2 && !done {$$3 = sprintf("%064d", 0); done = 1} 1' $(HANDOFF_LEDGER) \
+	  > $(HANDOFF_FAULT_DIR)/ledger_changed.tsv; \
+	awk -F'\t' 'BEGIN {OFS = "\t"} NR > 2 && !done {$$5 = "signoff-0000000000-19700101T000000Z"; done = 1} 1' $(HANDOFF_LEDGER) \
+	  > $(HANDOFF_FAULT_DIR)/ledger_other_run.tsv; \
+	awk -F'\t' 'BEGIN {OFS = "\t"} {lines[NR] = $$0} END {for (n = 1; n < NR; n++) print lines[n]; \
+	  $$0 = lines[NR]; $$7 = 1; print}' $(HANDOFF_RUNS) > $(HANDOFF_FAULT_DIR)/runs_failed.tsv; \
+	$(call handoff_fault,run_changed,python3 scripts/run_ledger.py check --runs $(HANDOFF_RUNS) \
+	  --ledger $(HANDOFF_FAULT_DIR)/ledger_changed.tsv $(HANDOFF_PRODUCTS)) \
+	$(call handoff_fault,run_other,python3 scripts/run_ledger.py check --runs $(HANDOFF_RUNS) \
+	  --ledger $(HANDOFF_FAULT_DIR)/ledger_other_run.tsv $(HANDOFF_PRODUCTS)) \
+	$(call handoff_fault,run_failed,python3 scripts/run_ledger.py check --runs $(HANDOFF_FAULT_DIR)/runs_failed.tsv \
+	  --ledger $(HANDOFF_LEDGER) $(HANDOFF_PRODUCTS)) \
+	$(call handoff_fault,run_commit,python3 scripts/run_ledger.py check --runs $(HANDOFF_RUNS) \
+	  --ledger $(HANDOFF_LEDGER) --commit $(shell printf '%040d' 0) $(HANDOFF_PRODUCTS)) \
+	$(call handoff_fault,run_unlisted,python3 scripts/run_ledger.py check --runs $(HANDOFF_RUNS) \
+	  --ledger $(HANDOFF_LEDGER) $(HANDOFF_PRODUCTS) $(TOP_DIR)/place.odb) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
