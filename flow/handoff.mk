@@ -262,3 +262,19 @@ handoff-check-faults: top-views-check-faults
 	  --ledger $(HANDOFF_LEDGER) $(HANDOFF_PRODUCTS) $(TOP_DIR)/place.odb) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# The spare lists of the hand-off, kept in the repository beside their generator
+# (scripts/spare_list.py), each headed with the run whose final DEF it was written from. make
+# handoff first checks that every product it reads was made by that run, at this commit.
+SPARE_LIST_DIR := spares
+.PHONY: spare-lists-commit
+spare-lists-commit:
+	@test -s $(HANDOFF_DIR)/MANIFEST.tsv || { echo "no hand-off in $(HANDOFF_DIR): run make handoff first"; exit 1; }
+	@run=$$(awk -F'\t' 'NR > 2 {run = $$1} END {print run}' $(HANDOFF_RUNS)); test -n "$$run" || { echo "no run in $(HANDOFF_RUNS)"; exit 1; }; \
+	mkdir -p $(SPARE_LIST_DIR); \
+	for level in $(TILE) $(TOP); do \
+	  test -s $(HANDOFF_DIR)/$$level/$$level.spares.tsv || { echo "no spare list of $$level in the hand-off"; exit 1; }; \
+	  { echo "# Copied by make spare-lists-commit from the hand-off of make signoff run $$run"; \
+	    cat $(HANDOFF_DIR)/$$level/$$level.spares.tsv; } > $(SPARE_LIST_DIR)/$$level.spares.tsv; \
+	  echo "$(SPARE_LIST_DIR)/$$level.spares.tsv: $$(grep -vc '^#' $(SPARE_LIST_DIR)/$$level.spares.tsv) lines, run $$run"; \
+	done
