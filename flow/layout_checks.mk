@@ -80,6 +80,16 @@ spare-lists:
 	  --out $(LAYOUT_CHECK_DIR)/$(TOP).spares.tsv) \
 	exit $$status
 
+# Maps of each level's spare groups (SVG), for the run records
+.PHONY: spare-maps
+spare-maps:
+	@status=0; \
+	$(call layout_check,spare_map.$(TILE),python3 scripts/spare_map.py --def $(TILE_LAYOUT_DEF) --lef $(LAYOUT_LEFS) --width 600 \
+	  --out $(LAYOUT_CHECK_DIR)/$(TILE).spares.svg) \
+	$(call layout_check,spare_map.$(TOP),python3 scripts/spare_map.py --def $(TOP_LAYOUT_DEF) --lef $(LAYOUT_LEFS) \
+	  --out $(LAYOUT_CHECK_DIR)/$(TOP).spares.svg) \
+	exit $$status
+
 # Plain channels of the top
 CHANNEL_LIMIT := 10
 channel-check:
