@@ -84,3 +84,63 @@ top-eco-diff-faults: $(TOP_ECO_DIR)/final.gds
 	$(call eco_diff_fault,kit_cell,$(TOP_ECO_FAULT_DIR)/kit_cell.gds,M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Metal-only ECO on the tile's final database
+# The tile routes signals up to M6, where its supply straps also run, so its ECO wires stay on M5
+# and below and M6 with V5 keeps every shape. A tile ECO changes all eight instances, so the top's
+# GDS must be merged again with the tile's new GDS.
+TILE_ECO_DIR = $(TILE_DIR)/eco/$(ECO_NAME)
+TILE_ECO_TOP_LAYER := M5
+
+$(TILE_ECO_DIR)/base.sha256: FORCE
+	@test -n "$(ECO)" || { echo "give the description: make tile-metal-eco ECO=eco/NAME.tsv"; exit 1; }
+	@test -s $(TILE_DIR)/final.odb || { echo "no base: $(TILE_DIR)/final.odb is missing"; exit 1; }
+	@mkdir -p $(@D)
+	@sha256sum $(TILE_DIR)/final.odb > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(TILE_ECO_DIR)/final.odb: $(TILE_ECO_DIR)/base.sha256 $(call tile_stamps,$(ECO) flow/eco_metal.tcl flow/spares.tcl $(TILE_REPORT) $(TILE_FLOW) $(TILE_SDC))
+	@echo "$(TILE): metal-only ECO $(ECO_NAME)"
+	@for file in def v gds spef rpt; do cp $(TILE_DIR)/final.$$file $(@D)/base.$$file; done
+	@start=$$(date +%s); \
+	env STAGE_IN=$(TILE_DIR)/final.odb ECO_BASE_SPEF=$(TILE_DIR)/final.spef ECO_FILE=$(ECO) ECO_SETUP=flow/tile/setup.tcl ECO_REPORT=$(TILE_REPORT) \
+	  ECO_TOP_LAYER=$(TILE_ECO_TOP_LAYER) SDC_FILE=$(TILE_SDC) STAGE_OUT=$@ \
+	  $(PNR) flow/eco_metal.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }; \
+	echo "eco $$(( $$(date +%s) - start )) s" > $(@D)/eco.time
+	@grep '^eco: ' $(@D)/eco.log
+
+$(TILE_ECO_DIR)/final.gds: $(TILE_ECO_DIR)/final.odb flow/tile/merge_gds.py
+	@echo "$(TILE): GDS of ECO $(ECO_NAME)"
+	@$(PIN) klayout -zz -r flow/tile/merge_gds.py -rd tech=$(TILE_PLATFORM)/KLayout/asap7.lyt \
+	  -rd lefs="$(TILE_LEFS)" -rd cells="$(TILE_CELL_GDS)" -rd def=$(TILE_ECO_DIR)/final.def -rd out=$@ \
+	  > $(TILE_ECO_DIR)/gds.log 2>&1 || { tail -20 $(TILE_ECO_DIR)/gds.log; exit 1; }
+
+$(TILE_ECO_DIR)/gds_diff.rpt: $(TILE_ECO_DIR)/final.gds scripts/gds_layer_diff.py
+	@$(PIN) klayout -zz -r scripts/gds_layer_diff.py -rd base=$(TILE_ECO_DIR)/base.gds -rd changed=$(TILE_ECO_DIR)/final.gds \
+	  -rd tech=$(TILE_PLATFORM)/KLayout/asap7.lyt -rd allowed="M1 V1 M2 V2 M3 V3 M4 V4 M5" > $@.new 2>&1; status=$$?; \
+	cat $@.new; mv $@.new $@; exit $$status
+
+.PHONY: tile-metal-eco tile-metal-eco-gds tile-metal-eco-diff tile-metal-eco-signoff
+tile-metal-eco: $(TILE_ECO_DIR)/final.odb
+	@cat $(TILE_ECO_DIR)/final.rpt
+tile-metal-eco-gds: $(TILE_ECO_DIR)/final.gds
+tile-metal-eco-diff: $(TILE_ECO_DIR)/gds_diff.rpt
+
+TILE_ECO_SIGNOFF_DIR = $(SIGNOFF_DIR)/$(TILE).eco.$(ECO_NAME)
+tile-metal-eco-signoff:
+	@test -s $(TILE_ECO_DIR)/final.gds || { echo "no ECO layout in $(TILE_ECO_DIR): run make tile-metal-eco-gds ECO=$(ECO) first"; exit 1; }
+	@mkdir -p $(SIGNOFF_DIR)
+	@$(PIN) $(SIGNOFF) run signoff/$(TILE).eco.toml -D layout=$(TILE_ECO_DIR) -j $(SIGNOFF_CORES) --record --out $(TILE_ECO_SIGNOFF_DIR) \
+	  > $(TILE_ECO_SIGNOFF_DIR).out 2>&1; status=$$?; \
+	cat $(TILE_ECO_SIGNOFF_DIR).out; \
+	[ $$status -eq 0 ] && tail -1 $(TILE_ECO_SIGNOFF_DIR).out | grep -qE '^SIGNOFF PASS( |$$)'
+
+# The tile's layer comparison on a narrowed list, which it must fail
+.PHONY: tile-metal-eco-diff-faults
+tile-metal-eco-diff-faults: $(TILE_ECO_DIR)/final.gds
+	@mkdir -p $(TILE_DIR)/eco/faults; \
+	$(PIN) klayout -zz -r scripts/gds_layer_diff.py -rd base=$(TILE_ECO_DIR)/base.gds -rd changed=$(TILE_ECO_DIR)/final.gds \
+	  -rd tech=$(TILE_PLATFORM)/KLayout/asap7.lyt -rd allowed="M2 V2 M3" > $(TILE_DIR)/eco/faults/narrow_layers.log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q "^gds layer comparison: FAIL" $(TILE_DIR)/eco/faults/narrow_layers.log; then \
+	  echo "gds layer comparison, narrow_layers: fails as it must ($$(grep -m1 '^differing' $(TILE_DIR)/eco/faults/narrow_layers.log | cut -c1-100))"; \
+	else echo "gds layer comparison, narrow_layers: DID NOT FAIL"; exit 1; fi

@@ -1,10 +1,14 @@
 include = "signoff/gae_tile.limits.toml"
 design = "designs/gae_tile.json"
 
+# Folder of the layout under judgement; a run on an ECO's layout gives its own (-D layout=...)
+[vars]
+layout = "build/gae_tile"
+
 [files]
 synth = "build/gae_tile/synth/gae_tile.v"
-def = "build/gae_tile/final.def"
-gds = "build/gae_tile/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # The top's memories, for the top-level bench that tests the tile in place
 [[macro]]
