@@ -42,3 +42,6 @@ so_tile_sp1,2026-12-24,gae_tile,sign-off,5.4,0.0,5.0,0,0,2192.1,10 spare groups 
 so_top_sp1,2026-12-24,mamey_gae,sign-off,39.4,0.0,11.1,0,7,8378.0,54 spare groups (810 cells) over the leg; SIGNOFF PASS; leg 53.0% (52.8% without spares); hold cells 8.63%; drop 2.32% VDD 1.72% VSS; router markers only at tile 0's west pins
 top-eco-1,2026-12-24,mamey_gae,metal-only ECO,39.4,0.0,11.1,0,7,8378.0,"inverter pair from spare_g00 after u_cfg_regs.layer_pending; SIGNOFF PASS; frozen: 0 cells moved, 4 nets rerouted; GDS differs on M1 to M4 and V1 to V3 only"
 top-markers-2,2026-12-24,mamey_gae,detailed route,,,,,7,,"release 1.1 (signoff-940c61fa25-20261224T143902Z): seven router markers on M4 at tile 0 west pins, each a net that drops a V3 via at x 201.321 onto a pin inside the abstract M4 obstruction (two more drop one at 201.357 with no marker); kit deck clean at all seven on a flat clip; sign-off DRC windows hold two; sign-off routing check raised a short at one in one tile size and kept none"
+signoff-940c61fa25-20261224T143902Z,2026-12-24,both,sign-off,23.1,0.0,8.0,0,7,8412.1,"release 1.1: make signoff 24 passed 0 failed; SIGNOFF PASS at both levels; make handoff (58 files), view-timing, handoff-check-faults and --release at both levels pass on its databases; top setup and hold are the top's, the tile's are +5.4 and +5.0 ps"
+top-eco-1-r11,2026-12-24,mamey_gae,metal-only ECO,23.1,0.0,8.0,0,7,8412.1,"top-eco-1 on release 1.1's databases in a scratch copy: 41 s stage; SIGNOFF PASS 30 (frozen 14 of 14); 0 cells moved, 4 nets rerouted; GDS differs on M1 to M4 and V1 to V3 only"
+tile-metal-eco-1,2026-12-24,gae_tile,metal-only ECO,5.4,0.0,5.0,0,0,2192.1,"eco/tile-eco-1.tsv on release 1.1's tile in a scratch copy: 4 s stage; SIGNOFF PASS 28 (frozen 10 of 10, M6 and V5 kept); 0 cells moved, 4 nets rerouted; GDS differs on M1 to M5 and V1 to V4 only"

@@ -1,28 +1,28 @@
 name,figure,value
 gae_tile,bench_cycles_per_node,64
-gae_tile,cell_area_um2,2183.59
+gae_tile,cell_area_um2,2192.13
 gae_tile,core_area_um2,3751.14
 gae_tile,die_area_um2,3870.58
 gae_tile,excepted_endpoints,0
 gae_tile,exceptions,2
-gae_tile,hold_slack_ns,0.003655
+gae_tile,hold_slack_ns,0.004957
 gae_tile,period_ns,0.833
-gae_tile,power_mw,7.51966
-gae_tile,setup_slack_ns,0.006366
+gae_tile,power_mw,7.29175
+gae_tile,setup_slack_ns,0.005368
 gae_tile,synth_cells,11030
 gae_tile,timed_endpoints,12112
-gae_tile,wire_length_um,71717.6
+gae_tile,wire_length_um,71605.2
 mamey_gae,bench_cycles_per_node,64
-mamey_gae,cell_area_um2,8348.52
+mamey_gae,cell_area_um2,8412.12
 mamey_gae,core_area_um2,114124
 mamey_gae,die_area_um2,117200
 mamey_gae,excepted_endpoints,53
 mamey_gae,exceptions,13
-mamey_gae,hold_slack_ns,0.008304
+mamey_gae,hold_slack_ns,0.008009
 mamey_gae,max_delays_ns,7.499
 mamey_gae,period_ns,0.833
-mamey_gae,power_mw,290.37
-mamey_gae,setup_slack_ns,0.032393
+mamey_gae,power_mw,288.418
+mamey_gae,setup_slack_ns,0.023113
 mamey_gae,synth_cells,34661
 mamey_gae,timed_endpoints,58859
-mamey_gae,wire_length_um,666717
+mamey_gae,wire_length_um,661676

@@ -1,6 +1,10 @@
 Spare cells in both levels
 ==========================
 
+This record is of the branch that brought the spares in, before it took release 1.0.1's port
+buffers. Release 1.1's figures, from one make signoff of the merged commit, are in
+runs/release-1.1.rst.
+
 Both levels now carry spare-cell groups, created after global placement (specification, Floorplan,
 Spare cells). They were built with ``make tile-finish tile-views top-finish top-gds CPUS=8-11
 THREADS=4`` from the release 1.0 build, which reran both levels from the floorplan, and signed off
