@@ -9,8 +9,8 @@ ports and registers themselves are defined in the interface specification (Mamey
 Where the figures come from
 ---------------------------
 
-Every figure below comes from one clean run of ``make signoff`` at commit 0d29b5e (run
-signoff-0d29b5e79f-20261224T074129Z, 21 steps passed and none failed) and from the steps that read
+Every figure below comes from one clean run of ``make signoff`` at commit 940c61f, release 1.1 (run
+signoff-940c61fa25-20261224T143902Z, 24 steps passed and none failed) and from the steps that read
 its databases afterwards: ``make handoff``, ``make view-timing`` and the release runs of sign-off
 at both levels. The hand-off's reports in build/handoff/reports hold most of the figures, and the
 report is named where a figure is given. The clock insertion figures are those of the top's finish
@@ -20,7 +20,7 @@ figures those of the top's sign-off run with its voltage files.
 .. list-table::
    :header-rows: 1
 
-   * - Step on run signoff-0d29b5e79f-20261224T074129Z
+   * - Step on run signoff-940c61fa25-20261224T143902Z
      - Level
      - Verdict
    * - sign-off in ``make signoff``
@@ -37,7 +37,7 @@ figures those of the top's sign-off run with its voltage files.
      - SIGNOFF PASS, 30 passed
    * - ``make handoff``
      - both
-     - PASS, 54 files, every product made by the run
+     - PASS, 58 files, every product made by the run
    * - ``make view-timing``
      - both
      - PASS, 2,566 tile pins timed with the tiles flat and as their views (run record
@@ -156,31 +156,32 @@ one insertion delay at the pin. The figures are those of the top's finish report
      - SS
      - FF
    * - Leg's ``core_clk`` registers, earliest, mean, latest
-     - 582.0, 600.1, 626.4 ps
-     - 312.1, 326.5, 345.1 ps
+     - 561.9, 579.4, 622.7 ps
+     - 300.3, 310.8, 331.9 ps
    * - Tiles' ``core_clk`` pins
-     - 406.7 to 410.6 ps
-     - 226.9 to 229.2 ps
+     - 373.3 to 375.2 ps
+     - 210.6 to 211.6 ps
    * - Memories' clock pins
-     - 493.2 to 666.9 ps
-     - 272.8 to 366.6 ps
+     - 488.8 to 644.7 ps
+     - 267.1 to 344.5 ps
    * - Leg's ``cfg_clk`` registers, earliest, mean, latest
-     - 618.0, 620.3, 621.9 ps
-     - 319.2, 324.1, 326.4 ps
+     - 575.6, 577.7, 579.6 ps
+     - 299.9, 302.3, 304.0 ps
 
-The tiles' own trees add about 205 ps at SS and 114 ps at FF inside each tile. The skew check of the
-run, which times both levels flat, puts the tiles' registers at a mean of 611.3 to 616.0 ps at SS
-and 340.3 to 343.0 ps at FF, so they arrive together with the leg's. Over all 34,708 registers it
-reads 44.4 ps of skew at SS and 35.7 ps at FF, against 100 ps. With the early and late derates
-applied the same check prints 123.9 ps at SS and 77.2 ps at FF, and the target is held against the
-plain figure.
+The tiles' own trees add about 193 ps at SS and 108 ps at FF inside each tile. The skew check of the
+run, which times both levels flat, puts the tiles' registers at a mean of 566.5 to 568.6 ps at SS
+and 318.2 to 319.3 ps at FF, which is 10.8 to 12.9 ps ahead of the leg's mean at SS and 7.4 to
+8.5 ps behind it at FF. Over all 34,837 registers of ``core_clk``, the idle spare flip-flops among
+them, it reads 63.3 ps of skew at SS and 31.6 ps at FF, against 100 ps. With the early and late
+derates applied the same check prints 145.2 ps at SS and 72.4 ps at FF, and the target is held
+against the plain figure.
 
 ``cfg_clk`` runs at 600 MHz (1,666 ps). It must be divided from the source of ``core_clk`` outside
 the block, and its rising edges must coincide with every second rising edge of ``core_clk`` at the
 block's two clock pins. The block times the two clocks as one synchronous system, with every
 crossing a single-cycle path of 833 ps, so the chip's trees to the two pins must be balanced as
 they would be for one clock. Because the block balances ``cfg_clk`` to the leg's ``core_clk``
-insertion (20.2 ps later on the mean at SS and 2.3 ps earlier at FF, in the skew check), the chip
+insertion (1.7 ps earlier on the mean at SS and 8.5 ps earlier at FF, in the skew check), the chip
 must not compensate for the block's latency on one clock only.
 
 Uncertainty in the block's constraints is 25 ps for setup and 10 ps for hold, on both clocks and in
@@ -215,13 +216,16 @@ Interfaces and their budgets
 ----------------------------
 
 The block's constraints give the outside world a fixed share of each port's cycle, counted from
-the mean clock arrival at the block's registers. In this run that mean is 563.7 ps for ``core_clk``
-and 582.5 ps for ``cfg_clk`` at SS (308.3 and 305.3 ps at FF). Inside the block every AXI4 input
-goes straight into a flip-flop and every AXI4 output comes from one, except the valid and ready
-outputs, which the reset also forces low. The last column comes from reports/port_timing.ss.rpt,
-which scripts/port_timing.tcl writes from the handed-off netlist and SPEF of the top with the tiles
-as their views, one corner a session. The script times every port from the mean itself (run
-record "Port timing: the worst AXI4 output at 137.9 ps here and 173.6 ps in sign-off").
+the mean clock arrival at the block's registers. In this run that mean is 536.3 ps for ``core_clk``
+and 540.3 ps for ``cfg_clk`` at SS (289.1 and 283.9 ps at FF). Inside the block the AXI4 data
+inputs go into flip-flops and every AXI4 output comes from one, except the valid and ready outputs,
+which the reset also forces low. ``m_axi_rvalid`` passes through the read port's handshake logic
+into the enables of its two clock gates, and that is the worst AXI4 input path of this run. The
+gate it ends at, ``u_spare_gate``, clocks the port's second beat register and is not a spare cell.
+The last column comes from reports/port_timing.ss.rpt, which scripts/port_timing.tcl writes from
+the handed-off netlist and SPEF of the top with the tiles as their views, one corner a session. The
+script times every port from the mean itself (run record "Port timing: the worst AXI4 output at
+137.9 ps here and 173.6 ps in sign-off").
 
 .. list-table::
    :header-rows: 1
@@ -233,30 +237,30 @@ record "Port timing: the worst AXI4 output at 137.9 ps here and 173.6 ps in sign
    * - AXI4 inputs (272)
      - 290 ps
      - 833 - 290 - 25 = 518 ps
-     - 393.0 ps (``m_axi_rdata[160]``), 125.0 ps left
+     - 397.0 ps (``m_axi_rvalid``), 121.0 ps left
    * - AXI4 outputs (454)
      - 290 ps, 5 fF load
      - 518 ps
-     - 344.8 ps (``m_axi_araddr[34]``), 173.2 ps left
+     - 358.8 ps (``m_axi_arvalid``), 159.2 ps left
    * - AXI4-Lite inputs (57)
      - 750 ps
      - 1,666 - 750 - 25 = 891 ps
-     - 408.2 ps (``s_axil_arvalid``), 482.8 ps left
+     - 390.2 ps (``s_axil_wdata[14]``), 500.8 ps left
    * - AXI4-Lite outputs and ``irq`` (42)
      - 750 ps
      - 891 ps
-     - 456.1 ps (``s_axil_rdata[12]``), 434.9 ps left
+     - 440.5 ps (``s_axil_rdata[8]``), 450.5 ps left
 
 Hold at the ports needs nothing from outside. The constraints take a minimum outside delay of 0,
-and the worst port hold slack at FF (reports/port_timing.ff.rpt) is 31.1 ps on the AXI4 inputs,
-35.6 ps on the AXI4 outputs, 35.7 ps on the AXI4-Lite inputs and 43.4 ps on the AXI4-Lite outputs.
+and the worst port hold slack at FF (reports/port_timing.ff.rpt) is 28.6 ps on the AXI4 inputs,
+27.7 ps on the AXI4 outputs, 33.2 ps on the AXI4-Lite inputs and 48.2 ps on the AXI4-Lite outputs.
 
 Sign-off's slack check counts the same budgets from the clock arrival of one register near the
 mean, which its timer takes late at setup and early at hold. At SS it therefore reads the worst
-AXI4 input 41.5 ps worse (83.5 ps on ``m_axi_rdata[160]``) and the worst AXI4 output 41.4 ps better
-(214.6 ps on ``m_axi_araddr[34]``) than the count from the mean. At FF it reads the worst AXI4 input
-hold as 8.3 ps (``m_axi_rdata[127]``), where the count from the mean gives 31.1 ps. The figures in the table are the ones
-to build on.
+AXI4 input 41.2 ps worse (79.8 ps on ``m_axi_rvalid``) and the worst AXI4 output 41.2 ps better
+(200.4 ps on ``m_axi_arvalid``) than the count from the mean. At FF it reads the worst AXI4 input
+hold as 8.0 ps (``m_axi_bresp[0]``), where the count from the mean gives 28.6 ps. The figures in
+the table are the ones to build on.
 
 Each port is driven in the constraints by a BUFx4 cell and loaded with 10 fF (5 fF on AXI4
 outputs). A chip that drives the AXI4 ports over a longer wire than these stand for must check the
@@ -307,43 +311,43 @@ separately.
      - Source
    * - Tile, VDD
      - 0.5%
-     - 0.274% (1.92 mV)
+     - 0.314% (2.2 mV)
      - tile's sign-off
    * - Tile, VSS
      - 0.5%
-     - 0.285% (2.0 mV)
+     - 0.338% (2.36 mV)
      - tile's sign-off
    * - Top, VDD
      - 2.5%
-     - 2.321% (16.25 mV at ``u_agg_unit.u_acc_s1_b3_h1.u_macro``)
+     - 2.323% (16.26 mV at ``u_agg_unit.u_acc_s1_b3_h1.u_macro``)
      - top's sign-off
    * - Top, VSS
      - 2.5%
-     - 1.725% (12.08 mV at ``u_agg_unit.u_acc_s1_b0_h0.u_macro``)
+     - 1.724% (12.07 mV at ``u_agg_unit.u_acc_s1_b0_h0.u_macro``)
      - top's sign-off
    * - Top at the tiles, VDD
      - 2.5%
-     - 0.604% (4.23 mV at ``u_tile_0``)
+     - 0.586% (4.10 mV at ``u_tile_0``)
      - scripts/drop_compare.py on the top's voltage files
    * - Top at the tiles, VSS
      - 2.5%
-     - 0.664% (4.65 mV at ``u_tile_1``)
+     - 0.643% (4.50 mV at ``u_tile_1``)
      - scripts/drop_compare.py on the top's voltage files
 
 Sign-off counts each macro's power as its own Liberty figure under the bench's workload plus the
 figure that the limits give under ``power.macro_mw``. In the top's run the 16 accumulator regfiles
 (``fakeregfile_64x64``) read 6.6 + 3 mW each and the 4 weight RAMs (``fakeram_256x128``) 3.4 + 8 mW
-each, 199.4 mW of the top's 290.4 mW at TT. A hardened tile counts at the power of its own sign-off
-run, 7.52 mW, so the eight tiles add 60.2 mW. The rest of the top is 30.8 mW.
+each, 199.4 mW of the top's 288.4 mW at TT. A hardened tile counts at the power of its own sign-off
+run, 7.29 mW, so the eight tiles add 58.3 mW. The rest of the top is 30.7 mW.
 
-Sign-off's drop analysis draws each tile's current (10.74 mA, which is 7.52 mW at 0.7 V) at the
+Sign-off's drop analysis draws each tile's current (10.42 mA, which is 7.29 mW at 0.7 V) at the
 tile's M6 supply pins, where the top's M7 straps join them (run record "Top: the tiles' current in
 sign-off's drop analysis"). The drop at each tile's node was read from the top run's voltage files
-with ``scripts/drop_compare.py --currents``, as that record describes. The worst tile reads 4.23 mV
-on VDD and 4.65 mV on VSS, beside 16.25 mV and 12.08 mV at the leg's worst points, which lie in the
+with ``scripts/drop_compare.py --currents``, as that record describes. The worst tile reads 4.10 mV
+on VDD and 4.50 mV on VSS, beside 16.26 mV and 12.07 mV at the leg's worst points, which lie in the
 upper accumulator row. The tiles' current does not reach those points, because the feed points over
-the row take it first. With the tile's own drop added, the worst tile comes to 0.88% on VDD and
-0.95% on VSS of the 3%. The analysis draws a tile's current at the middle of each pin strap, which
+the row take it first. With the tile's own drop added, the worst tile comes to 0.90% on VDD and
+0.98% on VSS of the 3%. The analysis draws a tile's current at the middle of each pin strap, which
 we take to overstate the top's part at the tiles.
 
 Routing layers
@@ -370,13 +374,14 @@ Scan
 ----
 
 The block has full scan in one chain of 35,126 flip-flops (eight tiles of 2,855 and 12,286 in the
-top, counted in the handed-off netlists by reports/netlist_check.gae_tile.rpt and
-reports/netlist_check.mamey_gae.rpt), from ``scan_in`` through tiles 0 to 7, around the end strip,
-back along the tiles' return feedthroughs and through the top's flip-flops to ``scan_out``. Shift
-runs with ``scan_en`` high at 200 MHz (5 ns) on both clocks, which must then be driven at the same
-period. ASAP7 scan flip-flops have only an inverted output, so the chain inverts at some stages, and
-a tester must take its polarity from a shift simulation of the netlist (``make top-scan-check``).
-Shift mode holds every clock gate open. The scan ports keep a fifth of the period outside in the
+top, counted by the run's shift simulations of the tile and of the block), from ``scan_in`` through
+tiles 0 to 7, around the end strip, back along the tiles' return feedthroughs and through the top's
+flip-flops to ``scan_out``. The handed-off netlists hold 2,865 and 12,340 scan flip-flops
+(reports/netlist_check.gae_tile.rpt and reports/netlist_check.mamey_gae.rpt), because the idle
+spare flip-flops are scan cells too. Shift runs with ``scan_en`` high at 200 MHz (5 ns) on both
+clocks, which must then be driven at the same period. ASAP7 scan flip-flops have only an inverted
+output, so the chain inverts at some stages, and a tester must take its polarity from a shift
+simulation of the netlist (``make top-scan-check``). Shift mode holds every clock gate open. The scan ports keep a fifth of the period outside in the
 functional mode and 1 ns in shift mode.
 
 From release 1.1 the block also holds 134 spare flip-flops (10 in each tile and 54 in the top)
@@ -390,7 +395,7 @@ Hand-off views
 ``make handoff`` writes these files into build/handoff. It first checks that every product it reads
 was made by the run above at this commit and is unchanged since (reports/run_check.rpt, 32 files),
 and it fails if a level's sign-off judged another DEF than the one handed off. MANIFEST.tsv lists
-the 54 files with the columns path, bytes, sha256, step, run and commit. The step names the make
+the 58 files with the columns path, bytes, sha256, step, run and commit. The step names the make
 target or script that made the file, and the run is the ``make signoff`` run, or ``make handoff``
 on that run for the files that the hand-off writes itself.
 
@@ -424,19 +429,19 @@ on that run for the files that the hand-off writes itself.
    * - ``gae_tile/gae_tile.gds``, ``gae_tile.v``, ``gae_tile.{SS,FF,TT}.spef``, ``gae_tile.{func,shift}.sdc``
      - the tile's layout, netlist, extraction and constraints, for flat timing of the block
    * - ``gae_tile/gae_tile.spares.tsv``, ``mamey_gae/mamey_gae.spares.tsv``
-     - from release 1.1, each level's spare cells by group, with cell, place and whether an edit
-       has taken each, written by scripts/spare_list.py from the final DEF
+     - each level's spare cells by group, with cell, place and whether an edit has taken each,
+       written by scripts/spare_list.py from the final DEF
    * - ``reports/``
      - the run check, the Liberty checks of both levels' views, the abstract check, the GDS and
        netlist checks, flat timing in both modes, the pin check, port timing at SS and FF, the
-       outline reports, the comparison of the block's views with its own timing, and the summary
-       and report of each level's sign-off
+       outline reports, the comparison of the block's views with its own timing, the logs of both
+       spare lists, and the summary and report of each level's sign-off
 
 The SPEF of each level is the one that sign-off extracted and timed. ASAP7 has one set of
 extraction rules, so the SS, FF and TT files of a level hold the same extraction, as their equal
 digests in the manifest show. The manifest's header marks the checkout as dirty, because the
 top's sign-off in ``make signoff`` writes its figures into runs/signoff.csv. No other tracked file
-differed from commit 0d29b5e.
+differed from commit 940c61f.
 
 The block's own views
 ---------------------
@@ -474,7 +479,7 @@ derate. The chip must derate them as it derates its own cells, as the block's co
 the block's clock uncertainty. Against the block's own timing on sign-off's extraction the views
 are widened by 3 ps on setup, 10 ps on hold at SS (6 ps at FF) and 3 ps on clock-to-output.
 Compared port by port in this run (reports/view_timing.mamey_gae.rpt), no port reads more than
-0.02 ps optimistic in 6,294 comparisons. ``scan_en`` has no arc, since each mode holds it constant.
+0.03 ps optimistic in 6,294 comparisons. ``scan_en`` has no arc, since each mode holds it constant.
 
 The views hold in any orientation, since the layout, its parasitics and the clock's arrival at
 every register do not change with it. Where a mirrored copy puts the pins is given under "Outline
