@@ -378,16 +378,33 @@ top, counted by the run's shift simulations of the tile and of the block), from 
 tiles 0 to 7, around the end strip, back along the tiles' return feedthroughs and through the top's
 flip-flops to ``scan_out``. The handed-off netlists hold 2,865 and 12,340 scan flip-flops
 (reports/netlist_check.gae_tile.rpt and reports/netlist_check.mamey_gae.rpt), because the idle
-spare flip-flops are scan cells too. Shift runs with ``scan_en`` high at 200 MHz (5 ns) on both
-clocks, which must then be driven at the same period. ASAP7 scan flip-flops have only an inverted
-output, so the chain inverts at some stages, and a tester must take its polarity from a shift
-simulation of the netlist (``make top-scan-check``). Shift mode holds every clock gate open. The scan ports keep a fifth of the period outside in the
+spare flip-flops are scan cells too (Spare cells, below). Shift runs with ``scan_en`` high at
+200 MHz (5 ns) on both clocks, which must then be driven at the same period. ASAP7 scan flip-flops
+have only an inverted output, so the chain inverts at some stages, and a tester must take its
+polarity from a shift simulation of the netlist (``make top-scan-check``). Shift mode holds every
+clock gate open. The scan ports keep a fifth of the period outside in the
 functional mode and 1 ns in shift mode.
 
-From release 1.1 the block also holds 134 spare flip-flops (10 in each tile and 54 in the top)
-that stand off the chain, with every input but the clock tied and the output open, so the chain
-keeps its length. A metal-only fix that takes one into use links it into the chain by the same
-edit, and the chain then grows by one.
+Spare cells
+-----------
+
+From release 1.1 both levels carry groups of spare cells, so that a fix found after the base masks
+costs only metal and via masks. Each tile holds 10 groups and the top's leg 54, each group a spare
+flip-flop, 12 gates and a low and a high tie (Mamey-GAE specification, "Spare cells"). The hand-off
+carries each level's list, mamey_gae/mamey_gae.spares.tsv and gae_tile/gae_tile.spares.tsv, with
+every spare's group, instance, cell, place and orientation and whether an edit has taken it. The
+same lists are committed in spares/ of the repository. In this run no spare is taken
+(reports/spares.gae_tile.log and reports/spares.mamey_gae.log).
+
+The 134 idle spare flip-flops (54 in the top and 10 in each tile) are off the scan chain, with
+every input but the clock tied and the output open, so the chain still has 35,126 flip-flops. A fix
+that takes one into use links it into the chain by the same edit, and the chain then grows by one.
+
+A fix after the base masks is made with the metal-only ECO stage on the top's final database
+(``make top-eco``, Mamey-GAE specification, "Metal-only ECO"). Its wires stay below M7, and the
+supply layers M7 to M9 are left as they are, together with every cell's place, the pins and the
+outline. The block's abstract and its supply therefore hold after such a fix, while the GDS,
+netlist, SPEF and timing views change with it and must be handed off again.
 
 Hand-off views
 --------------
@@ -430,7 +447,7 @@ on that run for the files that the hand-off writes itself.
      - the tile's layout, netlist, extraction and constraints, for flat timing of the block
    * - ``gae_tile/gae_tile.spares.tsv``, ``mamey_gae/mamey_gae.spares.tsv``
      - each level's spare cells by group, with cell, place and whether an edit has taken each,
-       written by scripts/spare_list.py from the final DEF
+       written by scripts/spare_list.py from the final DEF (Spare cells, above)
    * - ``reports/``
      - the run check, the Liberty checks of both levels' views, the abstract check, the GDS and
        netlist checks, flat timing in both modes, the pin check, port timing at SS and FF, the
@@ -504,4 +521,6 @@ Open items
   count from the mean.
 * The top's drop at the tiles is read with each tile's current drawn at the middle of its pin
   straps. A run with the current spread along the pins was not made.
+* The metal-only ECO stage edits the top's own cells and wires. A fix inside a tile would take that
+  tile's spares, and no metal-only stage for the tile's layout has been made or run.
 
