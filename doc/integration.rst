@@ -401,7 +401,8 @@ every input but the clock tied and the output open, so the chain still has 35,12
 that takes one into use links it into the chain by the same edit, and the chain then grows by one.
 
 A fix after the base masks is made with the metal-only ECO stage on the top's final database
-(``make top-eco``, Mamey-GAE specification, "Metal-only ECO"). Its wires stay below M7, and the
+(``make top-eco``, Mamey-GAE specification, "Metal-only ECO"), or on the tile's
+(``make tile-metal-eco``, whose wires stay on M5 and below). Its wires stay below M7, and the
 supply layers M7 to M9 are left as they are, together with every cell's place, the pins and the
 outline. The block's abstract and its supply therefore hold after such a fix, while the GDS,
 netlist, SPEF and timing views change with it and must be handed off again.
@@ -521,6 +522,8 @@ Open items
   count from the mean.
 * The top's drop at the tiles is read with each tile's current drawn at the middle of its pin
   straps. A run with the current spread along the pins was not made.
-* The metal-only ECO stage edits the top's own cells and wires. A fix inside a tile would take that
-  tile's spares, and no metal-only stage for the tile's layout has been made or run.
+* A fix inside the tile takes the tile's spares with the tile's metal-only stage (``make
+  tile-metal-eco``), which keeps M6 and V5. It has been run once, as a proof on release 1.1's tile
+  (run record "Tile metal-only ECO 1"), but the top has not yet been merged or signed off with an
+  ECO'd tile. Such a fix changes all eight instances, so the top's GDS must be merged again.
 
