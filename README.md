@@ -20,51 +20,54 @@ what the chip team needs to place the block in
 
 ## Status
 
-Signed off. Release 1.0.1 is commit 0d29b5e. One `make signoff` on a clean
-clone of it (run signoff-0d29b5e79f-20261224T074129Z) passed both levels'
-whole sign-off runs (SIGNOFF PASS) and every check of the project's own,
-`make handoff`, `make view-timing` and `make handoff-check-faults` then
-passed on the databases of that run, and `signoff run --release` passed at
-both levels on the same databases
-([runs/release-1.0.1.rst](runs/release-1.0.1.rst)). `signoff/pending` is
-empty. RTL freeze stands at commit 2230e31.
+Signed off. Release 1.1 is commit 940c61f: both levels carry spare-cell
+groups, and a metal-only ECO stage is part of the flow. One `make signoff` on
+a clean clone of it (run signoff-940c61fa25-20261224T143902Z) passed both
+levels' whole sign-off runs (SIGNOFF PASS) and every check of the project's
+own, `make handoff`, `make view-timing` and `make handoff-check-faults` then
+passed on the databases of that run, and `signoff run --release` passed
+at both levels on the same databases
+([runs/release-1.1.rst](runs/release-1.1.rst)). `signoff/pending` is empty.
+RTL freeze stands at commit 2230e31; RTL and bench are those of release 1.0.
 
-Every figure below comes from that make signoff run (commit 0d29b5e) unless
+Every figure below comes from that make signoff run (commit 940c61f) unless
 its row names another. The runs are listed in [runs/runs.csv](runs/runs.csv),
 with a short record of each that decided something.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core_clk setup at SS | 833 ps | tile +6.4 ps, top +32.4 ps | sign-off slack |
-| core_clk hold at FF | >= 0 | tile +3.7 ps, top +8.3 ps | sign-off slack |
-| flat timing at every crossing | >= 0 at SS and FF, both modes | 18 crossings a mode, none negative; worst setup +79.1 ps (tile 7 to top, SS), worst hold +34.3 ps (top to tile 0, FF) | own flat timing check |
-| skew in core_clk across tiles and top | 100 ps | 44.4 ps at SS, 35.7 ps at FF | own skew check |
+| core_clk setup at SS | 833 ps | tile +5.4 ps, top +23.1 ps | sign-off slack |
+| core_clk hold at FF | >= 0 | tile +5.0 ps, top +8.0 ps | sign-off slack |
+| flat timing at every crossing | >= 0 at SS and FF, both modes | 18 crossings a mode, none negative; worst setup +138.6 ps (tile 7 to top, SS), worst hold +42.0 ps (tile 0 to top, FF) | own flat timing check |
+| skew in core_clk across tiles and top | 100 ps | 63.3 ps at SS, 31.6 ps at FF | own skew check |
 | sustained rate | 64 cycles per node | 64 | sign-off bench |
-| static IR drop | tile 0.5%, top 2.5% | tile 0.27% VDD, 0.29% VSS; top 2.32% VDD, 1.73% VSS in the leg, 0.60% VDD and 0.66% VSS at the tiles' pins | sign-off ir; drop at the tiles by scripts/drop_compare.py on its voltage files |
+| static IR drop | tile 0.5%, top 2.5% | tile 0.31% VDD, 0.34% VSS; top 2.32% VDD, 1.72% VSS in the leg, 0.59% VDD and 0.64% VSS at the tiles' pins | sign-off ir; drop at the tiles by scripts/drop_compare.py on its voltage files |
 | outline | tile <= 3,905 um2, top <= 118,600 um2 | 3,870.6 um2; 117,199.9 um2 | sign-off goals |
-| utilization | tile 58%, top 52% | tile 58.8%, leg 52.9% | own utilization check |
+| utilization | tile 58%, top 52% | tile 59.0% (58.6% without spares), leg 53.1% (52.9%) | own utilization check |
 | plain channels | 10 um | 0.236 um widest | own channel check |
-| hold-buffer share | tile < 8%, top < 10% | 4.97%, 8.81% | own hold-buffer check |
-| SLVT share | <= 32% | tile 19.5%, top 6.9% | own SLVT check |
+| hold-buffer share | tile < 8%, top < 10% | 5.71%, 8.77% (spares left out of the cell area; 5.67%, 8.68% with them) | own hold-buffer check |
+| SLVT share | <= 32% | tile 17.6%, top 4.7% | own SLVT check |
 | slew, capacitance, fanout | limits | pass at every corner in both modes | sign-off electrical |
 | bench, coverage, mutants | every run; 90%; the limits' bars | 12 of 12; 100%; tile 28 of 30, top 28 of 30 caught | sign-off |
 | bound checkers (tile edge, clock gates, result latency 2t + 2, weight lead at tiles 0 and 7) | every run passes | 12 of 12 | `make bound-checks` |
-| scan shift, four-state after reset | pass | pass on the routed netlists (35,126 flops in one chain) | own scan and four-state checks |
+| scan shift, four-state after reset | pass | pass on the routed netlists (35,126 flops in one chain; 134 idle spare flip-flops off it) | own scan and four-state checks |
 | tile pin pairs | no mismatch | 0 mismatches | own pin check |
 | the top's views against its own timing | at most 1 ps optimistic at any port | none of 6,294 port checks optimistic by more than 1 ps | `make top-view-timing` |
-| the tile's views against flat timing | at most the 3 ps margin | largest optimistic difference 3.7 ps at one pin, the scan input's budget reference (below) | `make view-timing` |
+| spare cells | about 1% to 2% of each level's cells | tile 150 (10 groups, 1.1%), top 810 (54 groups, 1.5%) | own spare lists |
+| the tile's views against flat timing | at most the 3 ps margin | largest optimistic difference 0.4 ps (hold at the scan input of tile 0) | `make view-timing` |
 
 Macro power for the drop is counted as sign-off counts it: each macro's
 Liberty figure under the bench's workload plus the limits' `power.macro_mw`
 (6.6 + 3 mW per `fakeregfile_64x64`, 3.4 + 8 mW per `fakeram_256x128`), and
-each tile at its own run's 7.52 mW, 290.4 mW in all
+each tile at its own run's 7.29 mW, 288.4 mW in all
 ([runs/top-power-1.rst](runs/top-power-1.rst)). The drop analysis draws each
 tile's current (10.7 mA) from the top's grid at the tile's M6 supply pins.
 The leg's worst points lie about 90 um north of the row and do not move with
 that current, which is why the top's figure reads the same with the tiles at
-nothing. At the tiles' pins the top's grid drops 0.60% on VDD (tile 0) and
-0.66% on VSS (tile 1); with the tile's own drop that is 0.88% and 0.95%,
-within 3% per rail ([runs/top-ir-2.rst](runs/top-ir-2.rst)). Timing and
+nothing. At the tiles' pins the top's grid drops 0.59% on VDD (tile 0) and
+0.64% on VSS (tile 1); with the tile's own drop that is 0.90% and 0.98%,
+within 3% per rail (method in [runs/top-ir-2.rst](runs/top-ir-2.rst),
+figures of release 1.1 in [runs/release-1.1.rst](runs/release-1.1.rst)). Timing and
 power figures that touch the memories rest on typical-only models and are
 estimates.
 
@@ -78,49 +81,40 @@ release run, and passed. In a clone without them it reads "not applicable".
 |---|---|---|---|
 | 1.0 | c4036b5 | both levels signed off from one make signoff | [runs/signoff-1.rst](runs/signoff-1.rst) |
 | 1.0.1 | 0d29b5e | the top's own abstract and timing views; an output that drove another output's buffer has its own port buffer (layout of the top only); port timing counted from the mean clock arrival; the hand-off taken from one make signoff run, with a run ledger; the drop at the tiles' pins shown | [runs/release-1.0.1.rst](runs/release-1.0.1.rst) |
+| 1.1 | 940c61f | spare-cell groups in both levels (layouts of both levels); the metal-only ECO stage and its sign-off variant; spare lists in the hand-off | [runs/release-1.1.rst](runs/release-1.1.rst) |
 
 Each release builds from its own commit with `make signoff`.
 
-## Release 1.1 in development: spare cells and metal-only ECO
+## Spare cells and metal-only ECO
 
-This branch adds spare-cell groups to both levels and a metal-only ECO stage,
-so that a fix found after the base masks costs only metal and via masks. The
-groups (a scan flip-flop, NAND, NOR, inverters, AND-OR and OR-AND gates and a
-buffer on two ties) stand on a 24 um grid and beside the control units: 10
-groups in the tile and 54 in the top's leg, 150 and 810 cells. The
-specification (Floorplan, Spare cells and Metal-only ECO) gives the mix, the
-count and the stage. Both levels pass their whole sign-off runs with the
-spares ([runs/spares-1.rst](runs/spares-1.rst)), and the first ECO, an
-inverter pair spliced from the spares into a configuration control net,
-changed no cell and only M1 to M4 and V1 to V3
-([runs/top-eco-1.rst](runs/top-eco-1.rst)). Nothing of this is in release
-1.0.
-
-| figure | release 1.0 | with spares | source |
-|---|---|---|---|
-| tile setup / hold at SS / FF | +6.4 / +3.7 ps | +5.4 / +5.0 ps | sign-off slack |
-| top setup / hold at SS / FF | +17.2 / +7.9 ps | +39.4 / +11.1 ps | sign-off slack |
-| tile utilization (spares left out) | 58.8% | 59.0% (58.6%) | own utilization check |
-| leg utilization (spares left out) | 53.0% | 53.0% (52.8%) | own utilization check |
-| hold-buffer share, tile / top (spares in the cell area) | 4.97% / 9.47% | 5.71% / 8.63% (5.67% / 8.54%) | own hold-buffer check |
-| static drop, top VDD / VSS | 2.33% / 1.73% | 2.32% / 1.72% | sign-off ir |
-| power, tile / top | 7.52 / 290.4 mW | 7.29 / 288.3 mW | sign-off power |
+Both levels carry spare-cell groups, so that a fix found after the base
+masks costs only metal and via masks. A group (a scan flip-flop, NAND, NOR,
+inverters, AND-OR and OR-AND gates and a buffer on two ties) holds what one
+late fix of a register bit or a control takes. The groups stand on a 24 um
+grid and beside the control units: 10 groups in the tile and 54 in the top's
+leg, 150 and 810 cells. The specification (Floorplan, Spare cells and
+Metal-only ECO) gives the mix, the count and the stage, the lists of release
+1.1 are in [spares/](spares) (copied from its hand-off by `make
+spare-lists-commit`), and the maps are
+[runs/gae_tile_spares.svg](runs/gae_tile_spares.svg) and
+[runs/mamey_gae_spares.svg](runs/mamey_gae_spares.svg).
 
 `make top-eco ECO=eco/NAME.tsv` runs the ECO stage on the top's final
 database and writes build/mamey_gae/eco/NAME/ beside the base, `make
 top-eco-gds`, `make top-eco-diff` and `make top-eco-diff-faults` write and
-compare its GDS, and `make top-eco-signoff` runs the whole sign-off on
-signoff/mamey_gae.eco.toml. `make spare-lists` lists each level's spares, and
-the hand-off carries the same lists.
-
-`make handoff` on these layouts passed, with 47 files and both spare lists
-in its manifest, and `make handoff-check-faults` failed 11 of 11 as it must.
-`make ci` passed 8 of 8 in 1,515 s on four cores of this build, the bound
-checkers (12 of 12) among them. Open on this branch: `make signoff` has not
-been run as one command on these layouts; its steps were run one by one, as
-the two run records list. The ECO stage has been run on the top only, and never with an
-edit that takes a spare flip-flop, which must also link it into the scan
-chain. The tile has no ECO target of its own yet.
+compare its GDS layer by layer, and `make top-eco-signoff` runs the whole
+sign-off on signoff/mamey_gae.eco.toml, whose frozen check judges the ECO
+against the base's DEF. On release 1.1's databases the first ECO, an
+inverter pair spliced from spare group `spare_g00` into a configuration
+control net, changed no cell, rerouted 4 nets, changed only M1 to M4 and V1
+to V3, and its whole sign-off passed (SIGNOFF PASS, frozen 14 of 14 items)
+([runs/top-eco-1.rst](runs/top-eco-1.rst)). `make tile-metal-eco`,
+`-gds`, `-diff`, `-diff-faults` and `-signoff` do the same for the tile,
+whose ECO wires stay on M5 and below with M6 and V5 frozen
+(signoff/gae_tile.eco.toml); an inverter pair after `act_layer_q` passed
+its whole sign-off with 0 cells moved and 4 nets rerouted
+([runs/tile-metal-eco-1.rst](runs/tile-metal-eco-1.rst)). Both ECOs are
+proofs and are not released.
 
 ## Hand-off
 
@@ -131,7 +125,8 @@ pins, clocks, resets, budgets and supply. The top's own abstract
 (`mamey_gae.lef`, with an OVERLAP twin that gives the L) and its timing views
 at SS and FF in both modes and TT are in it. Their delay arcs carry no
 on-chip-variation derate, so the chip must derate them as the block's
-constraints do (1.05 late, 0.95 early).
+constraints do (1.05 late, 0.95 early). Each level's spare list is in it
+too, and release 1.1's hand-off held 58 files.
 
 ## Open items
 
@@ -140,24 +135,33 @@ constraints do (1.05 late, 0.95 early).
   The bound bench catches 12, 105 and tile 21 (runs of the earlier checkers,
   not repeated with the weight-lead checkers); the specification
   (Verification) gives the cycle-by-cycle reason for the others.
-- The router's own checker leaves five M4 spacing markers at tile 0's west
-  pins, where five top nets drop their V3 via onto a pin that lies inside
+- The router's own checker leaves seven M4 spacing markers at tile 0's west
+  pins, where seven top nets drop their V3 via onto a pin that lies inside
   the tile abstract's M4 obstruction. Sign-off's routing check runs another
-  checker, which raises none there. The kit's deck reads the merged GDS
-  clean at all five, but sign-off's DRC sampled only two of them
-  ([runs/top-markers-1.rst](runs/top-markers-1.rst)).
+  checker, which raised a short at one of the seven in one of its two tile
+  sizes and kept none. The kit's deck reads the merged GDS clean at all
+  seven, but sign-off's DRC sampled only two of them
+  ([runs/top-markers-2.rst](runs/top-markers-2.rst); release 1.0.1 had five,
+  [runs/top-markers-1.rst](runs/top-markers-1.rst)).
 - Sign-off's slack check reads the output ports against the reference
   register's late clock arrival rather than the mean that the budgets count
-  from, 37.7 ps optimistic on the worst AXI4 output at release 1.0; its
+  from, 37.7 ps optimistic on the worst AXI4 output at release 1.0 (41.2 ps at
+  release 1.1, in the integration notes); its
   check passes either way, and the integration notes give the count from
   the mean ([runs/port-timing-1.rst](runs/port-timing-1.rst)).
-- Input hops of the tile keep only 3.7 ps of hold and 6.4 ps of setup,
+- Input hops of the tile keep only 5.0 ps of hold and 5.4 ps of setup,
   because the input registers' clock branch differs from the mean at both
-  corners (runs/tile-signoff-6.rst).
+  corners (runs/tile-signoff-6.rst, runs/release-1.1.rst).
+- The top's tree in release 1.1 spreads the leg's late arrivals over 60.8 ps
+  at SS (44.4 ps in 1.0.1), within the 100 ps skew target; the cause was not
+  traced.
 - The block was checked in orientation N only, and no chip placer or router
   was run on its abstract. The drop at the tiles is an estimate that draws
   each tile's current at the middle of its pins (runs/top-ir-2.rst).
-- Spare cells and a metal-only ECO stage are not in this release.
+- The metal-only ECO stage has been run only with function-keeping inverter
+  pairs, once at each level. An edit that takes a spare flip-flop, which
+  must also link it into the scan chain, has not been tried, and the top has
+  not been merged or signed off with an ECO'd tile.
 
 ## Building and testing
 
@@ -217,9 +221,11 @@ the top's own timing, and `make top-views-check-faults` runs those checks on
 faulty inputs (run record [Hand-off: the top's own abstract and timing
 views](runs/handoff-top-views.rst)).
 
-Other targets: `make spare-lists`, `make scan-check-faults`, `make top-eco`,
+Other targets: `make spare-lists`, `make spare-lists-commit`,
+`make spare-maps`, `make scan-check-faults`, `make top-eco`,
 `make top-eco-gds`, `make top-eco-diff`, `make top-eco-diff-faults`,
-`make top-eco-signoff`, `make tile-place`, `make top-place`, `make tile-views`,
+`make top-eco-signoff`, `make tile-metal-eco` (with `-gds`, `-diff`,
+`-diff-faults`, `-signoff`), `make tile-place`, `make top-place`, `make tile-views`,
 `make top-finish`, `make top-gds`, `make layout-checks`,
 `make tile-scan-check`, `make top-scan-check`, `make tile-xcheck`,
 `make top-xcheck`, `make bound-checks`.
