@@ -191,6 +191,10 @@ arrival 27 ps earlier (536.3 against 563.7 ps at SS), the inputs gained hold. Fo
 tightest are now scan paths between neighbouring registers of the chain, which sign-off's tables
 list in the functional mode as well as in shift.
 
+Continuous integration (``.ci/run``, which calls ``make ci``) passed 8 of 8 with an empty HOME on a
+clean clone of 940c61f in about 1,370 s, and on a clean clone of 824a038 (the release with its
+records and README) in about 1,330 s, each on three cores.
+
 What was not run
 ----------------
 

@@ -183,8 +183,9 @@ bench with bound checkers (`make bound-checks`), which repeats the twelve
 bench runs with checkers bound to the tile edge, the clock gates, the
 collector's input register and the weights of tiles 0 and 7, and writes its
 logs to build/bound_checks. It ends with a line
-`N passed, M failed`. On a clean clone of commit ed3c369, with an empty
-HOME, it passed 8 of 8 in 1,453 s on three cores.
+`N passed, M failed`. On a clean clone of commit 824a038 (release 1.1's
+records), with an empty HOME, it passed 8 of 8 in about 1,330 s on three
+cores.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off of the
 tile and then of the top (recording their figures in runs/signoff.csv),
