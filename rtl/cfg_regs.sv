@@ -50,7 +50,8 @@ module cfg_regs
   input  logic                  core_in_reset,
   input  logic                  done_layer_toggle,
   input  logic                  done_wload_toggle,
-  input  logic                  error_toggle
+  input  logic                  error_toggle,
+  input  logic                  error_write
 );
 
   // Word addresses
@@ -110,10 +111,10 @@ module cfg_regs
   logic        cmd_accept;
   logic        cmd_drop;
 
-  logic [3:0]  irq_status;
-  logic [3:0]  irq_enable;
-  logic [3:0]  irq_set;
-  logic [3:0]  irq_clear;
+  logic [4:0]  irq_status;
+  logic [4:0]  irq_enable;
+  logic [4:0]  irq_set;
+  logic [4:0]  irq_clear;
 
   logic [31:6] rowptr_lo;
   logic [31:0] rowptr_hi;
@@ -198,8 +199,8 @@ module cfg_regs
     case (read_addr)
       REG_ID:          read_word = ID_VALUE;
       REG_STATUS:      read_word = {29'd0, core_in_reset, wload_busy_status, layer_busy_status};
-      REG_IRQ_STATUS:  read_word = {28'd0, irq_status};
-      REG_IRQ_ENABLE:  read_word = {28'd0, irq_enable};
+      REG_IRQ_STATUS:  read_word = {27'd0, irq_status};
+      REG_IRQ_ENABLE:  read_word = {27'd0, irq_enable};
       REG_LAYER_CFG:   read_word = {11'd0, tile_shift, 4'd0, feed_shift, 7'd0, agg_mode};
       REG_NUM_BATCHES: read_word = {16'd0, num_batches};
       REG_ROWPTR_LO:   read_word = rowptr_base[31:0];
@@ -275,11 +276,12 @@ module cfg_regs
   assign irq_set[1] = done_wload_change & ~core_in_reset;
   assign irq_set[2] = error_change & ~core_in_reset;
   assign irq_set[3] = cmd_drop;
-  assign irq_clear = (write_go & (write_addr == REG_IRQ_STATUS) & write_strb[0]) ? write_data[3:0] : 4'd0;
+  assign irq_set[4] = error_change & error_write & ~core_in_reset;
+  assign irq_clear = (write_go & (write_addr == REG_IRQ_STATUS) & write_strb[0]) ? write_data[4:0] : 5'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      irq_status <= 4'd0;
+      irq_status <= 5'd0;
       irq <= 1'b0;
     end else begin
       irq_status <= irq_set | (irq_status & ~irq_clear);
@@ -290,14 +292,14 @@ module cfg_regs
   // Configuration registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      irq_enable <= 4'd0;
+      irq_enable <= 5'd0;
       agg_mode <= 1'b0;
       feed_shift <= 4'd0;
       tile_shift <= '0;
       num_batches <= 16'd0;
     end else begin
       if (write_go && write_addr == REG_IRQ_ENABLE) begin
-        irq_enable <= (irq_enable & ~write_mask[3:0]) | (write_data[3:0] & write_mask[3:0]);
+        irq_enable <= (irq_enable & ~write_mask[4:0]) | (write_data[4:0] & write_mask[4:0]);
       end
       if (write_go && write_addr == REG_LAYER_CFG) begin
         agg_mode <= (agg_mode & ~write_mask[0]) | (write_data[0] & write_mask[0]);

@@ -1,7 +1,9 @@
 // Command handling in the core domain. A flip of cmd_toggle from cfg_regs
 // starts a layer or a weight load, and the configuration is latched at that
 // start and held for agg_unit, the feeder and result_collect until the next
-// command. Completion and AXI errors go back to cfg_regs as toggles.
+// command. Completion and AXI errors go back to cfg_regs as toggles, and a
+// level beside the error toggle tells whether a write response was among the
+// errors of its last flip.
 module layer_ctrl
   import gae_pkg::*;
 (
@@ -29,6 +31,7 @@ module layer_ctrl
   output logic                  done_layer_toggle,
   output logic                  done_wload_toggle,
   output logic                  error_toggle,
+  output logic                  error_write,
 
   // Layer, held from layer_start to the next command
   output logic                  layer_start,
@@ -61,6 +64,7 @@ module layer_ctrl
   logic                  error_pending;
   logic                  error_recent;
   logic                  error_flip;
+  logic                  write_error_pending;
 
   logic [AXI_ADDR_W-1:6] rowptr_base_q;
   logic [AXI_ADDR_W-1:5] colidx_base_q;
@@ -151,6 +155,21 @@ module layer_ctrl
       error_pending <= read_axi_error | write_axi_error | (error_pending & ~error_flip);
       error_recent <= error_flip;
       error_toggle <= error_toggle ^ error_flip;
+    end
+  end
+
+  // Write errors are merged like all errors and leave the toggle with them.
+  // error_write changes only with a flip, so cfg_regs reads it with the
+  // toggle in the same cfg_clk cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_error_pending <= 1'b0;
+      error_write <= 1'b0;
+    end else begin
+      write_error_pending <= write_axi_error | (write_error_pending & ~error_flip);
+      if (error_flip) begin
+        error_write <= write_error_pending;
+      end
     end
   end
 

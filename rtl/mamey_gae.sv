@@ -101,6 +101,7 @@ module mamey_gae
   logic                  done_layer_toggle;
   logic                  done_wload_toggle;
   logic                  error_toggle;
+  logic                  error_write;
   logic                  axil_awready;
   logic                  axil_wready;
   logic                  axil_bvalid;
@@ -146,7 +147,8 @@ module mamey_gae
     .core_in_reset    (core_in_reset),
     .done_layer_toggle(done_layer_toggle),
     .done_wload_toggle(done_wload_toggle),
-    .error_toggle     (error_toggle)
+    .error_toggle     (error_toggle),
+    .error_write      (error_write)
   );
 
   // The AXI4-Lite handshakes and irq fall with the pin itself, because the
@@ -197,6 +199,7 @@ module mamey_gae
     .done_layer_toggle(done_layer_toggle),
     .done_wload_toggle(done_wload_toggle),
     .error_toggle     (error_toggle),
+    .error_write      (error_write),
     .layer_start      (layer_start),
     .num_batches      (num_batches),
     .agg_mode         (agg_mode),
