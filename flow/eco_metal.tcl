@@ -189,8 +189,7 @@ puts "eco: [llength $taken] spare cells taken, [dict size $touched] nets touched
 
 # Routes of the touched nets
 # Their old wires go, and the incremental global route gives them guides on the layers below the
-# ones the ECO keeps. The detailed route keeps the level's layers, since a lower top layer would
-# route every net above it anew.
+# ones the ECO keeps.
 set_routing_layers -signal $min_routing_layer-$eco_top_layer -clock $min_clock_layer-$eco_top_layer
 set_global_routing_layer_adjustment $min_routing_layer-$eco_top_layer $routing_adjustment
 global_route -start_incremental
@@ -200,8 +199,22 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $out.congestion.rpt
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+# Every net that the edits left alone is held as a special net while the router works, so that only
+# the touched nets are routed, below the layers that the ECO keeps. With the level's top layer the
+# router would put some new wires there, and a lower top layer reroutes every net that uses it.
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  $net setSpecial
+  lappend held $net
+}
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $eco_top_layer \
   -droute_end_iter $route_iterations -output_drc $out.drc.rpt -verbose 1
+foreach net $held {
+  $net clearSpecial
+}
 check_antennas -report_file $out.antenna.rpt
 
 # Fill again, and nothing of the base moved
