@@ -9,6 +9,9 @@ include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk
 
+# Base release of a metal-only release
+include flow/base.mk
+
 # RTL bench with bound checkers
 include flow/bench.mk
 
