@@ -144,3 +144,59 @@ tile-metal-eco-diff-faults: $(TILE_ECO_DIR)/final.gds
 	if [ $$? -ne 0 ] && grep -q "^gds layer comparison: FAIL" $(TILE_DIR)/eco/faults/narrow_layers.log; then \
 	  echo "gds layer comparison, narrow_layers: fails as it must ($$(grep -m1 '^differing' $(TILE_DIR)/eco/faults/narrow_layers.log | cut -c1-100))"; \
 	else echo "gds layer comparison, narrow_layers: DID NOT FAIL"; exit 1; fi
+
+# Functional ECO of the top on the base's masks
+# The patch comes from the new RTL's synthesis. scripts/eco_patch.py cuts the changed registers'
+# fan-in cones at nets that the base already has, synthesis maps the cut onto the spare groups'
+# cell types, and scripts/eco_assign.py puts it on free spares near its pins, with the new
+# registers in the scan chain. The ECO stage then takes those spares and routes their nets below
+# M7, leaving alone every net that has shapes on M7 to M9.
+PATCH := eco/write-error
+PATCH_DIR := $(TOP_DIR)/patch
+TOP_BASE_DIR := $(BASE_BUILD)/$(TOP)
+SPARE_LOGIC := NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx1_ASAP7_75t_L AO21x1_ASAP7_75t_L OA21x2_ASAP7_75t_L \
+  AO22x1_ASAP7_75t_L OA22x2_ASAP7_75t_L BUFx2_ASAP7_75t_L
+PATCH_ALLOWED_LAYERS := M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6
+
+$(PATCH_DIR)/held_nets.txt: $(call top_stamps,$(TOP_BASE_DIR)/final.def scripts/layer_nets.py)
+	@mkdir -p $(@D)
+	@python3 scripts/layer_nets.py --def $(TOP_BASE_DIR)/final.def --layers M7 M8 M9 --vias VIA67 VIA78 VIA89 --out $@
+
+$(PATCH_DIR)/patch.v: $(call top_stamps,$(TOP_BASE_DIR)/final.v $(TOP_DIR)/synth/$(TOP).v $(PATCH).changed scripts/eco_patch.py) \
+  $(PATCH_DIR)/held_nets.txt
+	@echo "$(TOP): patch cut from the new synthesis"
+	@python3 scripts/eco_patch.py --base $(TOP_BASE_DIR)/final.v --new $(TOP_DIR)/synth/$(TOP).v --platform $(TOP_PLATFORM) \
+	  --changed $(PATCH).changed --avoid $(PATCH_DIR)/held_nets.txt --out $@ --map $(PATCH_DIR)/patch_map.tsv
+
+$(PATCH_DIR)/mapped.v: $(call top_stamps,$(PATCH_DIR)/patch.v tools/eco_map.tcl)
+	@echo "$(TOP): patch mapped onto the spare cells' types"
+	@env FLOW_HOME=$(FLOW_HOME) $(SYNTH) tools/eco_map.tcl $(PATCH_DIR)/patch.v $@ $(SPARE_LOGIC) > $(PATCH_DIR)/map.log 2>&1 \
+	  || { tail -20 $(PATCH_DIR)/map.log; exit 1; }
+
+$(PATCH_DIR)/eco.tsv: $(call top_stamps,$(PATCH_DIR)/mapped.v scripts/eco_assign.py $(TOP_BASE_DIR)/final.def)
+	@python3 scripts/eco_assign.py --base-netlist $(TOP_BASE_DIR)/final.v --base-def $(TOP_BASE_DIR)/final.def \
+	  --new $(TOP_DIR)/synth/$(TOP).v --patch $(PATCH_DIR)/mapped.v --map $(PATCH_DIR)/patch_map.tsv \
+	  --avoid $(PATCH_DIR)/held_nets.txt --prefix eco2 --out $@ > $(PATCH_DIR)/spares.txt
+	@cat $(PATCH_DIR)/spares.txt
+
+$(TOP_DIR)/final.odb: $(call top_stamps,$(PATCH_DIR)/eco.tsv $(TOP_BASE_DIR)/final.odb $(TOP_BASE_DIR)/final.spef \
+  flow/eco_metal.tcl flow/spares.tcl $(TOP_REPORT) $(TOP_FLOW) $(TOP_SDC))
+	@echo "$(TOP): ECO stage on release $(BASE_RELEASE)'s top"
+	@start=$$(date +%s); \
+	env STAGE_IN=$(TOP_BASE_DIR)/final.odb ECO_BASE_SPEF=$(TOP_BASE_DIR)/final.spef ECO_FILE=$(PATCH_DIR)/eco.tsv \
+	  ECO_SETUP=flow/top/setup.tcl ECO_REPORT=$(TOP_REPORT) ECO_TOP_LAYER=$(TOP_ECO_TOP_LAYER) $(TOP_TILE_ENV) \
+	  SDC_FILE=$(TOP_SDC) TOOL_SETTINGS=$(TOP_PNR_SETTINGS) STAGE_OUT=$@ \
+	  $(PNR) flow/eco_metal.tcl > $(TOP_DIR)/patch.log 2>&1 || { tail -20 $(TOP_DIR)/patch.log; exit 1; }; \
+	echo "patch $$(( $$(date +%s) - start )) s" > $(TOP_DIR)/patch.time
+	@grep '^eco: ' $(TOP_DIR)/patch.log | cut -c1-400
+
+# Changed-mask list: the layers whose shapes differ between the base's GDS and the patched one,
+# which must all be metal or vias below M7
+$(TOP_DIR)/masks.rpt: $(TOP_DIR)/final.gds scripts/gds_layer_diff.py
+	@$(PIN) klayout -zz -r scripts/gds_layer_diff.py -rd base=$(TOP_BASE_DIR)/final.gds -rd changed=$(TOP_DIR)/final.gds \
+	  -rd tech=$(TOP_PLATFORM)/KLayout/asap7.lyt -rd allowed="$(PATCH_ALLOWED_LAYERS)" > $@.new 2>&1; status=$$?; \
+	cat $@.new; mv $@.new $@; exit $$status
+
+.PHONY: top-patch top-masks
+top-patch: $(PATCH_DIR)/eco.tsv
+top-masks: $(TOP_DIR)/masks.rpt
