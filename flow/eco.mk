@@ -200,3 +200,17 @@ $(TOP_DIR)/masks.rpt: $(TOP_DIR)/final.gds scripts/gds_layer_diff.py
 .PHONY: top-patch top-masks
 top-patch: $(PATCH_DIR)/eco.tsv
 top-masks: $(TOP_DIR)/masks.rpt
+
+# Setup and hold through every pin of the patch, at both corners, in each mode
+PATCH_MODES := func shift
+$(PATCH_DIR)/timing_%.tsv: $(call top_stamps,$(TOP_DIR)/final.odb scripts/patch_timing.tcl constraints/$(TOP).%.sdc)
+	@env STAGE_IN=$(TOP_DIR)/final.odb STAGE_SPEF=$(TOP_DIR)/final.spef SDC_FILE=constraints/$(TOP).$*.sdc \
+	  PATCH_FILE=$(PATCH_DIR)/eco.tsv PATCH_MODE=$* PATCH_OUT=$@ $(TOP_TILE_ENV) TOOL_SETTINGS=$(TOP_PNR_SETTINGS) \
+	  $(PNR) scripts/patch_timing.tcl > $(PATCH_DIR)/timing_$*.log 2>&1 || { tail -20 $(PATCH_DIR)/timing_$*.log; exit 1; }
+	@grep '^patch_timing' $(PATCH_DIR)/timing_$*.log
+
+.PHONY: top-patch-timing
+top-patch-timing: $(foreach mode,$(PATCH_MODES),$(PATCH_DIR)/timing_$(mode).tsv)
+	@python3 -c "import sys; rows=[l.rstrip('\n').split('\t') for f in sys.argv[1:] for l in list(open(f))[1:]]; \
+	  bad=[r for r in rows if any(v != 'untimed' and float(v) < 0 for v in r[2:])]; \
+	  print(f'patch timing: {len(rows)} rows, {len(bad)} negative'); [print('  ' + ' '.join(r)) for r in bad]; sys.exit(1 if bad else 0)" $^

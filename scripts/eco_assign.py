@@ -266,17 +266,31 @@ def main():
         lines.append(f"connect\t{neighbour}\tSI\t{name_of(('register', name))}")
     Path(args.out).write_text("\n".join(lines) + "\n")
 
+    # Reach: the farthest load that each taken spare drives, from cell origin to cell origin
+    def loads_of(net, driver):
+        points = []
+        for index, (instance, pins) in enumerate(gates):
+            for pin, other in pins.items():
+                if other == net and pin not in OUTPUT_PINS and ("gate", index) != driver:
+                    points.append(places[assignment[index]])
+        if net[0] == "d":
+            points.append(places[register_spare[net[1]]] if net[1] in register_spare else places.get(net[1]))
+        return [point for point in points if point]
+
     report = []
     for index, (instance, pins) in enumerate(gates):
         spare = assignment[index]
-        reach = max((distance(places[spare], p) for p in
-                     (places.get(register_spare.get(net[1])) if net[0] == "register" else position.get(net)
-                      for net in pins.values()) if p), default=0.0)
-        report.append(f"{spare}\t{instance.cell}\t{places[spare][0]:.1f}\t{places[spare][1]:.1f}\t{reach:.1f}")
+        outputs = [net for pin, net in pins.items() if pin in OUTPUT_PINS]
+        loads = [point for net in outputs for point in loads_of(net, ("gate", index))]
+        reach = max((distance(places[spare], point) for point in loads), default=0.0)
+        report.append(f"{spare}\t{instance.cell}\t{places[spare][0]:.1f}\t{places[spare][1]:.1f}\t{reach:.1f}\t{len(loads)}")
     for name in registers:
-        report.append(f"{register_spare[name]}\t{SPARE_FLOP}\t{places[register_spare[name]][0]:.1f}\t"
-                      f"{places[register_spare[name]][1]:.1f}\t{name}")
-    print("eco_assign: spare\tcell\tx_um\ty_um\tfarthest fixed pin (um) or register")
+        spare = register_spare[name]
+        loads = loads_of(("register", name), None)
+        reach = max((distance(places[spare], point) for point in loads), default=0.0)
+        report.append(f"{spare}\t{SPARE_FLOP}\t{places[spare][0]:.1f}\t{places[spare][1]:.1f}\t{reach:.1f}\t"
+                      f"{len(loads)}\t{name}")
+    print("spare\tcell\tx_um\ty_um\treach_um\tloads\tregister")
     print("\n".join(report))
     return 0
 
