@@ -50,7 +50,7 @@ m_axi_wstrb         out   32    ``0x0000FFFF`` or ``0xFFFF0000``
 m_axi_wlast         out   1     Always 1
 m_axi_bvalid        in    1
 m_axi_bready        out   1
-m_axi_bresp         in    2     Non-zero sets ``IRQ_STATUS.AXI_ERROR``
+m_axi_bresp         in    2     Non-zero sets ``IRQ_STATUS.AXI_ERROR`` and ``WRITE_ERROR``
 m_axi_arvalid       out   1
 m_axi_arready       in    1
 m_axi_arid          out   6     See "Read IDs"
@@ -62,7 +62,7 @@ m_axi_rvalid        in    1
 m_axi_rready        out   1
 m_axi_rid           in    6
 m_axi_rdata         in    256
-m_axi_rresp         in    2     Non-zero sets ``IRQ_STATUS.AXI_ERROR``
+m_axi_rresp         in    2     Non-zero sets ``IRQ_STATUS.AXI_ERROR`` only
 m_axi_rlast         in    1
 =================== ===== ===== ==========================================================
 
@@ -159,8 +159,9 @@ Offset  Name             Access Reset      Fields
 0x08    STATUS           RO     0          bit 0 LAYER_BUSY, bit 1 WEIGHTS_BUSY,
                                            bit 2 CORE_IN_RESET
 0x0C    IRQ_STATUS       RW1C   0          bit 0 LAYER_DONE, bit 1 WEIGHTS_DONE,
-                                           bit 2 AXI_ERROR, bit 3 CMD_DROPPED
-0x10    IRQ_ENABLE       RW     0          bits 3:0, one per ``IRQ_STATUS`` bit
+                                           bit 2 AXI_ERROR, bit 3 CMD_DROPPED,
+                                           bit 4 WRITE_ERROR
+0x10    IRQ_ENABLE       RW     0          bits 4:0, one per ``IRQ_STATUS`` bit
 0x14    LAYER_CFG        RW     0          bit 0 MODE (0 sum, 1 max), bits 11:8
                                            FEED_SHIFT, bits 20:16 TILE_SHIFT
 0x18    NUM_BATCHES      RW     0          bits 15:0, batches of 16 nodes in a layer
@@ -196,6 +197,33 @@ set; when a weight load ends, ``WEIGHTS_BUSY`` falls and ``WEIGHTS_DONE`` is
 set. A layer ends when the write response of its last embedding write has been
 received. A weight load ends when the last read beat of the weight image has
 been received and written into the weight memory.
+
+Errors. A read beat or write response that arrives with a non-zero
+``m_axi_rresp`` or ``m_axi_bresp`` is an error. It still counts as a beat or
+a response, and the layer or weight load goes on. Every error sets
+``AXI_ERROR``. An error in a write response, which means a failed embedding
+write, also sets ``WRITE_ERROR`` in the same ``cfg_clk`` cycle as
+``AXI_ERROR``. A read error (row pointers, column indices, features or
+weights) sets ``AXI_ERROR`` only. Software can therefore tell a failed write
+from a failed read by reading ``IRQ_STATUS`` alone.
+
+The core hands its errors to the configuration side as events, at most one
+per ``cfg_clk`` cycle, and errors that arrive between two events are merged
+into one. Merging loses no write error:
+
+================================= ============= ===============
+Errors merged into one event      ``AXI_ERROR`` ``WRITE_ERROR``
+================================= ============= ===============
+Read errors only                  set           unchanged
+At least one write error          set           set
+================================= ============= ===============
+
+Neither bit is set while the core is in reset (``STATUS.CORE_IN_RESET``
+reads 1), and entering or leaving a core reset sets neither bit. A core reset
+leaves both bits as they are. An error that arrives while ``cfg_rst_n`` is
+low sets neither bit, as for a layer that completes then. The two bits are
+cleared separately, so writing 1 to bit 4 alone clears ``WRITE_ERROR`` and
+leaves ``AXI_ERROR`` set, and the other way round.
 
 ``IRQ_STATUS`` bits are set by events and cleared by writing 1. If an event
 and a clearing write fall on the same ``cfg_clk`` cycle, the bit stays set.
