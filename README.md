@@ -229,4 +229,5 @@ Other targets: `make spare-lists`, `make spare-lists-commit`,
 `-diff-faults`, `-signoff`), `make tile-place`, `make top-place`, `make tile-views`,
 `make top-finish`, `make top-gds`, `make layout-checks`,
 `make tile-scan-check`, `make top-scan-check`, `make tile-xcheck`,
-`make top-xcheck`, `make bound-checks`.
+`make top-xcheck`, `make bound-checks`, `make unit-benches` (the unit testbenches of
+tb/unit).
