@@ -45,3 +45,4 @@ top-markers-2,2026-12-24,mamey_gae,detailed route,,,,,7,,"release 1.1 (signoff-9
 signoff-940c61fa25-20261224T143902Z,2026-12-24,both,sign-off,23.1,0.0,8.0,0,7,8412.1,"release 1.1: make signoff 24 passed 0 failed; SIGNOFF PASS at both levels; make handoff (58 files), view-timing, handoff-check-faults and --release at both levels pass on its databases; top setup and hold are the top's, the tile's are +5.4 and +5.0 ps"
 top-eco-1-r11,2026-12-24,mamey_gae,metal-only ECO,23.1,0.0,8.0,0,7,8412.1,"top-eco-1 on release 1.1's databases in a scratch copy: 41 s stage; SIGNOFF PASS 30 (frozen 14 of 14); 0 cells moved, 4 nets rerouted; GDS differs on M1 to M4 and V1 to V3 only"
 tile-metal-eco-1,2026-12-24,gae_tile,metal-only ECO,5.4,0.0,5.0,0,0,2192.1,"eco/tile-eco-1.tsv on release 1.1's tile in a scratch copy: 4 s stage; SIGNOFF PASS 28 (frozen 10 of 10, M6 and V5 kept); 0 cells moved, 4 nets rerouted; GDS differs on M1 to M5 and V1 to V4 only"
+write-error-bench-1,2026-12-24,mamey_gae,bench,,,,,,,"bench of cf3983c (WRITE_ERROR checks) on release 1.1 RTL: bench 10 of 12 runs pass, regs and reset_cfg fail on the new checks as they must; coverage and mutants error on the failing runs; unit benches 4 of 5, cfg_regs lacks the error_write port"
