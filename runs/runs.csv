@@ -46,3 +46,4 @@ signoff-940c61fa25-20261224T143902Z,2026-12-24,both,sign-off,23.1,0.0,8.0,0,7,84
 top-eco-1-r11,2026-12-24,mamey_gae,metal-only ECO,23.1,0.0,8.0,0,7,8412.1,"top-eco-1 on release 1.1's databases in a scratch copy: 41 s stage; SIGNOFF PASS 30 (frozen 14 of 14); 0 cells moved, 4 nets rerouted; GDS differs on M1 to M4 and V1 to V3 only"
 tile-metal-eco-1,2026-12-24,gae_tile,metal-only ECO,5.4,0.0,5.0,0,0,2192.1,"eco/tile-eco-1.tsv on release 1.1's tile in a scratch copy: 4 s stage; SIGNOFF PASS 28 (frozen 10 of 10, M6 and V5 kept); 0 cells moved, 4 nets rerouted; GDS differs on M1 to M5 and V1 to V4 only"
 write-error-bench-1,2026-12-24,mamey_gae,bench,,,,,,,"bench of cf3983c (WRITE_ERROR checks) on release 1.1 RTL: bench 10 of 12 runs pass, regs and reset_cfg fail on the new checks as they must; coverage and mutants error on the failing runs; unit benches 4 of 5, cfg_regs lacks the error_write port"
+write-error-bench-2,2026-12-24,mamey_gae,bench,,,,,,,"bench of cf3983c on the WRITE_ERROR RTL (merge 58789a2): bench 12 of 12, coverage 100% lines and branches, mutants 28 of 30 and control 17 of 20 with the five known survivors; unit benches 5 of 5; bound checks 12 of 12; recorded in write-error-bench-1"

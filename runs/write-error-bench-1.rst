@@ -35,20 +35,23 @@ The unit benches::
   PASS  result_collect: result_collect_unit_tb PASSED
   4 passed, 1 failed
 
-=============================== ======================= =========================
-Item                            Bench of d4b5cc8        Bench of cf3983c
-=============================== ======================= =========================
-Bench runs passing              12 of 12                10 of 12 (regs, reset_cfg
-                                                        fail)
-Coverage                        pass                    error (a run fails)
-Mutants                         pass, 5 survivors       error (the run without a
-                                                        mutant fails)
-Unit benches passing            not run                 4 of 5 (cfg_regs does not
-                                                        compile)
-=============================== ======================= =========================
+==================== ================== ====================== ===========================
+Item                 Old bench, old RTL New bench, old RTL     New bench, new RTL
+                     (d4b5cc8)          (cf3983c)              (58789a2)
+==================== ================== ====================== ===========================
+Bench runs passing   12 of 12           10 of 12 (regs and     12 of 12
+                                        reset_cfg fail)
+Coverage             100% lines and     error (a run fails)    100% lines and branches
+                     branches
+Mutants caught       28 of 30, control  error (the run without 28 of 30, control 17 of 20
+                     17 of 20           a mutant fails)
+Unit benches passing not run            4 of 5 (cfg_regs does  5 of 5
+                                        not compile)
+Bound checks         not run            not run                12 of 12
+==================== ================== ====================== ===========================
 
-The left column is the same sign-off command on the unchanged bench, run from commit d4b5cc8
-into build/ci/base.bench before the bench was changed.
+The first column is the same sign-off command on the unchanged bench, run from commit d4b5cc8
+into build/ci/base.bench before the bench was changed. The last is the run below.
 
 The ten runs that pass hold no new check, so all their old checks still pass on the old RTL. The
 bench ends a run 50 cycles after its first error, so sign-off shows one line for each failing run.
@@ -89,4 +92,36 @@ reset and over the core reset. Read-error runs after a write error, the core res
 error, errors during the core reset, and a write error during the cfg reset set nothing, as
 expected.
 
-Not run here: the bench with bound checkers, and the sign-off checks beyond the five above.
+On the RTL of release 1.2
+-------------------------
+
+The RTL change came as commit 799e308 and was merged into the bench at commit 58789a2. The same
+commands, with their own output folders, and the bench with bound checkers, on cores 8 to 11::
+
+  taskset -c 8-11 signoff run signoff/mamey_gae.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/top.bench.rtl
+  make unit-benches CPUS=8-11 THREADS=1 UNIT_DIR=build/unit_benches.rtl
+  make bound-checks CPUS=8-11 THREADS=4 BOUND_DIR=build/bound_checks.rtl
+
+Sign-off's lines (21 min 42 s)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 6 s
+  PASS  bench        16 of 16 items passed, 918 s
+  PASS  coverage     3 of 3 items passed, 918 s
+  PASS  mutants      2 of 2 items passed, 1301 s
+  figures: bench_cycles_per_node=64
+  SIGNOFF PARTIAL mamey_gae (not signed off): 5 passed
+
+Its report gives 100% of lines and of branches, 93.3% of all mutants and 85% of control mutants
+(28 of 30 and 17 of 20), and 5.8 s of simulation for the twelve runs together. The draw is the one
+of the base run, and its survivors are the same five (12, 13, 94, 104, 105), which the README's
+open items explain. No mutant of this draw lies in the new logic. The unit benches passed 5 of 5,
+``cfg_regs`` with 4 set-and-clear coincidences and ``irq`` 7 and 6 core cycles after a write error
+with either bit enabled. The bench with bound checkers passed 12 of 12.
+
+In the regs run (simulator, same commit) both bits rose 7 core cycles after the errored response
+on phase 0 and 6 on phase 1 with either enabled, and the error mix again reached every distance
+from -3 to 3 core cycles, each followed by a run of three read errors that set ``AXI_ERROR`` alone.
+
+Not run: the tile's checks (the tile does not change), gate-level simulation and the layout and
+sign-off checks beyond the five above, and a second mutant draw aimed at the new logic.
