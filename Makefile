@@ -25,6 +25,9 @@ include flow/top_views.mk
 # Metal-only ECO
 include flow/eco.mk
 
+# Sign-off figures into runs/signoff.csv, after a run
+include flow/record.mk
+
 # Hand-off views
 include flow/handoff.mk
 

@@ -47,8 +47,8 @@ top-eco: $(TOP_ECO_DIR)/final.odb
 top-eco-gds: $(TOP_ECO_DIR)/final.gds
 top-eco-diff: $(TOP_ECO_DIR)/gds_diff.rpt
 
-# Whole sign-off of the ECO's layout against its base, in a folder of its own, its figures recorded
-# under the variant's name in runs/signoff.csv
+# Whole sign-off of the ECO's layout against its base, in a folder of its own, its figures held to
+# the variant's rows in runs/signoff.csv (make top-eco-record)
 TOP_ECO_SIGNOFF_DIR = $(SIGNOFF_DIR)/$(TOP).eco.$(ECO_NAME)
 .PHONY: top-eco-signoff
 top-eco-signoff:
@@ -56,7 +56,7 @@ top-eco-signoff:
 	@test -s $(SIGNOFF_DIR)/$(TILE)/report.json \
 	  || { echo "no finished sign-off run of $(TILE) in $(SIGNOFF_DIR)/$(TILE): run signoff-tile first"; exit 1; }
 	@mkdir -p $(SIGNOFF_DIR)
-	@$(PIN) $(SIGNOFF) run signoff/$(TOP).eco.toml -D layout=$(TOP_ECO_DIR) -j $(SIGNOFF_CORES) --record --out $(TOP_ECO_SIGNOFF_DIR) \
+	@$(PIN) $(SIGNOFF) run signoff/$(TOP).eco.toml -D layout=$(TOP_ECO_DIR) -j $(SIGNOFF_CORES) --out $(TOP_ECO_SIGNOFF_DIR) \
 	  > $(TOP_ECO_SIGNOFF_DIR).out 2>&1; status=$$?; \
 	cat $(TOP_ECO_SIGNOFF_DIR).out; \
 	[ $$status -eq 0 ] && tail -1 $(TOP_ECO_SIGNOFF_DIR).out | grep -qE '^SIGNOFF PASS( |$$)'
@@ -130,7 +130,7 @@ TILE_ECO_SIGNOFF_DIR = $(SIGNOFF_DIR)/$(TILE).eco.$(ECO_NAME)
 tile-metal-eco-signoff:
 	@test -s $(TILE_ECO_DIR)/final.gds || { echo "no ECO layout in $(TILE_ECO_DIR): run make tile-metal-eco-gds ECO=$(ECO) first"; exit 1; }
 	@mkdir -p $(SIGNOFF_DIR)
-	@$(PIN) $(SIGNOFF) run signoff/$(TILE).eco.toml -D layout=$(TILE_ECO_DIR) -j $(SIGNOFF_CORES) --record --out $(TILE_ECO_SIGNOFF_DIR) \
+	@$(PIN) $(SIGNOFF) run signoff/$(TILE).eco.toml -D layout=$(TILE_ECO_DIR) -j $(SIGNOFF_CORES) --out $(TILE_ECO_SIGNOFF_DIR) \
 	  > $(TILE_ECO_SIGNOFF_DIR).out 2>&1; status=$$?; \
 	cat $(TILE_ECO_SIGNOFF_DIR).out; \
 	[ $$status -eq 0 ] && tail -1 $(TILE_ECO_SIGNOFF_DIR).out | grep -qE '^SIGNOFF PASS( |$$)'

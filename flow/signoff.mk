@@ -15,11 +15,11 @@ signoff:
 # Both levels from RTL to GDS, with the tile's views and the top's bump feed points
 signoff-build: tile-finish tile-views top-finish top-gds top-bumps
 
-# One whole run of one level, its figures recorded in runs/signoff.csv; only SIGNOFF PASS passes,
-# so an open item fails the step too
+# One whole run of one level; only SIGNOFF PASS passes, so an open item fails the step too. Its
+# figures are held to runs/signoff.csv and renewed there by make signoff-record (flow/record.mk).
 define signoff_run
 	@mkdir -p $(SIGNOFF_DIR)
-	@$(PIN) $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --record --out $(SIGNOFF_DIR)/$(1) \
+	@$(PIN) $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(1) \
 	  > $(SIGNOFF_DIR)/$(1).out 2>&1; status=$$?; \
 	cat $(SIGNOFF_DIR)/$(1).out; \
 	[ $$status -eq 0 ] && tail -1 $(SIGNOFF_DIR)/$(1).out | grep -qE '^SIGNOFF PASS( |$$)'
