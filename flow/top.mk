@@ -117,9 +117,19 @@ $(TOP_TILE_VIEW_TYPICAL): $(call top_stamps,$(TILE_DIR)/final.odb $(TILE_DIR)/fi
 	  $(PNR) flow/tile/views.tcl > $(@D)/tt.log 2>&1 || { tail -20 $(@D)/tt.log; exit 1; }
 
 # Bump feed points for the drop analysis
-$(TOP_DIR)/bumps.done: $(call top_stamps,$(TOP_DIR)/final.odb scripts/bump_sources.py)
-	@python3 scripts/bump_sources.py --def $(TOP_DIR)/final.def --config signoff/$(TOP).toml > $@.new && mv $@.new $@
-	@cat $@
+# They are written into a copy of the sign-off configuration under build/, which the committed one
+# must equal. make top-bumps-commit copies it over, for a commit of its own.
+TOP_BUMPS_CONFIG := $(TOP_DIR)/bumps/$(TOP).toml
+$(TOP_DIR)/bumps.done: $(call top_stamps,$(TOP_DIR)/final.odb scripts/bump_sources.py signoff/$(TOP).toml)
+	@mkdir -p $(dir $(TOP_BUMPS_CONFIG))
+	@python3 scripts/bump_sources.py --def $(TOP_DIR)/final.def --config signoff/$(TOP).toml --out $(TOP_BUMPS_CONFIG) \
+	  > $@.new 2>&1; status=$$?; cat $@.new; [ $$status -eq 0 ] && mv $@.new $@
+
+.PHONY: top-bumps-commit
+top-bumps-commit:
+	@test -s $(TOP_BUMPS_CONFIG) || { echo "no feed points in $(TOP_BUMPS_CONFIG): run make top-bumps first"; exit 1; }
+	@cp $(TOP_BUMPS_CONFIG) signoff/$(TOP).toml
+	@git diff --stat -- signoff/$(TOP).toml
 
 .PHONY: top-cts top-route top-finish top-gds top-final-image top-bumps
 top-cts: $(TOP_DIR)/cts.odb

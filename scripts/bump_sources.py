@@ -9,8 +9,9 @@ inside the pad's edges and the strap's ends. A single point at the pad's centre 
 to spread through a thin M9 strap and read about five times the drop. Pads over the notch have no
 strap under them and feed nothing.
 
-The points are written into the sign-off configuration between two marker lines, in place of
-what stood there before.
+The points go between two marker lines of a copy of the sign-off configuration, written under
+build/, and the committed configuration must equal that copy. The committed file is never written
+here, so that a run leaves the checkout as it found it.
 """
 import argparse
 import re
@@ -100,7 +101,8 @@ def feed_points(die, straps, pitch, pad, step):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True, help="sign-off TOML whose feed points are rewritten")
+    parser.add_argument("--config", required=True, help="committed sign-off TOML, which must hold these feed points")
+    parser.add_argument("--out", required=True, help="copy of the configuration with the feed points written in")
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, default=40.0)
     parser.add_argument("--pad", type=float, default=16.0)
@@ -123,17 +125,22 @@ def main():
     lines.append(END)
 
     with open(args.config) as handle:
-        text = handle.read()
+        committed = handle.read()
     block = "\n".join(lines) + "\n"
-    if BEGIN in text:
-        head, rest = text.split(BEGIN, 1)
+    if BEGIN in committed:
+        head, rest = committed.split(BEGIN, 1)
         if END not in rest:
             sys.exit("%s has the first marker line but not the last" % args.config)
         text = head + block + rest.split(END, 1)[1].lstrip("\n")
     else:
-        text = text.rstrip("\n") + "\n\n" + block
-    with open(args.config, "w") as handle:
+        text = committed.rstrip("\n") + "\n\n" + block
+    with open(args.out, "w") as handle:
         handle.write(text)
+
+    if text != committed:
+        sys.exit("bump feed points: FAIL, %s holds other feed points than %s; copy it over with make "
+                 "top-bumps-commit and commit it" % (args.config, args.out))
+    print("bump feed points: PASS, %s holds the feed points of %s" % (args.config, args.def_file))
 
 
 if __name__ == "__main__":
