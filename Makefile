@@ -28,6 +28,9 @@ include flow/eco.mk
 # Sign-off figures into runs/signoff.csv, after a run
 include flow/record.mk
 
+# Pictures for the README and the run records
+include flow/pictures.mk
+
 # Hand-off views
 include flow/handoff.mk
 
