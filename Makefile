@@ -28,6 +28,12 @@ include flow/top_views.mk
 # Metal-only ECO
 include flow/eco.mk
 
+# Sign-off figures into runs/signoff.csv, after a run
+include flow/record.mk
+
+# Pictures for the README and the run records
+include flow/pictures.mk
+
 # Hand-off views
 include flow/handoff.mk
 
