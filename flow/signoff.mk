@@ -14,7 +14,7 @@ signoff:
 
 # The base release's two levels from its own commit, and the top patched on them, with the list of
 # the masks that change
-signoff-build: base-build top-finish top-masks
+signoff-build: base-build top-finish top-masks top-bumps
 
 # One whole run of one level; only SIGNOFF PASS passes, so an open item fails the step too. Its
 # figures are held to runs/signoff.csv and renewed there by make signoff-record (flow/record.mk).
