@@ -457,9 +457,10 @@ on that run for the files that the hand-off writes itself.
 
 The SPEF of each level is the one that sign-off extracted and timed. ASAP7 has one set of
 extraction rules, so the SS, FF and TT files of a level hold the same extraction, as their equal
-digests in the manifest show. The manifest's header marks the checkout as dirty, because the
-top's sign-off in ``make signoff`` writes its figures into runs/signoff.csv. No other tracked file
-differed from commit 940c61f.
+digests in the manifest show. The manifest of release 1.1 marks the checkout as dirty, because
+the sign-off runs of ``make signoff`` then wrote their figures into runs/signoff.csv. No other
+tracked file differed from commit 940c61f. Since then ``make signoff`` writes no tracked file, and
+the figures are renewed by a separate step, ``make signoff-record``.
 
 The block's own views
 ---------------------

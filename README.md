@@ -188,8 +188,7 @@ records), with an empty HOME, it passed 8 of 8 in about 1,330 s on three
 cores.
 
 `make signoff` rebuilds both levels to GDS, runs the whole sign-off of the
-tile and then of the top (recording their figures in runs/signoff.csv),
-writes the top's own abstract and timing views from the top's final
+tile and then of the top, writes the top's own abstract and timing views from the top's final
 database and sign-off's extraction and compares them with the top's own
 timing, and runs every check of the project's own: pin pairs, utilization,
 channels, hold-buffer and SLVT shares, skew, flat timing, scan shift and
@@ -200,6 +199,45 @@ writes build/signoff/ledger.tsv, which gives every product that the
 hand-off reads with its digest and the run that wrote it. It writes a
 summary to build/signoff/summary.txt and fails if any step failed. It runs
 outside CI.
+
+`make signoff` writes nothing outside build/, so a hand-off made from its
+run sees the checkout as committed. Each level's sign-off run holds its main
+figures to within 2% of runs/signoff.csv (the record check), and that file
+is renewed in a step of its own. After a `make signoff`, `make
+signoff-record` runs again, on the same databases, only the checks whose
+figures are recorded (bench, size, placement, routing, power, slack,
+constrained and exceptions, as the whole run's report lists them), with the
+sign-off's `--record` and in build/record, which rewrites both levels' rows.
+The file is then committed on its own. The target fails if a database has
+changed since the whole run, or if that run failed any check but record.
+On copies of the databases of run signoff-940c61fa25-20261224T143902Z
+(release 1.1), in a scratch clone with two of its rows altered, it took
+640 s for the tile and 1,920 s for the top on three cores (42.7 minutes in
+all), and wrote back every figure of that run exactly as the run had
+recorded it.
+When a level's figures have moved by more than 2%, its record check fails
+and make signoff fails with it. The release then runs `make signoff-record`
+on that run, commits runs/signoff.csv and runs `make signoff` again (the
+file is an input of no layout stage). `make top-eco-record` and `make
+tile-metal-eco-record` write an ECO variant's rows in the same way, after
+its whole sign-off, which fails its record check while the file holds no
+rows under the variant's name.
+
+The top's bump feed points for the drop analysis are written into
+build/mamey_gae/bumps/mamey_gae.toml, and `make top-bumps` (a step of `make
+signoff`) fails if signoff/mamey_gae.toml holds other points. `make
+top-bumps-commit` copies them over, for a commit of their own.
+
+`make pictures` draws the pictures in runs/ (the routed and the placed top,
+the routed tile, and the tile's clock nets alone) from the DEFs in
+`PICTURE_TILE` and `PICTURE_TOP`, build/gae_tile and build/mamey_gae by
+default. It never builds a layout, and a missing input fails it. `make
+eco-picture ECO=eco/NAME.tsv` draws runs/mamey_gae_patch.png, a close-up of
+the ECO's taken spares (magenta), the cells that they reach (yellow) and the
+description's nets (cyan) over the dimmed layout, from the final DEF in
+`PICTURE_ECO_DIR` (build/mamey_gae/eco/NAME by default). Each picture's PNG
+comment names its DEF and the DEF's digest. The pictures now in runs/ were
+drawn before release 1.1.
 
 `make handoff` writes the hand-off views of both levels from the final
 databases into build/handoff (GDS, netlists with scan, SPEF of each corner,
@@ -222,7 +260,9 @@ the top's own timing, and `make top-views-check-faults` runs those checks on
 faulty inputs (run record [Hand-off: the top's own abstract and timing
 views](runs/handoff-top-views.rst)).
 
-Other targets: `make spare-lists`, `make spare-lists-commit`,
+Other targets: `make signoff-record`, `make top-eco-record`,
+`make tile-metal-eco-record`, `make top-bumps-commit`, `make pictures`,
+`make eco-picture`, `make spare-lists`, `make spare-lists-commit`,
 `make spare-maps`, `make scan-check-faults`, `make top-eco`,
 `make top-eco-gds`, `make top-eco-diff`, `make top-eco-diff-faults`,
 `make top-eco-signoff`, `make tile-metal-eco` (with `-gds`, `-diff`,
