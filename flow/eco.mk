@@ -209,8 +209,27 @@ $(PATCH_DIR)/timing_%.tsv: $(call top_stamps,$(TOP_DIR)/final.odb scripts/patch_
 	  $(PNR) scripts/patch_timing.tcl > $(PATCH_DIR)/timing_$*.log 2>&1 || { tail -20 $(PATCH_DIR)/timing_$*.log; exit 1; }
 	@grep '^patch_timing' $(PATCH_DIR)/timing_$*.log
 
-.PHONY: top-patch-timing
+# Every pin of the patch must be timed and keep its slack. The scan enable is held by case analysis in
+# both modes, as in sign-off's, so its pins are listed and not judged for coverage.
+PATCH_TIMING_CHECK := python3 scripts/patch_timing_check.py --constant-pins SE
+.PHONY: top-patch-timing top-patch-timing-faults
 top-patch-timing: $(foreach mode,$(PATCH_MODES),$(PATCH_DIR)/timing_$(mode).tsv)
-	@python3 -c "import sys; rows=[l.rstrip('\n').split('\t') for f in sys.argv[1:] for l in list(open(f))[1:]]; \
-	  bad=[r for r in rows if any(v != 'untimed' and float(v) < 0 for v in r[2:])]; \
-	  print(f'patch timing: {len(rows)} rows, {len(bad)} negative'); [print('  ' + ' '.join(r)) for r in bad]; sys.exit(1 if bad else 0)" $^
+	@$(PATCH_TIMING_CHECK) $^
+
+# The check on two faulty copies of the tables: one slack made negative, one pin left untimed
+top-patch-timing-faults: $(foreach mode,$(PATCH_MODES),$(PATCH_DIR)/timing_$(mode).tsv)
+	@mkdir -p $(PATCH_DIR)/faults
+	@awk -F'\t' 'BEGIN {OFS="\t"} NR == 2 {$$4 = "-0.5"} {print}' $(PATCH_DIR)/timing_func.tsv > $(PATCH_DIR)/faults/negative_func.tsv
+	@awk -F'\t' 'BEGIN {OFS="\t"} NR > 1 && $$2 !~ /\/SE$$/ && !done {pin = $$2; done = 1} \
+	  NR > 1 && $$2 == pin {$$3 = $$4 = $$5 = $$6 = "untimed"} {print}' $(PATCH_DIR)/timing_func.tsv > $(PATCH_DIR)/faults/untimed_func.tsv
+	@awk -F'\t' 'BEGIN {OFS="\t"} NR == FNR && NR > 1 && $$2 !~ /\/SE$$/ && !pin {pin = $$2} NR == FNR {next} \
+	  FNR > 1 && $$2 == pin {$$3 = $$4 = $$5 = $$6 = "untimed"} {print}' $(PATCH_DIR)/timing_func.tsv $(PATCH_DIR)/timing_shift.tsv \
+	  > $(PATCH_DIR)/faults/untimed_shift.tsv
+	@for fault in negative untimed; do \
+	  if [ $$fault = negative ]; then tables="$(PATCH_DIR)/faults/negative_func.tsv $(PATCH_DIR)/timing_shift.tsv"; \
+	  else tables="$(PATCH_DIR)/faults/untimed_func.tsv $(PATCH_DIR)/faults/untimed_shift.tsv"; fi; \
+	  $(PATCH_TIMING_CHECK) $$tables > $(PATCH_DIR)/faults/$$fault.log 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q '^patch timing: FAIL' $(PATCH_DIR)/faults/$$fault.log; then \
+	    echo "patch timing, $$fault: fails as it must ($$(grep -m1 '^patch timing: FAIL' $(PATCH_DIR)/faults/$$fault.log))"; \
+	  else echo "patch timing, $$fault: DID NOT FAIL"; exit 1; fi; \
+	done

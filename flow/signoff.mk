@@ -4,7 +4,8 @@ SIGNOFF_DIR := build/signoff
 SIGNOFF_STEPS := signoff-build signoff-tile signoff-top top-views top-view-timing \
   pin-check util-check channel-check holdbuf-check slvt-check spare-lists skew-check flat-timing \
   tile-scan-check top-scan-check tile-xcheck top-xcheck bound-checks layout-check-faults flat-timing-faults \
-  scan-check-faults tile-plan-check-faults top-views-check-faults base-check base-check-faults
+  scan-check-faults tile-plan-check-faults top-views-check-faults base-check base-check-faults \
+  top-patch-timing top-patch-timing-faults
 
 # Every step runs even after a failure, and the target fails at the end if any did. Under make -n
 # the driver lists each step's commands instead.

@@ -44,7 +44,7 @@ for step in "$@"; do
   # Verdict lines of the step, with the figures that they carry
   {
     echo "$step: $result in $seconds s (log $logs/$step.log)"
-    grep -E 'PASS|FAIL|passed, [0-9]+ failed|fails as it must|DID NOT FAIL|^(layout|utilization|without the spare cells|hold share|SLVT share|spare groups|core_clk skew|cfg_clk mean|channels|mismatches|crossings|violation):|^reach from' \
+    grep -E 'PASS|FAIL|passed, [0-9]+ failed|fails as it must|DID NOT FAIL|^(layout|utilization|without the spare cells|hold share|SLVT share|spare groups|core_clk skew|cfg_clk mean|channels|mismatches|crossings|violation):|^reach from|^  worst (setup|hold)' \
       "$logs/$step.log" | grep -v '^make' | head -40 | sed 's/^/    /'
   } | tee -a "$summary.new"
 done
