@@ -233,3 +233,20 @@ top-patch-timing-faults: $(foreach mode,$(PATCH_MODES),$(PATCH_DIR)/timing_$(mod
 	    echo "patch timing, $$fault: fails as it must ($$(grep -m1 '^patch timing: FAIL' $(PATCH_DIR)/faults/$$fault.log))"; \
 	  else echo "patch timing, $$fault: DID NOT FAIL"; exit 1; fi; \
 	done
+
+# The patch's own check on two faulty change lists: an ORed term with one factor left out, and a new
+# register left out, so that its cone reaches a net that the base does not have
+.PHONY: top-patch-faults
+top-patch-faults: $(PATCH_DIR)/held_nets.txt
+	@mkdir -p $(PATCH_DIR)/faults
+	@sed 's/ & Q{u_cfg_reset_sync.stage2_n$$_DFF_P_}$$//' $(PATCH).changed > $(PATCH_DIR)/faults/or_term.changed
+	@grep -v '^u_layer_ctrl.error_write' $(PATCH).changed > $(PATCH_DIR)/faults/missing_register.changed
+	@for fault in or_term missing_register; do \
+	  if cmp -s $(PATCH).changed $(PATCH_DIR)/faults/$$fault.changed; then echo "patch cut, $$fault: the fault was not planted"; exit 1; fi; \
+	  python3 scripts/eco_patch.py --base $(TOP_BASE_DIR)/final.v --new $(TOP_DIR)/synth/$(TOP).v --platform $(TOP_PLATFORM) \
+	    --changed $(PATCH_DIR)/faults/$$fault.changed --avoid $(PATCH_DIR)/held_nets.txt --out $(PATCH_DIR)/faults/$$fault.v \
+	    --map $(PATCH_DIR)/faults/$$fault.tsv > $(PATCH_DIR)/faults/$$fault.log 2>&1; \
+	  if [ $$? -ne 0 ] && grep -q '^eco_patch: ' $(PATCH_DIR)/faults/$$fault.log; then \
+	    echo "patch cut, $$fault: fails as it must ($$(grep -m1 '^eco_patch: ' $(PATCH_DIR)/faults/$$fault.log | cut -c1-160))"; \
+	  else echo "patch cut, $$fault: DID NOT FAIL"; exit 1; fi; \
+	done
