@@ -95,24 +95,50 @@ foreach name $nets {
 }
 
 # Names beside their cells on the side towards the middle of the picture, a line further out for
-# each name already placed close by, so that the names of abutting cells do not overlap
+# each name already placed close by, so that the names of abutting cells do not overlap. A patch that
+# reaches more than 12 cells is labelled by spare group instead (the group's name and how many of
+# its spares it takes, above the group), since the names of cells a few um apart would cover them.
 set middle_x [expr {([lindex $area 0] + [lindex $area 2]) / 2}]
 set middle_y [expr {([lindex $area 1] + [lindex $area 3]) / 2}]
-set step 0.3
+set labelled [lsort -unique $frame]
+set by_group [expr {[llength $labelled] > 12}]
+set step [expr {$by_group ? 2.5 : 0.3}]
 set placed {}
 set labels {}
-foreach inst [lsort -unique $frame] {
-  set box [$inst getBBox]
-  set x_min [expr {[$box xMin] / double($dbu)}]
-  set x_max [expr {[$box xMax] / double($dbu)}]
-  set y_min [expr {[$box yMin] / double($dbu)}]
-  set y_max [expr {[$box yMax] / double($dbu)}]
-  set side [expr {$x_min < $middle_x ? "left" : "right"}]
-  set x [expr {$side eq "left" ? $x_min : $x_max}]
-  if {($y_min + $y_max) / 2 < $middle_y} {
-    lappend labels [list $x [expr {$y_min - 0.05}] "top $side" -1 [$inst getName]]
-  } else {
-    lappend labels [list $x [expr {$y_max + 0.05}] "bottom $side" 1 [$inst getName]]
+if {$by_group} {
+  set groups [dict create]
+  foreach name $spares {
+    if {![regexp {^(spare_g[0-9]+)_} $name -> group]} {
+      fail "spare $name has no group in its name"
+    }
+    set box [[$block findInst $name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {[$box yMax] / double($dbu)}]
+    if {[dict exists $groups $group]} {
+      lassign [dict get $groups $group] count x_sum y_top
+      dict set groups $group [list [expr {$count + 1}] [expr {$x_sum + $x}] [expr {max($y_top, $y)}]]
+    } else {
+      dict set groups $group [list 1 $x $y]
+    }
+  }
+  dict for {group values} $groups {
+    lassign $values count x_sum y_top
+    lappend labels [list [expr {$x_sum / $count}] [expr {$y_top + 0.3}] "bottom center" 1 "[string range $group 6 end]: $count"]
+  }
+} else {
+  foreach inst $labelled {
+    set box [$inst getBBox]
+    set x_min [expr {[$box xMin] / double($dbu)}]
+    set x_max [expr {[$box xMax] / double($dbu)}]
+    set y_min [expr {[$box yMin] / double($dbu)}]
+    set y_max [expr {[$box yMax] / double($dbu)}]
+    set side [expr {$x_min < $middle_x ? "left" : "right"}]
+    set x [expr {$side eq "left" ? $x_min : $x_max}]
+    if {($y_min + $y_max) / 2 < $middle_y} {
+      lappend labels [list $x [expr {$y_min - 0.05}] "top $side" -1 [$inst getName]]
+    } else {
+      lappend labels [list $x [expr {$y_max + 0.05}] "bottom $side" 1 [$inst getName]]
+    }
   }
 }
 foreach label [lsort -real -index 1 $labels] {
@@ -122,18 +148,18 @@ foreach label [lsort -real -index 1 $labels] {
     set moved 0
     foreach previous $placed {
       lassign $previous previous_x previous_y
-      if {abs($x - $previous_x) < 3.5 && abs($y - $previous_y) < $step} {
+      if {abs($x - $previous_x) < 3.5 * ($by_group ? 5 : 1) && abs($y - $previous_y) < $step} {
         set y [expr {$y + $direction * $step}]
         set moved 1
       }
     }
   }
   lappend placed [list $x $y]
-  set color [expr {[lsearch -exact $spares $name] >= 0 ? "magenta" : "yellow"}]
-  gui::add_label $x $y [string map {\\ ""} $name] $anchor $color 9
+  set color [expr {$by_group || [lsearch -exact $spares $name] >= 0 ? "magenta" : "yellow"}]
+  gui::add_label $x $y [string map {\\ ""} $name] $anchor $color [expr {$by_group ? 12 : 9}]
 }
 gui::add_label [expr {[lindex $area 0] + 0.2}] [expr {[lindex $area 3] - 0.2}] \
-  "[file rootname [file tail $::env(ECO_FILE)]]: spares taken (magenta), cells they reach (yellow), nets of the description (cyan)" \
+  "[file rootname [file tail $::env(ECO_FILE)]]: spares taken (magenta[expr {$by_group ? {, by group: spares taken} : {}}]), cells they reach (yellow), nets of the description (cyan)" \
   "top left" white 10
 
 save_image -area $area -resolution $resolution $::env(IMAGE_OUT)

@@ -1,11 +1,13 @@
 # Pictures of both levels in runs/, from the databases of a finished run
-# make pictures PICTURE_TILE=DIR PICTURE_TOP=DIR takes final.def (and the top's place.def) from those
-# folders as they stand. No rule leads back to the layout flow, so a picture never rebuilds a layout:
+# make pictures PICTURE_TILE=DIR PICTURE_TOP=DIR takes final.def (and the top's place.def, or
+# PICTURE_TOP_PLACE) from those folders as they stand. No rule leads back to the layout flow, so a picture never rebuilds a layout:
 # a missing input fails the target.
 
 PICTURE_TILE ?= $(TILE_DIR)
 PICTURE_TOP ?= $(TOP_DIR)
 PICTURE_TILE_LEF ?= $(PICTURE_TILE)/views/$(TILE).lef
+# A patched top has no placement of its own: give the base's placed DEF here.
+PICTURE_TOP_PLACE ?= $(PICTURE_TOP)/place.def
 PICTURE_DIR := build/pictures
 PICTURE_GUI_ENV := QT_QPA_PLATFORM=offscreen XDG_CONFIG_HOME=$(abspath $(PICTURE_DIR))/gui
 
@@ -35,19 +37,19 @@ endef
 
 .PHONY: pictures
 pictures:
-	$(call picture_inputs,pictures,$(PICTURE_TILE)/final.def $(PICTURE_TILE_LEF) $(PICTURE_TOP)/place.def $(PICTURE_TOP)/final.def)
+	$(call picture_inputs,pictures,$(PICTURE_TILE)/final.def $(PICTURE_TILE_LEF) $(PICTURE_TOP_PLACE) $(PICTURE_TOP)/final.def)
 	@rm -rf $(PICTURE_DIR)/layouts && mkdir -p $(PICTURE_DIR)/layouts runs
 	@echo "pictures: tile from $(PICTURE_TILE)/final.def"
 	$(call picture_render,flow/tile/image.tcl,tile,IMAGE_DEF=$(PICTURE_TILE)/final.def IMAGE_OUT=$(PICTURE_DIR)/layouts/$(TILE)_layout)
-	@echo "pictures: placed top from $(PICTURE_TOP)/place.def"
-	$(call picture_render,flow/top/image.tcl,top_place,TILE_LEF=$(PICTURE_TILE_LEF) IMAGE_DEF=$(PICTURE_TOP)/place.def \
+	@echo "pictures: placed top from $(PICTURE_TOP_PLACE)"
+	$(call picture_render,flow/top/image.tcl,top_place,TILE_LEF=$(PICTURE_TILE_LEF) IMAGE_DEF=$(PICTURE_TOP_PLACE) \
 	  IMAGE_OUT=$(PICTURE_DIR)/layouts/top_place IMAGE_NETS=false IMAGE_RESOLUTION=0.3)
 	@echo "pictures: routed top from $(PICTURE_TOP)/final.def"
 	$(call picture_render,flow/top/image.tcl,top_layout,TILE_LEF=$(PICTURE_TILE_LEF) IMAGE_DEF=$(PICTURE_TOP)/final.def \
 	  IMAGE_OUT=$(PICTURE_DIR)/layouts/top_layout IMAGE_NETS=true IMAGE_SUPPLY=false IMAGE_RESOLUTION=0.72)
 	@$(call picture_copy,$(PICTURE_DIR)/layouts/$(TILE)_layout.png,$(TILE)_layout.png,$(PICTURE_TILE)/final.def) \
 	$(call picture_copy,$(PICTURE_DIR)/layouts/$(TILE)_layout_clock.png,$(TILE)_layout_clock.png,$(PICTURE_TILE)/final.def) \
-	$(call picture_copy,$(PICTURE_DIR)/layouts/top_place.png,top_place.png,$(PICTURE_TOP)/place.def) \
+	$(call picture_copy,$(PICTURE_DIR)/layouts/top_place.png,top_place.png,$(PICTURE_TOP_PLACE)) \
 	$(call picture_copy,$(PICTURE_DIR)/layouts/top_layout.png,top_layout.png,$(PICTURE_TOP)/final.def)
 
 # Close-up of a metal-only ECO of the top: make eco-picture ECO=eco/NAME.tsv [PICTURE_ECO_DIR=DIR]
