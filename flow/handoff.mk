@@ -259,7 +259,7 @@ handoff-check-faults: top-views-check-faults
 	$(call handoff_fault,run_commit,python3 scripts/run_ledger.py check --runs $(HANDOFF_RUNS) \
 	  --ledger $(HANDOFF_LEDGER) --commit $(shell printf '%040d' 0) $(HANDOFF_PRODUCTS)) \
 	$(call handoff_fault,run_unlisted,python3 scripts/run_ledger.py check --runs $(HANDOFF_RUNS) \
-	  --ledger $(HANDOFF_LEDGER) $(HANDOFF_PRODUCTS) $(TOP_DIR)/place.odb) \
+	  --ledger $(HANDOFF_LEDGER) $(HANDOFF_PRODUCTS) $(TOP_PLACE_DIR)/place.odb) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
