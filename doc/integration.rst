@@ -9,8 +9,8 @@ ports and registers themselves are defined in the interface specification (Mamey
 Where the figures come from
 ---------------------------
 
-Every figure below comes from one clean run of ``make signoff`` at commit 940c61f, release 1.1 (run
-signoff-940c61fa25-20261224T143902Z, 24 steps passed and none failed) and from the steps that read
+Every figure below comes from one clean run of ``make signoff`` at commit 91536aa, release 1.2 (run
+signoff-91536aa8ff-20261224T231554Z, 28 steps passed and none failed) and from the steps that read
 its databases afterwards: ``make handoff``, ``make view-timing`` and the release runs of sign-off
 at both levels. The hand-off's reports in build/handoff/reports hold most of the figures, and the
 report is named where a figure is given. The clock insertion figures are those of the top's finish
@@ -20,21 +20,21 @@ figures those of the top's sign-off run with its voltage files.
 .. list-table::
    :header-rows: 1
 
-   * - Step on run signoff-940c61fa25-20261224T143902Z
+   * - Step on run signoff-91536aa8ff-20261224T231554Z
      - Level
      - Verdict
    * - sign-off in ``make signoff``
      - ``gae_tile``
-     - SIGNOFF PASS, 27 passed
+     - SIGNOFF PASS, 28 passed
    * - sign-off in ``make signoff``
      - ``mamey_gae``
-     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 31 passed (signoff/mamey_gae.patch.toml, frozen against release 1.1)
    * - ``signoff run --release``
      - ``gae_tile``
      - SIGNOFF PASS, 28 passed
    * - ``signoff run --release``
      - ``mamey_gae``
-     - SIGNOFF PASS, 30 passed
+     - not finished when these notes were written: 27 checks passed, none failed, drc still running
    * - ``make handoff``
      - both
      - PASS, 58 files, every product made by the run
@@ -43,8 +43,56 @@ figures those of the top's sign-off run with its voltage files.
      - PASS, 2,566 tile pins timed with the tiles flat and as their views (run record
        "Hand-off: the tile's timing views against flat timing")
 
-The release runs judged the same inputs, with the same digests, as the sign-off runs of ``make
-signoff``, and every figure of their reports but the simulation time is the same.
+The tile's release run judged the same inputs, with the same digests, as its sign-off run of
+``make signoff``, and every figure of its report but the simulation time is the same.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds one interrupt source that software sees. ``IRQ_STATUS`` bit 4, ``WRITE_ERROR``,
+is set by a non-zero ``m_axi_bresp``, in the same ``cfg_clk`` cycle as ``AXI_ERROR`` (bit 2) and
+under its rules, and ``IRQ_ENABLE`` bit 4 enables it into ``irq``. A failed embedding write
+therefore sets bits 2 and 4, and a failed feature or weight read bit 2 alone. ``AXI_ERROR`` keeps
+its meaning, and the bits above bit 4 of both registers still read 0. With ``IRQ_ENABLE`` bit 4
+at 0, its reset value, ``irq`` behaves as in release 1.1. ``IRQ_STATUS`` bit 4 is set on a write
+error either way, so software written for release 1.1 that compares the whole register must mask
+it, and writing back the value read clears it with the rest (interface specification, register
+map and errors).
+
+The change is made in metal on release 1.1's base layers. The tile's GDS is release 1.1's, and in
+the top's GDS only these masks differ from release 1.1's (build/mamey_gae/masks.rpt of the run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes that differ
+     - Vias that differ
+   * - M1
+     - 0
+     - 279
+   * - M2
+     - 563
+     - 752
+   * - M3
+     - 564
+     - 805
+   * - M4
+     - 436
+     - 645
+   * - M5
+     - 372
+     - 430
+   * - M6
+     - 63
+     - 117
+   * - V1, V2, V3, V4, V5
+     - 0
+     - 279, 473, 332, 313, 117
+
+Every base layer, M7 to M9 and V6 to V8 are unchanged, and so are the outline, the pins, the
+abstract and the supply. The chip must take the new GDS, netlist, SPEF and timing views of the
+top. The views of the tile are unchanged.
 
 Outline and orientation
 -----------------------
@@ -156,22 +204,22 @@ one insertion delay at the pin. The figures are those of the top's finish report
      - SS
      - FF
    * - Leg's ``core_clk`` registers, earliest, mean, latest
-     - 561.9, 579.4, 622.7 ps
-     - 300.3, 310.8, 331.9 ps
+     - 562.0, 579.7, 622.8 ps
+     - 300.3, 310.9, 331.9 ps
    * - Tiles' ``core_clk`` pins
      - 373.3 to 375.2 ps
      - 210.6 to 211.6 ps
    * - Memories' clock pins
-     - 488.8 to 644.7 ps
+     - 488.8 to 644.8 ps
      - 267.1 to 344.5 ps
    * - Leg's ``cfg_clk`` registers, earliest, mean, latest
-     - 575.6, 577.7, 579.6 ps
-     - 299.9, 302.3, 304.0 ps
+     - 575.8, 578.0, 579.9 ps
+     - 300.0, 302.4, 304.0 ps
 
 The tiles' own trees add about 193 ps at SS and 108 ps at FF inside each tile. The skew check of the
-run, which times both levels flat, puts the tiles' registers at a mean of 566.5 to 568.6 ps at SS
-and 318.2 to 319.3 ps at FF, which is 10.8 to 12.9 ps ahead of the leg's mean at SS and 7.4 to
-8.5 ps behind it at FF. Over all 34,837 registers of ``core_clk``, the idle spare flip-flops among
+run, which times both levels flat, puts the tiles' registers at a mean of 566.6 to 568.7 ps at SS
+and 318.2 to 319.3 ps at FF, which is 11.0 to 13.1 ps ahead of the leg's mean at SS and 7.3 to
+8.4 ps behind it at FF. Over all 34,837 registers of ``core_clk``, the idle spare flip-flops among
 them, it reads 63.3 ps of skew at SS and 31.6 ps at FF, against 100 ps. With the early and late
 derates applied the same check prints 145.2 ps at SS and 72.4 ps at FF, and the target is held
 against the plain figure.
@@ -216,8 +264,8 @@ Interfaces and their budgets
 ----------------------------
 
 The block's constraints give the outside world a fixed share of each port's cycle, counted from
-the mean clock arrival at the block's registers. In this run that mean is 536.3 ps for ``core_clk``
-and 540.3 ps for ``cfg_clk`` at SS (289.1 and 283.9 ps at FF). Inside the block the AXI4 data
+the mean clock arrival at the block's registers. In this run that mean is 536.6 ps for ``core_clk``
+and 540.6 ps for ``cfg_clk`` at SS (289.2 and 284.1 ps at FF). Inside the block the AXI4 data
 inputs go into flip-flops and every AXI4 output comes from one, except the valid and ready outputs,
 which the reset also forces low. ``m_axi_rvalid`` passes through the read port's handshake logic
 into the enables of its two clock gates, and that is the worst AXI4 input path of this run. The
@@ -237,11 +285,11 @@ script times every port from the mean itself (run record "Port timing: the worst
    * - AXI4 inputs (272)
      - 290 ps
      - 833 - 290 - 25 = 518 ps
-     - 397.0 ps (``m_axi_rvalid``), 121.0 ps left
+     - 397.1 ps (``m_axi_rvalid``), 120.9 ps left
    * - AXI4 outputs (454)
      - 290 ps, 5 fF load
      - 518 ps
-     - 358.8 ps (``m_axi_arvalid``), 159.2 ps left
+     - 358.6 ps (``m_axi_arvalid``), 159.4 ps left
    * - AXI4-Lite inputs (57)
      - 750 ps
      - 1,666 - 750 - 25 = 891 ps
@@ -252,14 +300,14 @@ script times every port from the mean itself (run record "Port timing: the worst
      - 440.5 ps (``s_axil_rdata[8]``), 450.5 ps left
 
 Hold at the ports needs nothing from outside. The constraints take a minimum outside delay of 0,
-and the worst port hold slack at FF (reports/port_timing.ff.rpt) is 28.6 ps on the AXI4 inputs,
-27.7 ps on the AXI4 outputs, 33.2 ps on the AXI4-Lite inputs and 48.2 ps on the AXI4-Lite outputs.
+and the worst port hold slack at FF (reports/port_timing.ff.rpt) is 28.7 ps on the AXI4 inputs,
+27.6 ps on the AXI4 outputs, 33.1 ps on the AXI4-Lite inputs and 48.0 ps on the AXI4-Lite outputs.
 
 Sign-off's slack check counts the same budgets from the clock arrival of one register near the
 mean, which its timer takes late at setup and early at hold. At SS it therefore reads the worst
-AXI4 input 41.2 ps worse (79.8 ps on ``m_axi_rvalid``) and the worst AXI4 output 41.2 ps better
-(200.4 ps on ``m_axi_arvalid``) than the count from the mean. At FF it reads the worst AXI4 input
-hold as 8.0 ps (``m_axi_bresp[0]``), where the count from the mean gives 28.6 ps. The figures in
+AXI4 input 37.0 ps worse (83.9 ps on ``m_axi_rvalid``) and the worst AXI4 output 36.9 ps better
+(196.3 ps on ``m_axi_arvalid``) than the count from the mean. At FF it reads the worst AXI4 input
+hold as 7.7 ps (``m_axi_bresp[0]``), where the count from the mean gives 28.7 ps. The figures in
 the table are the ones to build on.
 
 Each port is driven in the constraints by a BUFx4 cell and loaded with 10 fF (5 fF on AXI4
@@ -373,7 +421,7 @@ only inside the notch. Over the leg and the row every layer up to M9 is the bloc
 Scan
 ----
 
-The block has full scan in one chain of 35,126 flip-flops (eight tiles of 2,855 and 12,286 in the
+The block has full scan in one chain of 35,130 flip-flops (eight tiles of 2,855 and 12,290 in the
 top, counted by the run's shift simulations of the tile and of the block), from ``scan_in`` through
 tiles 0 to 7, around the end strip, back along the tiles' return feedthroughs and through the top's
 flip-flops to ``scan_out``. The handed-off netlists hold 2,865 and 12,340 scan flip-flops
@@ -393,12 +441,15 @@ costs only metal and via masks. Each tile holds 10 groups and the top's leg 54, 
 flip-flop, 12 gates and a low and a high tie (Mamey-GAE specification, "Spare cells"). The hand-off
 carries each level's list, mamey_gae/mamey_gae.spares.tsv and gae_tile/gae_tile.spares.tsv, with
 every spare's group, instance, cell, place and orientation and whether an edit has taken it. The
-same lists are committed in spares/ of the repository. In this run no spare is taken
-(reports/spares.gae_tile.log and reports/spares.mamey_gae.log).
+same lists are committed in spares/ of the repository. Release 1.2 takes 26 of the top's spares,
+in groups g00, g02, g04, g25, g34 and g40, and none of the tile's (reports/spares.gae_tile.log and
+reports/spares.mamey_gae.log). The top's list gives each taken spare the pins that the edit
+connected.
 
-The 134 idle spare flip-flops (54 in the top and 10 in each tile) are off the scan chain, with
-every input but the clock tied and the output open, so the chain still has 35,126 flip-flops. A fix
-that takes one into use links it into the chain by the same edit, and the chain then grows by one.
+The 130 idle spare flip-flops (50 in the top and 10 in each tile) are off the scan chain, with
+every input but the clock tied and the output open. A fix that takes one into use links it into
+the chain by the same edit, and the chain then grows by one. Release 1.2 took four, so the chain
+grew from 35,126 to 35,130 flip-flops.
 
 A fix after the base masks is made with the metal-only ECO stage on the top's final database
 (``make top-eco``, Mamey-GAE specification, "Metal-only ECO"), or on the tile's
@@ -457,10 +508,9 @@ on that run for the files that the hand-off writes itself.
 
 The SPEF of each level is the one that sign-off extracted and timed. ASAP7 has one set of
 extraction rules, so the SS, FF and TT files of a level hold the same extraction, as their equal
-digests in the manifest show. The manifest of release 1.1 marks the checkout as dirty, because
-the sign-off runs of ``make signoff`` then wrote their figures into runs/signoff.csv. No other
-tracked file differed from commit 940c61f. Since then ``make signoff`` writes no tracked file, and
-the figures are renewed by a separate step, ``make signoff-record``.
+digests in the manifest show. ``make signoff`` writes no tracked file, and the figures are renewed
+by a separate step, ``make signoff-record``, so the manifest of release 1.2 reads clean (release
+1.1's read dirty, because its ``make signoff`` wrote runs/signoff.csv).
 
 The block's own views
 ---------------------

@@ -20,25 +20,32 @@ what the chip team needs to place the block in
 
 ## Status
 
-Signed off. Release 1.1 is commit 940c61f: both levels carry spare-cell
-groups, and a metal-only ECO stage is part of the flow. One `make signoff` on
-a clean clone of it (run signoff-940c61fa25-20261224T143902Z) passed both
-levels' whole sign-off runs (SIGNOFF PASS) and every check of the project's
-own, `make handoff`, `make view-timing` and `make handoff-check-faults` then
-passed on the databases of that run, and `signoff run --release` passed
-at both levels on the same databases
-([runs/release-1.1.rst](runs/release-1.1.rst)). `signoff/pending` is empty.
-RTL freeze stands at commit 2230e31; RTL and bench are those of release 1.0.
+Signed off. Release 1.2 is commit 91536aa. It adds the `WRITE_ERROR`
+interrupt (`IRQ_STATUS` and `IRQ_ENABLE` bit 4) as a metal-only change on
+release 1.1's base layers, which are rebuilt from release 1.1's own commit
+and checked equal to its hand-off. One `make signoff` on a clean clone of
+91536aa (run signoff-91536aa8ff-20261224T231554Z) passed both levels'
+whole sign-off runs (SIGNOFF PASS, the top's with its frozen check against
+release 1.1) and every check of the project's own. `make handoff`, `make
+view-timing` and `make handoff-check-faults` then passed on the databases of
+that run, and `signoff run --release` passed
+at the tile on the same databases; the top's release run had passed 27
+checks, none failed, and was still in drc when this was written, so it stays
+open
+([runs/release-1.2.rst](runs/release-1.2.rst)). `signoff/pending` is
+empty. The RTL and bench changed only for the new interrupt
+([runs/write-error-bench-1.rst](runs/write-error-bench-1.rst)); the tile's
+RTL is release 1.0's.
 
-Every figure below comes from that make signoff run (commit 940c61f) unless
+Every figure below comes from that make signoff run (commit 91536aa) unless
 its row names another. The runs are listed in [runs/runs.csv](runs/runs.csv),
 with a short record of each that decided something.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core_clk setup at SS | 833 ps | tile +5.4 ps, top +23.1 ps | sign-off slack |
-| core_clk hold at FF | >= 0 | tile +5.0 ps, top +8.0 ps | sign-off slack |
-| flat timing at every crossing | >= 0 at SS and FF, both modes | 18 crossings a mode, none negative; worst setup +138.6 ps (tile 7 to top, SS), worst hold +42.0 ps (tile 0 to top, FF) | own flat timing check |
+| core_clk setup at SS | 833 ps | tile +5.4 ps, top +24.3 ps | sign-off slack |
+| core_clk hold at FF | >= 0 | tile +5.0 ps, top +7.7 ps | sign-off slack |
+| flat timing at every crossing | >= 0 at SS and FF, both modes | 18 crossings a mode, none negative; worst setup +138.7 ps (tile 7 to top, SS), worst hold +41.8 ps (port to tile 0, FF) | own flat timing check |
 | skew in core_clk across tiles and top | 100 ps | 63.3 ps at SS, 31.6 ps at FF | own skew check |
 | sustained rate | 64 cycles per node | 64 | sign-off bench |
 | static IR drop | tile 0.5%, top 2.5% | tile 0.31% VDD, 0.34% VSS; top 2.32% VDD, 1.72% VSS in the leg, 0.59% VDD and 0.64% VSS at the tiles' pins | sign-off ir; drop at the tiles by scripts/drop_compare.py on its voltage files |
@@ -50,24 +57,24 @@ with a short record of each that decided something.
 | slew, capacitance, fanout | limits | pass at every corner in both modes | sign-off electrical |
 | bench, coverage, mutants | every run; 90%; the limits' bars | 12 of 12; 100%; tile 28 of 30, top 28 of 30 caught | sign-off |
 | bound checkers (tile edge, clock gates, result latency 2t + 2, weight lead at tiles 0 and 7) | every run passes | 12 of 12 | `make bound-checks` |
-| scan shift, four-state after reset | pass | pass on the routed netlists (35,126 flops in one chain; 134 idle spare flip-flops off it) | own scan and four-state checks |
+| scan shift, four-state after reset | pass | pass on the routed netlists (35,130 flops in one chain; 130 idle spare flip-flops off it) | own scan and four-state checks |
 | tile pin pairs | no mismatch | 0 mismatches | own pin check |
 | the top's views against its own timing | at most 1 ps optimistic at any port | none of 6,294 port checks optimistic by more than 1 ps | `make top-view-timing` |
-| spare cells | about 1% to 2% of each level's cells | tile 150 (10 groups, 1.1%), top 810 (54 groups, 1.5%) | own spare lists |
-| the tile's views against flat timing | at most the 3 ps margin | largest optimistic difference 0.4 ps (hold at the scan input of tile 0) | `make view-timing` |
+| spare cells | about 1% to 2% of each level's cells | tile 150 (10 groups, 1.1%), top 810 (54 groups, 1.5%), 26 of the top's taken by release 1.2 | own spare lists |
+| the tile's views against flat timing | at most the 3 ps margin | none of 20,216 comparisons optimistic | `make view-timing` |
 
 Macro power for the drop is counted as sign-off counts it: each macro's
 Liberty figure under the bench's workload plus the limits' `power.macro_mw`
 (6.6 + 3 mW per `fakeregfile_64x64`, 3.4 + 8 mW per `fakeram_256x128`), and
 each tile at its own run's 7.29 mW, 288.4 mW in all
 ([runs/top-power-1.rst](runs/top-power-1.rst)). The drop analysis draws each
-tile's current (10.7 mA) from the top's grid at the tile's M6 supply pins.
+tile's current (10.4 mA) from the top's grid at the tile's M6 supply pins.
 The leg's worst points lie about 90 um north of the row and do not move with
 that current, which is why the top's figure reads the same with the tiles at
 nothing. At the tiles' pins the top's grid drops 0.59% on VDD (tile 0) and
 0.64% on VSS (tile 1); with the tile's own drop that is 0.90% and 0.98%,
 within 3% per rail (method in [runs/top-ir-2.rst](runs/top-ir-2.rst),
-figures of release 1.1 in [runs/release-1.1.rst](runs/release-1.1.rst)). Timing and
+figures of release 1.2 in [runs/release-1.2.rst](runs/release-1.2.rst)). Timing and
 power figures that touch the memories rest on typical-only models and are
 estimates.
 
@@ -82,8 +89,41 @@ release run, and passed. In a clone without them it reads "not applicable".
 | 1.0 | c4036b5 | both levels signed off from one make signoff | [runs/signoff-1.rst](runs/signoff-1.rst) |
 | 1.0.1 | 0d29b5e | the top's own abstract and timing views; an output that drove another output's buffer has its own port buffer (layout of the top only); port timing counted from the mean clock arrival; the hand-off taken from one make signoff run, with a run ledger; the drop at the tiles' pins shown | [runs/release-1.0.1.rst](runs/release-1.0.1.rst) |
 | 1.1 | 940c61f | spare-cell groups in both levels (layouts of both levels); the metal-only ECO stage and its sign-off variant; spare lists in the hand-off | [runs/release-1.1.rst](runs/release-1.1.rst) |
+| 1.2 | 91536aa | the `WRITE_ERROR` interrupt bit (RTL, bench, registers); the top patched in metal on release 1.1's base layers from 26 spares, masks M1 to M6 and V1 to V5 only; the tile unchanged | [runs/release-1.2.rst](runs/release-1.2.rst) |
 
-Each release builds from its own commit with `make signoff`.
+Each release builds from its own commit with `make signoff`. Release 1.2's
+make signoff builds release 1.1 from 940c61f as part of its run, so release
+1.1 stays buildable and its GDS is checked in every release 1.2 run.
+
+## Release 1.2: the write error interrupt in metal
+
+Software can now tell a failed embedding write from a failed feature or
+weight read without a bus trace. `IRQ_STATUS` bit 4, `WRITE_ERROR`, is set by
+a non-zero `m_axi_bresp` under the same rules as `AXI_ERROR` (bit 2), which
+keeps its meaning, and `IRQ_ENABLE` bit 4 enables it into `irq`
+([doc/interface.rst](doc/interface.rst); specification, "Write error
+interrupt (release 1.2)"). The bench's new checks failed on release 1.1's
+RTL and pass on the new one ([runs/write-error-bench-1.rst](runs/write-error-bench-1.rst)).
+
+The change is made on release 1.1's base layers, in metal and vias only.
+The tile does not change: its GDS is release 1.1's, equal by digest. In the
+top the patch takes 26 spare cells in 6 of the 54 groups (4 scan
+flip-flops, 8 inverters, 5 NAND2, 4 AO22, 3 AO21, a NOR2 and an OA22),
+with no cell added, removed, moved or resized. The four new registers
+(`irq_status[4]`, `irq_enable[4]`, `write_error_pending`, `error_write`) sit
+on spare flip-flops already on a leaf of their own clock and are linked
+into the scan chain, which grows from 35,126 to 35,130 flip-flops. The
+farthest load is 67.2 um from its spare. The masks that change are M1 to M6
+and V1 to V5; M7 to M9, V6 to V8 and every base layer stay as they are.
+The specification ("Implementation as a metal-only change") gives the
+steps and the spares against the spare plan, and
+[runs/top-patch-1.rst](runs/top-patch-1.rst) the trials that led to the
+routing with every untouched net held.
+
+![patch close-up](runs/mamey_gae_patch.png)
+
+The close-up shows the taken spares by group (magenta), the cells they
+reach (yellow) and the patch's nets (cyan) over the dimmed top.
 
 ## Spare cells and metal-only ECO
 
@@ -94,8 +134,9 @@ late fix of a register bit or a control takes. The groups stand on a 24 um
 grid and beside the control units: 10 groups in the tile and 54 in the top's
 leg, 150 and 810 cells. The specification (Floorplan, Spare cells and
 Metal-only ECO) gives the mix, the count and the stage, the lists of release
-1.1 are in [spares/](spares) (copied from its hand-off by `make
-spare-lists-commit`), and the maps are
+1.2 are in [spares/](spares) (copied from its hand-off by `make
+spare-lists-commit`, with the 26 spares that release 1.2 takes marked), and
+the maps of release 1.1's groups are
 [runs/gae_tile_spares.svg](runs/gae_tile_spares.svg) and
 [runs/mamey_gae_spares.svg](runs/mamey_gae_spares.svg).
 
@@ -126,7 +167,8 @@ pins, clocks, resets, budgets and supply. The top's own abstract
 at SS and FF in both modes and TT are in it. Their delay arcs carry no
 on-chip-variation derate, so the chip must derate them as the block's
 constraints do (1.05 late, 0.95 early). Each level's spare list is in it
-too, and release 1.1's hand-off held 58 files.
+too, and release 1.2's hand-off holds 58 files, the top's views written from
+the patched database (the `irq` arc included).
 
 ## Open items
 
@@ -146,7 +188,7 @@ too, and release 1.1's hand-off held 58 files.
 - Sign-off's slack check reads the output ports against the reference
   register's late clock arrival rather than the mean that the budgets count
   from, 37.7 ps optimistic on the worst AXI4 output at release 1.0 (41.2 ps at
-  release 1.1, in the integration notes); its
+  release 1.1, 36.9 ps at release 1.2, in the integration notes); its
   check passes either way, and the integration notes give the count from
   the mean ([runs/port-timing-1.rst](runs/port-timing-1.rst)).
 - Input hops of the tile keep only 5.0 ps of hold and 5.4 ps of setup,
@@ -158,10 +200,17 @@ too, and release 1.1's hand-off held 58 files.
 - The block was checked in orientation N only, and no chip placer or router
   was run on its abstract. The drop at the tiles is an estimate that draws
   each tile's current at the middle of its pins (runs/top-ir-2.rst).
-- The metal-only ECO stage has been run only with function-keeping inverter
-  pairs, once at each level. An edit that takes a spare flip-flop, which
-  must also link it into the scan chain, has not been tried, and the top has
-  not been merged or signed off with an ECO'd tile.
+- The tile's metal-only stage has not been run again since the ECO stage
+  began to hold every untouched net while it routes (release 1.2), and the
+  top has not been merged or signed off with an ECO'd tile.
+- The patch's own check of its cut simulates random patterns; it is not
+  exhaustive for the ORed terms of `irq` and `s_axil_rdata[4]`. Sign-off's
+  equivalence and rtl checks prove the patched netlist whole.
+- The placed-top picture is release 1.1's placement, which the patched top
+  keeps.
+- The top's `signoff run --release` on release 1.2's databases had not
+  finished when this README was written (27 checks passed, none failed,
+  drc running); the tile's passed (runs/release-1.2.rst).
 
 ## Building and testing
 
@@ -183,17 +232,31 @@ bench with bound checkers (`make bound-checks`), which repeats the twelve
 bench runs with checkers bound to the tile edge, the clock gates, the
 collector's input register and the weights of tiles 0 and 7, and writes its
 logs to build/bound_checks. It ends with a line
-`N passed, M failed`. On a clean clone of commit 824a038 (release 1.1's
-records), with an empty HOME, it passed 8 of 8 in about 1,330 s on three
-cores.
+`N passed, M failed`. On a clean clone of commit f4a0555 (release 1.2's flow with
+its pictures), with an empty HOME, it passed 8 of 8 in about 3,030 s on four
+cores, while the release run used eight others.
 
-`make signoff` rebuilds both levels to GDS, runs the whole sign-off of the
-tile and then of the top, writes the top's own abstract and timing views from the top's final
+`make signoff` builds release 1.2 from release 1.1's base layers. It
+extracts release 1.1's sources and flow from commit 940c61f into
+build/base/src (so it needs a clone with the whole history) and builds both
+levels there with that commit's own `make signoff-build`; the tile is taken
+from there as it is. It synthesizes this commit's RTL, cuts the changed
+registers' cones onto the spare cells (build/mamey_gae/patch), runs the
+metal-only ECO stage on the base's final top database, merges the patched
+top's GDS and writes the changed-mask list (build/mamey_gae/masks.rpt),
+which fails on any layer outside M1 to M6 and V1 to V5. It then runs the
+whole sign-off of the tile (signoff/gae_tile.toml) and of the patched top
+(signoff/mamey_gae.patch.toml, whose frozen check holds the top to release
+1.1's DEF), writes the top's own abstract and timing views from the patched
 database and sign-off's extraction and compares them with the top's own
 timing, and runs every check of the project's own: pin pairs, utilization,
 channels, hold-buffer and SLVT shares, skew, flat timing, scan shift and
 four-state simulations of the routed netlists, the bench with bound
-checkers, and the checks' fault runs. Each run gets a name
+checkers, the checks' fault runs, the base's GDS against release 1.1's
+hand-off by a digest that leaves out the GDS dates (eco/release-1.1.digests,
+which must fail on the patched top), and setup and hold through every pin of
+the patch at SS and FF in both modes (`make top-patch-timing`, with its
+fault runs). Each run gets a name
 (`signoff-COMMIT-TIME`, listed in build/signoff/runs.tsv), and its last step
 writes build/signoff/ledger.tsv, which gives every product that the
 hand-off reads with its digest and the run that wrote it. It writes a
@@ -260,7 +323,11 @@ the top's own timing, and `make top-views-check-faults` runs those checks on
 faulty inputs (run record [Hand-off: the top's own abstract and timing
 views](runs/handoff-top-views.rst)).
 
-Other targets: `make signoff-record`, `make top-eco-record`,
+Other targets: `make base-source`, `make base-build`, `make base-check`,
+`make base-check-faults`, `make top-patch` (the patch's spare assignment),
+`make top-masks`, `make top-patch-timing`, `make top-patch-timing-faults`,
+`make top-patch-faults`, `make top-finish-rtl` (a layout of this RTL from
+scratch, not the release), `make signoff-record`, `make top-eco-record`,
 `make tile-metal-eco-record`, `make top-bumps-commit`, `make pictures`,
 `make eco-picture`, `make spare-lists`, `make spare-lists-commit`,
 `make spare-maps`, `make scan-check-faults`, `make top-eco`,
