@@ -34,7 +34,7 @@ figures those of the top's sign-off run with its voltage files.
      - SIGNOFF PASS, 28 passed
    * - ``signoff run --release``
      - ``mamey_gae``
-     - not finished when these notes were written: 27 checks passed, none failed, drc still running
+     - SIGNOFF PASS, 31 passed
    * - ``make handoff``
      - both
      - PASS, 58 files, every product made by the run
@@ -43,8 +43,8 @@ figures those of the top's sign-off run with its voltage files.
      - PASS, 2,566 tile pins timed with the tiles flat and as their views (run record
        "Hand-off: the tile's timing views against flat timing")
 
-The tile's release run judged the same inputs, with the same digests, as its sign-off run of
-``make signoff``, and every figure of its report but the simulation time is the same.
+The release runs judged the same inputs, with the same digests, as the sign-off runs of ``make
+signoff``, and every figure of their reports but the simulation time is the same.
 
 Changes in release 1.2
 ----------------------

@@ -51,7 +51,9 @@ count and no layout input changed. The release run's DEFs, netlists, SPEF, patch
 list have the same digests as that run's, and every figure of both levels' sign-off reports but
 the simulation time is the same. On that run's databases a trial ``signoff run --release`` of the top passed
 each of the 25 checks that it finished, up to gatesim, before it was stopped; the release runs
-below are the ones that count.
+below are the ones that count. Both release runs judged the same inputs, with the same digests, as
+the sign-off runs of ``make signoff``, and every figure of their reports but the simulation time is
+the same.
 
 After the run, in the same clone and on its databases (the hand-off on cores 0 to 7, then the two
 release runs side by side on cores 0 to 6 and 7 to 14):
@@ -66,8 +68,7 @@ Command                              Result  Lines
                                              view optimistic in 0 (more than 1 ps in 0)
 ``make handoff-check-faults``        PASS    17 of 17 faults fail, and 16 of 16 of the top views' faults
 ``signoff run --release`` gae_tile   PASS    ``SIGNOFF PASS gae_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults``
-``signoff run --release`` mamey_gae  open    not finished when this record was committed: 27 checks passed (lock to
-                                             mutants), none failed, drc and the closing items still running
+``signoff run --release`` mamey_gae  PASS    ``SIGNOFF PASS mamey_gae: 31 passed; not applicable: antenna, rebuilt, faults``
 ==================================== ======= ==========================================================
 
 The base

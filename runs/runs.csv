@@ -49,4 +49,4 @@ write-error-bench-1,2026-12-24,mamey_gae,bench,,,,,,,"bench of cf3983c (WRITE_ER
 write-error-bench-2,2026-12-24,mamey_gae,bench,,,,,,,"bench of cf3983c on the WRITE_ERROR RTL (merge 58789a2): bench 12 of 12, coverage 100% lines and branches, mutants 28 of 30 and control 17 of 20 with the five known survivors; unit benches 5 of 5; bound checks 12 of 12; recorded in write-error-bench-1"
 top-patch-1,2026-12-24,mamey_gae,metal-only ECO,,,,,7,,"write error patch trials on a rebuild of release 1.1: 13 new-synthesis gates over 24 base nets mapped to 22 spare gates plus 4 spare flip-flops; routing at M7 changed M7 and V6, held untouched nets with M6 as top layer changed M1 to M6 and V1 to V5 only; trial sign-off failed the old bench, frozen clock_tree (spare flop on another clock leaf, fixed) and levels/record (copied tile run)"
 signoff-5cf8739c3a-20261224T211812Z,2026-12-24,both,sign-off,24.3,0.0,7.7,0,7,8412.1,"first release 1.2 run: make signoff 27 passed 1 failed (holdbuf-check found no place.def of the patched top); SIGNOFF PASS at both levels (top 31, frozen 13 of 13); setup and hold are the top's"
-signoff-91536aa8ff-20261224T231554Z,2026-12-25,both,sign-off,24.3,0.0,7.7,0,7,8412.1,"release 1.2: make signoff 28 passed 0 failed; SIGNOFF PASS at both levels (top on the patch variant, frozen 13 of 13); base GDS equal to release 1.1 by digest; masks M1 to M6 and V1 to V5; make handoff (58 files, clean), view-timing and handoff-check-faults pass; --release PASS at the tile; setup and hold are the top's, the tile's +5.4 and +5.0 ps"
+signoff-91536aa8ff-20261224T231554Z,2026-12-25,both,sign-off,24.3,0.0,7.7,0,7,8412.1,"release 1.2: make signoff 28 passed 0 failed; SIGNOFF PASS at both levels (top on the patch variant, frozen 13 of 13); base GDS equal to release 1.1 by digest; masks M1 to M6 and V1 to V5; make handoff (58 files, clean), view-timing and handoff-check-faults pass; --release PASS at both levels; setup and hold are the top's, the tile's +5.4 and +5.0 ps"

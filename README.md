@@ -29,9 +29,7 @@ whole sign-off runs (SIGNOFF PASS, the top's with its frozen check against
 release 1.1) and every check of the project's own. `make handoff`, `make
 view-timing` and `make handoff-check-faults` then passed on the databases of
 that run, and `signoff run --release` passed
-at the tile on the same databases; the top's release run had passed 27
-checks, none failed, and was still in drc when this was written, so it stays
-open
+at both levels on the same databases
 ([runs/release-1.2.rst](runs/release-1.2.rst)). `signoff/pending` is
 empty. The RTL and bench changed only for the new interrupt
 ([runs/write-error-bench-1.rst](runs/write-error-bench-1.rst)); the tile's
@@ -208,9 +206,6 @@ the patched database (the `irq` arc included).
   equivalence and rtl checks prove the patched netlist whole.
 - The placed-top picture is release 1.1's placement, which the patched top
   keeps.
-- The top's `signoff run --release` on release 1.2's databases had not
-  finished when this README was written (27 checks passed, none failed,
-  drc running); the tile's passed (runs/release-1.2.rst).
 
 ## Building and testing
 
