@@ -14,13 +14,33 @@ module acc_ram (
   logic [63:0] macro_data;
   logic        read_pending;
   logic        read_clk;
+  logic        macro_read_clk;
+  logic        macro_write_clk;
+
+  // Macro clocks. The macro draws its clock pins' energy on every edge, enabled or not, so each
+  // port's clock runs only in the cycles that it reads or writes.
+  clock_gate u_macro_read_gate (
+    .clk        (clk),
+    .enable     (read_enable),
+    .test_enable(scan_en),
+    .rst_n      (rst_n),
+    .gclk       (macro_read_clk)
+  );
+
+  clock_gate u_macro_write_gate (
+    .clk        (clk),
+    .enable     (write_enable),
+    .test_enable(scan_en),
+    .rst_n      (rst_n),
+    .gclk       (macro_write_clk)
+  );
 
   fakeregfile_64x64 u_macro (
-    .rclk     (clk),
+    .rclk     (macro_read_clk),
     .ren_in   (read_enable),
     .raddr_in (read_address),
     .rdata_out(macro_data),
-    .wclk     (clk),
+    .wclk     (macro_write_clk),
     .wen_in   (write_enable),
     .waddr_in (write_address),
     .wdata_in (write_data),

@@ -18,6 +18,7 @@ module weight_ram (
   logic [127:0] macro_out;
   logic         wdata_clk;
   logic         rdata_clk;
+  logic         macro_clk;
 
   // Macro inputs
   always_ff @(posedge clk) begin
@@ -48,8 +49,17 @@ module weight_ram (
     wdata_q <= wdata;
   end
 
+  // Macro clock, only in the cycles that it reads or writes
+  clock_gate u_gate_macro (
+    .clk        (clk),
+    .enable     (ce_q),
+    .test_enable(scan_en),
+    .rst_n      (rst_n),
+    .gclk       (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk    (clk),
+    .clk    (macro_clk),
     .ce_in  (ce_q),
     .we_in  (we_q),
     .addr_in(addr_q),
