@@ -9,15 +9,15 @@ include tools/tools.mk
 include flow/tile.mk
 include flow/top.mk
 
-# Base release of a metal-only release
-include flow/base.mk
-
 # RTL bench with bound checkers
 include flow/bench.mk
 
 # Netlist checks
 include flow/checks.mk
 include flow/layout_checks.mk
+
+# Clock arrival by branch of the top's tree
+include flow/skew_branches.mk
 
 # Whole sign-off
 include flow/signoff.mk
@@ -36,6 +36,9 @@ include flow/pictures.mk
 
 # Hand-off views
 include flow/handoff.mk
+
+# Outline and pins of both levels against release 1.2's
+include flow/pin_compare.mk
 
 # Continuous integration
 SIGNOFF ?= signoff

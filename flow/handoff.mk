@@ -51,15 +51,15 @@ $(call handoff_copy,$(TILE_LEF),$(TILE)/$(TILE).lef,make tile-views (flow/tile/v
 $(call handoff_copy,$(TILE_LIB_SLOW),$(TILE)/$(TILE)_ss.lib,make tile-views (flow/tile/views.tcl)) \
 $(call handoff_copy,$(TILE_LIB_FAST),$(TILE)/$(TILE)_ff.lib,make tile-views (flow/tile/views.tcl)) \
 $(call handoff_copy,$(TOP_TILE_VIEW_TYPICAL),$(TILE)/$(TILE)_tt.lib,make top-finish (flow/tile/views.tcl)) \
-$(call handoff_copy,$(TILE_DIR)/final.gds,$(TILE)/$(TILE).gds,make base-build (flow/tile/merge_gds.py of release $(BASE_RELEASE))) \
-$(call handoff_copy,$(TILE_DIR)/final.v,$(TILE)/$(TILE).v,make base-build (flow/tile/finish.tcl of release $(BASE_RELEASE))) \
+$(call handoff_copy,$(TILE_DIR)/final.gds,$(TILE)/$(TILE).gds,make tile-finish (flow/tile/merge_gds.py)) \
+$(call handoff_copy,$(TILE_DIR)/final.v,$(TILE)/$(TILE).v,make tile-finish (flow/tile/finish.tcl)) \
 $(call handoff_copy,$(TOP_DIR)/final.gds,$(TOP)/$(TOP).gds,make top-gds (flow/top/merge_gds.py)) \
 $(call handoff_copy,$(TOP_LEF),$(TOP)/$(TOP).lef,make top-views (flow/top/views.tcl)) \
 $(call handoff_copy,$(TOP_LEF_OVERLAP),$(TOP)/$(TOP)_overlap.lef,make top-views (flow/top/views.tcl)) \
 $(foreach lib,$(TOP_VIEW_LIBS),$(call handoff_copy,$(lib),$(TOP)/$(notdir $(lib)),make top-views (flow/top/views.tcl))) \
 $(call handoff_copy,$(TOP_VIEW_CHECK_DIR)/abstract.rpt,reports/abstract.$(TOP).rpt,make top-views (scripts/abstract_check.py)) \
 $(call handoff_copy,$(TOP_VIEW_TIMING_DIR)/compare.rpt,reports/view_timing.$(TOP).rpt,make top-view-timing (scripts/top_view_compare.py)) \
-$(call handoff_copy,$(TOP_DIR)/final.v,$(TOP)/$(TOP).v,make top-finish (flow/eco_metal.tcl on the top of release $(BASE_RELEASE)))
+$(call handoff_copy,$(TOP_DIR)/final.v,$(TOP)/$(TOP).v,make top-finish (flow/top/finish.tcl))
 endef
 
 # Parasitics
@@ -259,7 +259,7 @@ handoff-check-faults: top-views-check-faults
 	$(call handoff_fault,run_commit,python3 scripts/run_ledger.py check --runs $(HANDOFF_RUNS) \
 	  --ledger $(HANDOFF_LEDGER) --commit $(shell printf '%040d' 0) $(HANDOFF_PRODUCTS)) \
 	$(call handoff_fault,run_unlisted,python3 scripts/run_ledger.py check --runs $(HANDOFF_RUNS) \
-	  --ledger $(HANDOFF_LEDGER) $(HANDOFF_PRODUCTS) $(TOP_PLACE_DIR)/place.odb) \
+	  --ledger $(HANDOFF_LEDGER) $(HANDOFF_PRODUCTS) $(TOP_DIR)/place.odb) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

@@ -11,9 +11,6 @@ TILE_LAYOUT_STAGE ?= $(LAYOUT_STAGE)
 TOP_LAYOUT_STAGE ?= $(LAYOUT_STAGE)
 TILE_LAYOUT_DEF ?= $(TILE_DIR)/$(TILE_LAYOUT_STAGE).def
 TOP_LAYOUT_DEF ?= $(TOP_DIR)/$(TOP_LAYOUT_STAGE).def
-
-# The patched top keeps its base's placement, which was made in the base's own folder
-TOP_PLACE_DIR ?= $(BASE_BUILD)/$(TOP)
 LAYOUT_LEFS := $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(TOP_MACROS),$(LAYOUT_PLATFORM)/lef/$(macro).lef) $(TILE_LEF)
@@ -61,7 +58,7 @@ holdbuf-check:
 	  --before $(TILE_DIR)/place.def --lef $(LAYOUT_LEFS) --limit $(TILE_HOLD_LIMIT) \
 	  $(call hold_expect,$(TILE_LAYOUT_STAGE))) \
 	$(call layout_check,holdbuf.$(TOP),python3 scripts/holdbuf_check.py --def $(TOP_LAYOUT_DEF) \
-	  --before $(TOP_PLACE_DIR)/place.def --lef $(LAYOUT_LEFS) --limit $(TOP_HOLD_LIMIT) \
+	  --before $(TOP_DIR)/place.def --lef $(LAYOUT_LEFS) --limit $(TOP_HOLD_LIMIT) \
 	  $(call hold_expect,$(TOP_LAYOUT_STAGE))) \
 	exit $$status
 
@@ -130,7 +127,7 @@ define estimate_spef
 endef
 $(LAYOUT_CHECK_DIR)/$(TILE).place.spef: $(TILE_DIR)/place.def scripts/estimate_parasitics.tcl
 	$(call estimate_spef,$(TILE),M5)
-$(LAYOUT_CHECK_DIR)/$(TOP).place.spef: $(TOP_PLACE_DIR)/place.def scripts/estimate_parasitics.tcl
+$(LAYOUT_CHECK_DIR)/$(TOP).place.spef: $(TOP_DIR)/place.def scripts/estimate_parasitics.tcl
 	$(call estimate_spef,$(TOP),)
 
 # Parasitics of the routed levels come with their stage's database

@@ -6,8 +6,7 @@
 PICTURE_TILE ?= $(TILE_DIR)
 PICTURE_TOP ?= $(TOP_DIR)
 PICTURE_TILE_LEF ?= $(PICTURE_TILE)/views/$(TILE).lef
-# A patched top has no placement of its own, so the default top's comes from the base's folder
-PICTURE_TOP_PLACE ?= $(if $(filter $(TOP_DIR),$(PICTURE_TOP)),$(TOP_PLACE_DIR),$(PICTURE_TOP))/place.def
+PICTURE_TOP_PLACE ?= $(PICTURE_TOP)/place.def
 PICTURE_DIR := build/pictures
 PICTURE_GUI_ENV := QT_QPA_PLATFORM=offscreen XDG_CONFIG_HOME=$(abspath $(PICTURE_DIR))/gui
 

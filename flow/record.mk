@@ -33,7 +33,7 @@ endef
 .PHONY: signoff-record
 signoff-record:
 	$(call record_run,signoff/$(TILE).toml,$(SIGNOFF_DIR)/$(TILE),$(TILE_DIR)/final.def $(TILE_DIR)/final.gds)
-	$(call record_run,signoff/$(TOP).patch.toml,$(SIGNOFF_DIR)/$(TOP),$(TOP_DIR)/final.def)
+	$(call record_run,signoff/$(TOP).toml,$(SIGNOFF_DIR)/$(TOP),$(TOP_DIR)/final.def)
 	$(record_changes)
 
 # A metal-only ECO's variant after its whole sign-off, under the variant's name

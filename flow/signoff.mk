@@ -4,8 +4,7 @@ SIGNOFF_DIR := build/signoff
 SIGNOFF_STEPS := signoff-build signoff-tile signoff-top top-views top-view-timing \
   pin-check util-check channel-check holdbuf-check slvt-check spare-lists skew-check flat-timing \
   tile-scan-check top-scan-check tile-xcheck top-xcheck bound-checks layout-check-faults flat-timing-faults \
-  scan-check-faults tile-plan-check-faults top-views-check-faults base-check base-check-faults \
-  top-patch-timing top-patch-timing-faults
+  scan-check-faults tile-plan-check-faults top-views-check-faults pin-compare pin-compare-faults
 
 # Every step runs even after a failure, and the target fails at the end if any did. Under make -n
 # the driver lists each step's commands instead.
@@ -13,15 +12,14 @@ SIGNOFF_STEPS := signoff-build signoff-tile signoff-top top-views top-view-timin
 signoff:
 	+@SIGNOFF_DRY_RUN=$(findstring n,$(firstword -$(MAKEFLAGS))) scripts/signoff.sh $(SIGNOFF_DIR) $(SIGNOFF_STEPS)
 
-# The base release's two levels from its own commit, and the top patched on them, with the list of
-# the masks that change
-signoff-build: base-build top-finish top-masks top-bumps
+# Both levels from RTL to GDS, with the tile's views and the top's bump feed points
+signoff-build: tile-finish tile-views top-finish top-gds top-bumps
 
 # One whole run of one level; only SIGNOFF PASS passes, so an open item fails the step too. Its
 # figures are held to runs/signoff.csv and renewed there by make signoff-record (flow/record.mk).
 define signoff_run
 	@mkdir -p $(SIGNOFF_DIR)
-	@$(PIN) $(SIGNOFF) run signoff/$(or $(2),$(1)).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(1) \
+	@$(PIN) $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/$(1) \
 	  > $(SIGNOFF_DIR)/$(1).out 2>&1; status=$$?; \
 	cat $(SIGNOFF_DIR)/$(1).out; \
 	[ $$status -eq 0 ] && tail -1 $(SIGNOFF_DIR)/$(1).out | grep -qE '^SIGNOFF PASS( |$$)'
@@ -35,4 +33,4 @@ signoff-tile:
 signoff-top:
 	@test -s $(SIGNOFF_DIR)/$(TILE)/report.json \
 	  || { echo "no finished sign-off run of $(TILE) in $(SIGNOFF_DIR)/$(TILE): run signoff-tile first"; exit 1; }
-	$(call signoff_run,$(TOP),$(TOP).patch)
+	$(call signoff_run,$(TOP))

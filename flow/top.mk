@@ -79,9 +79,7 @@ $(TOP_DIR)/cts.odb: $(call top_stamps,$(TOP_DIR)/place.odb flow/top/cts.tcl flow
 	$(call top_stage,cts,STAGE_IN=$(TOP_DIR)/place.odb CTS_ARGS="$(CTS_ARGS)")
 $(TOP_DIR)/route.odb: $(call top_stamps,$(TOP_DIR)/cts.odb flow/top/route.tcl $(TOP_REPORT) $(TOP_FLOW) $(TOP_SDC))
 	$(call top_stage,route,STAGE_IN=$(TOP_DIR)/cts.odb)
-# A release on the previous release's masks takes its final database from the ECO stage of
-# flow/eco.mk. A layout from this RTL finishes here, as finish.odb.
-$(TOP_DIR)/finish.odb: $(call top_stamps,$(TOP_DIR)/route.odb flow/top/finish.tcl $(TOP_REPORT) $(TOP_FLOW) $(TOP_SDC))
+$(TOP_DIR)/final.odb: $(call top_stamps,$(TOP_DIR)/route.odb flow/top/finish.tcl $(TOP_REPORT) $(TOP_FLOW) $(TOP_SDC))
 	$(call top_stage,finish,STAGE_IN=$(TOP_DIR)/route.odb)
 
 # GDS
@@ -133,15 +131,13 @@ top-bumps-commit:
 	@cp $(TOP_BUMPS_CONFIG) signoff/$(TOP).toml
 	@git diff --stat -- signoff/$(TOP).toml
 
-.PHONY: top-cts top-route top-finish top-finish-rtl top-gds top-final-image top-bumps
+.PHONY: top-cts top-route top-finish top-gds top-final-image top-bumps
 top-cts: $(TOP_DIR)/cts.odb
 	@cat $(TOP_DIR)/cts.rpt
 top-route: $(TOP_DIR)/route.odb
 	@cat $(TOP_DIR)/route.rpt
 top-finish: $(TOP_DIR)/final.odb $(TOP_DIR)/final.gds $(TOP_TILE_VIEW_TYPICAL)
 	@cat $(TOP_DIR)/final.rpt
-top-finish-rtl: $(TOP_DIR)/finish.odb
-	@cat $(TOP_DIR)/finish.rpt
 top-gds: $(TOP_DIR)/final.gds
 top-final-image: $(TOP_DIR)/final.png
 top-bumps: $(TOP_DIR)/bumps.done
