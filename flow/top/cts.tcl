@@ -11,23 +11,6 @@ set_max_transition $max_output_slew [all_outputs]
 # The platform prices clock wires at about 51 ohm/um, while the tree is routed on M5 at about 19.
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Memory clock pins off the clock
-# The tree builder would put the memories on a tree of their own with the tiles, clocked well
-# before the registers that launch into them, so they join the register tree once it stands.
-set memory_clocks {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![dict exists $memory_clock_pins $master]} {
-    continue
-  }
-  foreach {pin inputs} [dict get $memory_clock_pins $master] {
-    set iterm [$inst findITerm $pin]
-    lappend memory_clocks [list $inst $pin [[$iterm getNet] getName] $inputs]
-    $iterm disconnect
-  }
-}
-puts "memory clock pins taken off: [llength $memory_clocks]"
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -36,6 +19,34 @@ proc driver_of {net} {
   }
   return ""
 }
+
+# Memory clock pins off the clock
+# The tree builder would put the memories on a tree of their own with the tiles, clocked well
+# before the registers that launch into them, so they join the register tree once it stands. A
+# memory clock behind its own clock gate comes off at the gate's clock pin instead.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $memory_clock_pins $master]} {
+    continue
+  }
+  foreach {pin inputs} [dict get $memory_clock_pins $master] {
+    set iterm [$inst findITerm $pin]
+    set gate [driver_of [$iterm getNet]]
+    if {$gate ne "" && [string match ICG* [[$gate getMaster] getName]]} {
+      if {[llength [[$iterm getNet] getITerms]] != 2} {
+        error "clock gate [$gate getName] drives more than [$inst getName]/$pin"
+      }
+      set iterm [$gate findITerm CLK]
+    } else {
+      set gate ""
+    }
+    lappend memory_clocks [list $inst $pin [[$iterm getNet] getName] $inputs $gate]
+    $iterm disconnect
+  }
+}
+puts "memory clock pins taken off: [llength $memory_clocks],\
+  [llength [lsearch -all -not [lmap entry $memory_clocks {lindex $entry 4}] {}]] of them at their clock gates"
 
 # Tile clock pins off the clock
 # The row's tree runs through the tiles' repeaters, which the netlist already joins. Its pins come
@@ -114,11 +125,25 @@ proc tree_net_of {net tree} {
 # Each pin gets a copy of the leaf buffer that clocks most of the nearest registers launching into
 # the inputs it samples, driven from that buffer's own input, so it sees the clock when they do
 # and hold repair only pads those hops. Hung on the leaf itself, two or three memory pins slowed
-# their registers by about 100 ps.
+# their registers by about 100 ps. A gated pin's clock gate takes the copy's place, beside the
+# pin.
 set tree [tree_nets core_clk]
 set memory_index 0
+set memory_gates {}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc output_arrival {inst} {
+  with_output_to_variable text {report_arrival -scene slow -digits 1 [get_pins [$inst getName]/Y]}
+  if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no core_clk arrival at [$inst getName]/Y"
+  }
+  return $late
+}
+
+set feed_arrivals [dict create]
 foreach entry $memory_clocks {
-  lassign $entry inst pin old_net inputs
+  lassign $entry inst pin old_net inputs gate
   set pins {}
   foreach pattern $inputs {
     lappend pins {*}[get_pins -quiet [$inst getName]/$pattern]
@@ -150,6 +175,21 @@ foreach entry $memory_clocks {
   }
   set chosen [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
   set leaf [driver_of [dict get $tree $chosen]]
+  set feed [[$leaf findITerm A] getNet]
+  set feed_driver [driver_of $feed]
+  if {$feed_driver ne "" && ![dict exists $feed_arrivals [$feed getName]]} {
+    dict set feed_arrivals [$feed getName] [output_arrival $feed_driver]
+  }
+  if {$gate ne ""} {
+    $gate swapMaster [[ord::get_db] findMaster $memory_clock_gate]
+    [$gate findITerm CLK] connect [[$leaf findITerm A] getNet]
+    lassign [[$inst findITerm $pin] getAvgXY] found x y
+    $gate setLocation [expr {$x - round($memory_clock_offset * $dbu)}] $y
+    $gate setPlacementStatus PLACED
+    lappend memory_gates [$gate getName]
+    puts "[$inst getName]/$pin -> $chosen by [$gate getName] ([dict get $votes $chosen] of the [llength $nearby] launching registers' nearest)"
+    continue
+  }
   set copy [odb::dbInst_create $block [$leaf getMaster] memory_clock_buffer_$memory_index]
   set net [odb::dbNet_create $block memory_clock_$memory_index]
   $net setSigType CLOCK
@@ -161,6 +201,25 @@ foreach entry $memory_clocks {
   $copy setPlacementStatus PLACED
   incr memory_index
   puts "[$inst getName]/$pin -> $chosen ([dict get $votes $chosen] of the [llength $nearby] launching registers' nearest)"
+}
+
+# Feed drivers resized
+# The memory loads come on after the tree builder has sized the buffers above the leaves, whose
+# registers then ran up to 80 ps late. Each buffer that took loads gets the size that brings its
+# output nearest to its arrival before them.
+estimate_parasitics -placement
+dict for {name before} $feed_arrivals {
+  set driver [driver_of [$block findNet $name]]
+  set loaded [output_arrival $driver]
+  set sizes {}
+  foreach master $clock_buffers {
+    $driver swapMaster [[ord::get_db] findMaster $master]
+    lappend sizes [list [expr {abs([output_arrival $driver] - $before)}] $master]
+  }
+  lassign [lindex [lsort -real -index 0 $sizes] 0] gap master
+  $driver swapMaster [[ord::get_db] findMaster $master]
+  puts [format "memory feed %s: %.1f ps before the loads, %.1f with them, %.1f as %s" \
+    [$driver getName] $before $loaded [output_arrival $driver] $master]
 }
 
 # Row tree on
@@ -250,7 +309,7 @@ balance_clocks
 # Balance kept
 # Repair would resize the drivers and the copies of leaf buffers, and undo the balance.
 foreach inst [$block getInsts] {
-  if {[regexp {^(tile_clock_driver|memory_clock_buffer)} [$inst getName]]} {
+  if {[regexp {^(tile_clock_driver|memory_clock_buffer)} [$inst getName]] || [$inst getName] in $memory_gates} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }

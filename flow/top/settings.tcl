@@ -127,6 +127,9 @@ set memory_clock_pins {
 }
 set memory_clock_voters 8
 set memory_clock_offset 3.0
+# A gate in the RTL's size drives a memory clock pin (25 fF) in some 190 ps at SS, so each memory's
+# gate is swapped for the kit's strongest one, about as fast as the leaf buffer copy it replaces.
+set memory_clock_gate ICGx8DC_ASAP7_75t_R
 # The row tree's driver stands in the boundary fence, this far inside the leg's east edge.
 set tile_driver BUFx16f_ASAP7_75t_R
 set tile_driver_inset 2.0
