@@ -15,6 +15,12 @@ single weight lead that works in all tiles.
 Cases R1 to R10 are the review's findings. Cases L1 to L4 came from a second
 review of the plan, made after design of the units had started and, like the
 first, from the plan and the requirements only. They are kept in the same form.
+Cases P1 and P2 came from a review of release 1.3's plan to gate the memories'
+clocks, from that plan, the requirements and the sources it changes. That review
+worked the read and write paths around a gate's opening and closing, scan shift
+and capture, reset entry and exit, the enable's setup and hold at the gate and
+the macro model's read-during-write check through cycle by cycle, and found no
+fault there.
 
 The last column names the bench runs by their arguments (``+test=...``), as the
 bench section of the design's JSON lists them, and the project's own checks by
@@ -189,3 +195,26 @@ their make targets.
        and the collector places them by counting each tile's words.
      - Bench runs ``test=workload, case=workload`` and ``test=stall,
        case=mixed``, every embedding checked.
+   * - P1
+     - A memory's clock pin is 25 fF. Driven by the kit's smallest clock gate,
+       as in the RTL, its slew at SS is 381 to 394 ps on all 36 gates, over
+       the library's 320 ps, and the gate takes about 190 ps. The gates are
+       under dont_touch and barred from repair, so nothing would mend them.
+     - high
+     - The layout swaps each memory's gate for the kit's strongest one
+       (``ICGx8DC``, same function and pins), about as fast as the leaf
+       buffer copy that it replaces. The RTL keeps the small gate, which the
+       bench's bound checker covers.
+     - Sign-off's electrical and clock checks at both corners; the memory
+       clock pins in ``make skew-branches``.
+   * - P2
+     - With the small gate the memory clocks arrive 100 to 150 ps after the
+       registers that launch into them (688 to 823 ps at SS against a mean of
+       624 ps at the registers), so some 1,800 memory inputs need hold
+       padding that the hold-buffer share may not allow.
+     - medium
+     - Fixed by P1's swap. Each tree buffer that feeds memory gates is also
+       resized back to its arrival before those loads.
+     - ``make skew-branches`` (each memory clock pin against the mean of its
+       launching registers) and ``make holdbuf-check``.
+
