@@ -2,7 +2,7 @@
 
 SIGNOFF_DIR := build/signoff
 SIGNOFF_STEPS := signoff-build signoff-tile signoff-top top-views top-view-timing \
-  pin-check util-check channel-check holdbuf-check slvt-check spare-lists skew-check flat-timing \
+  pin-check util-check channel-check holdbuf-check slvt-check spare-lists skew-check skew-branches flat-timing \
   tile-scan-check top-scan-check tile-xcheck top-xcheck bound-checks layout-check-faults flat-timing-faults \
   scan-check-faults tile-plan-check-faults top-views-check-faults pin-compare pin-compare-faults
 

@@ -231,27 +231,18 @@ logs to build/bound_checks. It ends with a line
 its pictures), with an empty HOME, it passed 8 of 8 in about 3,030 s on four
 cores, while the release run used eight others.
 
-`make signoff` builds release 1.2 from release 1.1's base layers. It
-extracts release 1.1's sources and flow from commit 940c61f into
-build/base/src (so it needs a clone with the whole history) and builds both
-levels there with that commit's own `make signoff-build`; the tile is taken
-from there as it is. It synthesizes this commit's RTL, cuts the changed
-registers' cones onto the spare cells (build/mamey_gae/patch), runs the
-metal-only ECO stage on the base's final top database, merges the patched
-top's GDS and writes the changed-mask list (build/mamey_gae/masks.rpt),
-which fails on any layer outside M1 to M6 and V1 to V5. It then runs the
-whole sign-off of the tile (signoff/gae_tile.toml) and of the patched top
-(signoff/mamey_gae.patch.toml, whose frozen check holds the top to release
-1.1's DEF), writes the top's own abstract and timing views from the patched
-database and sign-off's extraction and compares them with the top's own
-timing, and runs every check of the project's own: pin pairs, utilization,
-channels, hold-buffer and SLVT shares, skew, flat timing, scan shift and
-four-state simulations of the routed netlists, the bench with bound
-checkers, the checks' fault runs, the base's GDS against release 1.1's
-hand-off by a digest that leaves out the GDS dates (eco/release-1.1.digests,
-which must fail on the patched top), and setup and hold through every pin of
-the patch at SS and FF in both modes (`make top-patch-timing`, with its
-fault runs). Each run gets a name
+`make signoff` builds both levels from this commit's sources, RTL to GDS,
+with the tile's views and the top's bump feed points. It then runs the
+whole sign-off of the tile (signoff/gae_tile.toml) and of the top
+(signoff/mamey_gae.toml, with release 1.3's power goal of 245 mW), writes
+the top's own abstract and timing views from the final database and
+sign-off's extraction and compares them with the top's own timing, and runs
+every check of the project's own: pin pairs, utilization, channels,
+hold-buffer and SLVT shares, skew, flat timing, scan shift and four-state
+simulations of the routed netlists, the bench with bound checkers, each
+level's outline and pins against release 1.2's abstracts (`make
+pin-compare`, from the lists in eco/ that scripts/pin_list.py wrote from
+release 1.2's hand-off), and the checks' fault runs. Each run gets a name
 (`signoff-COMMIT-TIME`, listed in build/signoff/runs.tsv), and its last step
 writes build/signoff/ledger.tsv, which gives every product that the
 hand-off reads with its digest and the run that wrote it. It writes a
@@ -318,11 +309,10 @@ the top's own timing, and `make top-views-check-faults` runs those checks on
 faulty inputs (run record [Hand-off: the top's own abstract and timing
 views](runs/handoff-top-views.rst)).
 
-Other targets: `make base-source`, `make base-build`, `make base-check`,
-`make base-check-faults`, `make top-patch` (the patch's spare assignment),
-`make top-masks`, `make top-patch-timing`, `make top-patch-timing-faults`,
-`make top-patch-faults`, `make top-finish-rtl` (a layout of this RTL from
-scratch, not the release), `make signoff-record`, `make top-eco-record`,
+Other targets: `make skew-branches` (the top's clock arrival by branch of
+its tree, the memory clock pins against their launching registers and the
+clock paths of the latest and earliest registers, at SS and FF),
+`make pin-lists` (a release's pin lists from its hand-off), `make signoff-record`, `make top-eco-record`,
 `make tile-metal-eco-record`, `make top-bumps-commit`, `make pictures`,
 `make eco-picture`, `make spare-lists`, `make spare-lists-commit`,
 `make spare-maps`, `make scan-check-faults`, `make top-eco`,
