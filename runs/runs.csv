@@ -50,3 +50,7 @@ write-error-bench-2,2026-12-24,mamey_gae,bench,,,,,,,"bench of cf3983c on the WR
 top-patch-1,2026-12-24,mamey_gae,metal-only ECO,,,,,7,,"write error patch trials on a rebuild of release 1.1: 13 new-synthesis gates over 24 base nets mapped to 22 spare gates plus 4 spare flip-flops; routing at M7 changed M7 and V6, held untouched nets with M6 as top layer changed M1 to M6 and V1 to V5 only; trial sign-off failed the old bench, frozen clock_tree (spare flop on another clock leaf, fixed) and levels/record (copied tile run)"
 signoff-5cf8739c3a-20261224T211812Z,2026-12-24,both,sign-off,24.3,0.0,7.7,0,7,8412.1,"first release 1.2 run: make signoff 27 passed 1 failed (holdbuf-check found no place.def of the patched top); SIGNOFF PASS at both levels (top 31, frozen 13 of 13); setup and hold are the top's"
 signoff-91536aa8ff-20261224T231554Z,2026-12-25,both,sign-off,24.3,0.0,7.7,0,7,8412.1,"release 1.2: make signoff 28 passed 0 failed; SIGNOFF PASS at both levels (top on the patch variant, frozen 13 of 13); base GDS equal to release 1.1 by digest; masks M1 to M6 and V1 to V5; make handoff (58 files, clean), view-timing and handoff-check-faults pass; --release PASS at both levels; setup and hold are the top's, the tile's +5.4 and +5.0 ps"
+power-breakdown-1,2026-12-25,mamey_gae,analysis,,,,,,,"release 1.2's 288.4 mW split by scripts/power_breakdown.py: macro clock pins 116.3 mW (every edge, enabled or not), added macro figures 80, tiles 58.3, the top's own cells 30.7"
+power-gate-1,2026-12-25,mamey_gae,clock tree,15.6,0.0,-0.3,,,,"36 memory clock gates (ICGx1 of the RTL) in place of the leaf buffer copies: 190 ps into the 25 fF pins, memory clocks 688 to 823 ps at SS against a register mean of 624; stopped before routing"
+power-gate-2,2026-12-25,mamey_gae,routed,18.0,0.0,10.5,,,8465.7,"gates swapped to ICGx8DC: power 222.3 mW (sign-off power check), hold share 8.11%; own skew check failed at SS, 109.9 ps (top registers 537.8 to 632.2 ps) because tree buffers with 4 to 7 gates on them took 68 to 84 ps"
+power-gate-3,2026-12-25,mamey_gae,routed,18.4,0.0,12.0,,,8488.5,"each tree buffer feeding memory gates resized back to its arrival before them: skew 62.5 ps SS, 30.5 FF; sign-off power 222.2 mW, slack +27.6 / +11.4 ps, electrical, clocks, equiv and gatesim pass; recorded in power-recovery-1"
