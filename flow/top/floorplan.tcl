@@ -302,5 +302,35 @@ place_pins -hor_layers [lindex $pin_hor_layers 0] -ver_layers $pin_ver_layer \
   -min_distance $pin_spacing_tracks -min_distance_in_tracks \
   -exclude top:* -exclude right:* -exclude bottom:$leg_right-$die_width
 
+# Pins of the previous release
+# The chip's floorplan and the tiles' abutments are fixed, so every signal pin goes back to its
+# place in the previous release's abstract, which the pin placer would move with the netlist.
+set pin_list [open $::env(PIN_REFERENCE)]
+set frozen 0
+while {[gets $pin_list line] >= 0} {
+  set fields [split $line \t]
+  if {[lindex $fields 0] ne "shape" || [lindex $fields 1] in {VDD VSS}} {
+    continue
+  }
+  lassign $fields kind port index layer x1 y1 x2 y2
+  if {$index != 1 || [$block findBTerm $port] eq "NULL"} {
+    error "pin list: $port has more than one shape or is not a port"
+  }
+  place_pin -pin_name $port -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  incr frozen
+}
+close $pin_list
+set signal_ports 0
+foreach term [$block getBTerms] {
+  if {[$term getSigType] ni {POWER GROUND}} {
+    incr signal_ports
+  }
+}
+if {$frozen != $signal_ports} {
+  error "pin list: $frozen pins for $signal_ports signal ports"
+}
+puts "pins of the previous release: $frozen placed"
+
 write_db $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def
