@@ -54,3 +54,6 @@ power-breakdown-1,2026-12-25,mamey_gae,analysis,,,,,,,"release 1.2's 288.4 mW sp
 power-gate-1,2026-12-25,mamey_gae,clock tree,15.6,0.0,-0.3,,,,"36 memory clock gates (ICGx1 of the RTL) in place of the leaf buffer copies: 190 ps into the 25 fF pins, memory clocks 688 to 823 ps at SS against a register mean of 624; stopped before routing"
 power-gate-2,2026-12-25,mamey_gae,routed,18.0,0.0,10.5,,,8465.7,"gates swapped to ICGx8DC: power 222.3 mW (sign-off power check), hold share 8.11%; own skew check failed at SS, 109.9 ps (top registers 537.8 to 632.2 ps) because tree buffers with 4 to 7 gates on them took 68 to 84 ps"
 power-gate-3,2026-12-25,mamey_gae,routed,18.4,0.0,12.0,,,8488.5,"each tree buffer feeding memory gates resized back to its arrival before them: skew 62.5 ps SS, 30.5 FF; sign-off power 222.2 mW, slack +27.6 / +11.4 ps, electrical, clocks, equiv and gatesim pass; recorded in power-recovery-1"
+signoff-3bcc4de835-20261225T051031Z,2026-12-25,both,sign-off,27.6,0.0,11.4,0,7,8490.2,"release 1.3's first release run: make signoff 26 passed 1 failed (pin-compare: 95 of the top's west-edge pins moved up to 3.3 um from release 1.2's); SIGNOFF PASS at both levels (tile 28, top 30); power 222.2 mW; drop 1.44% / 1.10%; skew 62.5 / 30.5 ps; hand-off not run; recorded in release-1.3-run-1"
+ci-3bcc4de,2026-12-25,both,continuous integration,,,,,,,".ci/run on a clean clone of 3bcc4de with an empty HOME on four cores: 8 of 8 passed in about 2,810 s"
+power-gate-4,2026-12-25,mamey_gae,routed,20.4,0.0,11.4,,,8494.6,"signal pins placed from release 1.2's list (commit bed0833): all 832 at release 1.2's places in the final DEF; own skew 65.3 / 36.6 ps, hold share 8.09%, leg 53.3%, SLVT 5.9%, channels pass; 54 spare groups; the router took 965 s with the same 7 markers at tile 0"
