@@ -13,16 +13,16 @@ gae_tile,synth_cells,11030
 gae_tile,timed_endpoints,12112
 gae_tile,wire_length_um,71605.2
 mamey_gae,bench_cycles_per_node,64
-mamey_gae,cell_area_um2,8490.2
+mamey_gae,cell_area_um2,8496.35
 mamey_gae,core_area_um2,114124
 mamey_gae,die_area_um2,117200
 mamey_gae,excepted_endpoints,53
 mamey_gae,exceptions,13
-mamey_gae,hold_slack_ns,0.011369
+mamey_gae,hold_slack_ns,0.01137
 mamey_gae,max_delays_ns,7.499
 mamey_gae,period_ns,0.833
-mamey_gae,power_mw,222.201
-mamey_gae,setup_slack_ns,0.027583
+mamey_gae,power_mw,222.356
+mamey_gae,setup_slack_ns,0.028017
 mamey_gae,synth_cells,34939
 mamey_gae,timed_endpoints,58947
-mamey_gae,wire_length_um,670333
+mamey_gae,wire_length_um,687652
