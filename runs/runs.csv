@@ -57,3 +57,5 @@ power-gate-3,2026-12-25,mamey_gae,routed,18.4,0.0,12.0,,,8488.5,"each tree buffe
 signoff-3bcc4de835-20261225T051031Z,2026-12-25,both,sign-off,27.6,0.0,11.4,0,7,8490.2,"release 1.3's first release run: make signoff 26 passed 1 failed (pin-compare: 95 of the top's west-edge pins moved up to 3.3 um from release 1.2's); SIGNOFF PASS at both levels (tile 28, top 30); power 222.2 mW; drop 1.44% / 1.10%; skew 62.5 / 30.5 ps; hand-off not run; recorded in release-1.3-run-1"
 ci-3bcc4de,2026-12-25,both,continuous integration,,,,,,,".ci/run on a clean clone of 3bcc4de with an empty HOME on four cores: 8 of 8 passed in about 2,810 s"
 power-gate-4,2026-12-25,mamey_gae,routed,20.4,0.0,11.4,,,8494.6,"signal pins placed from release 1.2's list (commit bed0833): all 832 at release 1.2's places in the final DEF; own skew 65.3 / 36.6 ps, hold share 8.09%, leg 53.3%, SLVT 5.9%, channels pass; 54 spare groups; the router took 965 s with the same 7 markers at tile 0"
+top-signoff-fixed-pins,2026-12-25,mamey_gae,sign-off,28.0,0.0,11.4,0,7,8496.4,"whole top sign-off with --record on the pin-fixed rebuild (bed0833), outside make signoff: 28 passed, levels failed only because the tile's report was release 1.2's copy; power 222.4 mW; then make top-views pin-compare PASS at both levels; runs/signoff.csv top rows renewed"
+ci-414fb84,2026-12-25,both,continuous integration,,,,,,,".ci/run on a clean clone of 414fb84 (pin fix) with an empty HOME on four cores: 8 of 8 passed"

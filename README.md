@@ -20,20 +20,19 @@ what the chip team needs to place the block in
 
 ## Status
 
-Signed off. Release 1.2 is commit 91536aa. It adds the `WRITE_ERROR`
-interrupt (`IRQ_STATUS` and `IRQ_ENABLE` bit 4) as a metal-only change on
-release 1.1's base layers, which are rebuilt from release 1.1's own commit
-and checked equal to its hand-off. One `make signoff` on a clean clone of
-91536aa (run signoff-91536aa8ff-20261224T231554Z) passed both levels'
-whole sign-off runs (SIGNOFF PASS, the top's with its frozen check against
-release 1.1) and every check of the project's own. `make handoff`, `make
-view-timing` and `make handoff-check-faults` then passed on the databases of
-that run, and `signoff run --release` passed
-at both levels on the same databases
-([runs/release-1.2.rst](runs/release-1.2.rst)). `signoff/pending` is
-empty. The RTL and bench changed only for the new interrupt
-([runs/write-error-bench-1.rst](runs/write-error-bench-1.rst)); the tile's
-RTL is release 1.0's.
+Release 1.2 (commit 91536aa) is the signed-off release, and every figure of
+the table below is its own. Release 1.3, which lowers the power at the same
+clock, is not out yet. Its first release run, one `make signoff` on a clean
+clone of commit 3bcc4de (run signoff-3bcc4de835-20261225T051031Z), passed
+both levels' whole sign-off runs (SIGNOFF PASS, the top at 222.2 mW under
+the 245 mW goal) and 26 of the project's 27 checks. The one that failed
+compares each level's outline and pins with release 1.2's abstracts: 95 of
+the top's west-edge pins had moved by up to 3.3 um along the edge. The
+floorplan now puts every signal pin at release 1.2's place (commit bed0833),
+and a rebuild of the top there has all 832 back, but `make signoff` has not
+run on that commit, and the hand-off, the release runs and the record of
+release 1.3 wait for it. `signoff/pending` lists the pin comparison with this
+reason ([runs/release-1.3-run-1.rst](runs/release-1.3-run-1.rst)).
 
 Every figure below comes from that make signoff run (commit 91536aa) unless
 its row names another. The runs are listed in [runs/runs.csv](runs/runs.csv),
@@ -88,12 +87,82 @@ release run, and passed. In a clone without them it reads "not applicable".
 | 1.0.1 | 0d29b5e | the top's own abstract and timing views; an output that drove another output's buffer has its own port buffer (layout of the top only); port timing counted from the mean clock arrival; the hand-off taken from one make signoff run, with a run ledger; the drop at the tiles' pins shown | [runs/release-1.0.1.rst](runs/release-1.0.1.rst) |
 | 1.1 | 940c61f | spare-cell groups in both levels (layouts of both levels); the metal-only ECO stage and its sign-off variant; spare lists in the hand-off | [runs/release-1.1.rst](runs/release-1.1.rst) |
 | 1.2 | 91536aa | the `WRITE_ERROR` interrupt bit (RTL, bench, registers); the top patched in metal on release 1.1's base layers from 26 spares, masks M1 to M6 and V1 to V5 only; the tile unchanged | [runs/release-1.2.rst](runs/release-1.2.rst) |
+| 1.3 (not out) | first release run at 3bcc4de, failed only the pin comparison | the memories' clocks gated by their port enables (RTL and the top's clock tree); every mask of the top anew from RTL, `WRITE_ERROR` included; the tile's layout unchanged | [runs/release-1.3-run-1.rst](runs/release-1.3-run-1.rst) |
 
 Each release builds from its own commit with `make signoff`. Release 1.2's
-make signoff builds release 1.1 from 940c61f as part of its run, so release
-1.1 stays buildable and its GDS is checked in every release 1.2 run.
+make signoff, at 91536aa, builds release 1.1 from 940c61f as part of its
+run; from release 1.3 on, make signoff builds both levels from the commit's
+own sources alone.
+
+## Release 1.3: power recovery at 1.2 GHz
+
+In release 1.3's first release run the block draws 222.2 mW under the
+bench's workload at TT, 23% below release 1.2's 288.4 mW and under the
+245 mW goal, which sign-off's goals check now holds (signoff/mamey_gae.toml). Energy per node falls from 15.38
+to 11.85 nJ at the same 64 cycles per node. Function, clock, outline, pins
+and every target of the requirements stay as they were.
+
+The breakdown of release 1.2's power came first
+([runs/power-breakdown-1.rst](runs/power-breakdown-1.rst)). 116.3 mW of it
+was the memories' clock pins, which the Liberty charges on every edge
+whether or not the port is enabled, while the register files' ports are
+enabled in 30% to 62% of the cycles and the weight macros in 22%. Every
+memory clock now runs behind a clock gate of its own, enabled by the
+flip-flop that already drives the port's enable (36 gates, open in reset and
+in shift). The memory clock pins fell to 49.6 mW. In the layout each gate
+takes the place of the leaf buffer copy that clocked its memory, swapped for
+the kit's strongest gate, and each tree buffer that feeds gates is resized
+back to its arrival before them. The trials, the review's two cases and the
+skew failure that led to the resizing are in
+[runs/power-recovery-1.rst](runs/power-recovery-1.rst).
+
+Release 1.2 (run signoff-91536aa8ff-20261224T231554Z) against release
+1.3's first release run (signoff-3bcc4de835-20261225T051031Z), by the rows
+of the breakdown ([runs/power-breakdown-2.rst](runs/power-breakdown-2.rst))
+and the main targets:
+
+| figure | release 1.2 | release 1.3, run 1 |
+|---|---|---|
+| top power under the workload (TT) | 288.4 mW | 222.2 mW |
+| memory clock pins (16 register files, 4 weight macros) | 116.3 mW | 49.6 mW |
+| memories' leakage and other pins | 3.2 mW | 3.2 mW |
+| limits' added macro figures | 80.0 mW | 80.0 mW |
+| tiles (8 x 7.29 mW of the tile's run) | 58.3 mW | 58.3 mW |
+| the top's own clock network, registers, logic, leakage | 6.2, 12.1, 12.3, 0.04 mW | 6.7, 12.1, 12.3, 0.05 mW |
+| energy per node (64 cycles at 1.2 GHz) | 15.38 nJ | 11.85 nJ |
+| setup at SS, tile and top | +5.4, +24.3 ps | +5.4, +27.6 ps |
+| hold at FF, tile and top | +5.0, +7.7 ps | +5.0, +11.4 ps |
+| skew at SS, FF | 63.3, 31.6 ps | 62.5, 30.5 ps |
+| static drop, top VDD and VSS | 2.32%, 1.72% | 1.44%, 1.10% |
+| static drop, tile VDD and VSS | 0.31%, 0.34% | 0.31%, 0.34% |
+| utilization, tile and leg | 59.0%, 53.1% | 59.0%, 53.3% |
+| hold-buffer share, tile and top | 5.71%, 8.77% | 5.71%, 8.70% |
+| SLVT share, tile and top | 17.6%, 4.7% | 17.6%, 6.7% |
+| top cells, synthesis and placed | 34,444, 55,337 | 34,939, 56,326 |
+| spares, tile and top | 150 in 10 groups, 810 in 54 | 150 in 10, 795 in 53 |
+
+The run's top placed one spare group fewer than the plan's 54; the rebuild
+with the pins fixed placed all 54 (810 cells). On that rebuild (commit
+bed0833) the top's whole sign-off, run outside `make signoff` with the
+tile's report of release 1.2, passed 28 checks and failed only levels,
+because that report predates this RTL; it read 222.4 mW, setup +28.0 ps
+and hold +11.4 ps, and its figures are now in runs/signoff.csv. `make
+top-views pin-compare` on it then passed at both levels (643 tile pins,
+834 top pins with the L), and the own skew check read 65.3 ps at SS and
+36.6 ps at FF.
+
+The remaining 222.2 mW is set by what no gate can reach: the limits' added
+macro figures (80 mW, 36%), which do not depend on activity, the eight
+tiles at their own run's 7.29 mW each (58.3 mW, 26%), the memory clock pins
+in the cycles in which their ports really read or write (49.6 mW, 22%),
+the top's own cells (31.1 mW, 14%), of which 6.7 mW is the clock network,
+and the memories' leakage and other pins (3.2 mW).
 
 ## Release 1.2: the write error interrupt in metal
+
+Release 1.2 builds from its own commit, 91536aa. Its interrupt bit is part
+of release 1.3's RTL, where sign-off's equivalence check proves it with the
+rest.
 
 Software can now tell a failed embedding write from a failed feature or
 weight read without a bus trace. `IRQ_STATUS` bit 4, `WRITE_ERROR`, is set by
@@ -153,7 +222,11 @@ whose ECO wires stay on M5 and below with M6 and V5 frozen
 (signoff/gae_tile.eco.toml); an inverter pair after `act_layer_q` passed
 its whole sign-off with 0 cells moved and 4 nets rerouted
 ([runs/tile-metal-eco-1.rst](runs/tile-metal-eco-1.rst)). Both ECOs are
-proofs and are not released.
+proofs and are not released. On release 1.3's top the same kind of pair,
+eco/top-eco-2.tsv from the group nearest its register, changes no cell,
+reroutes 4 nets and only M1 to M6 and V1 to V5
+([runs/release-1.3-run-1.rst](runs/release-1.3-run-1.rst)); its whole
+sign-off is still open.
 
 ## Hand-off
 
@@ -170,10 +243,29 @@ the patched database (the `irq` arc included).
 
 ## Open items
 
-- Five sign-off mutants survive at the top (12, 13, 94, 104, 105) and three
-  in the tile (20, 21, 105); sign-off's bench sees only the top's ports.
-  The bound bench catches 12, 105 and tile 21 (runs of the earlier checkers,
-  not repeated with the weight-lead checkers); the specification
+- Release 1.3 is not out. Its first release run failed the pin comparison
+  (95 of the top's west-edge pins moved, in `signoff/pending`); the fix is
+  in the floorplan, and `make signoff`, `make handoff`, `make view-timing`,
+  `make handoff-check-faults`, `signoff run --release` at both levels and
+  `make signoff-record` are still to run on one clean clone of the fixed
+  commit. The pictures in runs/ and doc/integration.rst are release 1.2's
+  until then.
+- The top's metal-only ECO stage runs on release 1.3's top (the inverter
+  pair of eco/top-eco-2.tsv, layers M1 to M6 and V1 to V5 only), but its
+  whole sign-off was stopped after 26 passed checks on run 1's top and was
+  not run on the rebuilt one.
+- `u_wgt_3`'s clock comes 90.1 ps at SS before the registers that launch
+  into it (95.4 ps in release 1.2), because the leaf chosen for it sits
+  directly on a net four levels down; hold repair pads its inputs.
+- `cfg_clk` comes 45.1 ps at SS after `core_clk`'s mean at the leg's
+  registers (1.7 ps before in release 1.2), within the 100 ps target; the
+  row and the leg now arrive earlier after routing than the tree stage
+  balanced them for.
+- Five sign-off mutants survive at the top (numbered 12, 14, 94, 104 and
+  105 in release 1.3's draw, 12, 13, 94, 104 and 105 before) and three in
+  the tile (20, 21, 105); sign-off's bench sees only the top's ports.
+  The bound bench catches three of them (runs of the earlier checkers, not
+  repeated with the weight-lead checkers); the specification
   (Verification) gives the cycle-by-cycle reason for the others.
 - The router's own checker leaves seven M4 spacing markers at tile 0's west
   pins, where seven top nets drop their V3 via onto a pin that lies inside
@@ -192,20 +284,18 @@ the patched database (the `irq` arc included).
 - Input hops of the tile keep only 5.0 ps of hold and 5.4 ps of setup,
   because the input registers' clock branch differs from the mean at both
   corners (runs/tile-signoff-6.rst, runs/release-1.1.rst).
-- The top's tree in release 1.1 spreads the leg's late arrivals over 60.8 ps
-  at SS (44.4 ps in 1.0.1), within the 100 ps skew target; the cause was not
-  traced.
 - The block was checked in orientation N only, and no chip placer or router
   was run on its abstract. The drop at the tiles is an estimate that draws
   each tile's current at the middle of its pins (runs/top-ir-2.rst).
 - The tile's metal-only stage has not been run again since the ECO stage
   began to hold every untouched net while it routes (release 1.2), and the
   top has not been merged or signed off with an ECO'd tile.
-- The patch's own check of its cut simulates random patterns; it is not
-  exhaustive for the ORed terms of `irq` and `s_axil_rdata[4]`. Sign-off's
-  equivalence and rtl checks prove the patched netlist whole.
-- The placed-top picture is release 1.1's placement, which the patched top
-  keeps.
+
+The leg's spread of late arrivals (60.8 ps at SS in releases 1.1 and 1.2)
+was traced to the leaf buffer copies of the memory clocks, which loaded the
+buffers above the leaves after the tree builder had sized them. Release
+1.3's clock stage resizes those buffers, and the spread is 45.7 ps
+([runs/power-recovery-1.rst](runs/power-recovery-1.rst)).
 
 ## Building and testing
 
@@ -227,9 +317,11 @@ bench with bound checkers (`make bound-checks`), which repeats the twelve
 bench runs with checkers bound to the tile edge, the clock gates, the
 collector's input register and the weights of tiles 0 and 7, and writes its
 logs to build/bound_checks. It ends with a line
-`N passed, M failed`. On a clean clone of commit f4a0555 (release 1.2's flow with
-its pictures), with an empty HOME, it passed 8 of 8 in about 3,030 s on four
-cores, while the release run used eight others.
+`N passed, M failed`. On a clean clone of commit 3bcc4de (release 1.3's
+first release run), with an empty HOME, it passed 8 of 8 in about 2,810 s
+on four cores, while the release run used eight others.On a
+clean clone of commit 414fb84, which has the pin fix, it passed 8 of 8
+again.
 
 `make signoff` builds both levels from this commit's sources, RTL to GDS,
 with the tile's views and the top's bump feed points. It then runs the
@@ -286,7 +378,7 @@ the ECO's taken spares (magenta), the cells that they reach (yellow) and the
 description's nets (cyan) over the dimmed layout, from the final DEF in
 `PICTURE_ECO_DIR` (build/mamey_gae/eco/NAME by default). Each picture's PNG
 comment names its DEF and the DEF's digest. The pictures now in runs/ were
-drawn before release 1.1.
+drawn from release 1.2's databases.
 
 `make handoff` writes the hand-off views of both levels from the final
 databases into build/handoff (GDS, netlists with scan, SPEF of each corner,
