@@ -53,7 +53,14 @@ off. The fault runs of the comparison passed (8 of 8).
 The floorplan now puts every signal pin, after the pin placer, at the place that release 1.2's
 list gives (commit bed0833), and fails if any signal port is missing from the list. A rebuild of
 the top at that commit has all 832 signal pins of its final DEF at release 1.2's places and
-rectangles, against 95 that differed in this run. That rebuild has not had a ``make signoff``.
+rectangles, against 95 that differed in this run. On that rebuild the top's whole sign-off, run outside ``make
+signoff`` with ``--record`` and release 1.2's tile report (the tile's layout is the same), passed 28
+checks and failed only levels, because that report predates this RTL; it read 222.4 mW. ``make
+top-views pin-compare`` then passed::
+
+  pin comparison: PASS, mamey_gae.lef (and its twin mamey_gae_overlap.lef, with the same pins) equals release 1.2's list: size 678.240 x 172.800 um, origin 0.000 0.000, 2 outline shapes, 834 pins with their direction and use, 834 ports, 1036 shapes
+
+That rebuild has not had a ``make signoff``.
 
 This run's top also placed 53 spare groups (795 cells with their ties), one fewer than the plan's
 54 of release 1.2, and the rebuild placed 54 (810).
