@@ -26,3 +26,17 @@ mamey_gae,setup_slack_ns,0.028017
 mamey_gae,synth_cells,34939
 mamey_gae,timed_endpoints,58947
 mamey_gae,wire_length_um,687652
+mamey_gae.eco,bench_cycles_per_node,64
+mamey_gae.eco,cell_area_um2,8496.35
+mamey_gae.eco,core_area_um2,114124
+mamey_gae.eco,die_area_um2,117200
+mamey_gae.eco,excepted_endpoints,53
+mamey_gae.eco,exceptions,13
+mamey_gae.eco,hold_slack_ns,0.01137
+mamey_gae.eco,max_delays_ns,7.499
+mamey_gae.eco,period_ns,0.833
+mamey_gae.eco,power_mw,222.356
+mamey_gae.eco,setup_slack_ns,0.028017
+mamey_gae.eco,synth_cells,34939
+mamey_gae.eco,timed_endpoints,58947
+mamey_gae.eco,wire_length_um,687681
