@@ -59,3 +59,7 @@ ci-3bcc4de,2026-12-25,both,continuous integration,,,,,,,".ci/run on a clean clon
 power-gate-4,2026-12-25,mamey_gae,routed,20.4,0.0,11.4,,,8494.6,"signal pins placed from release 1.2's list (commit bed0833): all 832 at release 1.2's places in the final DEF; own skew 65.3 / 36.6 ps, hold share 8.09%, leg 53.3%, SLVT 5.9%, channels pass; 54 spare groups; the router took 965 s with the same 7 markers at tile 0"
 top-signoff-fixed-pins,2026-12-25,mamey_gae,sign-off,28.0,0.0,11.4,0,7,8496.4,"whole top sign-off with --record on the pin-fixed rebuild (bed0833), outside make signoff: 28 passed, levels failed only because the tile's report was release 1.2's copy; power 222.4 mW; then make top-views pin-compare PASS at both levels; runs/signoff.csv top rows renewed"
 ci-414fb84,2026-12-25,both,continuous integration,,,,,,,".ci/run on a clean clone of 414fb84 (pin fix) with an empty HOME on four cores: 8 of 8 passed"
+signoff-bb71e66b64-20261225T092217Z,2026-12-25,both,sign-off,28.0,0.0,11.4,0,7,8496.3,"release 1.3's release run (commit bb71e66, clean clone, empty HOME): make signoff 27 passed 0 failed in 7343 s; SIGNOFF PASS at both levels (tile 28, top 30); power 222.4 mW against the 245 mW goal; drop 1.98% / 1.10%; skew 65.3 / 36.6 ps; pin comparison equal to release 1.2 at both levels; then handoff (58 files), view-timing, handoff-check-faults (17 of 17), --release at both levels (28, 30) pass and signoff-record changes no figure; recorded in release-1.3"
+top-eco-2-signoff-1,2026-12-25,mamey_gae,sign-off,28.0,0.0,11.4,,,8496.3,"whole sign-off of the inverter-pair ECO (eco/top-eco-2.tsv, spare_g23) on release 1.3's base: 30 passed, frozen 14 of 14; failed only record, because runs/signoff.csv held no rows under mamey_gae.eco; make top-eco-record then wrote them (commit 5cd60c9)"
+top-eco-2-signoff-2,2026-12-25,mamey_gae,sign-off,28.0,0.0,11.4,,,8496.3,"whole sign-off of the inverter-pair ECO (eco/top-eco-2.tsv) on release 1.3's base again, with the variant's rows committed (5cd60c9): SIGNOFF PASS mamey_gae.eco, 31 passed, frozen 14 of 14, in 4804 s"
+ci-05f68a7,2026-12-25,both,continuous integration,,,,,,,".ci/run on a clean clone of 05f68a7 (release 1.3's sources, pending list emptied) with an empty HOME on four cores: 8 of 8 passed in 2985 s"
