@@ -9,18 +9,20 @@ ports and registers themselves are defined in the interface specification (Mamey
 Where the figures come from
 ---------------------------
 
-Every figure below comes from one clean run of ``make signoff`` at commit 91536aa, release 1.2 (run
-signoff-91536aa8ff-20261224T231554Z, 28 steps passed and none failed) and from the steps that read
+Every figure below comes from one clean run of ``make signoff`` at commit bb71e66, release 1.3 (run
+signoff-bb71e66b64-20261225T092217Z, 27 steps passed and none failed) and from the steps that read
 its databases afterwards: ``make handoff``, ``make view-timing`` and the release runs of sign-off
-at both levels. The hand-off's reports in build/handoff/reports hold most of the figures, and the
-report is named where a figure is given. The clock insertion figures are those of the top's finish
-report (build/mamey_gae/final.rpt), the skew figures those of the run's skew check, and the drop
-figures those of the top's sign-off run with its voltage files.
+at both levels. The hand-off's reports in
+build/handoff/reports hold most of the figures, and the report is named where a figure is given.
+The clock insertion figures are those of the top's finish report (build/mamey_gae/final.rpt), the
+skew figures those of the run's skew check, and the drop figures those of each level's sign-off
+and of the top's voltage files. The power split comes from scripts/power_breakdown.py on the run's
+sign-off folders.
 
 .. list-table::
    :header-rows: 1
 
-   * - Step on run signoff-91536aa8ff-20261224T231554Z
+   * - Step on run signoff-bb71e66b64-20261225T092217Z
      - Level
      - Verdict
    * - sign-off in ``make signoff``
@@ -28,71 +30,56 @@ figures those of the top's sign-off run with its voltage files.
      - SIGNOFF PASS, 28 passed
    * - sign-off in ``make signoff``
      - ``mamey_gae``
-     - SIGNOFF PASS, 31 passed (signoff/mamey_gae.patch.toml, frozen against release 1.1)
+     - SIGNOFF PASS, 30 passed (signoff/mamey_gae.toml, nothing frozen)
    * - ``signoff run --release``
      - ``gae_tile``
      - SIGNOFF PASS, 28 passed
    * - ``signoff run --release``
      - ``mamey_gae``
-     - SIGNOFF PASS, 31 passed
+     - SIGNOFF PASS, 30 passed
    * - ``make handoff``
      - both
      - PASS, 58 files, every product made by the run
    * - ``make view-timing``
      - both
      - PASS, 2,566 tile pins timed with the tiles flat and as their views (run record
-       "Hand-off: the tile's timing views against flat timing")
+       "Hand-off: the tile's timing views against flat timing"). Two of the 20,216 comparisons
+       read the views optimistic, both the hold of ``scan_in`` into ``u_tile_0`` at SS (121.0 ps
+       against 107.4 ps flat, in each mode). The port's budget counts from the mean clock
+       arrival, which takes in the tiles' registers only when they are flat (run record "Release
+       1.3"). At FF the views are 4.1 ps pessimistic at that pin.
 
 The release runs judged the same inputs, with the same digests, as the sign-off runs of ``make
 signoff``, and every figure of their reports but the simulation time is the same.
 
-Changes in release 1.2
+Changes in release 1.3
 ----------------------
 
-Release 1.2 adds one interrupt source that software sees. ``IRQ_STATUS`` bit 4, ``WRITE_ERROR``,
-is set by a non-zero ``m_axi_bresp``, in the same ``cfg_clk`` cycle as ``AXI_ERROR`` (bit 2) and
-under its rules, and ``IRQ_ENABLE`` bit 4 enables it into ``irq``. A failed embedding write
-therefore sets bits 2 and 4, and a failed feature or weight read bit 2 alone. ``AXI_ERROR`` keeps
-its meaning, and the bits above bit 4 of both registers still read 0. With ``IRQ_ENABLE`` bit 4
-at 0, its reset value, ``irq`` behaves as in release 1.1. ``IRQ_STATUS`` bit 4 is set on a write
-error either way, so software written for release 1.1 that compares the whole register must mask
-it, and writing back the value read clears it with the rest (interface specification, register
-map and errors).
+The block draws 222.4 mW under the bench's workload at TT, against 288.4 mW in release 1.2. A chip
+of 32 blocks therefore draws 7.12 W from the grid (9.23 W before), which is 10.2 A at 0.7 V, and its
+drop budget should be worked out with the new current. The saving is in the memories. Every memory
+clock now runs behind a clock gate that its port's enable opens, so a memory sees clock edges only
+in the cycles where it reads or writes. Nothing changes for software or at the ports. The gates are
+held open in reset and in scan shift.
 
-The change is made in metal on release 1.1's base layers. The tile's GDS is release 1.1's, and in
-the top's GDS only these masks differ from release 1.1's (build/mamey_gae/masks.rpt of the run):
+The outline, the ports and the pin positions are those of release 1.2. The run's pin comparison
+(build/pin_compare/gae_tile.rpt and mamey_gae.rpt) found the tile's 643 pins in 670 shapes and the
+top's 834 pins in 1,036 shapes, with their direction and use, equal to release 1.2's, together
+with both sizes and origins. The supply pins of the top's abstract are the same too. Compared shape
+by shape with release 1.2's, mamey_gae.lef carries the same 119 VDD and 85 VSS shapes on M9, and
+the two files are in fact byte-identical.
 
-.. list-table::
-   :header-rows: 1
+Every mask of the top is new, because the top was rebuilt from RTL. The chip must therefore take the
+top's new GDS, netlist, SPEF and timing views, while it may keep the top's abstract. The tile is
+unchanged. Its final DEF has the same digest as in release 1.2, and its GDS differs only in the
+creation and modification dates of the library and of its 188 structures, with every other record
+the same. Of the tile's hand-off views, the abstract, the netlist, the three timing views, both
+constraint files and the spare list are byte-identical to release 1.2's, the three SPEF files
+differ only in their ``*DATE`` line, and the GDS only in the dates above.
 
-   * - Layer
-     - Shapes that differ
-     - Vias that differ
-   * - M1
-     - 0
-     - 279
-   * - M2
-     - 563
-     - 752
-   * - M3
-     - 564
-     - 805
-   * - M4
-     - 436
-     - 645
-   * - M5
-     - 372
-     - 430
-   * - M6
-     - 63
-     - 117
-   * - V1, V2, V3, V4, V5
-     - 0
-     - 279, 473, 332, 313, 117
-
-Every base layer, M7 to M9 and V6 to V8 are unchanged, and so are the outline, the pins, the
-abstract and the supply. The chip must take the new GDS, netlist, SPEF and timing views of the
-top. The views of the tile are unchanged.
+Release 1.2 added ``IRQ_STATUS`` bit 4, ``WRITE_ERROR``, which a non-zero ``m_axi_bresp`` sets,
+and made it in metal on release 1.1's base layers. Release 1.3 carries the same function in its RTL
+(interface specification, register map and errors).
 
 Outline and orientation
 -----------------------
@@ -204,32 +191,33 @@ one insertion delay at the pin. The figures are those of the top's finish report
      - SS
      - FF
    * - Leg's ``core_clk`` registers, earliest, mean, latest
-     - 562.0, 579.7, 622.8 ps
-     - 300.3, 310.9, 331.9 ps
+     - 570.1, 590.3, 623.5 ps
+     - 306.4, 316.4, 343.0 ps
    * - Tiles' ``core_clk`` pins
-     - 373.3 to 375.2 ps
-     - 210.6 to 211.6 ps
+     - 371.7 to 373.5 ps
+     - 209.5 to 210.9 ps
    * - Memories' clock pins
-     - 488.8 to 644.8 ps
-     - 267.1 to 344.5 ps
+     - 449.8 to 620.0 ps
+     - 240.0 to 340.0 ps
    * - Leg's ``cfg_clk`` registers, earliest, mean, latest
-     - 575.8, 578.0, 579.9 ps
-     - 300.0, 302.4, 304.0 ps
+     - 598.4, 601.2, 603.6 ps
+     - 311.3, 315.6, 318.0 ps
 
-The tiles' own trees add about 193 ps at SS and 108 ps at FF inside each tile. The skew check of the
-run, which times both levels flat, puts the tiles' registers at a mean of 566.6 to 568.7 ps at SS
-and 318.2 to 319.3 ps at FF, which is 11.0 to 13.1 ps ahead of the leg's mean at SS and 7.3 to
-8.4 ps behind it at FF. Over all 34,837 registers of ``core_clk``, the idle spare flip-flops among
-them, it reads 63.3 ps of skew at SS and 31.6 ps at FF, against 100 ps. With the early and late
-derates applied the same check prints 145.2 ps at SS and 72.4 ps at FF, and the target is held
-against the plain figure.
+The memories' clock pins lie behind their clock gates (Changes in release 1.3, above). The tiles'
+own trees add about 194 ps at SS and 108 ps at FF inside each tile. The skew check of the run
+(build/layout_checks/skew.ss.rpt and skew.ff.rpt), which times both levels flat, puts the tiles'
+registers at a mean of 565.3 to 567.4 ps at SS and 317.3 to 318.9 ps at FF, which is 22.9 to
+25.0 ps ahead of the leg's mean at SS and 0.9 to 2.5 ps behind it at FF. Over all 34,840 registers
+of ``core_clk``, the idle spare flip-flops among them, it reads 65.3 ps of skew at SS and 36.6 ps
+at FF, against 100 ps. With the early and late derates applied the same check prints 147.0 ps at SS
+and 77.0 ps at FF, and the target is held against the plain figure.
 
 ``cfg_clk`` runs at 600 MHz (1,666 ps). It must be divided from the source of ``core_clk`` outside
 the block, and its rising edges must coincide with every second rising edge of ``core_clk`` at the
 block's two clock pins. The block times the two clocks as one synchronous system, with every
 crossing a single-cycle path of 833 ps, so the chip's trees to the two pins must be balanced as
 they would be for one clock. Because the block balances ``cfg_clk`` to the leg's ``core_clk``
-insertion (1.7 ps earlier on the mean at SS and 8.5 ps earlier at FF, in the skew check), the chip
+insertion (10.9 ps later on the mean at SS and 0.8 ps earlier at FF, in the skew check), the chip
 must not compensate for the block's latency on one clock only.
 
 Uncertainty in the block's constraints is 25 ps for setup and 10 ps for hold, on both clocks and in
@@ -263,15 +251,14 @@ AXI4-Lite outputs and ``irq`` are. ``scan_en`` must be low for functional operat
 Interfaces and their budgets
 ----------------------------
 
-The block's constraints give the outside world a fixed share of each port's cycle, counted from
-the mean clock arrival at the block's registers. In this run that mean is 536.6 ps for ``core_clk``
-and 540.6 ps for ``cfg_clk`` at SS (289.2 and 284.1 ps at FF). Inside the block the AXI4 data
-inputs go into flip-flops and every AXI4 output comes from one, except the valid and ready outputs,
-which the reset also forces low. ``m_axi_rvalid`` passes through the read port's handshake logic
-into the enables of its two clock gates, and that is the worst AXI4 input path of this run. The
-gate it ends at, ``u_spare_gate``, clocks the port's second beat register and is not a spare cell.
-The last column comes from reports/port_timing.ss.rpt, which scripts/port_timing.tcl writes from
-the handed-off netlist and SPEF of the top with the tiles as their views, one corner a session. The
+The block's constraints give the outside world a fixed share of each port's cycle, counted from the
+mean clock arrival at the block's registers. In this run that mean is 550.1 ps for ``core_clk`` and
+564.1 ps for ``cfg_clk`` at SS (297.2 and 296.8 ps at FF). Inside the block the AXI4 data inputs go
+into flip-flops and every AXI4 output comes from one, except the valid and ready outputs, which the
+reset also forces low. ``m_axi_rvalid`` passes through the read port's handshake logic into its
+error flag (``u_agg_unit.u_read.axi_error``), and that is the worst AXI4 input path of this run. The
+last column comes from reports/port_timing.ss.rpt, which scripts/port_timing.tcl writes from the
+handed-off netlist and SPEF of the top with the tiles as their views, one corner a session. The
 script times every port from the mean itself (run record "Port timing: the worst AXI4 output at
 137.9 ps here and 173.6 ps in sign-off").
 
@@ -285,30 +272,31 @@ script times every port from the mean itself (run record "Port timing: the worst
    * - AXI4 inputs (272)
      - 290 ps
      - 833 - 290 - 25 = 518 ps
-     - 397.1 ps (``m_axi_rvalid``), 120.9 ps left
+     - 427.3 ps (``m_axi_rvalid``), 90.7 ps left
    * - AXI4 outputs (454)
      - 290 ps, 5 fF load
      - 518 ps
-     - 358.6 ps (``m_axi_arvalid``), 159.4 ps left
+     - 329.2 ps (``m_axi_rready``), 188.8 ps left
    * - AXI4-Lite inputs (57)
      - 750 ps
      - 1,666 - 750 - 25 = 891 ps
-     - 390.2 ps (``s_axil_wdata[14]``), 500.8 ps left
+     - 432.8 ps (``s_axil_wvalid``), 458.2 ps left
    * - AXI4-Lite outputs and ``irq`` (42)
      - 750 ps
      - 891 ps
-     - 440.5 ps (``s_axil_rdata[8]``), 450.5 ps left
+     - 457.3 ps (``s_axil_rdata[31]``), 433.7 ps left
 
 Hold at the ports needs nothing from outside. The constraints take a minimum outside delay of 0,
-and the worst port hold slack at FF (reports/port_timing.ff.rpt) is 28.7 ps on the AXI4 inputs,
-27.6 ps on the AXI4 outputs, 33.1 ps on the AXI4-Lite inputs and 48.0 ps on the AXI4-Lite outputs.
+and the worst port hold slack at FF (reports/port_timing.ff.rpt) is 41.7 ps on the AXI4 inputs,
+29.7 ps on the AXI4 outputs, 34.7 ps on the AXI4-Lite inputs and 57.9 ps on the AXI4-Lite outputs.
 
 Sign-off's slack check counts the same budgets from the clock arrival of one register near the
 mean, which its timer takes late at setup and early at hold. At SS it therefore reads the worst
-AXI4 input 37.0 ps worse (83.9 ps on ``m_axi_rvalid``) and the worst AXI4 output 36.9 ps better
-(196.3 ps on ``m_axi_arvalid``) than the count from the mean. At FF it reads the worst AXI4 input
-hold as 7.7 ps (``m_axi_bresp[0]``), where the count from the mean gives 28.7 ps. The figures in
-the table are the ones to build on.
+AXI4 input 41.7 ps worse (49.0 ps on ``m_axi_rvalid``) and the worst AXI4 output 41.8 ps better
+(230.6 ps on ``m_axi_rready``) than the count from the mean. At FF it reads the worst AXI4 input
+hold as 20.0 ps (``m_axi_rdata[160]``), where the count from the mean gives 41.7 ps. These are the
+port paths in the slack check's timing of the top (build/signoff/mamey_gae/timing/func/SS and FF).
+The figures in the table are the ones to build on.
 
 Each port is driven in the constraints by a BUFx4 cell and loaded with 10 fF (5 fF on AXI4
 outputs). A chip that drives the AXI4 ports over a longer wire than these stand for must check the
@@ -323,7 +311,8 @@ block's origin). The block owns M8 and M9 over the whole L. The chip must not ro
 over the L, and must put its bump columns where the block expects them, which means the block's
 origin must lie on the bump grid with the same offset in every one of the 32 placements.
 
-The grid above M6, as read from the top's final DEF:
+The grid above M6, as read from the top's final DEF, is release 1.2's. The M7, M8 and M9 straps of
+this run's DEF are the same segments, 2,661, 3,078 and 204 of them.
 
 .. list-table::
    :header-rows: 1
@@ -367,11 +356,11 @@ separately.
      - tile's sign-off
    * - Top, VDD
      - 2.5%
-     - 2.323% (16.26 mV at ``u_agg_unit.u_acc_s1_b3_h1.u_macro``)
+     - 1.981% (13.87 mV at ``clkbuf_7_3__f_core_clk``)
      - top's sign-off
    * - Top, VSS
      - 2.5%
-     - 1.724% (12.07 mV at ``u_agg_unit.u_acc_s1_b0_h0.u_macro``)
+     - 1.101% (7.71 mV at ``u_agg_unit.u_acc_s0_b0_h0.u_macro``)
      - top's sign-off
    * - Top at the tiles, VDD
      - 2.5%
@@ -384,19 +373,22 @@ separately.
 
 Sign-off counts each macro's power as its own Liberty figure under the bench's workload plus the
 figure that the limits give under ``power.macro_mw``. In the top's run the 16 accumulator regfiles
-(``fakeregfile_64x64``) read 6.6 + 3 mW each and the 4 weight RAMs (``fakeram_256x128``) 3.4 + 8 mW
-each, 199.4 mW of the top's 288.4 mW at TT. A hardened tile counts at the power of its own sign-off
-run, 7.29 mW, so the eight tiles add 58.3 mW. The rest of the top is 30.7 mW.
+(``fakeregfile_64x64``) and the 4 weight RAMs (``fakeram_256x128``) read 52.8 mW by their Liberty
+figures, 49.6 mW at their clock pins and 3.2 mW in leakage and their other pins. The limits add
+3 mW to each regfile and 8 mW to each RAM, 80 mW in all, so the memories count 132.8 mW of the
+top's 222.4 mW at TT. A hardened tile counts at the power of its own sign-off run, 7.29 mW, so the
+eight tiles add 58.3 mW. The top's own cells draw 31.2 mW.
 
 Sign-off's drop analysis draws each tile's current (10.42 mA, which is 7.29 mW at 0.7 V) at the
 tile's M6 supply pins, where the top's M7 straps join them (run record "Top: the tiles' current in
-sign-off's drop analysis"). The drop at each tile's node was read from the top run's voltage files
-with ``scripts/drop_compare.py --currents``, as that record describes. The worst tile reads 4.10 mV
-on VDD and 4.50 mV on VSS, beside 16.26 mV and 12.07 mV at the leg's worst points, which lie in the
-upper accumulator row. The tiles' current does not reach those points, because the feed points over
-the row take it first. With the tile's own drop added, the worst tile comes to 0.90% on VDD and
-0.98% on VSS of the 3%. The analysis draws a tile's current at the middle of each pin strap, which
-we take to overstate the top's part at the tiles.
+sign-off's drop analysis"). The drop at each tile's node was read from the voltage files of this
+run's top sign-off with ``scripts/drop_compare.py --currents``, as that record describes. The worst
+tile reads 4.10 mV on VDD and 4.50 mV on VSS, beside 13.87 mV and 7.71 mV at the leg's worst points,
+a clock buffer at (137.81, 159.03) um on VDD and an accumulator regfile at (9.15, 115.44) um on VSS.
+The tiles' current does not reach those points, because the feed points over the row take it first.
+With the tile's own drop added, the worst tile comes to 0.90% on VDD and 0.98% on VSS of the 3%. The
+analysis draws a tile's current at the middle of each pin strap, which we take to overstate the
+top's part at the tiles.
 
 Routing layers
 --------------
@@ -422,16 +414,16 @@ Scan
 ----
 
 The block has full scan in one chain of 35,130 flip-flops (eight tiles of 2,855 and 12,290 in the
-top, counted by the run's shift simulations of the tile and of the block), from ``scan_in`` through
-tiles 0 to 7, around the end strip, back along the tiles' return feedthroughs and through the top's
-flip-flops to ``scan_out``. The handed-off netlists hold 2,865 and 12,340 scan flip-flops
-(reports/netlist_check.gae_tile.rpt and reports/netlist_check.mamey_gae.rpt), because the idle
-spare flip-flops are scan cells too (Spare cells, below). Shift runs with ``scan_en`` high at
-200 MHz (5 ns) on both clocks, which must then be driven at the same period. ASAP7 scan flip-flops
-have only an inverted output, so the chain inverts at some stages, and a tester must take its
-polarity from a shift simulation of the netlist (``make top-scan-check``). Shift mode holds every
-clock gate open. The scan ports keep a fifth of the period outside in the
-functional mode and 1 ns in shift mode.
+top, counted by the shift simulations of the tile and of the block in the run's tile-scan-check and
+top-scan-check steps), from ``scan_in`` through tiles 0 to 7, around the end strip, back along the
+tiles' return feedthroughs and through the top's flip-flops to ``scan_out``. The handed-off netlists
+hold 2,865 and 12,344 scan flip-flops (reports/netlist_check.gae_tile.rpt and
+reports/netlist_check.mamey_gae.rpt), because the idle spare flip-flops are scan cells too (Spare
+cells, below). Shift runs with ``scan_en`` high at 200 MHz (5 ns) on both clocks, which must then be
+driven at the same period. ASAP7 scan flip-flops have only an inverted output, so the chain inverts
+at some stages, and a tester must take its polarity from a shift simulation of the netlist (``make
+top-scan-check``). Shift mode holds every clock gate open. The scan ports keep a fifth of the period
+outside in the functional mode and 1 ns in shift mode.
 
 Spare cells
 -----------
@@ -441,15 +433,14 @@ costs only metal and via masks. Each tile holds 10 groups and the top's leg 54, 
 flip-flop, 12 gates and a low and a high tie (Mamey-GAE specification, "Spare cells"). The hand-off
 carries each level's list, mamey_gae/mamey_gae.spares.tsv and gae_tile/gae_tile.spares.tsv, with
 every spare's group, instance, cell, place and orientation and whether an edit has taken it. The
-same lists are committed in spares/ of the repository. Release 1.2 takes 26 of the top's spares,
-in groups g00, g02, g04, g25, g34 and g40, and none of the tile's (reports/spares.gae_tile.log and
-reports/spares.mamey_gae.log). The top's list gives each taken spare the pins that the edit
-connected.
+same lists are committed in spares/ of the repository. Release 1.3 takes none of the spares. The
+run's lists count 130 spare cells in the tile and 702 in the top, and no edit has taken any of them
+(reports/spares.gae_tile.log and reports/spares.mamey_gae.log). When an edit takes a spare, the
+list gives it the pins that the edit connected.
 
-The 130 idle spare flip-flops (50 in the top and 10 in each tile) are off the scan chain, with
+The 134 idle spare flip-flops (54 in the top and 10 in each tile) are off the scan chain, with
 every input but the clock tied and the output open. A fix that takes one into use links it into
-the chain by the same edit, and the chain then grows by one. Release 1.2 took four, so the chain
-grew from 35,126 to 35,130 flip-flops.
+the chain by the same edit, and the chain then grows by one.
 
 A fix after the base masks is made with the metal-only ECO stage on the top's final database
 (``make top-eco``, Mamey-GAE specification, "Metal-only ECO"), or on the tile's
@@ -509,8 +500,7 @@ on that run for the files that the hand-off writes itself.
 The SPEF of each level is the one that sign-off extracted and timed. ASAP7 has one set of
 extraction rules, so the SS, FF and TT files of a level hold the same extraction, as their equal
 digests in the manifest show. ``make signoff`` writes no tracked file, and the figures are renewed
-by a separate step, ``make signoff-record``, so the manifest of release 1.2 reads clean (release
-1.1's read dirty, because its ``make signoff`` wrote runs/signoff.csv).
+by a separate step, ``make signoff-record``, so the manifest of release 1.3 reads clean.
 
 The block's own views
 ---------------------
@@ -548,7 +538,7 @@ derate. The chip must derate them as it derates its own cells, as the block's co
 the block's clock uncertainty. Against the block's own timing on sign-off's extraction the views
 are widened by 3 ps on setup, 10 ps on hold at SS (6 ps at FF) and 3 ps on clock-to-output.
 Compared port by port in this run (reports/view_timing.mamey_gae.rpt), no port reads more than
-0.03 ps optimistic in 6,294 comparisons. ``scan_en`` has no arc, since each mode holds it constant.
+0.08 ps optimistic in 6,294 comparisons. ``scan_en`` has no arc, since each mode holds it constant.
 
 The views hold in any orientation, since the layout, its parasitics and the clock's arrival at
 every register do not change with it. Where a mirrored copy puts the pins is given under "Outline
