@@ -20,60 +20,61 @@ what the chip team needs to place the block in
 
 ## Status
 
-Release 1.2 (commit 91536aa) is the signed-off release, and every figure of
-the table below is its own. Release 1.3, which lowers the power at the same
-clock, is not out yet. Its first release run, one `make signoff` on a clean
-clone of commit 3bcc4de (run signoff-3bcc4de835-20261225T051031Z), passed
-both levels' whole sign-off runs (SIGNOFF PASS, the top at 222.2 mW under
-the 245 mW goal) and 26 of the project's 27 checks. The one that failed
-compares each level's outline and pins with release 1.2's abstracts: 95 of
-the top's west-edge pins had moved by up to 3.3 um along the edge. The
-floorplan now puts every signal pin at release 1.2's place (commit bed0833),
-and a rebuild of the top there has all 832 back, but `make signoff` has not
-run on that commit, and the hand-off, the release runs and the record of
-release 1.3 wait for it. `signoff/pending` lists the pin comparison with this
-reason ([runs/release-1.3-run-1.rst](runs/release-1.3-run-1.rst)).
+Release 1.3 (commit bb71e66) is the signed-off release. It lowers the
+block's power under the bench's workload from 288.4 mW to 222.4 mW at the
+same 1.2 GHz, under the 245 mW goal, with function, clock, outline and pins
+as in release 1.2. Its release run, one `make signoff` on a clean clone of
+bb71e66 with the locked limits beside it and an empty HOME (run
+signoff-bb71e66b64-20261225T092217Z, 7,343 s), passed every one of its 27
+steps, SIGNOFF PASS at both levels among them. `make handoff`, `make
+view-timing`, `make handoff-check-faults` and `signoff run --release` at
+both levels then ran on that run's databases and passed
+([runs/release-1.3.rst](runs/release-1.3.rst)). The hand-off holds 58
+files, and the release runs passed 28 and 30 checks. `make signoff-record`
+on the same run changed no figure of runs/signoff.csv, which already held
+this layout's figures.
 
-Every figure below comes from that make signoff run (commit 91536aa) unless
-its row names another. The runs are listed in [runs/runs.csv](runs/runs.csv),
-with a short record of each that decided something.
+Every figure below comes from that run unless its row names another. The
+runs are listed in [runs/runs.csv](runs/runs.csv), with a short record of
+each that decided something.
 
 | target | required | measured | source |
 |---|---|---|---|
-| core_clk setup at SS | 833 ps | tile +5.4 ps, top +24.3 ps | sign-off slack |
-| core_clk hold at FF | >= 0 | tile +5.0 ps, top +7.7 ps | sign-off slack |
-| flat timing at every crossing | >= 0 at SS and FF, both modes | 18 crossings a mode, none negative; worst setup +138.7 ps (tile 7 to top, SS), worst hold +41.8 ps (port to tile 0, FF) | own flat timing check |
-| skew in core_clk across tiles and top | 100 ps | 63.3 ps at SS, 31.6 ps at FF | own skew check |
+| core_clk setup at SS | 833 ps | tile +5.4 ps, top +28.0 ps | sign-off slack |
+| core_clk hold at FF | >= 0 | tile +5.0 ps, top +11.4 ps | sign-off slack |
+| flat timing at every crossing | >= 0 at SS and FF, both modes | 18 crossings a mode, none negative; worst setup +149.5 ps (tile 7 to top, SS), worst hold +41.3 ps (port to tile 0, FF) | own flat timing check |
+| skew in core_clk across tiles and top | 100 ps | 65.3 ps at SS, 36.6 ps at FF | own skew check |
 | sustained rate | 64 cycles per node | 64 | sign-off bench |
-| static IR drop | tile 0.5%, top 2.5% | tile 0.31% VDD, 0.34% VSS; top 2.32% VDD, 1.72% VSS in the leg, 0.59% VDD and 0.64% VSS at the tiles' pins | sign-off ir; drop at the tiles by scripts/drop_compare.py on its voltage files |
+| power under the bench's workload at TT | 245 mW (release 1.3's goal) | 222.4 mW, 11.86 nJ per node | sign-off power and goals |
+| static IR drop | tile 0.5%, top 2.5% | tile 0.31% VDD, 0.34% VSS; top 1.98% VDD, 1.10% VSS in the leg, 0.59% VDD and 0.64% VSS at the tiles' pins | sign-off ir; drop at the tiles by scripts/drop_compare.py on its voltage files |
 | outline | tile <= 3,905 um2, top <= 118,600 um2 | 3,870.6 um2; 117,199.9 um2 | sign-off goals |
-| utilization | tile 58%, top 52% | tile 59.0% (58.6% without spares), leg 53.1% (52.9%) | own utilization check |
+| outline and pins against release 1.2 | equal | equal at both levels (643 tile pins, 834 top pins with the L) | `make pin-compare` |
+| utilization | tile 58%, top 52% | tile 59.0% (58.6% without spares), leg 53.3% (53.1%) | own utilization check |
 | plain channels | 10 um | 0.236 um widest | own channel check |
-| hold-buffer share | tile < 8%, top < 10% | 5.71%, 8.77% (spares left out of the cell area; 5.67%, 8.68% with them) | own hold-buffer check |
-| SLVT share | <= 32% | tile 17.6%, top 4.7% | own SLVT check |
+| hold-buffer share | tile < 8%, top < 10% | 5.71%, 8.09% (spares left out of the cell area; 5.67%, 8.02% with them) | own hold-buffer check |
+| SLVT share | <= 32% | tile 17.6%, top 5.9% | own SLVT check |
 | slew, capacitance, fanout | limits | pass at every corner in both modes | sign-off electrical |
 | bench, coverage, mutants | every run; 90%; the limits' bars | 12 of 12; 100%; tile 28 of 30, top 28 of 30 caught | sign-off |
 | bound checkers (tile edge, clock gates, result latency 2t + 2, weight lead at tiles 0 and 7) | every run passes | 12 of 12 | `make bound-checks` |
-| scan shift, four-state after reset | pass | pass on the routed netlists (35,130 flops in one chain; 130 idle spare flip-flops off it) | own scan and four-state checks |
+| scan shift, four-state after reset | pass | pass on the routed netlists (35,130 flops in one chain; 134 idle spare flip-flops off it) | own scan and four-state checks |
 | tile pin pairs | no mismatch | 0 mismatches | own pin check |
-| the top's views against its own timing | at most 1 ps optimistic at any port | none of 6,294 port checks optimistic by more than 1 ps | `make top-view-timing` |
-| spare cells | about 1% to 2% of each level's cells | tile 150 (10 groups, 1.1%), top 810 (54 groups, 1.5%), 26 of the top's taken by release 1.2 | own spare lists |
-| the tile's views against flat timing | at most the 3 ps margin | none of 20,216 comparisons optimistic | `make view-timing` |
+| the top's views against its own timing | at most 1 ps optimistic at any port | none of 6,294 port checks optimistic by more than 1 ps (0.08 ps at most) | `make top-view-timing` |
+| spare cells | about 1% to 2% of each level's cells | tile 150 (10 groups, 1.1%), top 810 (54 groups, 1.5%), none taken | own spare lists |
+| the tile's views against flat timing | at most the 3 ps margin | 2 of 20,216 comparisons over it: hold of `scan_in` into tile 0 at SS, 13.6 ps optimistic in each mode (pessimistic at FF); see Open items | `make view-timing` |
 
-Macro power for the drop is counted as sign-off counts it: each macro's
-Liberty figure under the bench's workload plus the limits' `power.macro_mw`
-(6.6 + 3 mW per `fakeregfile_64x64`, 3.4 + 8 mW per `fakeram_256x128`), and
-each tile at its own run's 7.29 mW, 288.4 mW in all
-([runs/top-power-1.rst](runs/top-power-1.rst)). The drop analysis draws each
-tile's current (10.4 mA) from the top's grid at the tile's M6 supply pins.
-The leg's worst points lie about 90 um north of the row and do not move with
-that current, which is why the top's figure reads the same with the tiles at
-nothing. At the tiles' pins the top's grid drops 0.59% on VDD (tile 0) and
-0.64% on VSS (tile 1); with the tile's own drop that is 0.90% and 0.98%,
-within 3% per rail (method in [runs/top-ir-2.rst](runs/top-ir-2.rst),
-figures of release 1.2 in [runs/release-1.2.rst](runs/release-1.2.rst)). Timing and
-power figures that touch the memories rest on typical-only models and are
-estimates.
+Macro power is counted as sign-off counts it: each macro's Liberty figure
+under the bench's workload plus the limits' `power.macro_mw` (3 mW per
+`fakeregfile_64x64` and 8 mW per `fakeram_256x128`, 80 mW in all), and each
+tile at its own run's 7.29 mW. The 20 memories read 52.8 mW by their
+Liberty, 49.6 mW of it at their clock pins, so they count 132.8 mW of the
+222.4 mW; the tiles count 58.3 mW and the top's own cells 31.2 mW
+([runs/power-breakdown-3.rst](runs/power-breakdown-3.rst)). The drop
+analysis draws each tile's current (10.4 mA) from the top's grid at the
+tile's M6 supply pins. At the tiles' pins the top's grid drops 0.59% on VDD
+(tile 0) and 0.64% on VSS (tile 1); with the tile's own drop that is 0.90%
+and 0.98%, within 3% per rail (method in [runs/top-ir-2.rst](runs/top-ir-2.rst)).
+Timing and power figures that touch the memories rest on typical-only
+models and are estimates.
 
 The lock check compares the project's copies of the locked limits with the
 locked originals where those stand beside the checkout, as they did for the
@@ -87,7 +88,7 @@ release run, and passed. In a clone without them it reads "not applicable".
 | 1.0.1 | 0d29b5e | the top's own abstract and timing views; an output that drove another output's buffer has its own port buffer (layout of the top only); port timing counted from the mean clock arrival; the hand-off taken from one make signoff run, with a run ledger; the drop at the tiles' pins shown | [runs/release-1.0.1.rst](runs/release-1.0.1.rst) |
 | 1.1 | 940c61f | spare-cell groups in both levels (layouts of both levels); the metal-only ECO stage and its sign-off variant; spare lists in the hand-off | [runs/release-1.1.rst](runs/release-1.1.rst) |
 | 1.2 | 91536aa | the `WRITE_ERROR` interrupt bit (RTL, bench, registers); the top patched in metal on release 1.1's base layers from 26 spares, masks M1 to M6 and V1 to V5 only; the tile unchanged | [runs/release-1.2.rst](runs/release-1.2.rst) |
-| 1.3 (not out) | first release run at 3bcc4de, failed only the pin comparison | the memories' clocks gated by their port enables (RTL and the top's clock tree); every mask of the top anew from RTL, `WRITE_ERROR` included; the tile's layout unchanged | [runs/release-1.3-run-1.rst](runs/release-1.3-run-1.rst) |
+| 1.3 | bb71e66 | the memories' clocks gated by their port enables (RTL and the top's clock tree); every mask of the top anew from RTL, `WRITE_ERROR` included, with outline, pins and supply pins as in release 1.2; the tile unchanged | [runs/release-1.3.rst](runs/release-1.3.rst) |
 
 Each release builds from its own commit with `make signoff`. Release 1.2's
 make signoff, at 91536aa, builds release 1.1 from 940c61f as part of its
@@ -96,11 +97,12 @@ own sources alone.
 
 ## Release 1.3: power recovery at 1.2 GHz
 
-In release 1.3's first release run the block draws 222.2 mW under the
-bench's workload at TT, 23% below release 1.2's 288.4 mW and under the
-245 mW goal, which sign-off's goals check now holds (signoff/mamey_gae.toml). Energy per node falls from 15.38
-to 11.85 nJ at the same 64 cycles per node. Function, clock, outline, pins
-and every target of the requirements stay as they were.
+In release 1.3 the block draws 222.4 mW under the bench's workload at TT,
+23% below release 1.2's 288.4 mW and under the 245 mW goal, which
+sign-off's goals check now holds (signoff/mamey_gae.toml). Energy per node
+falls from 15.38 to 11.86 nJ at the same 64 cycles per node. Function,
+clock, outline, pins and every target of the requirements stay as they
+were, and release 1.2 still builds from its own commit.
 
 The breakdown of release 1.2's power came first
 ([runs/power-breakdown-1.rst](runs/power-breakdown-1.rst)). 116.3 mW of it
@@ -109,53 +111,56 @@ whether or not the port is enabled, while the register files' ports are
 enabled in 30% to 62% of the cycles and the weight macros in 22%. Every
 memory clock now runs behind a clock gate of its own, enabled by the
 flip-flop that already drives the port's enable (36 gates, open in reset and
-in shift). The memory clock pins fell to 49.6 mW. In the layout each gate
-takes the place of the leaf buffer copy that clocked its memory, swapped for
-the kit's strongest gate, and each tree buffer that feeds gates is resized
-back to its arrival before them. The trials, the review's two cases and the
-skew failure that led to the resizing are in
+in shift). The memory clock pins fell to 49.6 mW, and they now toggle in
+their enabled cycles alone. In the layout each gate takes the place of the
+leaf buffer copy that clocked its memory, swapped for the kit's strongest
+gate, and each tree buffer that feeds gates is resized back to its arrival
+before them. The trials, the review's two cases and the skew failure that
+led to the resizing are in
 [runs/power-recovery-1.rst](runs/power-recovery-1.rst).
 
-Release 1.2 (run signoff-91536aa8ff-20261224T231554Z) against release
-1.3's first release run (signoff-3bcc4de835-20261225T051031Z), by the rows
-of the breakdown ([runs/power-breakdown-2.rst](runs/power-breakdown-2.rst))
-and the main targets:
+The first release run, at commit 3bcc4de, passed both sign-off runs but
+failed the comparison of the top's pins with release 1.2's abstract: the
+pin placer had moved 95 west-edge pins by up to 3.3 um
+([runs/release-1.3-run-1.rst](runs/release-1.3-run-1.rst)). The floorplan
+now places every signal pin from release 1.2's committed list, and the
+release run's comparison finds both levels equal to release 1.2.
 
-| figure | release 1.2 | release 1.3, run 1 |
+Release 1.2 (run signoff-91536aa8ff-20261224T231554Z) against release 1.3
+(run signoff-bb71e66b64-20261225T092217Z), by the rows of the breakdown
+([runs/power-breakdown-3.rst](runs/power-breakdown-3.rst)) and the main
+targets:
+
+| figure | release 1.2 | release 1.3 |
 |---|---|---|
-| top power under the workload (TT) | 288.4 mW | 222.2 mW |
+| top power under the workload (TT) | 288.4 mW | 222.4 mW |
 | memory clock pins (16 register files, 4 weight macros) | 116.3 mW | 49.6 mW |
 | memories' leakage and other pins | 3.2 mW | 3.2 mW |
 | limits' added macro figures | 80.0 mW | 80.0 mW |
 | tiles (8 x 7.29 mW of the tile's run) | 58.3 mW | 58.3 mW |
-| the top's own clock network, registers, logic, leakage | 6.2, 12.1, 12.3, 0.04 mW | 6.7, 12.1, 12.3, 0.05 mW |
-| energy per node (64 cycles at 1.2 GHz) | 15.38 nJ | 11.85 nJ |
-| setup at SS, tile and top | +5.4, +24.3 ps | +5.4, +27.6 ps |
+| the top's own clock network, registers, logic, leakage | 6.2, 12.1, 12.3, 0.04 mW | 6.4, 12.2, 12.6, 0.04 mW |
+| energy per node (64 cycles at 1.2 GHz) | 15.38 nJ | 11.86 nJ |
+| setup at SS, tile and top | +5.4, +24.3 ps | +5.4, +28.0 ps |
 | hold at FF, tile and top | +5.0, +7.7 ps | +5.0, +11.4 ps |
-| skew at SS, FF | 63.3, 31.6 ps | 62.5, 30.5 ps |
-| static drop, top VDD and VSS | 2.32%, 1.72% | 1.44%, 1.10% |
+| skew at SS, FF | 63.3, 31.6 ps | 65.3, 36.6 ps |
+| static drop, top VDD and VSS | 2.32%, 1.72% | 1.98%, 1.10% |
 | static drop, tile VDD and VSS | 0.31%, 0.34% | 0.31%, 0.34% |
 | utilization, tile and leg | 59.0%, 53.1% | 59.0%, 53.3% |
-| hold-buffer share, tile and top | 5.71%, 8.77% | 5.71%, 8.70% |
-| SLVT share, tile and top | 17.6%, 4.7% | 17.6%, 6.7% |
-| top cells, synthesis and placed | 34,444, 55,337 | 34,939, 56,326 |
-| spares, tile and top | 150 in 10 groups, 810 in 54 | 150 in 10, 795 in 53 |
+| hold-buffer share, tile and top | 5.71%, 8.77% | 5.71%, 8.09% |
+| SLVT share, tile and top | 17.6%, 4.7% | 17.6%, 5.9% |
+| top cells, synthesis and placed | 34,444, 55,337 | 34,939, 56,020 |
+| spares, tile and top | 150 in 10 groups, 810 in 54, 26 taken | 150 in 10, 810 in 54, none taken |
 
-The run's top placed one spare group fewer than the plan's 54; the rebuild
-with the pins fixed placed all 54 (810 cells). On that rebuild (commit
-bed0833) the top's whole sign-off, run outside `make signoff` with the
-tile's report of release 1.2, passed 28 checks and failed only levels,
-because that report predates this RTL; it read 222.4 mW, setup +28.0 ps
-and hold +11.4 ps, and its figures are now in runs/signoff.csv. `make
-top-views pin-compare` on it then passed at both levels (643 tile pins,
-834 top pins with the L), and the own skew check read 65.3 ps at SS and
-36.6 ps at FF.
+The tile's layout is release 1.2's: its DEF has the same digest, and its
+GDS differs only in the dates of its records. The top's VDD drop now peaks
+at a clock tree buffer in the north of the leg (13.9 mV) rather than at a
+memory.
 
-The remaining 222.2 mW is set by what no gate can reach: the limits' added
+The remaining 222.4 mW is set by what no gate can reach: the limits' added
 macro figures (80 mW, 36%), which do not depend on activity, the eight
 tiles at their own run's 7.29 mW each (58.3 mW, 26%), the memory clock pins
 in the cycles in which their ports really read or write (49.6 mW, 22%),
-the top's own cells (31.1 mW, 14%), of which 6.7 mW is the clock network,
+the top's own cells (31.2 mW, 14%), of which 6.4 mW is the clock network,
 and the memories' leakage and other pins (3.2 mW).
 
 ## Release 1.2: the write error interrupt in metal
@@ -201,11 +206,11 @@ late fix of a register bit or a control takes. The groups stand on a 24 um
 grid and beside the control units: 10 groups in the tile and 54 in the top's
 leg, 150 and 810 cells. The specification (Floorplan, Spare cells and
 Metal-only ECO) gives the mix, the count and the stage, the lists of release
-1.2 are in [spares/](spares) (copied from its hand-off by `make
-spare-lists-commit`, with the 26 spares that release 1.2 takes marked), and
-the maps of release 1.1's groups are
+1.3 are in [spares/](spares) (copied from its hand-off by `make
+spare-lists-commit`; release 1.3 takes none), and the maps of its groups are
 [runs/gae_tile_spares.svg](runs/gae_tile_spares.svg) and
-[runs/mamey_gae_spares.svg](runs/mamey_gae_spares.svg).
+[runs/mamey_gae_spares.svg](runs/mamey_gae_spares.svg) (`make spare-maps`
+on the release run's DEFs).
 
 `make top-eco ECO=eco/NAME.tsv` runs the ECO stage on the top's final
 database and writes build/mamey_gae/eco/NAME/ beside the base, `make
@@ -223,10 +228,12 @@ whose ECO wires stay on M5 and below with M6 and V5 frozen
 its whole sign-off with 0 cells moved and 4 nets rerouted
 ([runs/tile-metal-eco-1.rst](runs/tile-metal-eco-1.rst)). Both ECOs are
 proofs and are not released. On release 1.3's top the same kind of pair,
-eco/top-eco-2.tsv from the group nearest its register, changes no cell,
-reroutes 4 nets and only M1 to M6 and V1 to V5
-([runs/release-1.3-run-1.rst](runs/release-1.3-run-1.rst)); its whole
-sign-off is still open.
+eco/top-eco-2.tsv from spare group `spare_g23`, 12 um from its register,
+changes no cell, reroutes 4 nets and only M1 to M6 and V1 to V5,
+and its whole sign-off on release 1.3's base passed (SIGNOFF PASS, 31
+checks, frozen 14 of 14) ([runs/release-1.3.rst](runs/release-1.3.rst)).
+That run read the top's database in the working build folder, whose digest
+equals the release run's.
 
 ## Hand-off
 
@@ -238,29 +245,29 @@ pins, clocks, resets, budgets and supply. The top's own abstract
 at SS and FF in both modes and TT are in it. Their delay arcs carry no
 on-chip-variation derate, so the chip must derate them as the block's
 constraints do (1.05 late, 0.95 early). Each level's spare list is in it
-too, and release 1.2's hand-off holds 58 files, the top's views written from
-the patched database (the `irq` arc included).
+too, and release 1.3's hand-off holds 58 files, every one made by its
+release run at commit bb71e66 on a clean tree.
 
 ## Open items
 
-- Release 1.3 is not out. Its first release run failed the pin comparison
-  (95 of the top's west-edge pins moved, in `signoff/pending`); the fix is
-  in the floorplan, and `make signoff`, `make handoff`, `make view-timing`,
-  `make handoff-check-faults`, `signoff run --release` at both levels and
-  `make signoff-record` are still to run on one clean clone of the fixed
-  commit. The pictures in runs/ and doc/integration.rst are release 1.2's
-  until then.
-- The top's metal-only ECO stage runs on release 1.3's top (the inverter
-  pair of eco/top-eco-2.tsv, layers M1 to M6 and V1 to V5 only), but its
-  whole sign-off was stopped after 26 passed checks on run 1's top and was
-  not run on the rebuilt one.
-- `u_wgt_3`'s clock comes 90.1 ps at SS before the registers that launch
-  into it (95.4 ps in release 1.2), because the leaf chosen for it sits
-  directly on a net four levels down; hold repair pads its inputs.
-- `cfg_clk` comes 45.1 ps at SS after `core_clk`'s mean at the leg's
-  registers (1.7 ps before in release 1.2), within the 100 ps target; the
-  row and the leg now arrive earlier after routing than the tree stage
-  balanced them for.
+- The weight macros' gated clocks come 14.9 to 145.1 ps at SS before the
+  registers that launch into them (`u_wgt_0` 145.1 ps, `u_wgt_3` 111.8 ps,
+  `u_wgt_1` 97.9 ps; `u_wgt_3` at 95.4 ps in release 1.2, traced then to
+  the leaf net chosen for it lying four levels down). Hold repair pads
+  their inputs and every timing check passes; this run's four were not
+  traced. The register files' clocks lie within 20.0 ps of their launching
+  registers (`make skew-branches`).
+- The tile's views read the hold of `scan_in` into tile 0 at SS 13.6 ps
+  optimistic against flat timing (2 of 20,216 comparisons, one a mode),
+  over the 3 ps margin; at FF, where hold is signed off, they are 4.1 ps
+  pessimistic there. The port's budget counts from the mean clock arrival,
+  which takes the tiles' registers in when they are flat and not when they
+  are views, and the two means lie 15.8 ps apart at SS in this run. We
+  take that to be the cause, as at release 1.0.1's +3.7 ps at the same
+  pin; no run timed the pin with one reference for both methods
+  ([runs/release-1.3.rst](runs/release-1.3.rst)). `make view-timing`
+  reports optimism and fails only on a missing or one-sided path, so it
+  passed.
 - Five sign-off mutants survive at the top (numbered 12, 14, 94, 104 and
   105 in release 1.3's draw, 12, 13, 94, 104 and 105 before) and three in
   the tile (20, 21, 105); sign-off's bench sees only the top's ports.
@@ -272,15 +279,18 @@ the patched database (the `irq` arc included).
   the tile abstract's M4 obstruction. Sign-off's routing check runs another
   checker, which raised a short at one of the seven in one of its two tile
   sizes and kept none. The kit's deck reads the merged GDS clean at all
-  seven, but sign-off's DRC sampled only two of them
+  seven (release 1.1), but sign-off's DRC sampled only two of them
   ([runs/top-markers-2.rst](runs/top-markers-2.rst); release 1.0.1 had five,
-  [runs/top-markers-1.rst](runs/top-markers-1.rst)).
+  [runs/top-markers-1.rst](runs/top-markers-1.rst)). Release 1.3's top,
+  routed anew, again has seven, all M4 spacing at tile 0's west edge
+  (x 201.312 um, build/mamey_gae/route.drc.rpt of the release run); the
+  kit's deck was not run on them.
 - Sign-off's slack check reads the output ports against the reference
   register's late clock arrival rather than the mean that the budgets count
-  from, 37.7 ps optimistic on the worst AXI4 output at release 1.0 (41.2 ps at
-  release 1.1, 36.9 ps at release 1.2, in the integration notes); its
-  check passes either way, and the integration notes give the count from
-  the mean ([runs/port-timing-1.rst](runs/port-timing-1.rst)).
+  from, 41.8 ps optimistic on the worst AXI4 output at release 1.3 (37.7,
+  41.2 and 36.9 ps at releases 1.0, 1.1 and 1.2, in the integration notes);
+  its check passes either way, and the integration notes give the count
+  from the mean ([runs/port-timing-1.rst](runs/port-timing-1.rst)).
 - Input hops of the tile keep only 5.0 ps of hold and 5.4 ps of setup,
   because the input registers' clock branch differs from the mean at both
   corners (runs/tile-signoff-6.rst, runs/release-1.1.rst).
@@ -294,8 +304,11 @@ the patched database (the `irq` arc included).
 The leg's spread of late arrivals (60.8 ps at SS in releases 1.1 and 1.2)
 was traced to the leaf buffer copies of the memory clocks, which loaded the
 buffers above the leaves after the tree builder had sized them. Release
-1.3's clock stage resizes those buffers, and the spread is 45.7 ps
-([runs/power-recovery-1.rst](runs/power-recovery-1.rst)).
+1.3's clock stage resizes those buffers. The spread was 45.7 ps in the
+first release run ([runs/power-recovery-1.rst](runs/power-recovery-1.rst))
+and is 53.5 ps in the release run, whose latest registers hang on the
+leaves under `clkbuf_7_3__f_core_clk`; `cfg_clk` reaches the leg 10.9 ps
+after `core_clk`'s mean there (45.1 ps in the first release run).
 
 ## Building and testing
 
@@ -317,11 +330,9 @@ bench with bound checkers (`make bound-checks`), which repeats the twelve
 bench runs with checkers bound to the tile edge, the clock gates, the
 collector's input register and the weights of tiles 0 and 7, and writes its
 logs to build/bound_checks. It ends with a line
-`N passed, M failed`. On a clean clone of commit 3bcc4de (release 1.3's
-first release run), with an empty HOME, it passed 8 of 8 in about 2,810 s
-on four cores, while the release run used eight others.On a
-clean clone of commit 414fb84, which has the pin fix, it passed 8 of 8
-again.
+`N passed, M failed`. On a clean clone of commit 05f68a7 (release
+1.3's sources, with the emptied pending list), with an empty HOME, it passed
+8 of 8 in 2,985 s on four cores, while other runs used the rest.
 
 `make signoff` builds both levels from this commit's sources, RTL to GDS,
 with the tile's views and the top's bump feed points. It then runs the
@@ -378,7 +389,7 @@ the ECO's taken spares (magenta), the cells that they reach (yellow) and the
 description's nets (cyan) over the dimmed layout, from the final DEF in
 `PICTURE_ECO_DIR` (build/mamey_gae/eco/NAME by default). Each picture's PNG
 comment names its DEF and the DEF's digest. The pictures now in runs/ were
-drawn from release 1.2's databases.
+drawn from the DEFs of release 1.3's release run.
 
 `make handoff` writes the hand-off views of both levels from the final
 databases into build/handoff (GDS, netlists with scan, SPEF of each corner,
