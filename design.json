@@ -34,13 +34,13 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.833,
-      "target_ns": 0.833
+      "period_ns": 0.769,
+      "target_ns": 0.769
     },
     {
       "port": "cfg_clk",
-      "period_ns": 1.666,
-      "target_ns": 1.666
+      "period_ns": 1.538,
+      "target_ns": 1.538
     }
   ],
   "reset": {

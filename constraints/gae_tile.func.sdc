@@ -1,7 +1,9 @@
 # gae_tile, functional mode (ps, fF)
 
 # core_clk
-set period 833
+# The period is the speed grade's (constraints/grade.sdc).
+source [file join [file dirname [info script]] grade.sdc]
+set period $grade_core_period
 create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
@@ -34,11 +36,11 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Chain hops
-# A hop between abutted tiles is register to register and uses about 530 ps at SS.
-# Each tile gets half of it, so the neighbour's side is the rest of the period.
-set hop_side 265
-set_input_delay {*}$outside -max [expr {$period - $hop_side}] $chain_inputs
-set_output_delay {*}$outside -max [expr {$period - $hop_side}] $chain_outputs
+# A hop between abutted tiles is register to register. The neighbour's side keeps the 568 ps that
+# the tile's limits give it, so at 769 ps each tile has 201 ps for its side of the hop.
+set hop_outside 568
+set_input_delay {*}$outside -max $hop_outside $chain_inputs
+set_output_delay {*}$outside -max $hop_outside $chain_outputs
 
 # Hop hold
 # The fastest neighbour register reaches its pin 20 ps after its clock at FF, and the two tiles'
@@ -50,7 +52,8 @@ set_output_delay {*}$outside -min -10 $chain_outputs
 # Clock repeaters
 # The repeaters pass the top's trunk and clock nothing here. The trunk brings the edge 10 ps after
 # the last repeater, and all but 100 ps of the period is left outside the output, which keeps each
-# pass one strong buffer.
+# pass one strong buffer. The tile's limits fix that outside share at 733 ps, the 833 ps period's
+# figure, which at 769 ps would leave a pass 1 ps after its 10 ps input and 25 ps of uncertainty.
 set repeater_side 100
 set_input_delay {*}$outside -max 10 [get_ports {clk_rep_w_in clk_rep_c_in}]
 set_input_delay {*}$outside -min 0 [get_ports {clk_rep_w_in clk_rep_c_in}]
@@ -58,10 +61,10 @@ set_output_delay {*}$outside -max [expr {$period - $repeater_side}] [get_ports {
 set_output_delay {*}$outside -min 0 [get_ports {clk_rep_w_out clk_rep_c_out}]
 
 # Scan return
-# The return runs straight through the tile and the top chains eight such passes into scan_out,
-# so each pass gets 150 ps, 10 of them outside.
-set return_side 150
+# The return runs straight through the tile and the top chains eight such passes into scan_out.
+# Each pass keeps the 683 ps outside that the tile's limits give, 86 ps for the pass at 769 ps.
+set return_outside 683
 set_input_delay {*}$outside -max 10 [get_ports e_scan_ret]
 set_input_delay {*}$outside -min 0 [get_ports e_scan_ret]
-set_output_delay {*}$outside -max [expr {$period - $return_side}] [get_ports w_scan_ret]
+set_output_delay {*}$outside -max $return_outside [get_ports w_scan_ret]
 set_output_delay {*}$outside -min 0 [get_ports w_scan_ret]

@@ -3,8 +3,10 @@
 # Clocks
 # cfg_clk is divided from the source of core_clk outside the block and rises on every second
 # core_clk edge, so the two are defined edge-aligned and timed as one synchronous system.
-set core_period 833
-set cfg_period 1666
+# The periods come from the speed grade (constraints/grade.sdc).
+source [file join [file dirname [info script]] grade.sdc]
+set core_period $grade_core_period
+set cfg_period [expr {2 * $grade_core_period}]
 create_clock -name core_clk -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports core_clk]
 create_clock -name cfg_clk -period $cfg_period -waveform [list 0 [expr {$cfg_period / 2.0}]] [get_ports cfg_clk]
 set_clock_uncertainty -setup 25 [get_clocks {core_clk cfg_clk}]
@@ -54,8 +56,9 @@ set_output_delay {*}$cfg_outside -max 750 $lite_outputs
 set_output_delay {*}$cfg_outside -min 0 $lite_outputs
 
 # Scan ports
-# The tester's side of the scan ports is not specified; each gets a fifth of the period.
-set scan_side [expr {$core_period / 5}]
+# The tester's side of the scan ports is not specified. Each keeps the 166 ps outside that a fifth of
+# the 833 ps period gave, so the faster grade shortens no port budget.
+set scan_side 166
 set_input_delay {*}$core_outside -max $scan_side [get_ports scan_in]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in]
 set_output_delay {*}$core_outside -max $scan_side [get_ports scan_out]

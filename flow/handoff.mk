@@ -16,7 +16,7 @@ HANDOFF_INPUTS := $(foreach file,odb def v gds spef,$(TILE_DIR)/final.$(file) $(
   $(TOP_VIEW_FILES) $(TOP_VIEW_CHECK_DIR)/abstract.rpt $(TOP_VIEW_CHECK_DIR)/liberty.rpt $(TOP_VIEW_TIMING_DIR)/compare.rpt \
   $(foreach run,$(HANDOFF_SIGNOFF_TILE) $(HANDOFF_SIGNOFF_TOP),$(run)/report.json \
     $(foreach corner,$(HANDOFF_CORNERS),$(run)/parasitics/$(corner).spef)) \
-  $(foreach mode,$(HANDOFF_MODES),constraints/$(TILE).$(mode).sdc constraints/$(TOP).$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),constraints/$(TILE).$(mode).sdc constraints/$(TOP).$(mode).sdc) $(GRADE_SDC)
 
 # Products of the build that the hand-off reads
 # make signoff lists them in its run's ledger (scripts/run_ledger.py), and the hand-off fails unless

@@ -196,7 +196,7 @@ endef
 .PHONY: flat-timing-faults
 flat-timing-faults: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_FAULT_DIR); passed=0; failed=0; \
-	sed 's/^set core_period 833$$/set core_period 600/' constraints/$(TOP).func.sdc > $(FLAT_FAULT_DIR)/fast_clock.sdc; \
+	sed -e 's|\[file dirname \[info script\]\]|constraints|' -e 's/^set core_period $$grade_core_period$$/set core_period 600/' constraints/$(TOP).func.sdc > $(FLAT_FAULT_DIR)/fast_clock.sdc; \
 	if cmp -s constraints/$(TOP).func.sdc $(FLAT_FAULT_DIR)/fast_clock.sdc; then \
 	  echo "flat timing, core_clk at 600 ps: fault not planted"; failed=$$((failed + 1)); \
 	else \

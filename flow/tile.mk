@@ -5,8 +5,9 @@ TILE_DIR ?= build/$(TILE)
 TILE_RTL ?= rtl/gae_pkg.sv rtl/clock_gate.sv rtl/clock_repeater.sv $(sort $(wildcard rtl/tile_*.sv)) rtl/gae_tile.sv
 TILE_SDC := constraints/$(TILE).func.sdc
 TILE_SYNTH_SDC := constraints/$(TILE).synth.sdc
+GRADE_SDC := constraints/grade.sdc
 TILE_MODES := func shift
-TILE_FLOW := flow/tile/settings.tcl flow/tile/setup.tcl
+TILE_FLOW := flow/tile/settings.tcl flow/tile/setup.tcl $(GRADE_SDC)
 
 # Content stamps
 # A stamp is rewritten only when its file's content changes, so a stage reruns on new content and
@@ -28,7 +29,7 @@ define tile_stage
 endef
 
 # Synthesis
-$(TILE_DIR)/synth/$(TILE).v: $(call tile_stamps,$(TILE_RTL) $(SYNTH_SCRIPT) $(TILE_SDC) $(TILE_SYNTH_SDC))
+$(TILE_DIR)/synth/$(TILE).v: $(call tile_stamps,$(TILE_RTL) $(SYNTH_SCRIPT) $(TILE_SDC) $(TILE_SYNTH_SDC) $(GRADE_SDC))
 	@echo "$(TILE): synthesis"
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@start=$$(date +%s); \

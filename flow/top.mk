@@ -5,7 +5,7 @@ TOP_DIR ?= build/$(TOP)
 TOP_RTL ?= rtl/gae_pkg.sv $(filter-out rtl/gae_pkg.sv rtl/tile_%.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC := constraints/$(TOP).func.sdc
 TOP_MACROS := fakeregfile_64x64 fakeram_256x128
-TOP_FLOW := flow/top/settings.tcl flow/top/setup.tcl $(TOP_PNR_SETTINGS)
+TOP_FLOW := flow/top/settings.tcl flow/top/setup.tcl $(TOP_PNR_SETTINGS) $(GRADE_SDC)
 
 # Tile views
 # The top places the tile from its abstract and its timing view at each corner.
@@ -34,7 +34,7 @@ endef
 
 # Synthesis
 # The tile stays a black box, placed later from its views.
-$(TOP_DIR)/synth/$(TOP).v: $(call top_stamps,$(TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC))
+$(TOP_DIR)/synth/$(TOP).v: $(call top_stamps,$(TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC) $(GRADE_SDC))
 	@echo "$(TOP): synthesis"
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@start=$$(date +%s); \

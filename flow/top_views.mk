@@ -3,7 +3,7 @@
 TOP_VIEW_DIR := $(TOP_DIR)/views
 TOP_VIEW_CHECK_DIR := $(TOP_VIEW_DIR)/check
 TOP_VIEW_FLOW := flow/top/views.tcl flow/top/view_settings.tcl
-TOP_VIEW_SDC := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc
+TOP_VIEW_SDC := constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(GRADE_SDC)
 
 # Views for the hand-off
 # SS and FF in both modes, and TT in the functional mode for power. The abstract comes from the

@@ -29,13 +29,16 @@ read_sdc $::env(PORT_SDC)
 set_propagated_clock [all_clocks]
 
 # Port groups, their clock, the outside delay of the constraints and the time that this leaves
-# inside the block (ps): 833 - 290 - 25 on AXI4, 1,666 - 750 - 25 on AXI4-Lite. The scan ports get a
-# fifth of the period outside.
+# inside the block (ps): the period less the outside delay and the 25 ps of uncertainty, 454 ps on
+# AXI4 and 763 ps on AXI4-Lite at the 769 ps grade. The scan ports get a fifth of the period outside.
+proc inside {clock outside} {
+  expr {int(round([get_property [get_clocks $clock] period] - $outside - 25))}
+}
 set groups [list \
-  "AXI4 inputs" [get_ports -filter "direction == input" m_axi_*] core_clk 290 518 \
-  "AXI4 outputs" [get_ports -filter "direction == output" m_axi_*] core_clk 290 518 \
-  "AXI4-Lite inputs" [get_ports -filter "direction == input" s_axil_*] cfg_clk 750 891 \
-  "AXI4-Lite outputs, irq" [get_ports -filter "direction == output" {s_axil_* irq}] cfg_clk 750 891 \
+  "AXI4 inputs" [get_ports -filter "direction == input" m_axi_*] core_clk 290 [inside core_clk 290] \
+  "AXI4 outputs" [get_ports -filter "direction == output" m_axi_*] core_clk 290 [inside core_clk 290] \
+  "AXI4-Lite inputs" [get_ports -filter "direction == input" s_axil_*] cfg_clk 750 [inside cfg_clk 750] \
+  "AXI4-Lite outputs, irq" [get_ports -filter "direction == output" {s_axil_* irq}] cfg_clk 750 [inside cfg_clk 750] \
   "scan_in" [get_ports scan_in] core_clk 166 "" \
   "scan_out" [get_ports scan_out] core_clk 166 ""]
 

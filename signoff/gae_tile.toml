@@ -101,3 +101,8 @@ load_ff = 3
 [[retimed]]
 registers = ["g_column*.u_column.group_q*"]
 reason = "not moved: this check reads the bits of the unpacked array group_q as group_q[n] and synthesis writes group_q[g][b], so the two cannot be paired by name; the flow's equivalence check proves the tile's netlist equal to the RTL register by register"
+
+# Speed grade: core_clk at 769 ps (1.3 GHz), the period that the constraints' grade setting gives
+[[goal]]
+figure = "period_ns"
+max = 0.769

@@ -36,7 +36,7 @@ set channel [open $sdc w]
 puts $channel "# Written by flow/top/views.tcl from $::env(SDC_FILE), without set_driving_cell"
 foreach line $lines {
   if {![string match set_driving_cell* [string trim $line]]} {
-    puts $channel $line
+    puts $channel [string map [list {[info script]} "{$::env(SDC_FILE)}"] $line]
   }
 }
 close $channel
