@@ -33,9 +33,10 @@ repair_timing -setup -skip_pin_swap
 # conditions a library puts on them. The margin covers the few picoseconds that hold loses once
 # the tile is timed flat inside the top.
 unset_case_analysis [get_ports w_scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 set_case_analysis 0 [get_ports w_scan_en]
 repair_timing -setup -skip_pin_swap
+repair_timing -recover_power 100 -setup_margin $recovery_margin -skip_size_down -match_cell_footprint
 
 # Legal placement
 detailed_placement

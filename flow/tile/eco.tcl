@@ -14,10 +14,22 @@ proc slack_to {pin delay corner} {
 # its own margin scores nothing.
 proc score {pin} {
   set setup [slack_to $pin max slow]
-  if {$setup < $::eco_setup_margin} {
+  if {$setup < $::setup_floor} {
     return -1e9
   }
-  expr {1000 * min([slack_to $pin min fast], $::eco_hold_margin) + min($setup, 100)}
+  expr {1000 * min([slack_to $pin min fast], $::hold_target) + min($setup, 100)}
+}
+
+# Margins of an endpoint: an input hop's or the tile's own
+proc set_margins {pin} {
+  set path [lindex [find_timing_paths -path_delay min -corner fast -to $pin] 0]
+  if {[[get_property $path startpoint] is_top_level_port]} {
+    set ::hold_target $::eco_port_hold_margin
+    set ::setup_floor $::eco_port_setup_margin
+  } else {
+    set ::hold_target $::eco_hold_margin
+    set ::setup_floor $::eco_setup_margin
+  }
 }
 
 # Hold cells in a row ahead of a pin, nearest first
@@ -76,6 +88,7 @@ set endpoints [lmap path [find_timing_paths -path_delay min -corner fast -group_
 set added 0
 set swapped 0
 foreach pin $endpoints {
+  set_margins $pin
   set chain [hold_chain $pin]
   lassign [best_swap $pin $chain [score $pin]] best swap_inst swap_cell
   if {[llength [get_ports -quiet [get_full_name $pin]]]} {
@@ -109,6 +122,31 @@ foreach pin $endpoints {
 set short [lmap path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
   -endpoint_path_count 1 -slack_max $eco_hold_margin] {get_property $path endpoint}]
 puts "eco: [llength $endpoints] endpoints under $eco_hold_margin ps, $added delay cells added, $swapped swapped, [llength $short] still under"
+
+# Input hops short of setup
+# Repair on estimated wires can leave an input hop with hold to spare and setup short. A faster cell
+# in its hold chain gives setup back while hold stays at its margin, a cell at a time.
+set late [lmap path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max $eco_port_setup_margin] {get_property $path endpoint}]
+set recovered 0
+foreach pin $late {
+  set_margins $pin
+  if {$::setup_floor != $eco_port_setup_margin} {
+    continue
+  }
+  set chain [hold_chain $pin]
+  for {set step 0} {$step < 3} {incr step} {
+    lassign [best_swap $pin $chain [score $pin]] best swap_inst swap_cell
+    if {$swap_inst eq ""} {
+      break
+    }
+    replace_cell $swap_inst $swap_cell
+    incr recovered
+  }
+}
+set still [lmap path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max $eco_port_setup_margin] {get_property $path endpoint}]
+puts "eco: [llength $late] endpoints under $eco_port_setup_margin ps of setup, $recovered cells swapped, [llength $still] still under"
 
 # Legal places
 # Cells that are legal stay where they are unless a new or larger cell needs their room, which

@@ -79,7 +79,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_pin_swap
 unset_case_analysis [get_ports w_scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold
 set_case_analysis 0 [get_ports w_scan_en]
 
 global_route -start_incremental

@@ -22,6 +22,19 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   set group [$inst getGroup]
+
+  # Chain input registers
+  # A register that takes a chain input straight from its pin is SLVT, whose setup at SS and hold
+  # at FF leave the hop's narrow window about 13 ps more than RVT's.
+  set input_port 0
+  foreach bterm [[dict get $nets D] getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set input_port 1
+    }
+  }
+  if {$input_port} {
+    set vt SL
+  }
   odb::dbInst_destroy $inst
   set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
   if {$group ne "NULL"} {

@@ -64,17 +64,42 @@ set spare_units {
 }
 
 # Clock tree
-set clock_root_buffer BUFx16f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+# An input hop is timed from the register at the mean clock arrival, with no credit for the tree that
+# it shares with the input register, so each corner's derate on the whole insertion delay comes off
+# the hop's window (about 30 ps at SS and 18 ps at FF from a 180 ps tree). SLVT buffers cut the
+# insertion delay by about a quarter.
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_wire_layer M5
 
 # Repair after the tree
 set hold_margin 8
 set hold_buffer_percent 15
 
+# Power recovery
+# Paths with this much setup slack at SS give it up for lower thresholds, which also keeps the SLVT
+# share down.
+set recovery_margin 30
+
+# Hold cells
+# Hold repair pads the tile's own paths with LVT delay cells and buffers, and then the input hops
+# with SLVT ones. A cell's delay grows from FF to SS by about 2.05 times in RVT, 1.85 in LVT and
+# 1.7 in SLVT, so an input hop held back for hold at FF keeps more of its setup window at SS.
+# The hops' padding is about 800 cells, which the SLVT share can take.
+set hold_cells_kept_out {HB*_ASAP7_75t_R HB*_ASAP7_75t_SL BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}
+set hop_hold_cells_kept_out {HB*_ASAP7_75t_R HB*_ASAP7_75t_L BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+set hop_inputs {w_act_* w_wgt_* e_res_* w_cfg_shift* w_pos* w_rst_n w_scan_fwd}
+set hop_hold_margin 4
+
 # ECO on the routed tile
 set eco_hold_margin 7
 set eco_setup_margin 12
+
+# An input hop's hold counts from the port budget, not from a neighbour's real launch, so flat
+# timing in the top does not eat into it. Its margins cover only what sign-off's extraction and
+# reference register read differently, about 3 ps of hold at FF.
+set eco_port_hold_margin 4
+set eco_port_setup_margin 0
 set eco_insert_cells {
   BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
   HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R

@@ -44,3 +44,17 @@ source $platform/setRC.tcl
 proc exclude_repeaters {} {
   set_false_path -from [get_ports {clk_rep_w_in clk_rep_c_in}] -to [get_ports {clk_rep_w_out clk_rep_c_out}]
 }
+
+# Hold repair, first of the tile's own paths and then of the input hops, each with its own cells
+proc repair_hold {} {
+  set hops [get_ports $::hop_inputs]
+  set_false_path -hold -from $hops
+  set_dont_use $::hold_cells_kept_out
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent
+  unset_dont_use $::hold_cells_kept_out
+  unset_path_exceptions -hold -from $hops
+
+  set_dont_use $::hop_hold_cells_kept_out
+  repair_timing -hold -hold_margin $::hop_hold_margin -max_buffer_percent $::hold_buffer_percent
+  unset_dont_use $::hop_hold_cells_kept_out
+}
