@@ -92,7 +92,21 @@ proc report_row {} {
   }
 }
 
+# Registers of a tile see the clock this long after its core_clk pin at SS: the first entry, at a
+# sharp edge, of the max_clock_tree_path table in the tile's slow view (ps).
+proc tile_insertion {} {
+  set channel [open $::env(TILE_LIB_SLOW)]
+  set text [read $channel]
+  close $channel
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([-0-9.]+)} $text -> delay]} {
+    error "no max_clock_tree_path in $::env(TILE_LIB_SLOW)"
+  }
+  return $delay
+}
+
 proc balance_clocks {} {
+  set ::tile_insertion [tile_insertion]
+  puts "tile insertion at SS from its view: $::tile_insertion ps"
   report_row
   set port_net [[$::block findBTerm core_clk] getNet]
   foreach iterm [$port_net getITerms] {

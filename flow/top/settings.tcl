@@ -135,9 +135,6 @@ set tile_driver BUFx16f_ASAP7_75t_R
 set tile_driver_inset 2.0
 set row_clock_width {M6 *2 M7 *2}
 set row_clock_spacing {M6 *2 M7 *2}
-# Registers of a tile see the clock this long after its core_clk pin at SS, from the view's
-# max_clock_tree_path at a sharp edge (ps).
-set tile_insertion 175
 set delay_buffer BUFx4_ASAP7_75t_R
 set balance_rounds 4
 # Delay of one such buffer ahead of a clock driver (ps), as measured on tile 0's feed
