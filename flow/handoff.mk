@@ -169,7 +169,8 @@ handoff:
 
 # Top timing with the tiles' views against flat timing
 # Each tile pin that crosses a level is timed both ways at SS and FF in each mode. The flat side
-# reads the tiles' SPEF under every instance, as the flat timing check does.
+# reads the tiles' SPEF under every instance, as the flat timing check does. The view session runs
+# first, because the flat session counts the port budgets from the registers that it names.
 VIEW_TIMING_DIR := build/view_timing
 VIEW_ENV = $(FLAT_ENV) VIEW_LIB_SS=$(TILE_LIB_SLOW) VIEW_LIB_FF=$(TILE_LIB_FAST)
 
@@ -182,15 +183,18 @@ view-timing:
 	python3 scripts/run_ledger.py check --runs $(HANDOFF_RUNS) --ledger $(HANDOFF_LEDGER) --commit $$(git rev-parse HEAD) \
 	  $(sort $(FLAT_INPUTS) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)) > $(VIEW_TIMING_DIR)/run_check.rpt 2>&1 || status=1; \
 	cat $(VIEW_TIMING_DIR)/run_check.rpt; \
+	rm -f $(VIEW_TIMING_DIR)/*.tsv $(VIEW_TIMING_DIR)/*.sdc; \
 	for mode in $(HANDOFF_MODES); do \
-	  for method in flat view; do \
+	  for method in view flat; do \
 	    env $(VIEW_ENV) VIEW_METHOD=$$method VIEW_OUT=$(VIEW_TIMING_DIR)/$$method.$$mode.tsv FLAT_MODE=$$mode \
-	      FLAT_SDC=constraints/$(TOP).$$mode.sdc $(TIMER) scripts/view_timing.tcl > $(VIEW_TIMING_DIR)/$$method.$$mode.log 2>&1 \
+	      FLAT_SDC=constraints/$(TOP).$$mode.sdc VIEW_REFERENCE=$(VIEW_TIMING_DIR)/view.$$mode.tsv \
+	      $(TIMER) scripts/view_timing.tcl > $(VIEW_TIMING_DIR)/$$method.$$mode.log 2>&1 \
 	      || { status=1; echo "view timing $$method $$mode: FAIL"; tail -5 $(VIEW_TIMING_DIR)/$$method.$$mode.log; }; \
 	    grep '^view timing' $(VIEW_TIMING_DIR)/$$method.$$mode.log; \
 	  done; \
 	done; \
-	python3 scripts/view_compare.py $(VIEW_TIMING_DIR)/*.tsv > $(VIEW_TIMING_DIR)/view_vs_flat.rpt || status=1; \
+	python3 scripts/view_compare.py --view $(TILE_LIB_SLOW) --view $(TILE_LIB_FAST) $(VIEW_TIMING_DIR)/*.tsv \
+	  > $(VIEW_TIMING_DIR)/view_vs_flat.rpt || status=1; \
 	cat $(VIEW_TIMING_DIR)/view_vs_flat.rpt; \
 	exit $$status
 

@@ -29,26 +29,65 @@ def crossing(pin, start, end):
 
 def read(paths):
     rows = {}
+    references = {}
     for path in paths:
         with open(path) as handle:
             for row in csv.DictReader(handle, delimiter="\t"):
+                if row["check"] == "reference":
+                    references.setdefault(row["method"], {})[(row["mode"], row["pin"])] = row["start"]
+                    continue
                 key = (row["mode"], row["pin"], row["corner"], row["check"])
                 rows.setdefault(row["method"], {})[key] = row
-    return rows
+    return rows, references
+
+
+def view_margin(paths):
+    """Margin that the views state in their comment, the same in every view."""
+    margins = set()
+    for path in paths:
+        with open(path) as handle:
+            found = re.findall(r'comment : "check tables widened by ([0-9.]+) ps against flat timing"', handle.read())
+        if not found:
+            raise ValueError(f"{path}: no statement of the margin in its comment")
+        margins.update(float(value) for value in found)
+    if len(margins) != 1:
+        raise ValueError(f"the views state different margins: {sorted(margins)}")
+    return margins.pop()
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("tables", nargs="+", help="view_timing.tcl tables of both methods")
+    parser.add_argument("--view", action="append", required=True, help="a compared view, for the margin it states")
     parser.add_argument("--show", type=int, default=8, help="largest differences to list")
     arguments = parser.parse_args()
 
-    rows = read(arguments.tables)
+    try:
+        margin = view_margin(arguments.view)
+    except (OSError, ValueError) as error:
+        print(f"view compare: FAIL ({error})")
+        return 1
+    rows, references = read(arguments.tables)
     if set(rows) != {"flat", "view"}:
         print(f"view compare: FAIL (methods found: {sorted(rows)})")
         return 1
     flat, view = rows["flat"], rows["view"]
     faults = []
+
+    # Reference registers
+    # Port budgets count from a register, and both methods must count from the same one.
+    modes = sorted({key[0] for key in flat} | {key[0] for key in view})
+    print("Registers that the port budgets count from, by mode and clock")
+    for mode in modes:
+        clocks = sorted({clock for method in references.values() for (each, clock) in method if each == mode})
+        if not clocks:
+            faults.append(f"{mode}: no reference register in either table")
+        for clock in clocks:
+            named = {method: references.get(method, {}).get((mode, clock), "-") for method in ("flat", "view")}
+            print(f"{mode:6} {clock:9} view {named['view']}, flat {named['flat']}")
+            if named["flat"] != named["view"]:
+                faults.append(f"{mode} {clock}: the methods count the port budgets from different registers")
+    print()
     worst = defaultdict(dict)
     differences = []
     for key, row in flat.items():
@@ -104,7 +143,12 @@ def main():
 
     optimistic = [entry for entry in differences if entry[0] > 0]
     print(f"\npins, corners, checks and modes compared: {len(differences)}, view optimistic in {len(optimistic)}"
-          f" (more than 1 ps in {sum(1 for entry in optimistic if entry[0] > 1)})")
+          f" (more than 1 ps in {sum(1 for entry in optimistic if entry[0] > 1)},"
+          f" more than the views' {margin:g} ps margin in {sum(1 for entry in optimistic if entry[0] > margin)})")
+    for entry in sorted(optimistic, reverse=True):
+        if entry[0] > margin:
+            diff, mode, kind, corner, check, pin = entry[:6]
+            faults.append(f"{pin} {corner} {check} {mode}: view optimistic by {diff:.1f} ps, more than {margin:g} ps")
     for fault in faults[:10]:
         print(f"FAIL {fault}")
     print(f"view compare: {'PASS' if not faults and differences else 'FAIL'}")

@@ -34,9 +34,55 @@ if {$method eq "view"} {
   }
 }
 
+# Reference registers of the port budgets
+# The constraints count each port's budget from the register nearest the mean clock arrival, and
+# with the tiles flat that mean takes in the tiles' registers as well. Each session would then pick
+# its own register, and a port's difference would be the two registers' arrivals rather than the
+# view. The view session picks them among the top's registers, as timing with the views does, and
+# names them in its table. The flat session reads a copy of the constraints with the same registers
+# written in.
+set channel [open $::env(FLAT_SDC)]
+set text [read $channel]
+close $channel
+set clocks [lsort -unique [lmap {call clock} [regexp -all -inline {\[at_mean_arrival (\w+)\]} $text] {set clock}]]
+set references {}
+set sdc $::env(FLAT_SDC)
+if {$method eq "flat"} {
+  set channel [open $::env(VIEW_REFERENCE)]
+  while {[gets $channel line] >= 0} {
+    lassign [split $line \t] row_method row_mode clock - check - pin
+    if {$row_method eq "view" && $row_mode eq $mode && $check eq "reference"} {
+      dict set references $clock $pin
+    }
+  }
+  close $channel
+  foreach clock $clocks {
+    if {![dict exists $references $clock]} {
+      error "no reference register of $clock for mode $mode in $::env(VIEW_REFERENCE)"
+    }
+    set words "\[list -clock $clock -reference_pin \[get_pins {[dict get $references $clock]}\]\]"
+    set text [string map [list "\[at_mean_arrival $clock\]" $words] $text]
+  }
+  set sdc [file rootname $::env(VIEW_OUT)].sdc
+  set channel [open $sdc w]
+  puts $channel "# Written by scripts/view_timing.tcl from $::env(FLAT_SDC), with the reference registers of $::env(VIEW_REFERENCE)"
+  puts -nonewline $channel $text
+  close $channel
+}
+
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+if {$method eq "view"} {
+  foreach clock $clocks {
+    set words [at_mean_arrival $clock]
+    if {[lsearch -exact $words -reference_pin] < 0} {
+      error "no reference register for $clock: $words"
+    }
+    dict set references $clock [get_full_name [lindex $words [lsearch -exact $words -reference_pin]+1]]
+  }
+}
 
 set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == gae_tile" *] {get_full_name $cell}]]
 if {[llength $tiles] != 8} {
@@ -76,6 +122,9 @@ proc level {name} {
 # One line a pin, corner and check, with the path's ends
 set out [open $::env(VIEW_OUT) w]
 puts $out [join {method mode pin corner check slack start end} \t]
+dict for {clock pin} $references {
+  puts $out [join [list $method $mode $clock - reference - $pin -] \t]
+}
 set start_time [clock seconds]
 foreach name $names {
   set pin [get_pins $name]
@@ -100,4 +149,5 @@ foreach name $names {
   }
 }
 close $out
-puts "view timing $method $mode: [llength $names] pins in [expr {[clock seconds] - $start_time}] s"
+puts "view timing $method $mode: [llength $names] pins in [expr {[clock seconds] - $start_time}] s, ports against\
+  [join [lmap {clock pin} $references {format "%s %s" $clock $pin}] {, }]"
