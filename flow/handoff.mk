@@ -198,6 +198,39 @@ view-timing:
 	cat $(VIEW_TIMING_DIR)/view_vs_flat.rpt; \
 	exit $$status
 
+# The comparison on tables with a fault put in, which it must fail: a view slack raised by 20 ps,
+# and a flat table that names another register for the port budgets of core_clk
+VIEW_FAULT_DIR := $(VIEW_TIMING_DIR)/faults
+VIEW_FAULT_TABLES := $(foreach method,view flat,$(foreach mode,$(HANDOFF_MODES),$(VIEW_TIMING_DIR)/$(method).$(mode).tsv))
+view_compare_fault = python3 scripts/view_compare.py --view $(TILE_LIB_SLOW) --view $(TILE_LIB_FAST) \
+  $(filter-out $(VIEW_TIMING_DIR)/$(1).tsv,$(VIEW_FAULT_TABLES)) $(VIEW_FAULT_DIR)/$(2).tsv
+define view_fault
+if $(2) > $(VIEW_FAULT_DIR)/$(1).log 2>&1; then \
+  echo "$(1): DID NOT FAIL"; failed=$$((failed + 1)); \
+else \
+  echo "$(1): fails as it must ($$(grep -m1 'FAIL' $(VIEW_FAULT_DIR)/$(1).log | cut -c1-110))"; passed=$$((passed + 1)); \
+fi;
+endef
+
+.PHONY: view-timing-faults
+view-timing-faults:
+	@rm -rf $(VIEW_FAULT_DIR) && mkdir -p $(VIEW_FAULT_DIR); passed=0; failed=0; \
+	for table in $(VIEW_FAULT_TABLES); do \
+	  [ -s $$table ] || { echo "comparison faults: no $$table, run make view-timing first"; failed=$$((failed + 1)); }; \
+	done; \
+	awk -F'\t' -v OFS='\t' '$$5 == "hold" && $$6 != "-" && !done {$$6 = sprintf("%.2f", $$6 + 20); done = 1} 1' \
+	  $(VIEW_TIMING_DIR)/view.func.tsv > $(VIEW_FAULT_DIR)/optimistic.tsv; \
+	awk -F'\t' -v OFS='\t' '$$5 == "reference" && $$3 == "core_clk" {$$7 = $$7 "_moved"} 1' \
+	  $(VIEW_TIMING_DIR)/flat.func.tsv > $(VIEW_FAULT_DIR)/other_reference.tsv; \
+	for fault in view.func:optimistic flat.func:other_reference; do \
+	  cmp -s $(VIEW_TIMING_DIR)/$${fault%%:*}.tsv $(VIEW_FAULT_DIR)/$${fault#*:}.tsv \
+	    && { echo "comparison fault $${fault#*:}: not planted"; failed=$$((failed + 1)); }; \
+	done; \
+	$(call view_fault,compare_optimistic,$(call view_compare_fault,view.func,optimistic)) \
+	$(call view_fault,compare_other_reference,$(call view_compare_fault,flat.func,other_reference)) \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
 # Each hand-off check on an input with a fault put in, which it must fail
 HANDOFF_FAULT_DIR := build/handoff_faults
 handoff_lib = $(HANDOFF_FAULT_DIR)/$(1).lib
@@ -215,7 +248,7 @@ handoff_fault_port_env = PORT_CORNER=ss PORT_MODE=func PORT_SDC=constraints/$(TO
   PORT_SPEF_SS=$(HANDOFF_SIGNOFF_TOP)/parasitics/SS.spef PORT_TILE_LIB_SS=$(TILE_LIB_SLOW)
 
 .PHONY: handoff-check-faults
-handoff-check-faults: top-views-check-faults
+handoff-check-faults: top-views-check-faults view-timing-faults
 	@mkdir -p $(HANDOFF_FAULT_DIR); passed=0; failed=0; \
 	sed '/pin("e_act_data\[0\]")/{n;s/direction : output/direction : input/}' $(TILE_LIB_SLOW) > $(call handoff_lib,direction); \
 	sed 's/pin("w_act_valid")/pin("w_act_valid_lost")/' $(TILE_LIB_SLOW) > $(call handoff_lib,missing_pin); \
