@@ -169,7 +169,8 @@ handoff:
 
 # Top timing with the tiles' views against flat timing
 # Each tile pin that crosses a level is timed both ways at SS and FF in each mode. The flat side
-# reads the tiles' SPEF under every instance, as the flat timing check does.
+# reads the tiles' SPEF under every instance, as the flat timing check does. The view session runs
+# first, because the flat session counts the port budgets from the registers that it names.
 VIEW_TIMING_DIR := build/view_timing
 VIEW_ENV = $(FLAT_ENV) VIEW_LIB_SS=$(TILE_LIB_SLOW) VIEW_LIB_FF=$(TILE_LIB_FAST)
 
@@ -182,17 +183,53 @@ view-timing:
 	python3 scripts/run_ledger.py check --runs $(HANDOFF_RUNS) --ledger $(HANDOFF_LEDGER) --commit $$(git rev-parse HEAD) \
 	  $(sort $(FLAT_INPUTS) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)) > $(VIEW_TIMING_DIR)/run_check.rpt 2>&1 || status=1; \
 	cat $(VIEW_TIMING_DIR)/run_check.rpt; \
+	rm -f $(VIEW_TIMING_DIR)/*.tsv $(VIEW_TIMING_DIR)/*.sdc; \
 	for mode in $(HANDOFF_MODES); do \
-	  for method in flat view; do \
+	  for method in view flat; do \
 	    env $(VIEW_ENV) VIEW_METHOD=$$method VIEW_OUT=$(VIEW_TIMING_DIR)/$$method.$$mode.tsv FLAT_MODE=$$mode \
-	      FLAT_SDC=constraints/$(TOP).$$mode.sdc $(TIMER) scripts/view_timing.tcl > $(VIEW_TIMING_DIR)/$$method.$$mode.log 2>&1 \
+	      FLAT_SDC=constraints/$(TOP).$$mode.sdc VIEW_REFERENCE=$(VIEW_TIMING_DIR)/view.$$mode.tsv \
+	      $(TIMER) scripts/view_timing.tcl > $(VIEW_TIMING_DIR)/$$method.$$mode.log 2>&1 \
 	      || { status=1; echo "view timing $$method $$mode: FAIL"; tail -5 $(VIEW_TIMING_DIR)/$$method.$$mode.log; }; \
 	    grep '^view timing' $(VIEW_TIMING_DIR)/$$method.$$mode.log; \
 	  done; \
 	done; \
-	python3 scripts/view_compare.py $(VIEW_TIMING_DIR)/*.tsv > $(VIEW_TIMING_DIR)/view_vs_flat.rpt || status=1; \
+	python3 scripts/view_compare.py --view $(TILE_LIB_SLOW) --view $(TILE_LIB_FAST) $(VIEW_TIMING_DIR)/*.tsv \
+	  > $(VIEW_TIMING_DIR)/view_vs_flat.rpt || status=1; \
 	cat $(VIEW_TIMING_DIR)/view_vs_flat.rpt; \
 	exit $$status
+
+# The comparison on tables with a fault put in, which it must fail: a view slack raised by 20 ps,
+# and a flat table that names another register for the port budgets of core_clk
+VIEW_FAULT_DIR := $(VIEW_TIMING_DIR)/faults
+VIEW_FAULT_TABLES := $(foreach method,view flat,$(foreach mode,$(HANDOFF_MODES),$(VIEW_TIMING_DIR)/$(method).$(mode).tsv))
+view_compare_fault = python3 scripts/view_compare.py --view $(TILE_LIB_SLOW) --view $(TILE_LIB_FAST) \
+  $(filter-out $(VIEW_TIMING_DIR)/$(1).tsv,$(VIEW_FAULT_TABLES)) $(VIEW_FAULT_DIR)/$(2).tsv
+define view_fault
+if $(2) > $(VIEW_FAULT_DIR)/$(1).log 2>&1; then \
+  echo "$(1): DID NOT FAIL"; failed=$$((failed + 1)); \
+else \
+  echo "$(1): fails as it must ($$(grep -m1 'FAIL' $(VIEW_FAULT_DIR)/$(1).log | cut -c1-110))"; passed=$$((passed + 1)); \
+fi;
+endef
+
+.PHONY: view-timing-faults
+view-timing-faults:
+	@rm -rf $(VIEW_FAULT_DIR) && mkdir -p $(VIEW_FAULT_DIR); passed=0; failed=0; \
+	for table in $(VIEW_FAULT_TABLES); do \
+	  [ -s $$table ] || { echo "comparison faults: no $$table, run make view-timing first"; failed=$$((failed + 1)); }; \
+	done; \
+	awk -F'\t' -v OFS='\t' '$$5 == "hold" && $$6 != "-" && !done {$$6 = sprintf("%.2f", $$6 + 20); done = 1} 1' \
+	  $(VIEW_TIMING_DIR)/view.func.tsv > $(VIEW_FAULT_DIR)/optimistic.tsv; \
+	awk -F'\t' -v OFS='\t' '$$5 == "reference" && $$3 == "core_clk" {$$7 = $$7 "_moved"} 1' \
+	  $(VIEW_TIMING_DIR)/flat.func.tsv > $(VIEW_FAULT_DIR)/other_reference.tsv; \
+	for fault in view.func:optimistic flat.func:other_reference; do \
+	  cmp -s $(VIEW_TIMING_DIR)/$${fault%%:*}.tsv $(VIEW_FAULT_DIR)/$${fault#*:}.tsv \
+	    && { echo "comparison fault $${fault#*:}: not planted"; failed=$$((failed + 1)); }; \
+	done; \
+	$(call view_fault,compare_optimistic,$(call view_compare_fault,view.func,optimistic)) \
+	$(call view_fault,compare_other_reference,$(call view_compare_fault,flat.func,other_reference)) \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # Each hand-off check on an input with a fault put in, which it must fail
 HANDOFF_FAULT_DIR := build/handoff_faults
@@ -211,7 +248,7 @@ handoff_fault_port_env = PORT_CORNER=ss PORT_MODE=func PORT_SDC=constraints/$(TO
   PORT_SPEF_SS=$(HANDOFF_SIGNOFF_TOP)/parasitics/SS.spef PORT_TILE_LIB_SS=$(TILE_LIB_SLOW)
 
 .PHONY: handoff-check-faults
-handoff-check-faults: top-views-check-faults
+handoff-check-faults: top-views-check-faults view-timing-faults
 	@mkdir -p $(HANDOFF_FAULT_DIR); passed=0; failed=0; \
 	sed '/pin("e_act_data\[0\]")/{n;s/direction : output/direction : input/}' $(TILE_LIB_SLOW) > $(call handoff_lib,direction); \
 	sed 's/pin("w_act_valid")/pin("w_act_valid_lost")/' $(TILE_LIB_SLOW) > $(call handoff_lib,missing_pin); \
