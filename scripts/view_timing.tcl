@@ -63,6 +63,8 @@ if {$method eq "flat"} {
     set words "\[list -clock $clock -reference_pin \[get_pins {[dict get $references $clock]}\]\]"
     set text [string map [list "\[at_mean_arrival $clock\]" $words] $text]
   }
+  # Files that the constraints source are named from the original.
+  set text [string map [list {[info script]} "{$::env(FLAT_SDC)}"] $text]
   set sdc [file rootname $::env(VIEW_OUT)].sdc
   set channel [open $sdc w]
   puts $channel "# Written by scripts/view_timing.tcl from $::env(FLAT_SDC), with the reference registers of $::env(VIEW_REFERENCE)"
