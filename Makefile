@@ -37,7 +37,7 @@ include flow/pictures.mk
 # Hand-off views
 include flow/handoff.mk
 
-# Outline and pins of both levels against release 1.2's
+# Outline and pins of both levels against release 1.3's
 include flow/pin_compare.mk
 
 # Continuous integration

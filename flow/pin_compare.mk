@@ -1,6 +1,6 @@
-# Outline and pins of both levels' abstracts against the lists of release 1.2
+# Outline and pins of both levels' abstracts against the lists of release 1.3
 
-PIN_COMPARE_RELEASE := 1.2
+PIN_COMPARE_RELEASE := 1.3
 PIN_COMPARE_DIR := build/pin_compare
 pin_reference = eco/release-$(PIN_COMPARE_RELEASE).$(1).pins.tsv
 

@@ -45,7 +45,7 @@ $(TOP_DIR)/synth/$(TOP).v: $(call top_stamps,$(TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SD
 
 # Layout stages
 # Signal pins stay where the previous release's abstract has them
-TOP_PIN_REFERENCE := eco/release-1.2.$(TOP).pins.tsv
+TOP_PIN_REFERENCE := eco/release-1.3.$(TOP).pins.tsv
 $(TOP_DIR)/floorplan.odb: $(call top_stamps,$(TOP_DIR)/synth/$(TOP).v flow/top/floorplan.tcl $(TOP_FLOW) $(TOP_SDC) $(TOP_VIEWS) $(TOP_PIN_REFERENCE))
 	$(call top_stage,floorplan,STAGE_NETLIST=$(TOP_DIR)/synth/$(TOP).v PIN_REFERENCE=$(TOP_PIN_REFERENCE))
 $(TOP_DIR)/macros.odb: $(call top_stamps,$(TOP_DIR)/floorplan.odb flow/top/macros.tcl $(TOP_FLOW) $(TOP_SDC))
