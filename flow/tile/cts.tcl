@@ -10,6 +10,11 @@ exclude_repeaters
 # The platform prices clock wires at about 51 ohm/um, while the tree is routed on M5 at about 19.
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Chain input registers
+# They keep their SLVT through every repair below, which the hops' windows need and which setup
+# repair would trade away.
+set hop_registers [hop_registers]
+
 # Tree
 # The repeater nets carry the top's trunk and stay as they are, since no clock is defined on them.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$::env(CTS_ARGS)
@@ -25,6 +30,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # Setup repair
+# The tree builder stops on a flop under dont_touch, so the chain input registers are held only now.
+set_dont_touch $hop_registers
 repair_design
 repair_timing -setup -skip_pin_swap
 
@@ -33,16 +40,19 @@ repair_timing -setup -skip_pin_swap
 # conditions a library puts on them. The margin covers the few picoseconds that hold loses once
 # the tile is timed flat inside the top.
 unset_case_analysis [get_ports w_scan_en]
+unset_dont_touch $hop_registers
 repair_hold
+set_dont_touch $hop_registers
 set_case_analysis 0 [get_ports w_scan_en]
 repair_timing -setup -skip_pin_swap
-repair_timing -recover_power 100 -setup_margin $recovery_margin -skip_size_down -match_cell_footprint
+puts "chain input registers kept in SLVT: [llength $hop_registers]"
 
 # Legal placement
 detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+unset_dont_touch $hop_registers
 
 write_db $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def

@@ -15,7 +15,7 @@ proc slack_to {pin delay corner} {
 proc score {pin} {
   set setup [slack_to $pin max slow]
   if {$setup < $::setup_floor} {
-    return -1e9
+    return [expr {-1e6 + 1000 * $setup}]
   }
   expr {1000 * min([slack_to $pin min fast], $::hold_target) + min($setup, 100)}
 }
@@ -189,4 +189,96 @@ write_verilog [file rootname $::env(STAGE_OUT)].v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef [file rootname $::env(STAGE_OUT)].spef
 read_spef [file rootname $::env(STAGE_OUT)].spef
+
+# Threshold recovery
+# SLVT logic cells go to LVT of the same footprint where setup allows, which needs no new routing.
+# The tree, the hold cells, the chain input registers and the spares keep theirs.
+proc worst_slack_at {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set hop_names [lmap cell [hop_registers] {get_full_name $cell}]
+set candidates {}
+foreach inst [get_cells *] {
+  set name [get_full_name $inst]
+  set master [master_of $inst]
+  if {![string match *_ASAP7_75t_SL $master] || [regexp {^(clk|hold|spare)} $name] || [regexp {^(ICG|TAP|FILL)} $master]
+      || $name in $hop_names} {
+    continue
+  }
+  set slack [worst_slack_at $inst]
+  if {$slack > $recovery_slack} {
+    lappend candidates [list $slack $inst $master]
+  }
+}
+set recovered 0
+foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+  lassign $candidate slack inst master
+  replace_cell $inst [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master]
+  if {[worst_slack_at $inst] < $recovery_floor} {
+    replace_cell $inst $master
+  } else {
+    incr recovered
+  }
+}
+puts "eco: [llength $candidates] SLVT cells with over $recovery_slack ps of setup, $recovered of them now LVT"
+
+# Threshold trim
+# The cells added above were timed without their wires. On the extracted wires, an input hop short of
+# either margin takes another threshold for a cell of its hold chain, which keeps the cell's size
+# and place and so needs no new routing. Each hop takes up to four such swaps, each the best one.
+proc flavors {inst} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [master_of $inst] {} base
+  lmap vt {R L SL} {expr {"${base}_ASAP7_75t_$vt"}}
+}
+set short_hold [lmap path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max $eco_port_hold_margin] {get_property $path endpoint}]
+set short_setup [lmap path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max $eco_port_setup_margin] {get_property $path endpoint}]
+set trimmed 0
+set names {}
+foreach pin [concat $short_hold $short_setup] {
+  if {[get_full_name $pin] in $names} {
+    continue
+  }
+  lappend names [get_full_name $pin]
+  set_margins $pin
+  if {$::setup_floor != $eco_port_setup_margin} {
+    continue
+  }
+  set chain [hold_chain $pin]
+  for {set step 0} {$step < 4} {incr step} {
+    set choice [list [score $pin] {} {}]
+    foreach inst $chain {
+      set master [master_of $inst]
+      foreach cell [flavors $inst] {
+        if {$cell eq $master} {
+          continue
+        }
+        replace_cell $inst $cell
+        set value [score $pin]
+        if {$value > [lindex $choice 0]} {
+          set choice [list $value $inst $cell]
+        }
+      }
+      replace_cell $inst $master
+    }
+    lassign $choice value inst cell
+    if {$inst eq ""} {
+      break
+    }
+    replace_cell $inst $cell
+    incr trimmed
+  }
+}
+puts "eco: [llength $names] input hops short of a margin on extracted wires, $trimmed threshold swaps"
+write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def
+write_verilog [file rootname $::env(STAGE_OUT)].v
 source [file join [file dirname [info script]] report.tcl]

@@ -1,4 +1,4 @@
-# Tile floorplan: outline from the scan netlist's area, rows by PE row, clock band
+# Tile floorplan: outline held, rows by PE row, clock band
 source [file join [file dirname [info script]] setup.tcl]
 
 # Scan netlist area
@@ -31,16 +31,16 @@ set result_rows [expr {int(ceil(($result_pins + 1) * $pin_step / $row_height))}]
 set upper_rows [expr {int(ceil(($control_pins + 1) * $pin_step / $row_height))}]
 set control_rows [expr {$result_rows + $band_rows + $upper_rows}]
 
-# Height in whole PE rows, width from the area
+# Height in whole PE rows, width held
 set core_rows [expr {$pe_rows * $byte_rows + $control_rows}]
 set core_height [expr {$core_rows * $row_height}]
-set core_sites [expr {int(ceil($core_target / $core_height / $site_width))}]
-set core_width [expr {$core_sites * $site_width}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 
 puts [format "scan netlist area %.1f um2, core %.2f x %.2f um (%.1f um2), %d rows per PE row, %d control rows" \
   $scan_area $core_width $core_height [expr {$core_width * $core_height}] $byte_rows $control_rows]
+puts [format "expected routed utilization %.1f%% (the area's own core would be %.2f um wide)" \
+  [expr {100.0 * $scan_area * $area_growth / ($core_width * $core_height)}] [expr {$core_target / $core_height}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -9,6 +9,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_max_fanout $max_fanout [current_design]
 set_max_transition $max_output_slew [all_outputs]
 
+# Chain input registers
+# They keep their SLVT, which the hops' windows need and which the repairs here would trade for area
+# while a hop still has slack before its hold cells.
+set hop_registers [hop_registers]
+set_dont_touch $hop_registers
+
 # Global placement
 global_placement -timing_driven -density $place_density
 
@@ -30,6 +36,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+unset_dont_touch $hop_registers
 
 write_db $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def

@@ -76,8 +76,11 @@ global_route -congestion_report_file [file rootname $::env(STAGE_OUT)].congestio
 
 # Repair on the global routes
 estimate_parasitics -global_routing
+set hop_registers [hop_registers]
+set_dont_touch $hop_registers
 repair_design
 repair_timing -setup -skip_pin_swap
+unset_dont_touch $hop_registers
 unset_case_analysis [get_ports w_scan_en]
 repair_hold
 set_case_analysis 0 [get_ports w_scan_en]

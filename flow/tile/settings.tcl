@@ -2,9 +2,12 @@
 
 # Floorplan
 # Cells, taps and the tree grew by 12.3% from the scan netlist to the routed tile at RTL freeze.
-# The core is sized half a point above the 58% target, so the routed figure stays at or above it.
+# The core was sized then half a point above the 58% target, so the routed figure stays at or
+# above it. The outline is now held at that size (58.752 um wide), so that every pin and the top's
+# abutment stay where release 1.3 has them, and the area only reports the expected utilization.
 set target_utilization 0.585
 set area_growth 1.123
+set die_width 58.752
 set pe_rows 16
 set byte_rows 13
 set row_height 0.27
@@ -76,10 +79,12 @@ set clock_wire_layer M5
 set hold_margin 8
 set hold_buffer_percent 15
 
-# Power recovery
-# Paths with this much setup slack at SS give it up for lower thresholds, which also keeps the SLVT
-# share down.
-set recovery_margin 30
+# Threshold recovery
+# On the extracted ECO, SLVT logic whose paths keep this much setup slack at SS (ps) goes to LVT,
+# and back if that leaves less than the floor. This keeps the SLVT share under its bar and the
+# leakage down.
+set recovery_slack 40
+set recovery_floor 20
 
 # Hold cells
 # Hold repair pads the tile's own paths with LVT delay cells and buffers, and then the input hops
@@ -97,9 +102,10 @@ set eco_setup_margin 12
 
 # An input hop's hold counts from the port budget, not from a neighbour's real launch, so flat
 # timing in the top does not eat into it. Its margins cover only what sign-off's extraction and
-# reference register read differently, about 3 ps of hold at FF.
-set eco_port_hold_margin 4
-set eco_port_setup_margin 0
+# reference register read differently: here hold at FF reads about 1 ps better and setup at SS
+# about 2 ps worse than at sign-off.
+set eco_port_hold_margin 2
+set eco_port_setup_margin -1
 set eco_insert_cells {
   BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
   HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R

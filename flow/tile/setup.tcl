@@ -58,3 +58,33 @@ proc repair_hold {} {
   repair_timing -hold -hold_margin $::hop_hold_margin -max_buffer_percent $::hold_buffer_percent
   unset_dont_use $::hop_hold_cells_kept_out
 }
+
+# Registers that take a chain input from its pin, straight or through buffers and delay cells
+proc hop_registers {} {
+  set registers {}
+  foreach term [$::block getBTerms] {
+    if {[$term getIoType] ne "INPUT" || [$term getNet] eq "NULL"} {
+      continue
+    }
+    set nets [list [$term getNet]]
+    for {set depth 0} {$depth < 12 && [llength $nets] > 0} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "D"} {
+            lappend registers [get_cells [$inst getName]]
+          } elseif {[regexp {^(BUF|HB)} $master] && [$inst getFirstOutput] ne "NULL"} {
+            lappend next [[$inst getFirstOutput] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return $registers
+}
