@@ -64,3 +64,4 @@ top-eco-2-signoff-1,2026-12-25,mamey_gae,sign-off,28.0,0.0,11.4,,,8496.3,"whole 
 top-eco-2-signoff-2,2026-12-25,mamey_gae,sign-off,28.0,0.0,11.4,,,8496.3,"whole sign-off of the inverter-pair ECO (eco/top-eco-2.tsv) on release 1.3's base again, with the variant's rows committed (5cd60c9): SIGNOFF PASS mamey_gae.eco, 31 passed, frozen 14 of 14, in 4804 s"
 ci-05f68a7,2026-12-25,both,continuous integration,,,,,,,".ci/run on a clean clone of 05f68a7 (release 1.3's sources, pending list emptied) with an empty HOME on four cores: 8 of 8 passed in 2985 s"
 view-timing-1,2026-12-25,both,view timing,,,,,,,"make view-timing on release 1.3's databases with both methods counting the port budgets from the views' register: scan_in into tile 0 at SS hold -1.6 ps (was +13.6 ps), 0 of 20216 comparisons optimistic, view compare PASS; the run check fails on the branch's commit; make view-timing-faults 2 of 2; recorded in view-timing-1"
+pin-access-1,2026-12-25,gae_tile,views,,,,,0,,"abstract with drawn M4 less the pins within 0.2 um of the west and east edges (flow/tile/views.tcl): the router's checker on release 1.3's routed top finds 0 markers where it found 7 at tile 0's west pins; edge check PASS on release 1.3's tile and the current build, FAIL on both old abstracts; make tile-edge-faults 2 of 2; top not routed"
