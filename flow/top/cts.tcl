@@ -130,6 +130,7 @@ proc tree_net_of {net tree} {
 set tree [tree_nets core_clk]
 set memory_index 0
 set memory_gates {}
+set memory_loads {}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -187,6 +188,7 @@ foreach entry $memory_clocks {
     $gate setLocation [expr {$x - round($memory_clock_offset * $dbu)}] $y
     $gate setPlacementStatus PLACED
     lappend memory_gates [$gate getName]
+    lappend memory_loads [list [$inst getName]/$pin [$gate getName]/CLK $pins]
     puts "[$inst getName]/$pin -> $chosen by [$gate getName] ([dict get $votes $chosen] of the [llength $nearby] launching registers' nearest)"
     continue
   }
@@ -199,6 +201,7 @@ foreach entry $memory_clocks {
   lassign [[$inst findITerm $pin] getAvgXY] found x y
   $copy setLocation [expr {$x - round($memory_clock_offset * $dbu)}] $y
   $copy setPlacementStatus PLACED
+  lappend memory_loads [list [$inst getName]/$pin [$copy getName]/A $pins]
   incr memory_index
   puts "[$inst getName]/$pin -> $chosen ([dict get $votes $chosen] of the [llength $nearby] launching registers' nearest)"
 }
@@ -306,10 +309,44 @@ proc refresh_routes {places} {
 }
 balance_clocks
 
+# Memory clocks at their launching registers
+# Where a memory's launching registers sit behind clock gates of their own, the leaf copy or the
+# memory's gate hangs on the net above those gates, and the memory saw the clock a leaf buffer, a
+# gate and the buffer below it (some 100 to 145 ps at SS) before its registers. Delay buffers ahead
+# of the copy or the gate bring such a memory clock pin to the mean late arrival at SS of every
+# register that launches into the inputs it samples.
+set memory_entries {}
+foreach load $memory_loads {
+  lassign $load clock_pin load_pin pins
+  set arrivals {}
+  foreach start [get_fanin -to $pins -startpoints_only -flat] {
+    set clock_inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+    if {[[$clock_inst getMaster] isBlock] || [get_property $start direction] ne "input"} {
+      continue
+    }
+    lappend arrivals [late_arrival [get_full_name $start] slow]
+  }
+  if {[llength $arrivals] == 0} {
+    error "no launching register of $clock_pin"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set pin_arrival [late_arrival $clock_pin slow]
+  puts [format "%s: %.1f ps at SS against %.1f ps, the mean of %d launching registers" \
+    $clock_pin $pin_arrival $mean [llength $arrivals]]
+  if {$mean - $pin_arrival > [dict get $delay_buffer_step slow]} {
+    lappend memory_entries [list $load_pin $clock_pin $mean]
+  }
+}
+set added [balance $memory_entries slow memory_clock_delay]
+puts "memory clocks brought to their registers: [llength $memory_entries] pins, $added delay buffers"
+foreach entry $memory_entries {
+  puts [format "%s: %.1f ps at SS" [lindex $entry 1] [late_arrival [lindex $entry 1] slow]]
+}
+
 # Balance kept
 # Repair would resize the drivers and the copies of leaf buffers, and undo the balance.
 foreach inst [$block getInsts] {
-  if {[regexp {^(tile_clock_driver|memory_clock_buffer)} [$inst getName]] || [$inst getName] in $memory_gates} {
+  if {[regexp {^(tile_clock_driver|memory_clock_buffer|memory_clock_delay)} [$inst getName]] || [$inst getName] in $memory_gates} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
