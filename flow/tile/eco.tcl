@@ -207,7 +207,7 @@ set hop_names [lmap cell [hop_registers] {get_full_name $cell}]
 set candidates {}
 foreach inst [get_cells *] {
   set name [get_full_name $inst]
-  set master [master_of $inst]
+  set master [[[sta::sta_to_db_inst $inst] getMaster] getName]
   if {![string match *_ASAP7_75t_SL $master] || [regexp {^(clk|hold|spare)} $name] || [regexp {^(ICG|TAP|FILL)} $master]
       || $name in $hop_names} {
     continue

@@ -102,10 +102,10 @@ set eco_setup_margin 12
 
 # An input hop's hold counts from the port budget, not from a neighbour's real launch, so flat
 # timing in the top does not eat into it. Its margins cover only what sign-off's extraction and
-# reference register read differently: here hold at FF reads about 1 ps better and setup at SS
-# about 2 ps worse than at sign-off.
-set eco_port_hold_margin 2
-set eco_port_setup_margin -1
+# reference register read differently: here hold at FF reads up to 2 ps better and setup at SS
+# 2 to 4 ps worse than at sign-off.
+set eco_port_hold_margin 4
+set eco_port_setup_margin -2
 set eco_insert_cells {
   BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
   HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_R
