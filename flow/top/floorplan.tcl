@@ -72,11 +72,14 @@ set port_channel $port_channel_min
 set feeder_width [zone_width [dict get $zone_area feeder] $weight_height $feeder_width_min]
 set config_strip [zone_width [dict get $zone_area config] $leg_height $config_strip_min]
 
-# Leg width from the area, at least what the macro zones need
+# Leg width held, at least what the macro zones need
 set acc_zone_width [expr {8 * $acc_width + 4 * $acc_channel_min + $port_channel}]
 set weight_zone_width [expr {4 * $weight_width + 2 * $weight_channel_min + $feeder_width}]
 set zone_width [expr {$config_strip + max($acc_zone_width, $weight_zone_width)}]
-set leg_width [snap_up [expr {max($leg_area / $leg_height, $zone_width)}] 0.432]
+if {$leg_width < $zone_width} {
+  error [format "the leg's %.3f um are short of the %.2f um that the macro zones need" $leg_width $zone_width]
+}
+puts [format "leg: %.3f um wide from the area, held at %.3f um" [snap_up [expr {$leg_area / $leg_height}] 0.432] $leg_width]
 
 puts [format "leg: scan netlist %.1f um2, macros %.1f um2, core %.1f um2 needed at %.0f%%" \
   $scan_area $macro_area $leg_area [expr {100 * $target_utilization}]]

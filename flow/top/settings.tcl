@@ -6,6 +6,9 @@
 # 51.99%, since the new floorplan routes with fewer cells than the freeze's.
 set target_utilization 0.53
 set area_growth 1.26
+# The leg's width is now held at release 1.3's, which fixes the outline, every pin and the tiles'
+# places, and the area only reports the planned utilization.
+set leg_width 200.880
 set row_height 0.27
 set site_width 0.054
 set core_margin_x 0.432
