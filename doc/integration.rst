@@ -9,48 +9,96 @@ ports and registers themselves are defined in the interface specification (Mamey
 Where the figures come from
 ---------------------------
 
-Every figure below comes from one clean run of ``make signoff`` at commit bb71e66, release 1.3 (run
-signoff-bb71e66b64-20261225T092217Z, 27 steps passed and none failed) and from the steps that read
-its databases afterwards: ``make handoff``, ``make view-timing`` and the release runs of sign-off
-at both levels. The hand-off's reports in
-build/handoff/reports hold most of the figures, and the report is named where a figure is given.
-The clock insertion figures are those of the top's finish report (build/mamey_gae/final.rpt), the
-skew figures those of the run's skew check, and the drop figures those of each level's sign-off
-and of the top's voltage files. The power split comes from scripts/power_breakdown.py on the run's
-sign-off folders.
+Release 1.4 is release 1.3 closed again at a faster speed grade, with ``core_clk`` at 769 ps
+(1.3 GHz). Its figures come from one clean run of ``make signoff`` at release 1.4's commit and from
+the steps that read its databases afterwards: ``make handoff``, ``make view-timing`` and the release
+runs of sign-off at both levels. These notes were renewed ahead of that run, so each figure that the
+run gives has a placeholder line in its place until it is filled in.
+Figures labelled release 1.3 come from release 1.3's release run at commit bb71e66 (run
+signoff-bb71e66b64-20261225T092217Z, 27 steps passed and none failed), at 833 ps.
+
+The hand-off's reports in build/handoff/reports hold most of the figures, and the report is named
+where a figure is given. The clock insertion figures are those of the top's finish report
+(build/mamey_gae/final.rpt), the skew figures those of the run's skew check, and the drop figures
+those of each level's sign-off and of the top's voltage files. The power split comes from
+scripts/power_breakdown.py on the run's sign-off folders.
 
 .. list-table::
    :header-rows: 1
 
-   * - Step on run signoff-bb71e66b64-20261225T092217Z
+   * - Step on the release run
      - Level
-     - Verdict
+     - Release 1.3
+     - Release 1.4
    * - sign-off in ``make signoff``
      - ``gae_tile``
      - SIGNOFF PASS, 28 passed
+     - FIGURE FROM THE RELEASE 1.4 RUN
    * - sign-off in ``make signoff``
      - ``mamey_gae``
      - SIGNOFF PASS, 30 passed (signoff/mamey_gae.toml, nothing frozen)
+     - FIGURE FROM THE RELEASE 1.4 RUN
    * - ``signoff run --release``
      - ``gae_tile``
      - SIGNOFF PASS, 28 passed
+     - FIGURE FROM THE RELEASE 1.4 RUN
    * - ``signoff run --release``
      - ``mamey_gae``
      - SIGNOFF PASS, 30 passed
+     - FIGURE FROM THE RELEASE 1.4 RUN
    * - ``make handoff``
      - both
      - PASS, 58 files, every product made by the run
+     - FIGURE FROM THE RELEASE 1.4 RUN
    * - ``make view-timing``
      - both
-     - PASS, 2,566 tile pins timed with the tiles flat and as their views (run record
-       "Hand-off: the tile's timing views against flat timing"). Two of the 20,216 comparisons
-       read the views optimistic, both the hold of ``scan_in`` into ``u_tile_0`` at SS (121.0 ps
-       against 107.4 ps flat, in each mode). The port's budget counts from the mean clock
-       arrival, which takes in the tiles' registers only when they are flat (run record "Release
-       1.3"). At FF the views are 4.1 ps pessimistic at that pin.
+     - PASS, 2,566 tile pins timed with the tiles flat and as their views. Two of the 20,216
+       comparisons read the views optimistic, the hold of ``scan_in`` into ``u_tile_0`` at SS by
+       13.6 ps in each mode, because the port's budget was counted from another register in each
+       method (run record "View timing: scan_in timed from one reference register in both
+       methods"). The comparison now counts it from one register in both.
+     - FIGURE FROM THE RELEASE 1.4 RUN
 
-The release runs judged the same inputs, with the same digests, as the sign-off runs of ``make
-signoff``, and every figure of their reports but the simulation time is the same.
+Changes in release 1.4
+----------------------
+
+Release 1.4 runs ``core_clk`` at 769 ps (1.3 GHz) instead of 833 ps (1.2 GHz), and ``cfg_clk`` at
+1,538 ps (650 MHz) instead of 1,666 ps, still divided by two from the same source and synchronous
+with it. Scan shift stays at 200 MHz (5 ns). The function, the registers, the ports, the outline
+and every pin position are those of release 1.3, and so are the port budgets outside the block
+(Interfaces and their budgets, below). A node still takes 64 cycles, so the block computes one
+node every 49.2 ns instead of 53.3 ns. Both levels were timed at 769 ps only. A slower clock, up to
+release 1.3's 833 ps, widens every setup budget inside the block, but no run has timed release 1.4
+at 833 ps.
+
+Both levels were built again for the grade, so every mask, netlist, extraction and timing view of
+both levels is new. In the tile the clock tree and the registers on the chain inputs are SLVT, and
+the chain inputs have new hold padding (Mamey-GAE specification, "Tile port budgets"). The top
+brings each memory's clock pin to the mean arrival of the registers that launch into it, and takes
+the tiles' insertion delay from the tile's slow view. The chip must take the new timing views,
+because release 1.3's do not serve at 1.3 GHz. The tile's views of release 1.3 give ``core_clk``
+a minimum period of 833 ps, which a timer at 769 ps flags at every tile. The handed-off
+constraints of both levels are written out at the grade's periods.
+
+The pin lists of release 1.3, written from its hand-off, are committed as
+eco/release-1.3.gae_tile.pins.tsv and eco/release-1.3.mamey_gae.pins.tsv. The top's floorplan
+places its signal pins from its list, and ``make pin-compare`` holds both levels' abstracts to the
+lists, with every pin's layer, shapes, direction and use and each level's size and origin. Release
+1.4's pin comparison:
+
+FIGURE FROM THE RELEASE 1.4 RUN
+
+The tile's abstract has one change. Within 0.2 um of the tile's west and east edges, its M4
+obstruction is now the tile's drawn metal less the pins, where it used to be a bloated shape that
+covered every edge pin. The pins, the size and every other layer are unchanged, but the file is no
+longer byte-identical to release 1.3's. The bloated shape had left seven M4 spacing markers of the
+router's own checker at tile 0's west pins in release 1.3's top, where a via's pad on a pin reached
+past the tile's outline (run record "Tile abstract: M4 pin access at the west and east edges"). The
+chip reads the tile's abstract only with the top's netlist and layout, and needs nothing more for
+it.
+
+The faster clock raises the block's power, and its current and drop change with it (Supply,
+below).
 
 Changes in release 1.3
 ----------------------
@@ -111,6 +159,9 @@ a notch left to the chip's router. The tiles abut, so the row is eight tile widt
      - ``u_tile_0`` at (201.312, 2.160) um, then 58.752 um further east for each tile to
        ``u_tile_7`` at (612.576, 2.160) um, all in orientation N
      - reports/outline.mamey_gae.rpt
+
+These are release 1.3's figures. Release 1.4 keeps its outline, which the pin comparison checks
+(Changes in release 1.4, above).
 
 The block was built and checked in orientation N only. No timing, drop or DRC run has judged it in
 any other, and a chip that places it otherwise must repeat those checks in that orientation. A
@@ -175,50 +226,74 @@ Pins by edge
 
 The supply pins are 68 VDD and 51 VSS shapes on M9 and 36 VDD and 37 VSS shapes on M8, where the
 M8 straps meet the die's west edge and, along the tile row, its east edge. The pins by edge are
-those of reports/outline.mamey_gae.rpt, and the coordinates are read from the top's final DEF.
+those of release 1.3's reports/outline.mamey_gae.rpt, and the coordinates are read from its top's
+final DEF. Release 1.4 keeps every pin where release 1.3 has it.
 
 Clocks
 ------
 
-``core_clk`` runs at 1.2 GHz (833 ps) and enters on M4 at the inner corner of the L, where the root
+``core_clk`` runs at 1.3 GHz (769 ps) and enters on M4 at the inner corner of the L, where the root
 of the block's tree is. The block's tree balances the leg's registers and the row, so the chip sees
-one insertion delay at the pin. The figures are those of the top's finish report:
+one insertion delay at the pin. The figures are those of the top's finish report, with release
+1.3's beside them:
 
 .. list-table::
    :header-rows: 1
 
    * - Arrival of the rising edge
-     - SS
-     - FF
+     - Release 1.3, SS; FF
+     - Release 1.4, SS; FF
    * - Leg's ``core_clk`` registers, earliest, mean, latest
-     - 570.1, 590.3, 623.5 ps
-     - 306.4, 316.4, 343.0 ps
+     - 570.1, 590.3, 623.5 ps; 306.4, 316.4, 343.0 ps
+     - FIGURE FROM THE RELEASE 1.4 RUN
    * - Tiles' ``core_clk`` pins
-     - 371.7 to 373.5 ps
-     - 209.5 to 210.9 ps
+     - 371.7 to 373.5 ps; 209.5 to 210.9 ps
+     - FIGURE FROM THE RELEASE 1.4 RUN
+   * - Inside each tile, its own tree
+     - about 194 ps; 108 ps
+     - FIGURE FROM THE RELEASE 1.4 RUN
    * - Memories' clock pins
-     - 449.8 to 620.0 ps
-     - 240.0 to 340.0 ps
+     - 449.8 to 620.0 ps; 240.0 to 340.0 ps
+     - FIGURE FROM THE RELEASE 1.4 RUN
    * - Leg's ``cfg_clk`` registers, earliest, mean, latest
-     - 598.4, 601.2, 603.6 ps
-     - 311.3, 315.6, 318.0 ps
+     - 598.4, 601.2, 603.6 ps; 311.3, 315.6, 318.0 ps
+     - FIGURE FROM THE RELEASE 1.4 RUN
 
-The memories' clock pins lie behind their clock gates (Changes in release 1.3, above). The tiles'
-own trees add about 194 ps at SS and 108 ps at FF inside each tile. The skew check of the run
-(build/layout_checks/skew.ss.rpt and skew.ff.rpt), which times both levels flat, puts the tiles'
-registers at a mean of 565.3 to 567.4 ps at SS and 317.3 to 318.9 ps at FF, which is 22.9 to
-25.0 ps ahead of the leg's mean at SS and 0.9 to 2.5 ps behind it at FF. Over all 34,840 registers
-of ``core_clk``, the idle spare flip-flops among them, it reads 65.3 ps of skew at SS and 36.6 ps
-at FF, against 100 ps. With the early and late derates applied the same check prints 147.0 ps at SS
-and 77.0 ps at FF, and the target is held against the plain figure.
+The memories' clock pins lie behind their clock gates (Changes in release 1.3, above), and in
+release 1.4 each is brought to the mean arrival of the registers that launch into it. The tile's
+own tree is SLVT in release 1.4 and therefore shorter. The skew check of the run
+(build/layout_checks/skew.ss.rpt and skew.ff.rpt) times both levels flat, over every register of
+``core_clk``, the idle spare flip-flops among them. The skew target of 100 ps is held against the
+plain figure.
 
-``cfg_clk`` runs at 600 MHz (1,666 ps). It must be divided from the source of ``core_clk`` outside
+.. list-table::
+   :header-rows: 1
+
+   * - Skew check
+     - Release 1.3, SS; FF
+     - Release 1.4, SS; FF
+   * - Tiles' registers, mean arrival
+     - 565.3 to 567.4 ps; 317.3 to 318.9 ps
+     - FIGURE FROM THE RELEASE 1.4 RUN
+   * - Tiles' mean against the leg's mean
+     - 22.9 to 25.0 ps ahead; 0.9 to 2.5 ps behind
+     - FIGURE FROM THE RELEASE 1.4 RUN
+   * - Skew over all ``core_clk`` registers (34,840 in release 1.3)
+     - 65.3 ps; 36.6 ps
+     - FIGURE FROM THE RELEASE 1.4 RUN
+   * - The same with the early and late derates
+     - 147.0 ps; 77.0 ps
+     - FIGURE FROM THE RELEASE 1.4 RUN
+   * - Leg's ``cfg_clk`` mean against its ``core_clk`` mean
+     - 10.9 ps later; 0.8 ps earlier
+     - FIGURE FROM THE RELEASE 1.4 RUN
+
+``cfg_clk`` runs at 650 MHz (1,538 ps). It must be divided from the source of ``core_clk`` outside
 the block, and its rising edges must coincide with every second rising edge of ``core_clk`` at the
 block's two clock pins. The block times the two clocks as one synchronous system, with every
-crossing a single-cycle path of 833 ps, so the chip's trees to the two pins must be balanced as
-they would be for one clock. Because the block balances ``cfg_clk`` to the leg's ``core_clk``
-insertion (10.9 ps later on the mean at SS and 0.8 ps earlier at FF, in the skew check), the chip
-must not compensate for the block's latency on one clock only.
+crossing a single-cycle path of 769 ps, so the chip's trees to the two pins must be balanced as they
+would be for one clock. Because the block balances ``cfg_clk`` to the leg's ``core_clk`` insertion,
+the chip must not compensate for the block's latency on one clock only.
 
 Uncertainty in the block's constraints is 25 ps for setup and 10 ps for hold, on both clocks and in
 every mode. The chip's clock jitter and skew between the two pins must fit in these figures.
@@ -251,16 +326,23 @@ AXI4-Lite outputs and ``irq`` are. ``scan_en`` must be low for functional operat
 Interfaces and their budgets
 ----------------------------
 
+The AXI4 port is 256 bits wide, so a channel that moves a beat in every cycle carries 32 bytes a
+cycle, 41.6 GB/s at 1.3 GHz. That is 81% of the 51.2 GB/s of the two HBM3 pseudo-channels behind
+each block (32 bits each at 6.4 Gb/s a pin), against 75% at release 1.3's 1.2 GHz. Under the
+sustained workload the read channel is busy in about 97% of the cycles (Mamey-GAE specification,
+"Data flow and schedule").
+
 The block's constraints give the outside world a fixed share of each port's cycle, counted from the
-mean clock arrival at the block's registers. In this run that mean is 550.1 ps for ``core_clk`` and
-564.1 ps for ``cfg_clk`` at SS (297.2 and 296.8 ps at FF). Inside the block the AXI4 data inputs go
-into flip-flops and every AXI4 output comes from one, except the valid and ready outputs, which the
-reset also forces low. ``m_axi_rvalid`` passes through the read port's handshake logic into its
-error flag (``u_agg_unit.u_read.axi_error``), and that is the worst AXI4 input path of this run. The
-last column comes from reports/port_timing.ss.rpt, which scripts/port_timing.tcl writes from the
+mean clock arrival at the block's registers. The shares are those of release 1.3, so the faster
+clock comes off the block's side alone. Inside the block the AXI4 data inputs go into flip-flops
+and every AXI4 output comes from one, except the valid and ready outputs, which the reset also
+forces low. In release 1.3 the worst AXI4 input path was ``m_axi_rvalid``, which passes through the
+read port's handshake logic into its error flag (``u_agg_unit.u_read.axi_error``). The last two
+columns come from reports/port_timing.ss.rpt, which scripts/port_timing.tcl writes from the
 handed-off netlist and SPEF of the top with the tiles as their views, one corner a session. The
 script times every port from the mean itself (run record "Port timing: the worst AXI4 output at
-137.9 ps here and 173.6 ps in sign-off").
+137.9 ps here and 173.6 ps in sign-off"). Release 1.3's figures were used against 518 ps on AXI4 and
+891 ps on AXI4-Lite.
 
 .. list-table::
    :header-rows: 1
@@ -268,35 +350,48 @@ script times every port from the mean itself (run record "Port timing: the worst
    * - Interface
      - Outside the block
      - Inside the block
-     - Used inside, worst path at SS
+     - Release 1.3, used inside at SS
+     - Release 1.4, used inside at SS
    * - AXI4 inputs (272)
      - 290 ps
-     - 833 - 290 - 25 = 518 ps
-     - 427.3 ps (``m_axi_rvalid``), 90.7 ps left
+     - 769 - 290 - 25 = 454 ps
+     - 427.3 ps (``m_axi_rvalid``)
+     - FIGURE FROM THE RELEASE 1.4 RUN
    * - AXI4 outputs (454)
      - 290 ps, 5 fF load
-     - 518 ps
-     - 329.2 ps (``m_axi_rready``), 188.8 ps left
+     - 454 ps
+     - 329.2 ps (``m_axi_rready``)
+     - FIGURE FROM THE RELEASE 1.4 RUN
    * - AXI4-Lite inputs (57)
      - 750 ps
-     - 1,666 - 750 - 25 = 891 ps
-     - 432.8 ps (``s_axil_wvalid``), 458.2 ps left
+     - 1,538 - 750 - 25 = 763 ps
+     - 432.8 ps (``s_axil_wvalid``)
+     - FIGURE FROM THE RELEASE 1.4 RUN
    * - AXI4-Lite outputs and ``irq`` (42)
      - 750 ps
-     - 891 ps
-     - 457.3 ps (``s_axil_rdata[31]``), 433.7 ps left
+     - 763 ps
+     - 457.3 ps (``s_axil_rdata[31]``)
+     - FIGURE FROM THE RELEASE 1.4 RUN
 
-Hold at the ports needs nothing from outside. The constraints take a minimum outside delay of 0,
-and the worst port hold slack at FF (reports/port_timing.ff.rpt) is 41.7 ps on the AXI4 inputs,
-29.7 ps on the AXI4 outputs, 34.7 ps on the AXI4-Lite inputs and 57.9 ps on the AXI4-Lite outputs.
+The mean clock arrivals that the budgets count from, at SS and FF for ``core_clk`` and ``cfg_clk``
+(550.1, 297.2, 564.1 and 296.8 ps in release 1.3):
+
+FIGURE FROM THE RELEASE 1.4 RUN
+
+Hold at the ports needs nothing from outside. The constraints take a minimum outside delay of 0.
+The worst port hold slack at FF (reports/port_timing.ff.rpt) on the AXI4 inputs, the AXI4 outputs,
+the AXI4-Lite inputs and the AXI4-Lite outputs (41.7, 29.7, 34.7 and 57.9 ps in release 1.3):
+
+FIGURE FROM THE RELEASE 1.4 RUN
 
 Sign-off's slack check counts the same budgets from the clock arrival of one register near the
-mean, which its timer takes late at setup and early at hold. At SS it therefore reads the worst
-AXI4 input 41.7 ps worse (49.0 ps on ``m_axi_rvalid``) and the worst AXI4 output 41.8 ps better
-(230.6 ps on ``m_axi_rready``) than the count from the mean. At FF it reads the worst AXI4 input
-hold as 20.0 ps (``m_axi_rdata[160]``), where the count from the mean gives 41.7 ps. These are the
-port paths in the slack check's timing of the top (build/signoff/mamey_gae/timing/func/SS and FF).
-The figures in the table are the ones to build on.
+mean, which its timer takes late at setup and early at hold. In release 1.3 it therefore read the
+worst AXI4 input 41.7 ps worse and the worst AXI4 output 41.8 ps better than the count from the
+mean at SS, and the worst AXI4 input hold at FF 21.7 ps lower. These are the port paths in the
+slack check's timing of the top (build/signoff/mamey_gae/timing/func/SS and FF). The figures in the
+table are the ones to build on. Sign-off's reading in release 1.4:
+
+FIGURE FROM THE RELEASE 1.4 RUN
 
 Each port is driven in the constraints by a BUFx4 cell and loaded with 10 fF (5 fF on AXI4
 outputs). A chip that drives the AXI4 ports over a longer wire than these stand for must check the
@@ -311,8 +406,8 @@ block's origin). The block owns M8 and M9 over the whole L. The chip must not ro
 over the L, and must put its bump columns where the block expects them, which means the block's
 origin must lie on the bump grid with the same offset in every one of the 32 placements.
 
-The grid above M6, as read from the top's final DEF, is release 1.2's. The M7, M8 and M9 straps of
-this run's DEF are the same segments, 2,661, 3,078 and 204 of them.
+The grid's settings are those of release 1.3. In release 1.3's final DEF the grid above M6 was
+release 1.2's, the same 2,661, 3,078 and 204 segments of M7, M8 and M9.
 
 .. list-table::
    :header-rows: 1
@@ -339,55 +434,98 @@ M9 straps under the pads that lie over the L (1,760 for VDD and 1,460 for VSS). 
 3% is left for the bumps, the package or the chip's own grid, which the chip must budget
 separately.
 
+Sign-off counts each macro's power as its own Liberty figure under the bench's workload plus the
+figure that the limits give under ``power.macro_mw``, 3 mW for each of the 16 accumulator regfiles
+(``fakeregfile_64x64``) and 8 mW for each of the 4 weight RAMs (``fakeram_256x128``), 80 mW in
+all. A hardened tile counts at the power of its own sign-off run. The power under the bench's
+workload at TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power at TT
+     - Release 1.3, 833 ps
+     - Release 1.4, 769 ps
+   * - Block (top's sign-off)
+     - 222.4 mW
+     - FIGURE FROM THE RELEASE 1.4 RUN
+   * - Memories by their Liberty figures, at their clock pins and in leakage and other pins
+     - 52.8 mW, of which 49.6 mW and 3.2 mW
+     - FIGURE FROM THE RELEASE 1.4 RUN
+   * - Memories with the limits' 80 mW
+     - 132.8 mW
+     - FIGURE FROM THE RELEASE 1.4 RUN
+   * - Tile (its own sign-off), eight tiles
+     - 7.29 mW, 58.3 mW
+     - FIGURE FROM THE RELEASE 1.4 RUN
+   * - Top's own cells
+     - 31.2 mW
+     - FIGURE FROM THE RELEASE 1.4 RUN
+   * - Tile's current at 0.7 V, drawn at its M6 supply pins
+     - 10.42 mA
+     - FIGURE FROM THE RELEASE 1.4 RUN
+   * - Chip of 32 blocks, and its current at 0.7 V
+     - 7.12 W, 10.2 A
+     - FIGURE FROM THE RELEASE 1.4 RUN
+
+The chip's drop budget must be worked out with release 1.4's current. Sign-off's drop analysis
+draws each tile's current at the tile's M6 supply pins, where the top's M7 straps join them (run
+record "Top: the tiles' current in sign-off's drop analysis"). The drop at each tile's node is read
+from the voltage files of the run's top sign-off with ``scripts/drop_compare.py --currents``, as
+that record describes. In release 1.3 the tiles' current did not reach the leg's worst points, a
+clock buffer at (137.81, 159.03) um on VDD and an accumulator regfile at (9.15, 115.44) um on VSS,
+because the feed points over the row take it first.
+
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Limit
-     - Measured
+     - Release 1.3
+     - Release 1.4
      - Source
    * - Tile, VDD
      - 0.5%
      - 0.314% (2.2 mV)
+     - FIGURE FROM THE RELEASE 1.4 RUN
      - tile's sign-off
    * - Tile, VSS
      - 0.5%
      - 0.338% (2.36 mV)
+     - FIGURE FROM THE RELEASE 1.4 RUN
      - tile's sign-off
    * - Top, VDD
      - 2.5%
      - 1.981% (13.87 mV at ``clkbuf_7_3__f_core_clk``)
+     - FIGURE FROM THE RELEASE 1.4 RUN
      - top's sign-off
    * - Top, VSS
      - 2.5%
      - 1.101% (7.71 mV at ``u_agg_unit.u_acc_s0_b0_h0.u_macro``)
+     - FIGURE FROM THE RELEASE 1.4 RUN
      - top's sign-off
    * - Top at the tiles, VDD
      - 2.5%
      - 0.586% (4.10 mV at ``u_tile_0``)
+     - FIGURE FROM THE RELEASE 1.4 RUN
      - scripts/drop_compare.py on the top's voltage files
    * - Top at the tiles, VSS
      - 2.5%
      - 0.643% (4.50 mV at ``u_tile_1``)
+     - FIGURE FROM THE RELEASE 1.4 RUN
      - scripts/drop_compare.py on the top's voltage files
+   * - Worst tile with its own drop, VDD
+     - 3%
+     - 0.90%
+     - FIGURE FROM THE RELEASE 1.4 RUN
+     - the tile's and the top's rows at the tiles, added
+   * - Worst tile with its own drop, VSS
+     - 3%
+     - 0.98%
+     - FIGURE FROM THE RELEASE 1.4 RUN
+     - the tile's and the top's rows at the tiles, added
 
-Sign-off counts each macro's power as its own Liberty figure under the bench's workload plus the
-figure that the limits give under ``power.macro_mw``. In the top's run the 16 accumulator regfiles
-(``fakeregfile_64x64``) and the 4 weight RAMs (``fakeram_256x128``) read 52.8 mW by their Liberty
-figures, 49.6 mW at their clock pins and 3.2 mW in leakage and their other pins. The limits add
-3 mW to each regfile and 8 mW to each RAM, 80 mW in all, so the memories count 132.8 mW of the
-top's 222.4 mW at TT. A hardened tile counts at the power of its own sign-off run, 7.29 mW, so the
-eight tiles add 58.3 mW. The top's own cells draw 31.2 mW.
-
-Sign-off's drop analysis draws each tile's current (10.42 mA, which is 7.29 mW at 0.7 V) at the
-tile's M6 supply pins, where the top's M7 straps join them (run record "Top: the tiles' current in
-sign-off's drop analysis"). The drop at each tile's node was read from the voltage files of this
-run's top sign-off with ``scripts/drop_compare.py --currents``, as that record describes. The worst
-tile reads 4.10 mV on VDD and 4.50 mV on VSS, beside 13.87 mV and 7.71 mV at the leg's worst points,
-a clock buffer at (137.81, 159.03) um on VDD and an accumulator regfile at (9.15, 115.44) um on VSS.
-The tiles' current does not reach those points, because the feed points over the row take it first.
-With the tile's own drop added, the worst tile comes to 0.90% on VDD and 0.98% on VSS of the 3%. The
-analysis draws a tile's current at the middle of each pin strap, which we take to overstate the
+The analysis draws a tile's current at the middle of each pin strap, which we take to overstate the
 top's part at the tiles.
 
 Routing layers
@@ -414,16 +552,17 @@ Scan
 ----
 
 The block has full scan in one chain of 35,130 flip-flops (eight tiles of 2,855 and 12,290 in the
-top, counted by the shift simulations of the tile and of the block in the run's tile-scan-check and
-top-scan-check steps), from ``scan_in`` through tiles 0 to 7, around the end strip, back along the
-tiles' return feedthroughs and through the top's flip-flops to ``scan_out``. The handed-off netlists
-hold 2,865 and 12,344 scan flip-flops (reports/netlist_check.gae_tile.rpt and
-reports/netlist_check.mamey_gae.rpt), because the idle spare flip-flops are scan cells too (Spare
-cells, below). Shift runs with ``scan_en`` high at 200 MHz (5 ns) on both clocks, which must then be
-driven at the same period. ASAP7 scan flip-flops have only an inverted output, so the chain inverts
-at some stages, and a tester must take its polarity from a shift simulation of the netlist (``make
-top-scan-check``). Shift mode holds every clock gate open. The scan ports keep a fifth of the period
-outside in the functional mode and 1 ns in shift mode.
+top), from ``scan_in`` through tiles 0 to 7, around the end strip, back along the tiles' return
+feedthroughs and through the top's flip-flops to ``scan_out``. Release 1.4 has release 1.3's RTL,
+whose counts come from the shift simulations of the tile and of the block in its run's
+tile-scan-check and top-scan-check steps. Release 1.3's handed-off netlists hold 2,865 and 12,344
+scan flip-flops (reports/netlist_check.gae_tile.rpt and reports/netlist_check.mamey_gae.rpt),
+because the idle spare flip-flops are scan cells too (Spare cells, below). Shift runs with
+``scan_en`` high at 200 MHz (5 ns) on both clocks, which must then be driven at the same period.
+ASAP7 scan flip-flops have only an inverted output, so the chain inverts at some stages, and a
+tester must take its polarity from a shift simulation of the netlist (``make top-scan-check``).
+Shift mode holds every clock gate open. The scan ports keep 166 ps outside in the functional mode, a
+fifth of release 1.3's 833 ps, and 1 ns in shift mode.
 
 Spare cells
 -----------
@@ -433,10 +572,10 @@ costs only metal and via masks. Each tile holds 10 groups and the top's leg 54, 
 flip-flop, 12 gates and a low and a high tie (Mamey-GAE specification, "Spare cells"). The hand-off
 carries each level's list, mamey_gae/mamey_gae.spares.tsv and gae_tile/gae_tile.spares.tsv, with
 every spare's group, instance, cell, place and orientation and whether an edit has taken it. The
-same lists are committed in spares/ of the repository. Release 1.3 takes none of the spares. The
-run's lists count 130 spare cells in the tile and 702 in the top, and no edit has taken any of them
-(reports/spares.gae_tile.log and reports/spares.mamey_gae.log). When an edit takes a spare, the
-list gives it the pins that the edit connected.
+same lists are committed in spares/ of the repository. Releases 1.3 and 1.4 are built from RTL
+and no edit takes a spare. Release 1.3's lists count 130 spare cells in the tile and 702 in the
+top, none of them taken (reports/spares.gae_tile.log and reports/spares.mamey_gae.log). When an
+edit takes a spare, the list gives it the pins that the edit connected.
 
 The 134 idle spare flip-flops (54 in the top and 10 in each tile) are off the scan chain, with
 every input but the clock tied and the output open. A fix that takes one into use links it into
@@ -453,9 +592,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes these files into build/handoff. It first checks that every product it reads
-was made by the run above at this commit and is unchanged since (reports/run_check.rpt, 32 files),
-and it fails if a level's sign-off judged another DEF than the one handed off. MANIFEST.tsv lists
-the 58 files with the columns path, bytes, sha256, step, run and commit. The step names the make
+was made by the release run at this commit and is unchanged since (reports/run_check.rpt), and it
+fails if a level's sign-off judged another DEF than the one handed off. MANIFEST.tsv lists every
+file with the columns path, bytes, sha256, step, run and commit. The step names the make
 target or script that made the file, and the run is the ``make signoff`` run, or ``make handoff``
 on that run for the files that the hand-off writes itself.
 
@@ -474,13 +613,14 @@ on that run for the files that the hand-off writes itself.
      - sign-off's extraction of the routed top, for chip timing with the tiles as views
    * - ``mamey_gae/mamey_gae.{func,shift}.sdc``
      - the block's constraints of each mode, written out by the timer so that they read without
-       the project's helper procedures
+       the project's helper procedures, with the grade's periods in the functional mode
    * - ``mamey_gae/mamey_gae.lef``, ``mamey_gae/mamey_gae_overlap.lef``
      - the block's abstract and its OVERLAP twin (The block's own views, below)
    * - ``mamey_gae/mamey_gae_{ss,ff}_{func,shift}.lib``, ``mamey_gae/mamey_gae_tt_func.lib``
      - the block's five timing views (The block's own views, below)
    * - ``gae_tile/gae_tile.lef``
-     - the tile's abstract, for reading the top's netlist and layout
+     - the tile's abstract, for reading the top's netlist and layout, with drawn M4 near its west
+       and east edges (Changes in release 1.4, above)
    * - ``gae_tile/gae_tile_{ss,ff}.lib``
      - the tile's timing views at the slow and fast corners, with both modes' arcs, their check
        tables widened by 3 ps against flat timing (stated in each view's ``comment``)
@@ -500,7 +640,7 @@ on that run for the files that the hand-off writes itself.
 The SPEF of each level is the one that sign-off extracted and timed. ASAP7 has one set of
 extraction rules, so the SS, FF and TT files of a level hold the same extraction, as their equal
 digests in the manifest show. ``make signoff`` writes no tracked file, and the figures are renewed
-by a separate step, ``make signoff-record``, so the manifest of release 1.3 reads clean.
+by a separate step, ``make signoff-record``, so the manifest of a release reads clean.
 
 The block's own views
 ---------------------
@@ -537,8 +677,11 @@ derate. The chip must derate them as it derates its own cells, as the block's co
 1.05 late and 0.95 early. The check tables already hold the block's own derates, and no view holds
 the block's clock uncertainty. Against the block's own timing on sign-off's extraction the views
 are widened by 3 ps on setup, 10 ps on hold at SS (6 ps at FF) and 3 ps on clock-to-output.
-Compared port by port in this run (reports/view_timing.mamey_gae.rpt), no port reads more than
-0.08 ps optimistic in 6,294 comparisons. ``scan_en`` has no arc, since each mode holds it constant.
+``scan_en`` has no arc, since each mode holds it constant. Compared port by port in release 1.3
+(reports/view_timing.mamey_gae.rpt), no port read more than 0.08 ps optimistic in 6,294
+comparisons. The same comparison in release 1.4:
+
+FIGURE FROM THE RELEASE 1.4 RUN
 
 The views hold in any orientation, since the layout, its parasitics and the clock's arrival at
 every register do not change with it. Where a mirrored copy puts the pins is given under "Outline
@@ -558,9 +701,14 @@ Open items
 
 * The block was built and checked in orientation N only. A mirrored copy needs its own pin
   placement, and its bump offsets were derived but not run.
+* The tile's limits ask for at least 733 ps outside its clock repeaters' outputs, the figure of the
+  833 ps period. At 769 ps that would leave a pass through the repeater 1 ps, which no layout meets,
+  so the constraints keep the repeaters' 100 ps pass (669 ps outside) and sign-off's constraint
+  check flags the difference (Mamey-GAE specification, "Tile port budgets"). It stands as a pending
+  item of release 1.4.
 * Sign-off reads the ports against one register's derated clock arrival rather than the mean
-  (Interfaces and their budgets, above). Its check passes either way, and the table gives the
-  count from the mean.
+  (Interfaces and their budgets, above). In release 1.3 its check passed either way, and the
+  table gives the count from the mean.
 * The top's drop at the tiles is read with each tile's current drawn at the middle of its pin
   straps. A run with the current spread along the pins was not made.
 * A fix inside the tile takes the tile's spares with the tile's metal-only stage (``make
