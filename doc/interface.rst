@@ -19,8 +19,8 @@ Clocks, resets and test
 ============== ====== ===== ============================================================
 Port           Dir    Width Description
 ============== ====== ===== ============================================================
-core_clk       in     1     1.2 GHz clock for everything but the configuration port
-cfg_clk        in     1     600 MHz clock, rising edges aligned with every second
+core_clk       in     1     1.3 GHz clock for everything but the configuration port
+cfg_clk        in     1     650 MHz clock, rising edges aligned with every second
                             ``core_clk`` rising edge
 core_rst_n     in     1     Core reset, active low, asynchronous assertion. Also the
                             reset of the AXI4 manager port
