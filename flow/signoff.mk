@@ -15,7 +15,8 @@ signoff:
 # Both levels from RTL to GDS, with the tile's views and the top's bump feed points
 signoff-build: tile-finish tile-views top-finish top-gds top-bumps
 
-# One whole run of one level; only SIGNOFF PASS passes, so an open item fails the step too. Its
+# One whole run of one level; only SIGNOFF PASS passes. A run whose misses all stand on the pending
+# list (SIGNOFF OPEN) fails the step too, and scripts/signoff.sh counts it as open, not signed off. Its
 # figures are held to runs/signoff.csv and renewed there by make signoff-record (flow/record.mk).
 define signoff_run
 	@mkdir -p $(SIGNOFF_DIR)

@@ -8,7 +8,7 @@ import sys
 import time
 from pathlib import Path
 
-RUN_FIELDS = ["run", "commit", "tree", "start", "end", "passed", "failed"]
+RUN_FIELDS = ["run", "commit", "tree", "start", "end", "passed", "failed", "open"]
 LEDGER_FIELDS = ["path", "bytes", "sha256", "modified", "made_by"]
 
 
@@ -54,7 +54,7 @@ def start(arguments):
     path = Path(arguments.runs)
     rows = read_table(path, RUN_FIELDS) if path.exists() else []
     rows.append({"run": run, "commit": head, "tree": "dirty" if dirty else "clean",
-                 "start": f"{now:.3f}", "end": "", "passed": "", "failed": ""})
+                 "start": f"{now:.3f}", "end": "", "passed": "", "failed": "", "open": ""})
     path.parent.mkdir(parents=True, exist_ok=True)
     write_table(path, RUN_FIELDS, rows, "# make signoff runs in this build folder, written by scripts/run_ledger.py")
     print(run)
@@ -66,7 +66,7 @@ def finish(arguments):
     rows = read_table(arguments.runs, RUN_FIELDS)
     for row in rows:
         if row["run"] == arguments.run:
-            row.update(end=f"{time.time():.3f}", passed=arguments.passed, failed=arguments.failed)
+            row.update(end=f"{time.time():.3f}", passed=arguments.passed, failed=arguments.failed, open=arguments.open)
             break
     else:
         raise KeyError(f"run {arguments.run} not in {arguments.runs}")
@@ -123,6 +123,10 @@ def check(arguments):
             faults.append(f"run {run} has not ended")
         elif info["failed"] != "0":
             faults.append(f"run {run} ended with {info['failed']} failed steps")
+        elif info["open"] not in ("", "0"):
+            # A step whose sign-off is open has every miss on the pending list. Its products may be
+            # handed off, marked as not signed off.
+            print(f"NOT SIGNED OFF: run {run} ended with {info['open']} steps open on the pending list")
         if info["tree"] != "clean":
             faults.append(f"run {run} ran on a changed tree")
         if arguments.commit and info["commit"] != arguments.commit:
@@ -153,6 +157,7 @@ def main():
     one.add_argument("--run", required=True)
     one.add_argument("--passed", required=True)
     one.add_argument("--failed", required=True)
+    one.add_argument("--open", default="0")
     one = commands.add_parser("record")
     one.add_argument("--runs", required=True)
     one.add_argument("--run", required=True)

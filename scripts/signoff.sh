@@ -25,7 +25,9 @@ echo "run $run"
 : > "$summary.new"
 passed=0
 failed=0
+open=0
 failures=()
+open_steps=()
 for step in "$@"; do
   echo "=== $step"
   start=$(date +%s)
@@ -35,6 +37,11 @@ for step in "$@"; do
   if [ "$status" -eq 0 ]; then
     result=PASS
     passed=$((passed + 1))
+  elif grep -qE '^SIGNOFF OPEN ' "$logs/$step.log" && ! grep -qE '^SIGNOFF (FAIL|ERROR|PARTIAL) ' "$logs/$step.log"; then
+    # Every miss of the step's sign-off stands on the pending list: not signed off, not failed.
+    result=OPEN
+    open=$((open + 1))
+    open_steps+=("$step")
   else
     result=FAIL
     failed=$((failed + 1))
@@ -67,8 +74,9 @@ sed 's/^/    /' "$logs/run-ledger.log" | grep -v '^    note:' | tee -a "$summary
 {
   echo "run $run"
   [ "$failed" -eq 0 ] || echo "failed: ${failures[*]}"
-  echo "$passed passed, $failed failed"
+  [ "$open" -eq 0 ] || echo "open (not signed off): ${open_steps[*]}"
+  echo "$passed passed, $open open, $failed failed"
 } | tee -a "$summary.new"
 mv "$summary.new" "$summary"
-python3 scripts/run_ledger.py finish --runs "$dir/runs.tsv" --run "$run" --passed "$passed" --failed "$failed"
-[ "$failed" -eq 0 ]
+python3 scripts/run_ledger.py finish --runs "$dir/runs.tsv" --run "$run" --passed "$passed" --failed "$failed" --open "$open"
+[ "$failed" -eq 0 ] && [ "$open" -eq 0 ]
