@@ -206,6 +206,49 @@ foreach entry $memory_clocks {
   puts "[$inst getName]/$pin -> $chosen ([dict get $votes $chosen] of the [llength $nearby] launching registers' nearest)"
 }
 
+# Clock gates enabled from an interface port
+# Such a gate's enable has the port's budget against the gate's own clock, which the tree gives well
+# before the registers' mean (some 250 ps at SS for the read port's main gate, whose enable from
+# m_axi_rvalid came 26 ps short at 769 ps). SLVT takes about 25 ps off a gate's enable setup.
+set interface_inputs [lmap port [get_ports -filter "direction == input" {m_axi_* s_axil_*}] {get_full_name $port}]
+set port_gates {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(ICG\w+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base vt]} {
+    continue
+  }
+  set enable [get_pins -quiet [$inst getName]/ENA]
+  if {[llength $enable] == 0} {
+    continue
+  }
+  set ports {}
+  foreach start [get_fanin -to $enable -startpoints_only -flat] {
+    if {[get_full_name $start] in $interface_inputs} {
+      lappend ports [get_full_name $start]
+    }
+  }
+  if {[llength $ports] == 0} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  lappend port_gates [$inst getName]
+
+  # The ports' own buffers go to SLVT too, about 10 ps each.
+  foreach port $ports {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      set buffer [$iterm getInst]
+      if {[regexp {^(BUF\w+)_ASAP7_75t_(R|L)$} [[$buffer getMaster] getName] -> buffer_base]} {
+        # Port buffers stand under dont_touch, which keeps repair off them, not this choice.
+        set held [$buffer isDoNotTouch]
+        $buffer setDoNotTouch 0
+        $buffer swapMaster [[ord::get_db] findMaster ${buffer_base}_ASAP7_75t_SL]
+        $buffer setDoNotTouch $held
+        lappend port_gates [$buffer getName]
+      }
+    }
+  }
+}
+puts "clock gates enabled from an interface port and their port buffers, now SLVT: [llength $port_gates] $port_gates"
+
 # Feed drivers resized
 # The memory loads come on after the tree builder has sized the buffers above the leaves, whose
 # registers then ran up to 80 ps late. Each buffer that took loads gets the size that brings its
