@@ -41,19 +41,33 @@ include flow/handoff.mk
 include flow/pin_compare.mk
 
 # Continuous integration
+# scripts/ci.sh runs these four at a time with one core each (THREADS=1 SIGNOFF_CORES=1). The sign-off's
+# bench, coverage and mutant checks run apart, so that their bench builds overlap.
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CI_DIR := build/ci
 
-.PHONY: ci ci-bench-top ci-bench-tile ci-early-tile ci-early-top
+.PHONY: ci ci-bench-top ci-bench-tile ci-coverage-top ci-coverage-tile ci-mutants-top ci-mutants-tile ci-early-tile ci-early-top
 ci:
 	@scripts/ci.sh
 
 ci-bench-top:
-	$(SIGNOFF) run signoff/mamey_gae.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/mamey_gae.bench
+	$(SIGNOFF) run signoff/mamey_gae.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_DIR)/mamey_gae.bench
 
 ci-bench-tile:
-	$(SIGNOFF) run signoff/gae_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/gae_tile.bench
+	$(SIGNOFF) run signoff/gae_tile.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_DIR)/gae_tile.bench
+
+ci-coverage-top:
+	$(SIGNOFF) run signoff/mamey_gae.toml --only coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/mamey_gae.coverage
+
+ci-coverage-tile:
+	$(SIGNOFF) run signoff/gae_tile.toml --only coverage -j $(SIGNOFF_CORES) --out $(CI_DIR)/gae_tile.coverage
+
+ci-mutants-top:
+	$(SIGNOFF) run signoff/mamey_gae.toml --only mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/mamey_gae.mutants
+
+ci-mutants-tile:
+	$(SIGNOFF) run signoff/gae_tile.toml --only mutants -j $(SIGNOFF_CORES) --out $(CI_DIR)/gae_tile.mutants
 
 ci-early-tile: $(TILE_DIR)/place.odb
 	$(SIGNOFF) run signoff/gae_tile.toml --early $(TILE_DIR)/place.def -j $(SIGNOFF_CORES) --out $(CI_DIR)/gae_tile.early
