@@ -41,7 +41,7 @@ include flow/handoff.mk
 include flow/pin_compare.mk
 
 # Continuous integration
-# scripts/ci.sh runs these four at a time with one core each (THREADS=1 SIGNOFF_CORES=1). The sign-off's
+# scripts/ci.sh runs these side by side and sets each one's THREADS and SIGNOFF_CORES. The sign-off's
 # bench, coverage and mutant checks run apart, so that their bench builds overlap.
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8

@@ -1,25 +1,28 @@
 #!/usr/bin/env bash
-# Runs each CI check as its own make target, four at a time, and counts the results
+# Runs each CI check as its own make target, side by side on four cores, and counts the results
 set -u
 cd "$(dirname "$0")/.."
 
-# Check groups, longest first
+# Check groups in order of start, each with its cores
 # The checks of a group run one after another because they share a build (the tile's placement).
-# Each check gets one core (THREADS=1 SIGNOFF_CORES=1), so four groups at a time fill the four
-# cores of the CI machine and never more. Most of a bench check's time is one compiler process on
-# the bench's largest source file, which no job count shortens, so the benches run side by side.
+# A group's cores set its tools' threads and the sign-off's job count, and the groups running at a
+# time hold at most the four cores of the CI machine. Most of a bench build is one compiler process
+# on the bench's largest source file, which no job count shortens, so the six builds run side by
+# side on a core each, and the short layout and constraint checks fill the end. The top's mutant
+# check gets two cores because nearly all of its 50 proofs run into the sign-off's 20 s CPU limit,
+# one after another on a single core.
 groups=(
-  "ci-mutants-top"
-  "ci-mutants-tile"
-  "tile-place-check tile-plan-check tile-equiv ci-early-tile"
-  "ci-coverage-top"
-  "ci-coverage-tile"
-  "ci-bench-top"
-  "ci-bench-tile"
-  "ci-early-top"
-  "bound-checks"
+  "2 ci-mutants-top"
+  "1 ci-mutants-tile"
+  "1 ci-coverage-top"
+  "1 ci-bench-tile"
+  "1 ci-coverage-tile"
+  "1 ci-bench-top"
+  "1 tile-place-check tile-plan-check tile-equiv ci-early-tile"
+  "1 ci-early-top"
+  "1 bound-checks"
 )
-slots=4
+cores=4
 
 logs=build/ci/logs
 rm -rf "$logs"
@@ -28,9 +31,9 @@ ci_start=$(date +%s)
 
 # One check: its output goes to its own log, then to stdout in one block
 run_check() {
-  local check=$1 start status result
+  local width=$1 check=$2 start status result
   start=$(date +%s)
-  make --no-print-directory THREADS=1 SIGNOFF_CORES=1 "$check" > "$logs/$check.log" 2>&1
+  make --no-print-directory THREADS="$width" SIGNOFF_CORES="$width" "$check" > "$logs/$check.log" 2>&1
   status=$?
   result=passed
   [ "$status" -eq 0 ] || result=FAILED
@@ -44,21 +47,26 @@ run_check() {
 }
 
 run_group() {
-  local check
-  for check in $1; do
-    run_check "$check"
+  local width=$1 check
+  shift
+  for check in "$@"; do
+    run_check "$width" "$check"
   done
 }
 
-# Groups start as slots free up
-running=0
+# Groups start in order as cores free up
+free=$cores
+declare -A group_cores
 for group in "${groups[@]}"; do
-  if [ "$running" -ge "$slots" ]; then
-    wait -n
-    running=$((running - 1))
-  fi
-  run_group "$group" &
-  running=$((running + 1))
+  read -r width checks <<< "$group"
+  while [ "$free" -lt "$width" ]; do
+    wait -n -p finished
+    free=$((free + group_cores[$finished]))
+  done
+  # shellcheck disable=SC2086
+  run_group "$width" $checks &
+  group_cores[$!]=$width
+  free=$((free - width))
 done
 wait
 
@@ -69,7 +77,7 @@ failed=0
 failures=()
 printf '%-18s %-7s %6s %8s\n' check result start seconds
 for group in "${groups[@]}"; do
-  for check in $group; do
+  for check in ${group#* }; do
     if read -r result start seconds 2>/dev/null < "$logs/$check.result" && [ "$result" = passed ]; then
       passed=$((passed + 1))
     else
