@@ -63,3 +63,6 @@ signoff-bb71e66b64-20261225T092217Z,2026-12-25,both,sign-off,28.0,0.0,11.4,0,7,8
 top-eco-2-signoff-1,2026-12-25,mamey_gae,sign-off,28.0,0.0,11.4,,,8496.3,"whole sign-off of the inverter-pair ECO (eco/top-eco-2.tsv, spare_g23) on release 1.3's base: 30 passed, frozen 14 of 14; failed only record, because runs/signoff.csv held no rows under mamey_gae.eco; make top-eco-record then wrote them (commit 5cd60c9)"
 top-eco-2-signoff-2,2026-12-25,mamey_gae,sign-off,28.0,0.0,11.4,,,8496.3,"whole sign-off of the inverter-pair ECO (eco/top-eco-2.tsv) on release 1.3's base again, with the variant's rows committed (5cd60c9): SIGNOFF PASS mamey_gae.eco, 31 passed, frozen 14 of 14, in 4804 s"
 ci-05f68a7,2026-12-25,both,continuous integration,,,,,,,".ci/run on a clean clone of 05f68a7 (release 1.3's sources, pending list emptied) with an empty HOME on four cores: 8 of 8 passed in 2985 s"
+ci-c1df8e7,2026-12-25,both,continuous integration,,,,,,,".ci/run on a clean clone of c1df8e7 with an empty HOME on cores 10-13: 12 of 12 passed in 1999 s, every check on one core, the top's mutant check 1999 s; recorded in ci-time-1"
+ci-efe8d46,2026-12-25,both,continuous integration,,,,,,,".ci/run on a clean clone of efe8d46 with an empty HOME on cores 10-13: 12 of 12 passed in 1668 s, the top's mutant check on two cores in 1241 s; recorded in ci-time-1"
+ci-efe8d46-fault,2026-12-25,both,continuous integration,,,,,,,".ci/run as ci-efe8d46 with a planted fault in rtl/tile_pe_column.sv (group sums from 1), not committed: 5 passed, 7 failed in 1229 s, make ci failed; recorded in ci-time-1"
