@@ -65,3 +65,6 @@ top-eco-2-signoff-2,2026-12-25,mamey_gae,sign-off,28.0,0.0,11.4,,,8496.3,"whole 
 ci-05f68a7,2026-12-25,both,continuous integration,,,,,,,".ci/run on a clean clone of 05f68a7 (release 1.3's sources, pending list emptied) with an empty HOME on four cores: 8 of 8 passed in 2985 s"
 view-timing-1,2026-12-25,both,view timing,,,,,,,"make view-timing on release 1.3's databases with both methods counting the port budgets from the views' register: scan_in into tile 0 at SS hold -1.6 ps (was +13.6 ps), 0 of 20216 comparisons optimistic, view compare PASS; the run check fails on the branch's commit; make view-timing-faults 2 of 2; recorded in view-timing-1"
 pin-access-1,2026-12-25,gae_tile,views,,,,,0,,"abstract with drawn M4 less the pins within 0.2 um of the west and east edges (flow/tile/views.tcl): the router's checker on release 1.3's routed top finds 0 markers where it found 7 at tile 0's west pins; edge check PASS on release 1.3's tile and the current build, FAIL on both old abstracts; make tile-edge-faults 2 of 2; top not routed"
+ci-c1df8e7,2026-12-25,both,continuous integration,,,,,,,".ci/run on a clean clone of c1df8e7 with an empty HOME on cores 10-13: 12 of 12 passed in 1999 s, every check on one core, the top's mutant check 1999 s; recorded in ci-time-1"
+ci-efe8d46,2026-12-25,both,continuous integration,,,,,,,".ci/run on a clean clone of efe8d46 with an empty HOME on cores 10-13: 12 of 12 passed in 1668 s, the top's mutant check on two cores in 1241 s; recorded in ci-time-1"
+ci-efe8d46-fault,2026-12-25,both,continuous integration,,,,,,,".ci/run as ci-efe8d46 with a planted fault in rtl/tile_pe_column.sv (group sums from 1), not committed: 5 passed, 7 failed in 1229 s, make ci failed; recorded in ci-time-1"
