@@ -73,6 +73,6 @@ gap-769-top,2026-12-25,mamey_gae,sign-off timing,-36.0,-734,,,,,"release 1.3's r
 tile-769-it1,2026-12-25,gae_tile,sign-off timing,,,-22.1,,,,"rebuilt at 769 ps with release 1.3's flow: setup met, 316 input hops miss hold at FF; SLVT 32.1%; recorded in closure-769-1"
 tile-769-it3,2026-12-25,gae_tile,sign-off timing,-6.9,-38.6,-2.3,,,,"SLVT tree (insertion 103 to 132 ps at SS) and chain input registers; recorded in closure-769-1"
 tile-769-it10,2026-12-25,gae_tile,sign-off timing,,,-0.09,,,,"chain input registers held in SLVT through repair; setup met; SLVT 32.5%; recorded in closure-769-1"
-tile-769-it15,2026-12-25,gae_tile,sign-off timing,,,,0,0,,"threshold recovery and trim, ECO margins 4 / -2 ps: setup and hold met at every corner and mode; SLVT 20.6%; utilization 59.2%; recorded in closure-769-1"
+tile-769-it15,2026-12-25,gae_tile,sign-off timing,,,,,,,"threshold recovery and trim, ECO margins 4 / -2 ps: setup and hold met at every corner and mode; SLVT 20.6%; utilization 59.2%; recorded in closure-769-1"
 top-769-it16,2026-12-25,mamey_gae,sign-off timing,-25.6,-25.6,,0,0,,"leg width held; router's checker clean; m_axi_rvalid into the read port's main gate enable; recorded in closure-769-1"
 top-769-it17,2026-12-25,mamey_gae,sign-off timing,,,,0,0,,"SLVT gates and port buffers on interface enables: 36 of 36 slack items pass; flow's own setup +27.7 ps hold +8.7 ps; hold cells 7.79%; leg 53.0%; recorded in closure-769-1"
