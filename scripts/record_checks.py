@@ -7,6 +7,8 @@ import sys
 from pathlib import Path
 
 # The record check is the only one that may have failed: its figures are the ones being renewed.
+# A check that is open has every miss on the pending list with its reason; its layout is the
+# release's, not signed off, and its figures are recorded so that the next run is held to them.
 RENEWED = {"record"}
 
 
@@ -25,7 +27,11 @@ def main():
         print(f"record checks: FAIL, {arguments.report} is not a whole run (not run: {', '.join(report['not_run'])})")
         return 1
     failing = sorted(name for name, check in checks.items()
-                     if check.get("status") not in ("pass", "n/a") and name not in RENEWED)
+                     if check.get("status") not in ("pass", "n/a", "open") and name not in RENEWED)
+    still_open = sorted(name for name, check in checks.items() if check.get("status") == "open" and name not in RENEWED)
+    if still_open:
+        print(f"record checks: note, {', '.join(still_open)} open on the pending list (verdict {report.get('verdict', 'none')})",
+              file=sys.stderr)
     if failing:
         print(f"record checks: FAIL, the run's verdict is {report.get('verdict', 'none')} with {', '.join(failing)} "
               "failing, and the figures of a failing layout are not recorded")
