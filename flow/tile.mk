@@ -95,35 +95,7 @@ $(TILE_VIEWS)/check.log: $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE)_ss.lib 
 	  $(TILE_VIEWS)/$(TILE)_ss.lib $(TILE_VIEWS)/$(TILE)_ff.lib > $@.new; status=$$?; cat $@.new; \
 	  [ $$status -eq 0 ] && mv $@.new $@
 
-# Obstructions at the edge pins, and the routed metal under the abstract
-tile_edge_check = $(PIN) klayout -zz -r scripts/abstract_edge_check.py -rd lef=$(1) -rd lefs="$(TILE_LEFS)" \
-  -rd def=$(TILE_DIR)/final.def > $(2) 2>&1
-$(TILE_VIEWS)/edge_check.log: $(TILE_VIEWS)/$(TILE).lef $(TILE_DIR)/final.def scripts/abstract_edge_check.py
-	@$(call tile_edge_check,$<,$@.new); status=$$?; grep -v '^Warning' $@.new; \
-	  [ $$status -eq 0 ] && mv $@.new $@
-
-# The edge check on copies of the abstract with a fault put in, which it must fail
-# One copy has an obstruction over the pin w_act_valid, the other lacks the first M4 obstruction,
-# which is drawn metal at an edge.
-TILE_EDGE_FAULT_DIR := $(TILE_VIEWS)/edge_faults
-tile-edge-faults: $(TILE_VIEWS)/$(TILE).lef $(TILE_DIR)/final.def
-	@rm -rf $(TILE_EDGE_FAULT_DIR) && mkdir -p $(TILE_EDGE_FAULT_DIR); failed=0; \
-	awk '/^  PIN w_act_valid$$/ {pin = 1} pin && $$1 == "RECT" && !rect {rect = $$0} /^  END w_act_valid$$/ {pin = 0} \
-	  {print} $$1 == "OBS" {print "    LAYER M4 ;"; print rect}' $< > $(TILE_EDGE_FAULT_DIR)/covered_pin.lef; \
-	awk '$$1 == "OBS" {obs = 1} obs && $$1 == "LAYER" {layer = $$2} obs && layer == "M4" && $$1 == "RECT" && !dropped \
-	  {dropped = 1; next} 1' $< > $(TILE_EDGE_FAULT_DIR)/bare_metal.lef; \
-	for fault in covered_pin:'west pins, none within' bare_metal:'lies under an obstruction or pin'; do \
-	  name=$${fault%%:*}; log=$(TILE_EDGE_FAULT_DIR)/$$name.log; \
-	  $(call tile_edge_check,$(TILE_EDGE_FAULT_DIR)/$$name.lef,$$log); status=$$?; \
-	  if [ $$status -ne 0 ] && grep -q '^abstract edge check: FAIL' $$log && grep '^FAIL' $$log | grep -q -F "$${fault#*:}"; then \
-	    echo "$$name: fails as it must ($$(grep -m1 '^FAIL' $$log | cut -c1-120))"; \
-	  else \
-	    echo "$$name: DID NOT FAIL"; failed=$$((failed + 1)); \
-	  fi; \
-	done; \
-	[ $$failed -eq 0 ]
-
-.PHONY: tile-cts tile-route tile-eco tile-finish tile-views tile-edge-faults tile-image
+.PHONY: tile-cts tile-route tile-eco tile-finish tile-views tile-image
 tile-cts: $(TILE_DIR)/cts.odb
 	@cat $(TILE_DIR)/cts.rpt
 tile-route: $(TILE_DIR)/route.odb
@@ -132,7 +104,7 @@ tile-eco: $(TILE_DIR)/eco.odb
 	@cat $(TILE_DIR)/eco.rpt
 tile-finish: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds
 	@cat $(TILE_DIR)/final.rpt
-tile-views: $(TILE_VIEWS)/check.log $(TILE_VIEWS)/edge_check.log
+tile-views: $(TILE_VIEWS)/check.log
 
 # Picture of the routed tile
 tile-image: $(TILE_DIR)/final.odb

@@ -120,9 +120,5 @@ set eco_delay_cells [concat $eco_insert_cells {
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Abstract and timing views
-# Within the edge band the abstract shows the tile's metal as drawn on the edge pins' layer. The
-# band must reach past the pins (0.084 um) by M4's wide-metal spacing (0.072 um), so that no
-# bloated shape is that near a pin.
 set abstract_bloat 10
-set abstract_edge_band 0.2
 set view_margin 3

@@ -116,88 +116,6 @@ foreach obstruction [$block getObstructions] {
 }
 write_abstract_lef -bloat_factor $abstract_bloat $out/gae_tile.raw.lef
 
-# Edge pins
-set die [$block getDieArea]
-set die_left [$die xMin]
-set die_right [$die xMax]
-set edge_pins [dict create]
-foreach term [$block getBTerms] {
-  foreach pin [$term getBPins] {
-    foreach box [$pin getBoxes] {
-      if {[$box xMin] == $die_left || [$box xMax] == $die_right} {
-        dict lappend edge_pins [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-}
-if {[dict size $edge_pins] == 0} {
-  error "no pin on the west or east edge"
-}
-
-# Drawn metal at the west and east edges
-# The bloated obstruction covers the edge pins and runs along the edge as one shape wider than
-# 25 nm. The router's checker then asks wide-metal spacing between it and a pin, and marks top vias
-# that land on the pin from inside the outline. Near these edges the obstruction on the pins' layer
-# is therefore the tile's metal as drawn, less the pins.
-write_abstract_lef -bloat_factor 0 $out/gae_tile.drawn.lef
-set edge_band [expr {round($abstract_edge_band * $dbu)}]
-set drawn {}
-set channel [open $out/gae_tile.drawn.lef]
-set inside 0
-while {[gets $channel line] >= 0} {
-  set words [regexp -all -inline {\S+} $line]
-  switch -- [lindex $words 0] {
-    OBS {set inside 1}
-    LAYER {set current [lindex $words 1]}
-    RECT {
-      if {$inside && [dict exists $edge_pins $current]} {
-        lappend drawn [list $current {*}[lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}]]
-      }
-    }
-  }
-}
-close $channel
-file delete $out/gae_tile.drawn.lef
-
-proc cut_rect {rect hole} {
-  lassign $rect left bottom right top
-  lassign $hole hole_left hole_bottom hole_right hole_top
-  if {$hole_left >= $right || $hole_right <= $left || $hole_bottom >= $top || $hole_top <= $bottom} {
-    return [list $rect]
-  }
-  set pieces {}
-  if {$hole_bottom > $bottom} {
-    lappend pieces [list $left $bottom $right $hole_bottom]
-  }
-  if {$hole_top < $top} {
-    lappend pieces [list $left $hole_top $right $top]
-  }
-  set low [expr {max($bottom, $hole_bottom)}]
-  set high [expr {min($top, $hole_top)}]
-  if {$hole_left > $left} {
-    lappend pieces [list $left $low $hole_left $high]
-  }
-  if {$hole_right < $right} {
-    lappend pieces [list $hole_right $low $right $high]
-  }
-  return $pieces
-}
-
-set edge_shapes [dict map {edge_layer boxes} $edge_pins {list}]
-foreach rect $drawn {
-  lassign $rect edge_layer left bottom right top
-  foreach {low high} [list $die_left [expr {$die_left + $edge_band}] [expr {$die_right - $edge_band}] $die_right] {
-    if {max($left, $low) >= min($right, $high)} {
-      continue
-    }
-    set pieces [list [list [expr {max($left, $low)}] $bottom [expr {min($right, $high)}] $top]]
-    foreach pin [dict get $edge_pins $edge_layer] {
-      set pieces [concat {*}[lmap piece $pieces {cut_rect $piece $pin}]]
-    }
-    dict lappend edge_shapes $edge_layer {*}$pieces
-  }
-}
-
 # Clock pin stubs
 # Each clock pin in the band takes in the M6 metal of its own net there, so that every M6 shape
 # that the top sees in the band is a pin.
@@ -248,7 +166,6 @@ set channel [open $out/gae_tile.lef w]
 set pin ""
 set obstructions 0
 set current ""
-set banded {}
 foreach line $lines {
   set words [regexp -all -inline {\S+} $line]
   switch -- [lindex $words 0] {
@@ -268,33 +185,10 @@ foreach line $lines {
       continue
     }
   }
-  if {$obstructions && [dict exists $edge_shapes $current] && [lindex $words 0] eq "RECT"} {
-    lassign [lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}] left bottom right top
-    set inner_left [expr {max($left, $die_left + $edge_band)}]
-    set inner_right [expr {min($right, $die_right - $edge_band)}]
-    if {$inner_left == $left && $inner_right == $right} {
-      puts $channel $line
-    } elseif {$inner_left < $inner_right} {
-      puts $channel [format "     RECT  %.3f %.3f %.3f %.3f ;" \
-        {*}[lmap value [list $inner_left $bottom $inner_right $top] {expr {$value / double($dbu)}}]]
-    }
-    continue
-  }
   puts $channel $line
-  if {$obstructions && [lindex $words 0] eq "LAYER" && [dict exists $edge_shapes $current] && $current ni $banded} {
-    foreach shape [dict get $edge_shapes $current] {
-      puts $channel [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $shape {expr {$value / double($dbu)}}]]
-    }
-    lappend banded $current
-  }
   if {!$obstructions && [dict exists $stubs $pin] && [lindex $words 0] eq "LAYER" && $current eq $band_layer} {
     puts $channel "        RECT  [join [dict get $stubs $pin]] ;"
   }
 }
 close $channel
-dict for {edge_layer shapes} $edge_shapes {
-  if {[llength $shapes] > 0 && $edge_layer ni $banded} {
-    error "no $edge_layer obstruction in the abstract for the metal at its west and east edges"
-  }
-}
 file delete $out/gae_tile.raw.lef
