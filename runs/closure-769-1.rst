@@ -59,7 +59,8 @@ In it14 the leg had grown by 0.432 um from the netlist's area, which moved the t
 the leg's east-edge pins 0.5 um inside it, with 96 end-of-line markers against the supply straps.
 The leg's width is now held at release 1.3's 200.880 um. With the tile abstract's drawn M4 at the
 edges the router's first detailed route ended with no marker, where release 1.3's had kept seven
-at tile 0's west pins.
+at tile 0's west pins. Sign-off's routing check later found 521 end-of-line markers on that
+abstract (release-1.4-run-1), and the abstract went back to the bloated one.
 
 In it16 the one miss was the clock gating check of the read port's main gate, from
 ``m_axi_rvalid``::

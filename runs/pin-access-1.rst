@@ -145,3 +145,12 @@ Not run
   between the drawn shapes, and only the top's route and sign-off will show how it uses that.
 - The M3 obstruction, with its 36 nm sliver at the west edge, and the north and south edges, which
   have no pins, are unchanged.
+
+Outcome in the release run
+--------------------------
+
+The top routed on this abstract at 769 ps ended its detailed route with no marker of the router's
+own checker. Sign-off's routing check of the first release run of release 1.4, which runs the
+router's checker afresh with the technology LEF's rules, then found 521 end-of-line keep-out
+markers at the inner ends of the edge pins of tiles 0 and 7 (release-1.4-run-1). The abstract went
+back to the bloated obstruction, and the seven markers at tile 0's west pins stay an open item.
