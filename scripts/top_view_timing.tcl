@@ -70,6 +70,8 @@ set channel [open $sdc w]
 puts $channel "# Written by scripts/top_view_timing.tcl from $::env(TOP_TIMING_SDC), port delays from the ideal edge"
 foreach line $lines {
   set line [regsub -all {\[at_mean_arrival ([a-z_]+)\]} $line {[list -clock \1]}]
+  # Files that the constraints source are named from the original.
+  set line [string map [list {[info script]} "{$::env(TOP_TIMING_SDC)}"] $line]
   if {$method eq "view" && [regexp {u_tile_|get_lib_cells} $line]} {
     continue
   }
