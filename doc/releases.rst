@@ -45,10 +45,29 @@ Releases
        mask of the top anew from RTL, ``WRITE_ERROR`` included, with outline, pins and supply
        pins as in release 1.2; the tile unchanged
      - "Release 1.3"
+   * - 1.4 (not signed off)
+     - 0546a8f
+     - the 1.3 GHz speed grade (769 ps) from one setting of the constraints; both levels laid out
+       anew with outline and pins of release 1.3; the tile's input hops closed with an SLVT tree
+       and input registers; the memories' clocks at their launching registers; the tile's
+       repeater output budget of the locked limits cannot be met at 769 ps and stands open
+     - "Release 1.4: the 1.3 GHz speed grade"
 
 Each release builds from its own commit with ``make signoff``. Release 1.2's make signoff, at
 91536aa, builds release 1.1 from 940c61f as part of its run. From release 1.3 on, make signoff
 builds both levels from the commit's own sources alone.
+
+Release 1.4: the 1.3 GHz speed grade
+------------------------------------
+
+Release 1.4 runs ``core_clk`` at 769 ps and ``cfg_clk`` at 1,538 ps with release 1.3's outline,
+pins and function. Its release run, signoff-0546a8f4b3-20261225T183554Z, ended with both levels'
+sign-off open: the tile's limits fix the clock repeaters' output delay at 0.733 ns, the 833 ps
+period's figure, which no layout meets at 769 ps, and the top's level check is open with the tile.
+Every other sign-off check passed, with 234.4 mW under the bench's workload against the 245 mW
+goal and 11.54 nJ a node. The run's figures, its failed top-view-timing step and what was not
+made from it are in the run record "Release 1.4: the 1.3 GHz speed grade", the gap and the
+closure in "Gap at 769 ps" and "Closure at 769 ps". Release 1.3 stays the signed-off release.
 
 Release 1.3: power recovery at 1.2 GHz
 --------------------------------------

@@ -76,3 +76,5 @@ tile-769-it10,2026-12-25,gae_tile,sign-off timing,,,-0.09,,,,"chain input regist
 tile-769-it15,2026-12-25,gae_tile,sign-off timing,,,,,,,"threshold recovery and trim, ECO margins 4 / -2 ps: setup and hold met at every corner and mode; SLVT 20.6%; utilization 59.2%; recorded in closure-769-1"
 top-769-it16,2026-12-25,mamey_gae,sign-off timing,-25.6,-25.6,,0,0,,"leg width held; router's checker clean; m_axi_rvalid into the read port's main gate enable; recorded in closure-769-1"
 top-769-it17,2026-12-25,mamey_gae,sign-off timing,,,,0,0,,"SLVT gates and port buffers on interface enables: 36 of 36 slack items pass; flow's own setup +27.7 ps hold +8.7 ps; hold cells 7.79%; leg 53.0%; recorded in closure-769-1"
+release-1.4-run-1,2026-12-25,both,sign-off,,,,0,521,,"make signoff on a clean clone of 388e1d8: tile OPEN (26 passed; sdc, record open); top stopped after its routing check failed on 521 end-of-line markers at the drawn tile abstract's edge pins; recorded in release-1.4-run-1"
+release-1.4,2026-12-25,both,sign-off,0.6/37.0,0.0,0.2/10.6,0,0,2199.3/8451.6,"make signoff on a clean clone of 0546a8f (run signoff-0546a8f4b3-20261225T183554Z): tile OPEN 26 passed (sdc: repeater limit; record), top OPEN 28 passed (levels, record); top-view-timing step failed on the grade's file; 234.4 mW; recorded in release-1.4"

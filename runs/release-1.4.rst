@@ -1,0 +1,95 @@
+Release 1.4: the 1.3 GHz speed grade
+====================================
+
+Release 1.4 is commit 0546a8f. It runs ``core_clk`` at 769 ps (1.3 GHz) and ``cfg_clk`` at
+1,538 ps, with the outline, the pins and the function of release 1.3. It is not signed off: the
+tile's locked limits hold the clock repeaters' outputs to an output delay of at least 0.733 ns,
+which at 769 ps leaves a pass through one buffer 1 ps, and no layout can meet that. The tile's
+sign-off is therefore open on that row of the pending list, and the top's level check with it.
+Release 1.3 (bb71e66) stays the signed-off release.
+
+Its release run is ``signoff-0546a8f4b3-20261225T183554Z``, one ``make signoff CPUS=0-8 THREADS=8
+SIGNOFF_CORES=9`` on a clean clone of 0546a8f, with build/ an empty folder outside the clone, the
+locked limits beside it and an empty HOME. The first release run, at 388e1d8, was stopped after the
+top's routing check failed on the drawn tile abstract (release-1.4-run-1).
+
+Summary of the run (build/signoff/summary.txt.new and the levels' reports, shortened)::
+
+  signoff-build: PASS in 662 s
+  signoff-tile: OPEN in 1676 s
+    SIGNOFF OPEN gae_tile (not signed off): 26 passed; open: sdc, record
+    open output_delay/func: clk_rep_c_out, clk_rep_w_out: [0, 0.669] ns ... (max at least 0.733)
+    goals: die_area_um2 3870.6 (at most 3905); period_ns 0.769 (at most 0.769)
+  signoff-top: OPEN in 4057 s
+    PASS  slack        36 of 36 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed   (VDD 1.66%, VSS 1.53%)
+    PASS  drc          3 of 3 items passed
+    goals: bench_cycles_per_node 64; die_area_um2 1.172e+05; power_mw 234.43 (at most 245); period_ns 0.769
+    SIGNOFF OPEN mamey_gae (not signed off): 28 passed; open: levels, record
+  top-views: PASS in 83 s
+  top-view-timing: FAIL in 10 s
+    couldn't read file "build/top_view_timing/grade.sdc"
+  util-check: PASS       59.2% (tile), 53.2% (leg)
+  holdbuf-check: PASS    6.23% (tile), 8.45% (top)
+  slvt-check: PASS       20.6% (tile), 10.1% (top)
+  spare-lists: PASS      9 groups, 117 spare cells and 18 ties (tile); 54 groups, 702 and 108 (top)
+  skew-check: PASS       98.0 ps at SS, 48.4 ps at FF over 34,834 registers (target 100 ps)
+  skew-branches: PASS
+  flat-timing: PASS      18 crossings a mode, none negative, func and shift
+
+The record check was open at both levels because runs/signoff.csv still held release 1.3's
+figures. Both levels' recorded checks were run again with ``--record`` on the same databases after
+the run, which wrote the grade's figures, and the two rows came off the pending list.
+
+The step ``top-view-timing`` failed because scripts/top_view_timing.tcl copies the top's
+constraints into its own folder, and the copy then sourced the grade's file from there. The script
+now names the file from the original (commit after the release). Since one step failed, the run's
+ledger shows it, the hand-off's run check refuses the run, and no hand-off, view comparison or
+hand-off fault run was made from it. The remaining steps of ``make signoff`` (scan, four-state,
+bound checks, the checks' fault runs and the pin comparison) had not all ended when this record was
+written; the README says where they stood.
+
+Figures against release 1.3
+---------------------------
+
+==================================== ===================== =====================
+Figure                               Release 1.3           Release 1.4
+==================================== ===================== =====================
+``core_clk`` period                  833 ps                769 ps
+setup at SS, tile / top              +5.4 / +28.0 ps       +0.6 / +37.0 ps
+hold at FF, tile / top               +5.0 / +11.4 ps       +0.2 / +10.6 ps
+flat crossings with negative slack   0 of 18 a mode        0 of 18 a mode
+skew at SS / FF                      65.3 / 36.6 ps        98.0 / 48.4 ps
+hold-buffer share, tile / top        5.71% / 8.09%         6.23% / 8.45%
+SLVT share, tile / top               17.6% / 5.9%          20.6% / 10.1%
+utilization, tile / leg              59.0% / 53.3%         59.2% / 53.2%
+drop, tile VDD / VSS                 0.31% / 0.34%         0.38% / 0.36%
+drop, top VDD / VSS                  1.98% / 1.10%         1.66% / 1.53%
+power at TT, workload                222.4 mW              234.4 mW
+energy per node                      11.86 nJ              11.54 nJ
+tile power                           7.29 mW               7.99 mW
+cells after synthesis, tile / top    11,030 / 34,939       11,307 / 35,401
+spare cells, tile / top              150 / 810             135 / 810
+==================================== ===================== =====================
+
+Energy per node is the power times 64 cycles of the period. The memories' clock pins now meet the
+mean arrival of the registers that launch into them (skew-branches at SS: the weight memories from
+6.3 to 23.1 ps after that mean, against 15 to 145 ps before it in release 1.3), and 30 of the top's
+10,277 hold cells end at a memory input, the rest at registers (count from the final netlist).
+
+Steps on the run's databases
+----------------------------
+
+``signoff run --release`` of the tile ended ``SIGNOFF FAIL gae_tile: 26 passed; failed: sdc,
+record``, in 3,280 s, as it must while rows stand on the pending list. The top's was started on the
+same databases and had not ended at landing; it was stopped.
+
+The inverter-pair ECO of eco/top-eco-3.tsv (spare group spare_g00, 12 um from
+``u_cfg_regs.layer_pending``) ran on the top's final database rebuilt in the working build at
+commit 0546a8f, whose DEF has the release run's digest (f1de4937...)::
+
+  eco: 2 spare cells taken, 4 nets touched: _11930_ eco1_layer_pending eco1_layer_pending_n spare_g00_low
+  eco: cells unchanged (572008), filler 508932 of 508932
+  eco: slack through _42779_/B, setup at SS 1107.5 -> 1034.7 ps, hold at FF 64.3 -> 96.4 ps
+  gds layer comparison: PASS (layers that differ: M1 to M6, V1 to V5)

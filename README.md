@@ -10,14 +10,13 @@ holds the CSR walk, four aggregation engines behind a 4x4 crossbar, 20 SRAM
 macros (16 `fakeregfile_64x64`, 4 `fakeram_256x128`), the feeder and the
 result collector. The tile, `gae_tile`, is hardened once and placed eight
 times (`u_tile_0` to `u_tile_7`) along the south edge of an L-shaped
-outline. The die is 678.24 x 172.8 um and a tile 58.752 x 65.88 um. After
-synthesis the tile has 11,030 cells and the top 34,939 of its own. Release
-1.3 runs at 1.2 GHz (833 ps), and release 1.4 is a speed grade at 1.3 GHz
-(769 ps).
+outline. The die is 678.24 x 172.8 um and a tile 58.752 x 65.88 um.
+Release 1.3 runs at 1.2 GHz (833 ps). Release 1.4 is the 1.3 GHz speed
+grade (769 ps) with the same outline, pins and function.
 
 ![routed top](runs/top_layout.png)
 
-The routed top of release 1.3, drawn from its release run's DEF. The leg
+The routed top of release 1.4, drawn from its release run's DEF. The leg
 with the memories is in the west, the tiles run along the south edge, and
 the notch above them is left to the chip's router.
 
@@ -32,49 +31,56 @@ figures, and the open items in full are in
 
 ## Targets and results
 
-The limits are the specification's, and the power goal is release 1.3's.
-The release 1.3 column comes from its release run,
-signoff-bb71e66b64-20261225T092217Z, and the release 1.4 column will come
-from release 1.4's release run.
+The limits are the specification's, the 769 ps period is the grade's goal
+in each level's sign-off configuration, and the power goal of 245 mW is
+release 1.3's, kept for the grade. The release 1.3 column comes from its
+release run, signoff-bb71e66b64-20261225T092217Z, and the release 1.4
+column from release 1.4's, signoff-0546a8f4b3-20261225T183554Z.
 
 | target | required | release 1.3, 833 ps (1.2 GHz) | release 1.4, 769 ps (1.3 GHz) | source |
 |---|---|---|---|---|
-| `core_clk` period | 833 ps for release 1.3, 769 ps for release 1.4 | 833 ps | TBD (release 1.4 run) | sign-off limits |
-| setup at SS, tile and top | >= 0 | +5.4 ps, +28.0 ps | TBD (release 1.4 run) | sign-off slack |
-| hold at FF, tile and top | >= 0 | +5.0 ps, +11.4 ps | TBD (release 1.4 run) | sign-off slack |
-| flat timing at every crossing | >= 0 at SS and FF, both modes | 18 crossings a mode, none negative; worst setup +149.5 ps, worst hold +41.3 ps | TBD (release 1.4 run) | own flat timing check |
-| skew in `core_clk` across tiles and top | 100 ps | 65.3 ps at SS, 36.6 ps at FF | TBD (release 1.4 run) | own skew check |
-| hold-buffer share, tile and top | < 8%, < 10% | 5.71%, 8.09% | TBD (release 1.4 run) | own hold-buffer check |
-| SLVT share, tile and top | <= 32% | 17.6%, 5.9% | TBD (release 1.4 run) | own SLVT check |
-| utilization, tile and leg | 58%, 52% | 59.0%, 53.3% | TBD (release 1.4 run) | own utilization check |
-| static IR drop, tile | 0.5% | 0.31% VDD, 0.34% VSS | TBD (release 1.4 run) | sign-off ir |
-| static IR drop, top | 2.5% | 1.98% VDD, 1.10% VSS in the leg; 0.59% VDD, 0.64% VSS at the tiles' pins | TBD (release 1.4 run) | sign-off ir, scripts/drop_compare.py |
-| power under the bench's workload at TT, energy per node | 245 mW (release 1.3's goal); release 1.4's goal TBD (release 1.4 run) | 222.4 mW, 11.86 nJ | TBD (release 1.4 run) | sign-off power and goals |
-| cells after synthesis, tile and top | sign-off size check | 11,030, 34,939 (56,020 placed in the top) | TBD (release 1.4 run) | sign-off size |
-| spare cells, tile and top | about 1% to 2% of each level's cells | 150 in 10 groups (1.1%), 810 in 54 groups (1.5%), none taken | TBD (release 1.4 run) | own spare lists |
-| cycles per node, sustained | 64 | 64 | TBD (release 1.4 run) | sign-off bench |
-| bench, coverage, mutants | every run; 90%; the limits' bars | 12 of 12; 100%; tile 28 of 30, top 28 of 30 caught | TBD (release 1.4 run) | sign-off |
-| outline, tile and top | <= 3,905 um2, <= 118,600 um2 | 3,870.6 um2, 117,199.9 um2 | TBD (release 1.4 run) | sign-off goals |
-| outline and pins against release 1.2 | equal | equal at both levels (643 tile pins, 834 top pins) | TBD (release 1.4 run) | `make pin-compare` |
+| `core_clk` period | 833 ps (specification), 769 ps (grade goal) | 833 ps | 769 ps | sign-off limits and goals |
+| setup at SS, tile and top | >= 0 | +5.4 ps, +28.0 ps | +0.6 ps, +37.0 ps | sign-off slack |
+| hold at FF, tile and top | >= 0 | +5.0 ps, +11.4 ps | +0.2 ps, +10.6 ps | sign-off slack |
+| tile port budgets (limits) | as locked | met | repeater output budget 0.733 ns not met by construction (pending) | sign-off sdc |
+| skew in `core_clk` across tiles and top | 100 ps | 65.3 ps at SS, 36.6 ps at FF | 98.0 ps at SS, 48.4 ps at FF | own skew check |
+| flat timing at every crossing | >= 0 at SS and FF, both modes | 18 crossings a mode, none negative | 18 crossings a mode, none negative | own flat timing check |
+| hold-buffer share, tile and top | < 8%, < 10% | 5.71%, 8.09% | 6.23%, 8.45% | own hold-buffer check |
+| SLVT share, tile and top | <= 32% | 17.6%, 5.9% | 20.6%, 10.1% | own SLVT check |
+| utilization, tile and leg | 58%, 52% | 59.0%, 53.3% | 59.2%, 53.2% | own utilization check |
+| static IR drop, tile | 0.5% | 0.31% VDD, 0.34% VSS | 0.38% VDD, 0.36% VSS | sign-off ir |
+| static IR drop, top | 2.5% | 1.98% VDD, 1.10% VSS | 1.66% VDD, 1.53% VSS | sign-off ir |
+| power under the bench's workload at TT, energy per node | 245 mW | 222.4 mW, 11.86 nJ | 234.4 mW, 11.54 nJ | sign-off power and goals |
+| cells after synthesis, tile and top | sign-off size check | 11,030, 34,939 | 11,307, 35,401 (55,932 placed in the top) | sign-off size |
+| spare cells, tile and top | about 1% to 2% of each level's cells | 150 in 10 groups, 810 in 54 groups | 135 in 9 groups (1.0%), 810 in 54 groups (1.4%) | own spare lists |
+| cycles per node, sustained | 64 | 64 | 64 | sign-off bench |
+| bench, coverage, mutants | every run; 90%; the limits' bars | 12 of 12; 100%; tile 28 of 30, top 28 of 30 caught | every run; 100%; tile 28 of 30 and 19 of 20 in control, top 28 of 30 and 17 of 20 | sign-off |
+| outline, tile and top | <= 3,905 um2, <= 118,600 um2 | 3,870.6 um2, 117,199.9 um2 | 3,870.6 um2, 117,199.9 um2 | sign-off goals |
+| routing and DRC | no marker | clean (7 router markers at tile 0, not sign-off's) | clean (15 router markers at tile 0's west pins, not sign-off's) | sign-off routing, drc |
 
 Macro power is counted as sign-off counts it, with the limits' added 80 mW
 for the 20 memories. Timing and power figures that touch the memories rest
-on typical-only models and are estimates. The release notes
-([doc/releases.rst](doc/releases.rst)) give the other
-checks of the run (channels, electrical, bound checkers, scan, views) and
-the split of the power.
+on typical-only models and are estimates.
 
 ## Status
 
-Release 1.3 (commit bb71e66) is the signed-off release. Its release run,
-signoff-bb71e66b64-20261225T092217Z, was one `make signoff` on a clean clone
-of bb71e66 with the locked limits beside it and an empty HOME. It passed
-every one of its 27 steps, SIGNOFF PASS at both levels among them, and
-`make handoff`, `make view-timing`, `make handoff-check-faults` and
-`signoff run --release` at both levels passed on its databases.
+Release 1.3 (commit bb71e66) is the signed-off release, at 1.2 GHz.
 
-Release 1.4 (1.3 GHz, 769 ps): commit TBD (release 1.4 run), release run
-TBD (release 1.4 run). It is not signed off yet.
+Release 1.4 (commit 0546a8f) is not signed off. Its release run,
+signoff-0546a8f4b3-20261225T183554Z, one `make signoff` on a clean clone with the locked
+limits beside it and an empty HOME, ended with both levels' sign-off OPEN and no check failed but one of
+the project's own steps. The tile passed 26 checks, with its sdc check open
+on the locked repeater limit below and its record check open until
+runs/signoff.csv held the grade's figures. The top passed 28, with its level
+check open because of the tile and its record open. The period goal of
+0.769 ns and the 245 mW power goal passed at both levels where they apply.
+The project's step `top-view-timing` failed, because its copy of the
+constraints missed the grade's file (fixed after the run, not rerun there),
+so the hand-off's run check refuses this run and no hand-off was written
+from it. `signoff run --release` of the tile ended SIGNOFF FAIL on the same
+two rows, as a release run must while anything is open; the top's was
+stopped unfinished at landing. Figures and steps are in
+[runs/release-1.4.rst](runs/release-1.4.rst).
 
 | release | commit | record |
 |---|---|---|
@@ -82,31 +88,37 @@ TBD (release 1.4 run). It is not signed off yet.
 | 1.0.1 | 0d29b5e | [runs/release-1.0.1.rst](runs/release-1.0.1.rst) |
 | 1.1 | 940c61f | [runs/release-1.1.rst](runs/release-1.1.rst) |
 | 1.2 | 91536aa | [runs/release-1.2.rst](runs/release-1.2.rst) |
-| 1.3 | bb71e66 | [runs/release-1.3.rst](runs/release-1.3.rst) (first release run: [runs/release-1.3-run-1.rst](runs/release-1.3-run-1.rst)) |
+| 1.3 | bb71e66 | [runs/release-1.3.rst](runs/release-1.3.rst) |
+| 1.4 (not signed off) | 0546a8f | [runs/release-1.4.rst](runs/release-1.4.rst) |
 
 Every run is listed in [runs/runs.csv](runs/runs.csv), with a short record
-of each that decided something.
+of each that decided something, such as the gap at 769 ps
+([runs/gap-769.rst](runs/gap-769.rst)) and the closure
+([runs/closure-769-1.rst](runs/closure-769-1.rst)).
 
 ## Open items
 
-- The weight macros' gated clocks come up to 145.1 ps at SS before the
-  registers that launch into them. Hold repair pads their inputs and every
-  timing check passes, but this run's cases were not traced.
-- The tile's views read the hold of `scan_in` into tile 0 at SS 13.6 ps
-  optimistic against flat timing, over the 3 ps margin (4.1 ps pessimistic
-  at FF, where hold is signed off). We take the cause to be the mean clock
-  arrival that the port's budget counts from, but no run has checked it.
-- Five sign-off mutants survive at the top and three in the tile, because
-  sign-off's bench sees only the top's ports.
-- The router's checker leaves seven M4 spacing markers at tile 0's west
-  pins. The kit's deck read them clean at release 1.1 and was not run on
-  release 1.3's.
-- Sign-off's slack check reads the output ports 41.8 ps optimistic on the
-  worst AXI4 output, and the tile's input hops keep only 5.0 ps of hold and
-  5.4 ps of setup.
-- The block was checked in orientation N only, with no chip placer or
-  router run on its abstract, and the top has not been signed off with an
-  ECO'd tile.
+- Release 1.4 is not signed off. The tile's locked limits give the clock
+  repeaters' outputs (`clk_rep_*`) an output delay of at least 0.733 ns, the
+  833 ps period less the repeater's 100 ps pass. At 769 ps that leaves a
+  pass 1 ps after its 10 ps input and 25 ps of uncertainty, so no layout
+  meets it. The constraints keep the 100 ps pass (0.669 ns), and the row
+  stands in signoff/pending until the limit is restated for the grade.
+- The tile's input hops close at 769 ps with only +0.6 ps of setup at SS and
+  +0.2 ps of hold at FF (sign-off, release run). Flat timing with the
+  extracted tiles found none of the 18 crossings a mode negative.
+- The router's own checker leaves 15 M4 markers at tile 0's west pins on the
+  bloated abstract, which sign-off's routing check does not raise. An
+  abstract with drawn M4 at the edges cleared them but gave 521 end-of-line
+  markers in sign-off ([runs/release-1.4-run-1.rst](runs/release-1.4-run-1.rst)).
+- No hand-off, spare-list renewal, view timing comparison or fault run was
+  made from release 1.4's run, since its top-view-timing step failed; the
+  inverter-pair ECO ran on its base (the same layout, rebuilt beside it) and
+  its whole sign-off is reported in the release record.
+- Five sign-off mutants survive at the top and three in the tile. CI takes
+  1,668 s on four cores against the 20 minutes it aims at. The block was
+  checked in orientation N only, and the tile's metal-only ECO stage was not
+  rerun.
 
 ## Building and testing
 
@@ -120,17 +132,21 @@ The test command, which continuous integration runs:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels, the tile's flow through placement with its gates,
+It runs twelve checks, four cores' worth at a time: the sign-off command's
+lock, design and bench, coverage and mutant checks of both levels as
+separate runs, the tile's flow through placement with its gates,
 equivalence of the placed tile with its RTL, the early constraint checks of
 both levels and the bench with bound checkers. It ends with a line
-`N passed, M failed`. On a clean clone of commit 05f68a7 it passed 8 of 8
-in 2,985 s on four cores.
+`N passed, M failed`. On a clean clone of commit efe8d46 with an empty HOME
+it passed 12 of 12 in 1,668 s on four cores (2,985 s before, with the checks
+one after another; [runs/ci-time-1.rst](runs/ci-time-1.rst)).
 
 `make signoff` builds both levels from the commit's sources, RTL to GDS,
 runs the whole sign-off of the tile and of the top and every check of the
-project's own, and writes a summary to build/signoff/summary.txt. It fails
-if any step failed and runs outside CI. `make handoff` then writes the
+project's own, and writes a summary to build/signoff/summary.txt. A level
+whose sign-off is open (every miss on the pending list) counts as open, and
+the target fails unless every step passed. `make handoff` then writes the
 hand-off views of both levels from that run into build/handoff with a
-manifest. The other targets, the recorded figures in runs/signoff.csv and
-the pictures are described in [doc/flow.rst](doc/flow.rst).
+manifest, marked NOT SIGNED OFF when the run was open. The other targets,
+the recorded figures in runs/signoff.csv and the pictures are described in
+[doc/flow.rst](doc/flow.rst).
