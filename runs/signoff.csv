@@ -1,17 +1,17 @@
 name,figure,value
 gae_tile,bench_cycles_per_node,64
-gae_tile,cell_area_um2,2192.13
+gae_tile,cell_area_um2,2199.35
 gae_tile,core_area_um2,3751.14
 gae_tile,die_area_um2,3870.58
 gae_tile,excepted_endpoints,0
 gae_tile,exceptions,2
-gae_tile,hold_slack_ns,0.004957
-gae_tile,period_ns,0.833
-gae_tile,power_mw,7.29175
-gae_tile,setup_slack_ns,0.005368
-gae_tile,synth_cells,11030
+gae_tile,hold_slack_ns,0.00024
+gae_tile,period_ns,0.769
+gae_tile,power_mw,7.98696
+gae_tile,setup_slack_ns,0.000582
+gae_tile,synth_cells,11307
 gae_tile,timed_endpoints,12112
-gae_tile,wire_length_um,71605.2
+gae_tile,wire_length_um,74389.5
 mamey_gae,bench_cycles_per_node,64
 mamey_gae,cell_area_um2,8496.35
 mamey_gae,core_area_um2,114124
