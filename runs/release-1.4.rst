@@ -39,8 +39,9 @@ Summary of the run (build/signoff/summary.txt.new and the levels' reports, short
   flat-timing: PASS      18 crossings a mode, none negative, func and shift
 
 The record check was open at both levels because runs/signoff.csv still held release 1.3's
-figures. Both levels' recorded checks were run again with ``--record`` on the same databases after
-the run, which wrote the grade's figures, and the two rows came off the pending list.
+figures. The tile's recorded checks were run again with ``--record`` on the same databases after
+the run, which wrote its 13 figures of the grade, and its row came off the pending list. The top's
+record run was started the same way and had not ended at landing, so its row stays.
 
 The step ``top-view-timing`` failed because scripts/top_view_timing.tcl copies the top's
 constraints into its own folder, and the copy then sourced the grade's file from there. The script
