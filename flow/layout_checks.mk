@@ -196,11 +196,12 @@ endef
 .PHONY: flat-timing-faults
 flat-timing-faults: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_FAULT_DIR); passed=0; failed=0; \
-	sed -e 's|\[file dirname \[info script\]\]|constraints|' -e 's/^set core_period $$grade_core_period$$/set core_period 600/' constraints/$(TOP).func.sdc > $(FLAT_FAULT_DIR)/fast_clock.sdc; \
-	if cmp -s constraints/$(TOP).func.sdc $(FLAT_FAULT_DIR)/fast_clock.sdc; then \
-	  echo "flat timing, core_clk at 600 ps: fault not planted"; failed=$$((failed + 1)); \
+	sed -e 's|\[file dirname \[info script\]\]|constraints|' constraints/$(TOP).func.sdc > $(FLAT_FAULT_DIR)/grade_named.sdc; \
+	sed -e 's/^set core_period $$grade_core_period$$/set core_period 300/' $(FLAT_FAULT_DIR)/grade_named.sdc > $(FLAT_FAULT_DIR)/fast_clock.sdc; \
+	if cmp -s $(FLAT_FAULT_DIR)/grade_named.sdc $(FLAT_FAULT_DIR)/fast_clock.sdc; then \
+	  echo "flat timing, core_clk at 300 ps: fault not planted"; failed=$$((failed + 1)); \
 	else \
-	  $(call flat_fault,fast_clock,FLAT_SDC=$(FLAT_FAULT_DIR)/fast_clock.sdc,core_clk at 600 ps,violation) \
+	  $(call flat_fault,fast_clock,FLAT_SDC=$(FLAT_FAULT_DIR)/fast_clock.sdc,core_clk at 300 ps,violation) \
 	fi; \
 	nets=$$(grep -c '^\*D_NET' $(FLAT_TILE_SPEF_ss)); \
 	awk -v half=$$((nets / 2)) '/^\*D_NET/ { count++ } count <= half' $(FLAT_TILE_SPEF_ss) > $(FLAT_FAULT_DIR)/tile_half.spef; \
