@@ -43,13 +43,22 @@ figures. The tile's recorded checks were run again with ``--record`` on the same
 the run, which wrote its 13 figures of the grade, and its row came off the pending list. The top's
 record run was started the same way and had not ended at landing, so its row stays.
 
-The step ``top-view-timing`` failed because scripts/top_view_timing.tcl copies the top's
-constraints into its own folder, and the copy then sourced the grade's file from there. The script
-now names the file from the original (commit after the release). Since one step failed, the run's
-ledger shows it, the hand-off's run check refuses the run, and no hand-off, view comparison or
-hand-off fault run was made from it. The remaining steps of ``make signoff`` (scan, four-state,
-bound checks, the checks' fault runs and the pin comparison) had not all ended when this record was
-written; the README says where they stood.
+The run ended ``21 passed, 2 open, 4 failed``::
+
+  top-view-timing: FAIL        couldn't read file "build/top_view_timing/grade.sdc"
+  flat-timing-faults: FAIL     flat timing, core_clk at 600 ps: DID NOT FAIL
+  top-views-check-faults: FAIL (the same copy of the constraints)
+  run-ledger: FAIL             build/top_view_timing/compare.rpt: missing or empty
+  tile-scan-check, top-scan-check, tile-xcheck, top-xcheck, bound-checks: PASS
+  pin-compare: PASS            both levels equal to release 1.3's lists
+
+``top-view-timing`` copies the top's constraints into its own folder, and the copy then sourced the
+grade's file from there; the script now names the file from the original (not rerun on this run).
+The flat timing fault run planted a 600 ps clock, which broke release 1.3's crossings but leaves
+the grade's with slack; it now plants 300 ps, and on this run's databases (the working build, the
+same DEF digests) it fails as it must, 2 of 2. Since steps failed, the run's ledger shows them, the
+hand-off's run check refuses the run, and no hand-off, view comparison or hand-off fault run was
+made from it.
 
 Figures against release 1.3
 ---------------------------

@@ -67,18 +67,20 @@ on typical-only models and are estimates.
 Release 1.3 (commit bb71e66) is the signed-off release, at 1.2 GHz.
 
 Release 1.4 (commit 0546a8f) is not signed off. Its release run,
-signoff-0546a8f4b3-20261225T183554Z, one `make signoff` on a clean clone with the locked
-limits beside it and an empty HOME, ended with both levels' sign-off OPEN and no check failed but one of
-the project's own steps. The tile passed 26 checks, with its sdc check open
-on the locked repeater limit below and its record check open until
-runs/signoff.csv held the grade's figures. The top passed 28, with its level
-check open because of the tile and its record open. The period goal of
-0.769 ns and the 245 mW power goal passed at both levels where they apply.
-The project's step `top-view-timing` failed, because its copy of the
-constraints missed the grade's file (fixed after the run, not rerun there),
-so the hand-off's run check refuses this run and no hand-off was written
-from it. `signoff run --release` of the tile ended SIGNOFF FAIL on the same
-two rows, as a release run must while anything is open; the top's was
+signoff-0546a8f4b3-20261225T183554Z, one `make signoff` on a clean clone with
+the locked limits beside it and an empty HOME, ended with 21 steps passed, 2
+open and 4 failed. Both levels' sign-off is OPEN: the tile passed 26 checks,
+with its sdc check open on the locked repeater limit below and its record
+open, and the top passed 28, with its level check open because of the tile
+and its record open. The period goal of 0.769 ns and the 245 mW power goal
+passed. Three of the project's own steps failed on scripts of their own:
+`top-view-timing` and `top-views-check-faults`, whose copy of the
+constraints missed the grade's file, and `flat-timing-faults`, whose 600 ps
+clock no longer broke the grade's crossings; both are fixed after the run,
+and the flat timing fault run passes on the run's databases. The fourth, the
+run ledger, misses the view comparison's report. The hand-off therefore
+refuses this run. `signoff run --release` of the tile ended SIGNOFF FAIL on
+its two open rows, as a release run must while rows stand; the top's was
 stopped unfinished at landing. Figures and steps are in
 [runs/release-1.4.rst](runs/release-1.4.rst).
 
