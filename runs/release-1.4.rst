@@ -91,6 +91,12 @@ mean arrival of the registers that launch into them (skew-branches at SS: the we
 Steps on the run's databases
 ----------------------------
 
+``make handoff`` refused the run (its inputs include the view comparison's missing report), and
+``make view-timing`` failed its run check on the four failed steps, but its comparison ran on the
+run's databases: ``pins, corners, checks and modes compared: 20216, view optimistic in 0 (more than
+the views' 3 ps margin in 0)``, view compare PASS. ``make handoff-check-faults`` stopped in the top
+view timing's copy of the constraints, as the run's own step did.
+
 ``signoff run --release`` of the tile ended ``SIGNOFF FAIL gae_tile: 26 passed; failed: sdc,
 record``, in 3,280 s, as it must while rows stand on the pending list. The top's was started on the
 same databases and had not ended at landing; it was stopped.

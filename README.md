@@ -113,8 +113,10 @@ of each that decided something, such as the gap at 769 ps
   bloated abstract, which sign-off's routing check does not raise. An
   abstract with drawn M4 at the edges cleared them but gave 521 end-of-line
   markers in sign-off ([runs/release-1.4-run-1.rst](runs/release-1.4-run-1.rst)).
-- No hand-off, spare-list renewal, view timing comparison or fault run was
-  made from release 1.4's run, since its top-view-timing step failed; the
+- No hand-off, spare-list renewal or hand-off fault run was made from
+  release 1.4's run, since its top-view-timing step failed. The view
+  comparison ran on its databases and found none of 20,216 comparisons
+  optimistic, though its run check refused the run. The
   inverter-pair ECO ran on its base (the same layout, rebuilt beside it) and
   its whole sign-off is reported in the release record.
 - Five sign-off mutants survive at the top and three in the tile. CI takes
