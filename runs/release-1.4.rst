@@ -109,3 +109,7 @@ commit 0546a8f, whose DEF has the release run's digest (f1de4937...)::
   eco: cells unchanged (572008), filler 508932 of 508932
   eco: slack through _42779_/B, setup at SS 1107.5 -> 1034.7 ps, hold at FF 64.3 -> 96.4 ps
   gds layer comparison: PASS (layers that differ: M1 to M6, V1 to V5)
+
+Its whole sign-off (signoff/mamey_gae.eco.toml, six cores beside the release run) had passed 26
+checks, ``frozen`` 14 of 14 among them, with none failed, when it was stopped unfinished at
+landing (mutants, drc and the goals were still to come).

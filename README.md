@@ -117,8 +117,9 @@ of each that decided something, such as the gap at 769 ps
   release 1.4's run, since its top-view-timing step failed. The view
   comparison ran on its databases and found none of 20,216 comparisons
   optimistic, though its run check refused the run. The
-  inverter-pair ECO ran on its base (the same layout, rebuilt beside it) and
-  its whole sign-off is reported in the release record.
+  inverter-pair ECO ran on its base (the same layout, rebuilt beside it);
+  its whole sign-off had passed 26 checks, frozen 14 of 14 among them, and
+  not ended when it was stopped at landing.
 - Five sign-off mutants survive at the top and three in the tile. CI takes
   1,668 s on four cores against the 20 minutes it aims at. The block was
   checked in orientation N only, and the tile's metal-only ECO stage was not
