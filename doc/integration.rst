@@ -10,18 +10,32 @@ Where the figures come from
 ---------------------------
 
 Release 1.4 is release 1.3 closed again at a faster speed grade, with ``core_clk`` at 769 ps
-(1.3 GHz). Its figures come from one clean run of ``make signoff`` at release 1.4's commit and from
-the steps that read its databases afterwards: ``make handoff``, ``make view-timing`` and the release
-runs of sign-off at both levels. These notes were renewed ahead of that run, so each figure that the
-run gives has a placeholder line in its place until it is filled in.
+(1.3 GHz). Its figures come from its release run, signoff-0546a8f4b3-20261225T183554Z, which was one
+run of ``make signoff`` on a clean clone of commit 0546a8f, and from the steps that read its
+databases afterwards: ``make handoff``, ``make view-timing`` and the release runs of sign-off at
+both levels (build/release). Every figure labelled release 1.4 below is of that run. Where a step of
+the run had not written its report when these notes were written, the notes say so instead of
+giving a figure.
+
+Release 1.4 is not signed off. The tile's sign-off ended SIGNOFF OPEN on a pending row, the locked
+limit of 0.733 ns on the clock repeaters' outputs, which no layout meets at 769 ps (Open items,
+below), and on its record check, because runs/signoff.csv still holds release 1.3's figures. The
+top's sign-off is open on its level check, because of the tile, and on its record check. The run
+ended with 21 steps passed, the two sign-offs open and four steps failed
+(build/signoff/summary.txt). The top-view-timing step stopped at once, because the constraints that
+it writes into build/top_view_timing source the grade's file from that folder, where it is not
+(build/signoff/logs/top-view-timing.log). Two steps failed for want of its report,
+top-views-check-faults and run-ledger. In flat-timing-faults the case with ``core_clk`` at 600 ps
+did not fail as it must.
+
 Figures labelled release 1.3 come from release 1.3's release run at commit bb71e66 (run
 signoff-bb71e66b64-20261225T092217Z, 27 steps passed and none failed), at 833 ps.
 
-The hand-off's reports in build/handoff/reports hold most of the figures, and the report is named
-where a figure is given. The clock insertion figures are those of the top's finish report
-(build/mamey_gae/final.rpt), the skew figures those of the run's skew check, and the drop figures
-those of each level's sign-off and of the top's voltage files. The power split comes from
-scripts/power_breakdown.py on the run's sign-off folders.
+The clock insertion figures are those of the top's finish report (build/mamey_gae/final.rpt), the
+skew figures those of the run's skew check, and the drop figures those of each level's sign-off and
+of the top's voltage files. The power split comes from scripts/power_breakdown.py on the run's
+sign-off folders. The port figures come from the hand-off's reports in build/handoff/reports, and
+the report is named where a figure is given. Release 1.4's hand-off wrote none of them (below).
 
 .. list-table::
    :header-rows: 1
@@ -33,23 +47,27 @@ scripts/power_breakdown.py on the run's sign-off folders.
    * - sign-off in ``make signoff``
      - ``gae_tile``
      - SIGNOFF PASS, 28 passed
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - SIGNOFF OPEN, not signed off: 26 passed, open on the pending list: sdc (the clock repeaters'
+       output limit) and record
    * - sign-off in ``make signoff``
      - ``mamey_gae``
      - SIGNOFF PASS, 30 passed (signoff/mamey_gae.toml, nothing frozen)
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - SIGNOFF OPEN, not signed off: 28 passed, open on the pending list: levels (the tile's run is
+       open) and record (signoff/mamey_gae.toml, nothing frozen)
    * - ``signoff run --release``
      - ``gae_tile``
      - SIGNOFF PASS, 28 passed
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - SIGNOFF FAIL, not signed off: 26 passed, failed: sdc and record, the two checks that were
+       open in ``make signoff`` (build/release/gae_tile)
    * - ``signoff run --release``
      - ``mamey_gae``
      - SIGNOFF PASS, 30 passed
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - not available from the run at the time of writing
    * - ``make handoff``
      - both
      - PASS, 58 files, every product made by the run
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - FAIL, no file handed off. It stopped before copying anything, because
+       build/top_view_timing/compare.rpt was missing after the failed top-view-timing step.
    * - ``make view-timing``
      - both
      - PASS, 2,566 tile pins timed with the tiles flat and as their views. Two of the 20,216
@@ -57,7 +75,10 @@ scripts/power_breakdown.py on the run's sign-off folders.
        13.6 ps in each mode, because the port's budget was counted from another register in each
        method (run record "View timing: scan_in timed from one reference register in both
        methods"). The comparison now counts it from one register in both.
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - FAIL as a step, because its run check found the run's four failed steps. The comparison
+       itself passed on the run's databases (build/view_timing/view_vs_flat.rpt). It timed 2,566
+       tile pins both ways, and none of the 20,216 comparisons read the views optimistic. The hold
+       of ``scan_in`` into ``u_tile_0`` reads the views 1.7 ps pessimistic at SS and 1.3 ps at FF.
 
 Changes in release 1.4
 ----------------------
@@ -83,19 +104,24 @@ constraints of both levels are written out at the grade's periods.
 The pin lists of release 1.3, written from its hand-off, are committed as
 eco/release-1.3.gae_tile.pins.tsv and eco/release-1.3.mamey_gae.pins.tsv. The top's floorplan
 places its signal pins from its list, and ``make pin-compare`` holds both levels' abstracts to the
-lists, with every pin's layer, shapes, direction and use and each level's size and origin. Release
-1.4's pin comparison:
+lists, with every pin's layer, shapes, direction and use and each level's size and origin. In
+release 1.4 it found both levels equal to the lists (build/pin_compare/gae_tile.rpt and
+mamey_gae.rpt). The tile's abstract has its 643 pins in 670 shapes, at a size of 58.752 x 65.880 um
+with its origin at 0, 0. The top's abstract and its OVERLAP twin have the same 834 pins in 1,036
+shapes, the two outline shapes of the L and a size of 678.240 x 172.800 um.
 
-FIGURE FROM THE RELEASE 1.4 RUN
-
-The tile's abstract has one change. Within 0.2 um of the tile's west and east edges, its M4
-obstruction is now the tile's drawn metal less the pins, where it used to be a bloated shape that
-covered every edge pin. The pins, the size and every other layer are unchanged, but the file is no
-longer byte-identical to release 1.3's. The bloated shape had left seven M4 spacing markers of the
-router's own checker at tile 0's west pins in release 1.3's top, where a via's pad on a pin reached
-past the tile's outline (run record "Tile abstract: M4 pin access at the west and east edges"). The
-chip reads the tile's abstract only with the top's netlist and layout, and needs nothing more for
-it.
+The tile's abstract is written as in release 1.3, with the bloated M4 obstruction that covers every
+pin on the west and east edges. Its pins and size are release 1.3's. Its obstruction is drawn from
+the rebuilt tile's metal, so the file is not byte-identical to release 1.3's. An abstract with the
+tile's drawn metal near those edges was tried for this release and taken back before the release
+run, because sign-off's routing check found 521 end-of-line markers at the inner ends of the edge
+pins of tiles 0 and 7 on a top routed with it (run records "Release 1.4, first release run" and
+"Tile abstract: M4 pin access at the west and east edges"). With the bloated abstract the routing
+check of the run's top sign-off found no marker. The router's own checker still reports M4 spacing
+markers at tile 0's west pins, 15 in the run's top (build/mamey_gae/route.drc.rpt) against seven in
+release 1.3's, where a via's pad on a pin reached past the tile's outline. The 15 of release 1.4
+were not traced. The chip reads the tile's abstract only with the top's netlist and layout, and
+needs nothing more for it.
 
 The faster clock raises the block's power, and its current and drop change with it (Supply,
 below).
@@ -245,19 +271,19 @@ one insertion delay at the pin. The figures are those of the top's finish report
      - Release 1.4, SS; FF
    * - Leg's ``core_clk`` registers, earliest, mean, latest
      - 570.1, 590.3, 623.5 ps; 306.4, 316.4, 343.0 ps
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - 482.0, 510.2, 576.5 ps; 263.7, 274.0, 312.1 ps
    * - Tiles' ``core_clk`` pins
      - 371.7 to 373.5 ps; 209.5 to 210.9 ps
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - 371.0 to 374.7 ps; 209.6 to 211.6 ps
    * - Inside each tile, its own tree
      - about 194 ps; 108 ps
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - about 116 ps; 75 ps
    * - Memories' clock pins
      - 449.8 to 620.0 ps; 240.0 to 340.0 ps
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - 505.8 to 576.7 ps; 274.8 to 322.6 ps
    * - Leg's ``cfg_clk`` registers, earliest, mean, latest
      - 598.4, 601.2, 603.6 ps; 311.3, 315.6, 318.0 ps
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - 524.1, 528.5, 530.7 ps; 277.1, 280.8, 283.3 ps
 
 The memories' clock pins lie behind their clock gates (Changes in release 1.3, above), and in
 release 1.4 each is brought to the mean arrival of the registers that launch into it. The tile's
@@ -274,19 +300,19 @@ plain figure.
      - Release 1.4, SS; FF
    * - Tiles' registers, mean arrival
      - 565.3 to 567.4 ps; 317.3 to 318.9 ps
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - 486.9 to 490.7 ps; 284.5 to 286.6 ps
    * - Tiles' mean against the leg's mean
      - 22.9 to 25.0 ps ahead; 0.9 to 2.5 ps behind
-     - FIGURE FROM THE RELEASE 1.4 RUN
-   * - Skew over all ``core_clk`` registers (34,840 in release 1.3)
+     - 19.5 to 23.3 ps ahead; 10.5 to 12.6 ps behind
+   * - Skew over all ``core_clk`` registers (34,840 in release 1.3, 34,834 in release 1.4)
      - 65.3 ps; 36.6 ps
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - 98.0 ps; 48.4 ps
    * - The same with the early and late derates
      - 147.0 ps; 77.0 ps
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - 163.4 ps; 84.3 ps
    * - Leg's ``cfg_clk`` mean against its ``core_clk`` mean
      - 10.9 ps later; 0.8 ps earlier
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - 18.4 ps later; 6.8 ps later
 
 ``cfg_clk`` runs at 650 MHz (1,538 ps). It must be divided from the source of ``core_clk`` outside
 the block, and its rising edges must coincide with every second rising edge of ``core_clk`` at the
@@ -356,42 +382,44 @@ script times every port from the mean itself (run record "Port timing: the worst
      - 290 ps
      - 769 - 290 - 25 = 454 ps
      - 427.3 ps (``m_axi_rvalid``)
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - not available from the run at the time of writing
    * - AXI4 outputs (454)
      - 290 ps, 5 fF load
      - 454 ps
      - 329.2 ps (``m_axi_rready``)
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - not available from the run at the time of writing
    * - AXI4-Lite inputs (57)
      - 750 ps
      - 1,538 - 750 - 25 = 763 ps
      - 432.8 ps (``s_axil_wvalid``)
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - not available from the run at the time of writing
    * - AXI4-Lite outputs and ``irq`` (42)
      - 750 ps
      - 763 ps
      - 457.3 ps (``s_axil_rdata[31]``)
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - not available from the run at the time of writing
 
 The mean clock arrivals that the budgets count from, at SS and FF for ``core_clk`` and ``cfg_clk``
-(550.1, 297.2, 564.1 and 296.8 ps in release 1.3):
-
-FIGURE FROM THE RELEASE 1.4 RUN
+(550.1, 297.2, 564.1 and 296.8 ps in release 1.3), were not available from the run's port timing at
+the time of writing. The top's sign-off in the run records the mean arrivals as 470.9, 254.4, 492.1
+and 262.3 ps (``clock_arrival_*_func_*`` in build/signoff/mamey_gae/report.json). In release 1.3 the
+same figures of sign-off matched those of port timing to 0.1 ps.
 
 Hold at the ports needs nothing from outside. The constraints take a minimum outside delay of 0.
-The worst port hold slack at FF (reports/port_timing.ff.rpt) on the AXI4 inputs, the AXI4 outputs,
-the AXI4-Lite inputs and the AXI4-Lite outputs (41.7, 29.7, 34.7 and 57.9 ps in release 1.3):
-
-FIGURE FROM THE RELEASE 1.4 RUN
+The worst port hold slacks at FF (reports/port_timing.ff.rpt) on the AXI4 inputs, the AXI4 outputs,
+the AXI4-Lite inputs and the AXI4-Lite outputs (41.7, 29.7, 34.7 and 57.9 ps in release 1.3) were
+not available from the run at the time of writing.
 
 Sign-off's slack check counts the same budgets from the clock arrival of one register near the
 mean, which its timer takes late at setup and early at hold. In release 1.3 it therefore read the
 worst AXI4 input 41.7 ps worse and the worst AXI4 output 41.8 ps better than the count from the
 mean at SS, and the worst AXI4 input hold at FF 21.7 ps lower. These are the port paths in the
 slack check's timing of the top (build/signoff/mamey_gae/timing/func/SS and FF). The figures in the
-table are the ones to build on. Sign-off's reading in release 1.4:
-
-FIGURE FROM THE RELEASE 1.4 RUN
+table are the ones to build on. In release 1.4 sign-off's slack check passed, and it read the worst
+AXI4 input at SS with 38.0 ps of setup slack (``m_axi_rdata[251]``), the worst AXI4 output at SS
+with 124.6 ps (``m_axi_arvalid``) and the worst AXI4 input hold at FF at 15.2 ps
+(``m_axi_rdata[58]``). The count from the mean to hold them against was not available from the run
+at the time of writing.
 
 Each port is driven in the constraints by a BUFx4 cell and loaded with 10 fF (5 fF on AXI4
 outputs). A chip that drives the AXI4 ports over a longer wire than these stand for must check the
@@ -448,25 +476,25 @@ workload at TT:
      - Release 1.4, 769 ps
    * - Block (top's sign-off)
      - 222.4 mW
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - 234.4 mW
    * - Memories by their Liberty figures, at their clock pins and in leakage and other pins
      - 52.8 mW, of which 49.6 mW and 3.2 mW
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - 57.0 mW, of which 53.7 mW and 3.3 mW
    * - Memories with the limits' 80 mW
      - 132.8 mW
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - 137.0 mW
    * - Tile (its own sign-off), eight tiles
      - 7.29 mW, 58.3 mW
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - 7.99 mW, 63.9 mW
    * - Top's own cells
      - 31.2 mW
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - 33.6 mW
    * - Tile's current at 0.7 V, drawn at its M6 supply pins
      - 10.42 mA
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - 11.41 mA
    * - Chip of 32 blocks, and its current at 0.7 V
      - 7.12 W, 10.2 A
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - 7.50 W, 10.7 A
 
 The chip's drop budget must be worked out with release 1.4's current. Sign-off's drop analysis
 draws each tile's current at the tile's M6 supply pins, where the top's M7 straps join them (run
@@ -474,7 +502,9 @@ record "Top: the tiles' current in sign-off's drop analysis"). The drop at each 
 from the voltage files of the run's top sign-off with ``scripts/drop_compare.py --currents``, as
 that record describes. In release 1.3 the tiles' current did not reach the leg's worst points, a
 clock buffer at (137.81, 159.03) um on VDD and an accumulator regfile at (9.15, 115.44) um on VSS,
-because the feed points over the row take it first.
+because the feed points over the row take it first. In release 1.4 the leg's worst points are clock
+buffers at (158.33, 155.25) um on VDD and (42.28, 158.76) um on VSS. Each tile draws 11.41 mA
+through the vias onto its pins on either net, as the record describes.
 
 .. list-table::
    :header-rows: 1
@@ -487,42 +517,42 @@ because the feed points over the row take it first.
    * - Tile, VDD
      - 0.5%
      - 0.314% (2.2 mV)
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - 0.381% (2.67 mV)
      - tile's sign-off
    * - Tile, VSS
      - 0.5%
      - 0.338% (2.36 mV)
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - 0.364% (2.55 mV)
      - tile's sign-off
    * - Top, VDD
      - 2.5%
      - 1.981% (13.87 mV at ``clkbuf_7_3__f_core_clk``)
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - 1.658% (11.61 mV at ``clkbuf_7_18__f_core_clk``)
      - top's sign-off
    * - Top, VSS
      - 2.5%
      - 1.101% (7.71 mV at ``u_agg_unit.u_acc_s0_b0_h0.u_macro``)
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - 1.535% (10.74 mV at ``clkbuf_8_3__f_core_clk``)
      - top's sign-off
    * - Top at the tiles, VDD
      - 2.5%
      - 0.586% (4.10 mV at ``u_tile_0``)
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - 0.641% (4.48 mV at ``u_tile_0``)
      - scripts/drop_compare.py on the top's voltage files
    * - Top at the tiles, VSS
      - 2.5%
      - 0.643% (4.50 mV at ``u_tile_1``)
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - 0.705% (4.93 mV at ``u_tile_1``)
      - scripts/drop_compare.py on the top's voltage files
    * - Worst tile with its own drop, VDD
      - 3%
      - 0.90%
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - 1.02%
      - the tile's and the top's rows at the tiles, added
    * - Worst tile with its own drop, VSS
      - 3%
      - 0.98%
-     - FIGURE FROM THE RELEASE 1.4 RUN
+     - 1.07%
      - the tile's and the top's rows at the tiles, added
 
 The analysis draws a tile's current at the middle of each pin strap, which we take to overstate the
@@ -619,8 +649,8 @@ on that run for the files that the hand-off writes itself.
    * - ``mamey_gae/mamey_gae_{ss,ff}_{func,shift}.lib``, ``mamey_gae/mamey_gae_tt_func.lib``
      - the block's five timing views (The block's own views, below)
    * - ``gae_tile/gae_tile.lef``
-     - the tile's abstract, for reading the top's netlist and layout, with drawn M4 near its west
-       and east edges (Changes in release 1.4, above)
+     - the tile's abstract, for reading the top's netlist and layout, written as in release 1.3
+       (Changes in release 1.4, above)
    * - ``gae_tile/gae_tile_{ss,ff}.lib``
      - the tile's timing views at the slow and fast corners, with both modes' arcs, their check
        tables widened by 3 ps against flat timing (stated in each view's ``comment``)
@@ -679,9 +709,8 @@ the block's clock uncertainty. Against the block's own timing on sign-off's extr
 are widened by 3 ps on setup, 10 ps on hold at SS (6 ps at FF) and 3 ps on clock-to-output.
 ``scan_en`` has no arc, since each mode holds it constant. Compared port by port in release 1.3
 (reports/view_timing.mamey_gae.rpt), no port read more than 0.08 ps optimistic in 6,294
-comparisons. The same comparison in release 1.4:
-
-FIGURE FROM THE RELEASE 1.4 RUN
+comparisons. The same comparison was not available from release 1.4's run at the time of writing,
+because its top-view-timing step stopped before it timed anything (build/signoff/summary.txt).
 
 The views hold in any orientation, since the layout, its parasitics and the clock's arrival at
 every register do not change with it. Where a mirrored copy puts the pins is given under "Outline
@@ -706,6 +735,10 @@ Open items
   so the constraints keep the repeaters' 100 ps pass (669 ps outside) and sign-off's constraint
   check flags the difference (Mamey-GAE specification, "Tile port budgets"). It stands as a pending
   item of release 1.4.
+* Release 1.4 has no hand-off yet. Its port timing and the comparison of the block's own views
+  with its timing were not made, because the run's top-view-timing step failed.
+* The router's own checker reports 15 M4 spacing markers at tile 0's west pins in release 1.4's top
+  (Changes in release 1.4, above), which the routing check of sign-off does not find.
 * Sign-off reads the ports against one register's derated clock arrival rather than the mean
   (Interfaces and their budgets, above). In release 1.3 its check passed either way, and the
   table gives the count from the mean.
