@@ -135,10 +135,15 @@ seen low), ``m_axi_arvalid``, ``m_axi_awvalid``, ``m_axi_wvalid``,
 place. They are forced low directly by the pin, because the AXI4 protocol
 allows no valid during reset. While ``cfg_rst_n`` is low,
 ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``,
-``s_axil_rvalid`` and ``irq`` are low in the same way. In the first cycle
-after a reset's synchronized release the port accepts transfers again: an
-AXI4-Lite access issued in the first ``cfg_clk`` cycle after ``cfg_rst_n``
-rises completes normally, after the two-cycle synchronizer delay.
+``s_axil_rvalid`` and ``irq`` are low in the same way. After the release
+every ready and valid comes from its flip-flop, which stays low until the
+synchronized reset is high. Counting from the first edge of the port's clock
+that sees the pin high as edge 0, ``m_axi_rready`` and ``m_axi_bready`` are
+first high at ``core_clk`` edge 3, and ``s_axil_awready``, ``s_axil_wready``
+and ``s_axil_arready`` at ``cfg_clk`` edge 3, which is the first edge at which
+each port takes a handshake. An AXI4-Lite access issued in the first
+``cfg_clk`` cycle after ``cfg_rst_n`` rises waits for that edge and then
+completes normally.
 
 While ``core_rst_n`` is low and ``cfg_rst_n`` is high, the AXI4-Lite port
 works. ``STATUS.CORE_IN_RESET`` reads 1, and a write of 1 to ``CTRL.START`` or

@@ -53,7 +53,10 @@ module edge_fetch
   output logic [1:0]            set_ready
 );
 
-  localparam int INDEX_DEPTH = 4;
+  // An index read returns behind the feature beats already outstanding, up to
+  // 32 bursts of 4, so about 132 cycles after its address at 100 cycles of
+  // latency. The five words queued ahead of it last 160 cycles of the walk.
+  localparam int INDEX_DEPTH = 6;
   localparam int INDEX_BITS = $clog2(INDEX_DEPTH);
 
   // The last beat of a batch leaves the read buffer in cycle c and its

@@ -120,7 +120,7 @@ module read_port
   assign m_axi_arburst = 2'd1;
   assign address_take = m_axi_arvalid & m_axi_arready;
 
-  // Read data buffer. rready is low exactly while the spare is full.
+  // Read data buffer. rready is low in reset and while the spare is full.
   assign beat_in = m_axi_rvalid & m_axi_rready;
   assign main_load = (~main_valid | beat_out) & (spare_valid | beat_in);
   assign spare_load = beat_in & main_valid & ~beat_out;
@@ -130,7 +130,7 @@ module read_port
     if (!rst_n) begin
       main_valid <= 1'b0;
       spare_valid <= 1'b0;
-      m_axi_rready <= 1'b1;
+      m_axi_rready <= 1'b0;
       axi_error <= 1'b0;
     end else begin
       main_valid <= main_load | (main_valid & ~beat_out);
