@@ -52,8 +52,7 @@ set_output_delay {*}$outside -min -10 $chain_outputs
 # Clock repeaters
 # The repeaters pass the top's trunk and clock nothing here. The trunk brings the edge 10 ps after
 # the last repeater, and all but 100 ps of the period is left outside the output, which keeps each
-# pass one strong buffer. The tile's limits fix that outside share at 733 ps, the 833 ps period's
-# figure, which at 769 ps would leave a pass 1 ps after its 10 ps input and 25 ps of uncertainty.
+# pass one strong buffer.
 set repeater_side 100
 set_input_delay {*}$outside -max 10 [get_ports {clk_rep_w_in clk_rep_c_in}]
 set_input_delay {*}$outside -min 0 [get_ports {clk_rep_w_in clk_rep_c_in}]

@@ -36,10 +36,11 @@ reason = "scan flip-flops are swapped in and stitched after the floorplan"
 # Port budgets. A hop between abutted tiles is register to register and each
 # tile takes 265 ps of the 530 ps that it uses at SS. The repeaters and the
 # scan return pass straight through, so the outside keeps almost nothing.
+# A repeater keeps a 100 ps pass, so its output leaves 769 - 100 ps outside.
 [[timing.port]]
 name = "clk_rep_*"
 input_ns = [0.0, 0.01]
-output_ns = [0.0, 0.733]
+output_ns = [0.0, 0.669]
 modes = ["func"]
 load_ff = 25
 
