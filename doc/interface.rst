@@ -120,8 +120,8 @@ cfg_rst_n   4 ``cfg_clk`` cycles          Returns every configuration register t
                                           the values it latched at its start, and its
                                           completion is still reported in
                                           ``STATUS`` (``LAYER_BUSY`` falls) but raises
-                                          no ``IRQ_STATUS`` bit if it completes while
-                                          ``cfg_rst_n`` is low.
+                                          no ``IRQ_STATUS`` bit if it completes during
+                                          the reset, as given below.
 =========== ============================= ===========================================
 
 The minimum of 16 core cycles covers the two synchronizer stages, the extra
@@ -145,9 +145,25 @@ each port takes a handshake. An AXI4-Lite access issued in the first
 ``cfg_clk`` cycle after ``cfg_rst_n`` rises waits for that edge and then
 completes normally.
 
+When ``cfg_rst_n`` is released, an operation or error whose last response or
+beat is taken before the first ``cfg_clk`` edge that sees ``cfg_rst_n`` high
+sets nothing, and one taken at or after that edge sets its bit. An error taken
+at the ``core_clk`` edge just before that edge can still set its bits if
+another error was taken one or two cycles before it. A ``CTRL`` write whose
+address and data were both taken is carried out, or dropped by the usual rule,
+even if ``cfg_rst_n`` then cuts its response.
+
 While ``core_rst_n`` is low and ``cfg_rst_n`` is high, the AXI4-Lite port
-works. ``STATUS.CORE_IN_RESET`` reads 1, and a write of 1 to ``CTRL.START`` or
-``CTRL.LOAD_WEIGHTS`` is dropped and sets ``IRQ_STATUS.CMD_DROPPED``.
+works. For reads and writes taken at or after the first ``core_clk`` edge that
+sees ``core_rst_n`` low, ``STATUS.CORE_IN_RESET`` reads 1, and a write of 1 to
+``CTRL.START`` or ``CTRL.LOAD_WEIGHTS`` is dropped and sets
+``IRQ_STATUS.CMD_DROPPED``. ``CORE_IN_RESET`` reads 0, and commands are
+accepted again, from the first ``core_clk`` edge that sees ``core_rst_n``
+high. The busy bits read 0 from the second ``core_clk`` edge after the one
+that first sees ``core_rst_n`` low. An error, or the end of a layer or weight
+load, whose response or beat is taken at either of the last two ``core_clk``
+edges before the one that first sees ``core_rst_n`` low may be lost, and so
+may the ``WRITE_ERROR`` of a write error taken one edge earlier.
 
 Register map
 ------------
@@ -182,20 +198,23 @@ Offset  Name             Access Reset      Fields
 0x44    WGT_BASE_HI      RW     0
 ======= ================ ====== ========== ===============================================
 
-Address bits below the stated alignment are ignored (taken as zero).
+Address bits below the stated alignment are ignored (taken as zero) and read
+as 0.
 
 Commands. A write to ``CTRL`` with bit 0 set starts a layer; with bit 1 set it
 starts a weight load. A command is accepted only when ``STATUS`` bits 1:0 are
 both 0 and the core is out of reset; otherwise it is dropped and
 ``IRQ_STATUS.CMD_DROPPED`` is set. A write with both bits set is one command:
-it is dropped. ``LAYER_BUSY`` or ``WEIGHTS_BUSY`` reads 1 from the ``cfg_clk``
+it is dropped. A write is taken at the later of its address and data
+handshakes. ``LAYER_BUSY`` or ``WEIGHTS_BUSY`` reads 1 from the ``cfg_clk``
 cycle after the write's response (B) on.
 
-A layer latches ``LAYER_CFG``, ``NUM_BATCHES`` and the four data base
-addresses when it starts. A weight load latches ``WGT_BASE``. Writes to these
-registers during a layer or load are allowed and take effect at the next
-command. A layer with ``NUM_BATCHES`` = 0 makes no AXI4 transfer and
-completes at once.
+A layer uses ``LAYER_CFG``, ``NUM_BATCHES`` and the four data base
+addresses, and a weight load uses ``WGT_BASE``, as they stand when its
+``CTRL`` write is taken. Writes to these registers during a layer or load are
+allowed and take effect at the next command. A layer with ``NUM_BATCHES`` = 0
+makes no AXI4 transfer. Unlike other commands, it shows ``LAYER_DONE`` set
+and ``LAYER_BUSY`` 0 from the ``cfg_clk`` cycle after the command's B.
 
 Completion. When a layer ends, ``LAYER_BUSY`` falls and ``LAYER_DONE`` is
 set; when a weight load ends, ``WEIGHTS_BUSY`` falls and ``WEIGHTS_DONE`` is
@@ -203,14 +222,23 @@ set. A layer ends when the write response of its last embedding write has been
 received. A weight load ends when the last read beat of the weight image has
 been received and written into the weight memory.
 
+An error response, the last write response of a layer or the last beat of a
+weight load sets its ``IRQ_STATUS`` bits at the second ``cfg_clk`` edge after
+the ``core_clk`` edge at which the response or beat is taken, and a busy bit
+falls at the edge that sets its DONE bit. A read whose address is taken at or
+after that edge sees the change. A ``CTRL`` write is judged on ``STATUS`` as a
+read taken at the same edge would see it, so a command taken at or after that
+edge runs. A write error taken one or two ``core_clk`` cycles after another
+error can set ``WRITE_ERROR`` one ``cfg_clk`` cycle later.
+
 Errors. A read beat or write response that arrives with a non-zero
-``m_axi_rresp`` or ``m_axi_bresp`` is an error. It still counts as a beat or
-a response, and the layer or weight load goes on. Every error sets
-``AXI_ERROR``. An error in a write response, which means a failed embedding
-write, also sets ``WRITE_ERROR`` in the same ``cfg_clk`` cycle as
-``AXI_ERROR``. A read error (row pointers, column indices, features or
-weights) sets ``AXI_ERROR`` only. Software can therefore tell a failed write
-from a failed read by reading ``IRQ_STATUS`` alone.
+``m_axi_rresp`` or ``m_axi_bresp`` is an error. It still counts as a beat or a
+response, its data is used as delivered, and the layer or weight load goes on.
+Every error sets ``AXI_ERROR``. An error in a write response, which means a
+failed embedding write, also sets ``WRITE_ERROR`` in the same ``cfg_clk``
+cycle as ``AXI_ERROR``. A read error (row pointers, column indices, features
+or weights) sets ``AXI_ERROR`` only. Software can therefore tell a failed
+write from a failed read by reading ``IRQ_STATUS`` alone.
 
 The core hands its errors to the configuration side as events, at most one
 per ``cfg_clk`` cycle, and errors that arrive between two events are merged
@@ -317,24 +345,27 @@ Reads of a layer
 For batch ``b`` the design reads:
 
 1. Row pointers ``rowptr[16b]`` to ``rowptr[16b+16]``: a 2-beat burst at
-   ``ROWPTR_BASE + 64b`` and a 1-beat burst at ``ROWPTR_BASE + 64b + 64``.
+   ``ROWPTR_BASE + 64b`` followed by a 1-beat burst at
+   ``ROWPTR_BASE + 64b + 64``.
 2. The column indices of the batch, ``colidx[rowptr[16b]]`` to
    ``colidx[rowptr[16b+16]-1]``, as 1-beat reads of the 32-byte words that
-   hold them, in address order.
+   hold them, in address order. They are read after the batch's row pointers
+   have arrived and after every index word of the batch before.
 3. For each neighbor, in order of slot and then of neighbor, one 4-beat burst
    of its 128 features at ``FEAT_BASE + 128u`` with ARID ``{0, b%2, slot}``.
 
-Row pointer and index reads of batch ``b+1`` overlap the feature reads of
-batch ``b``. The design keeps up to 32 feature bursts outstanding. Feature
-reads of batch ``b`` are issued only once every beat of batch ``b-2`` has
-been received.
+A layer makes no other read. Row pointer and index reads of batch ``b+1``
+overlap the feature reads of batch ``b``. The design keeps up to 32 feature
+bursts outstanding. Feature reads of batch ``b`` are issued only once every
+beat of batch ``b-2`` has been received.
 
 ``m_axi_rready`` is high whenever the design is out of reset, except that it
 can be low while the oldest beat that has arrived belongs to a batch ``b``
 whose accumulator set still holds batch ``b-2``, and for a few cycles after
 the combination of batch ``b-2`` has read that set for the last time. That
-wait ends without any further read data, so reads cannot deadlock whatever
-order the subordinate returns them in.
+wait ends before the last embedding write of batch ``b-2`` is presented and
+without any further read data, so reads cannot deadlock whatever order the
+subordinate returns them in.
 
 Weight load
 ~~~~~~~~~~~
