@@ -209,3 +209,48 @@ flat-timing-faults: $(FLAT_INPUTS)
 	  FLAT_TILE_SPEF_FF=$(FLAT_FAULT_DIR)/tile_half.spef,half the tile's nets left out of its SPEF,parasitics) \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Settling of scan_en at every scan enable, on the flat design with scan_en free, at SS and FF:
+# the wait from a change to the next clock edge and the hold after the edge before it, against
+# the figures that the integration notes give the tester
+SCAN_EN_WAIT_PS := 5000
+SCAN_EN_HOLD_PS := 600
+.PHONY: scan-enable-timing scan-enable-timing-faults
+define scan_enable_run
+env $(FLAT_ENV) SCAN_EN_WAIT_PS=$(SCAN_EN_WAIT_PS) SCAN_EN_HOLD_PS=$(SCAN_EN_HOLD_PS) $(2) FLAT_CORNERS=$(1) FLAT_SDC=constraints/$(TOP).func.sdc \
+  $(TIMER) scripts/scan_enable_timing.tcl > $(3).log 2>&1
+endef
+scan-enable-timing: $(FLAT_INPUTS)
+	@mkdir -p $(LAYOUT_CHECK_DIR); status=0; \
+	for corner in ss ff; do \
+	  $(call scan_enable_run,$$corner,,$(LAYOUT_CHECK_DIR)/scan_enable.$$corner) || status=1; \
+	  sed -n '/^scan enable timing at/,$$p' $(LAYOUT_CHECK_DIR)/scan_enable.$$corner.log | grep -v -E '^(Warning|\[WARNING)' \
+	    > $(LAYOUT_CHECK_DIR)/scan_enable.$$corner.rpt; \
+	  cat $(LAYOUT_CHECK_DIR)/scan_enable.$$corner.rpt; \
+	  grep -q "^scan enable timing $$corner: PASS" $(LAYOUT_CHECK_DIR)/scan_enable.$$corner.rpt || status=1; \
+	  grep -q "^scan enable timing $$corner: " $(LAYOUT_CHECK_DIR)/scan_enable.$$corner.rpt \
+	    || { echo "scan enable timing $$corner: FAIL (no result)"; tail -5 $(LAYOUT_CHECK_DIR)/scan_enable.$$corner.log; }; \
+	done; \
+	exit $$status
+
+# The same at SS with a stated wait of 100 ps, and with tile 3's scan enable input cut from the top,
+# each of which it must fail
+define scan_enable_fault
+$(call scan_enable_run,ss,$(1),$(FLAT_FAULT_DIR)/scan_enable_$(2)); \
+if [ $$? -ne 0 ] && grep -q "^scan enable timing ss: FAIL" $(FLAT_FAULT_DIR)/scan_enable_$(2).log \
+    && grep -q "^  $(4)" $(FLAT_FAULT_DIR)/scan_enable_$(2).log; then \
+  echo "scan enable timing, $(3): fails as it must ($$(grep -m1 '^  $(4)' $(FLAT_FAULT_DIR)/scan_enable_$(2).log | cut -c3-100))"; \
+  passed=$$((passed + 1)); \
+else \
+  echo "scan enable timing, $(3): DID NOT FAIL"; failed=$$((failed + 1)); \
+fi;
+endef
+scan-enable-timing-faults: $(FLAT_INPUTS)
+	@mkdir -p $(FLAT_FAULT_DIR); passed=0; failed=0; \
+	$(call scan_enable_fault,SCAN_EN_WAIT_PS=100,short_wait,a stated wait of 100 ps,wait from a change) \
+	python3 scripts/netlist_cut_pin.py --netlist $(FLAT_TOP_NETLIST) --instance u_tile_3 --pin w_scan_en \
+	  --out $(FLAT_FAULT_DIR)/top_tile3_cut.v \
+	  && { $(call scan_enable_fault,FLAT_TOP_NETLIST=$(FLAT_FAULT_DIR)/top_tile3_cut.v,tile3_cut,tile 3's scan enable cut,not reached) } \
+	  || { echo "scan enable timing, tile 3's scan enable cut: fault not planted"; failed=$$((failed + 1)); }; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

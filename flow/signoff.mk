@@ -3,7 +3,7 @@
 SIGNOFF_DIR := build/signoff
 SIGNOFF_STEPS := signoff-build signoff-tile signoff-top top-views top-view-timing \
   pin-check util-check channel-check holdbuf-check slvt-check spare-lists skew-check skew-branches flat-timing \
-  tile-scan-check top-scan-check tile-xcheck top-xcheck bound-checks layout-check-faults flat-timing-faults \
+  scan-enable-timing tile-scan-check top-scan-check tile-xcheck top-xcheck bound-checks layout-check-faults flat-timing-faults scan-enable-timing-faults \
   scan-check-faults tile-plan-check-faults top-views-check-faults pin-compare pin-compare-faults
 
 # Every step runs even after a failure, and the target fails at the end if any did. Under make -n
