@@ -120,3 +120,4 @@ foreach delay {max min} {
   }
 }
 puts "scan enable timing $corner: $verdict"
+exit [expr {$verdict eq "PASS" ? 0 : 1}]
