@@ -50,7 +50,8 @@ Releases
      - the 1.3 GHz speed grade (769 ps) from one setting of the constraints; both levels laid out
        anew with outline and pins of release 1.3; the tile's input hops closed with an SLVT tree
        and input registers; the memories' clocks at their launching registers; the tile's
-       repeater output budget of the locked limits cannot be met at 769 ps and stands open
+       repeater output budget in its own sign-off configuration still held 833 ps's figure,
+       which cannot be met at 769 ps, and stood open
      - "Release 1.4: the 1.3 GHz speed grade"
 
 Each release builds from its own commit with ``make signoff``. Release 1.2's make signoff, at
@@ -62,8 +63,10 @@ Release 1.4: the 1.3 GHz speed grade
 
 Release 1.4 runs ``core_clk`` at 769 ps and ``cfg_clk`` at 1,538 ps with release 1.3's outline,
 pins and function. Its release run, signoff-0546a8f4b3-20261225T183554Z, ended with both levels'
-sign-off open: the tile's limits fix the clock repeaters' output delay at 0.733 ns, the 833 ps
-period's figure, which no layout meets at 769 ps, and the top's level check is open with the tile.
+sign-off open: the tile's sign-off configuration fixed the clock repeaters' output delay at
+0.733 ns, the 833 ps period's figure, which no layout meets at 769 ps, and the top's level check
+was open with the tile. The entry belongs to the configuration, not to the locked limits, and
+release 1.5 restates it for the grade.
 Every other sign-off check passed, with 234.4 mW under the bench's workload against the 245 mW
 goal and 11.54 nJ a node. The run's figures, its failed top-view-timing step and what was not
 made from it are in the run record "Release 1.4: the 1.3 GHz speed grade", the gap and the

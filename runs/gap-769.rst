@@ -56,8 +56,8 @@ The fixes, each measured on the tile at 769 ps:
 Clock repeater passes
 ---------------------
 
-The tile's limits hold the repeaters' outputs to an output delay of at least 733 ps, which was the
-833 ps period less the repeater's 100 ps pass. At 769 ps that leaves a pass through one buffer
+The tile's sign-off configuration holds the repeaters' outputs to an output delay of at least
+733 ps, which was the 833 ps period less the repeater's 100 ps pass. At 769 ps that leaves a pass through one buffer
 769 - 733 - 10 - 25 = 1 ps after its 10 ps input and the uncertainty, less the derate on the
 reference register. No layout meets it (46 ps short at SS, 31 ps at TT, 23 ps at FF on release
 1.3's tile). The constraints keep the 100 ps pass (0.669 ns at 769 ps), which every corner meets,

@@ -3,8 +3,10 @@ Release 1.4: the 1.3 GHz speed grade
 
 Release 1.4 is commit 0546a8f. It runs ``core_clk`` at 769 ps (1.3 GHz) and ``cfg_clk`` at
 1,538 ps, with the outline, the pins and the function of release 1.3. It is not signed off: the
-tile's locked limits hold the clock repeaters' outputs to an output delay of at least 0.733 ns,
-which at 769 ps leaves a pass through one buffer 1 ps, and no layout can meet that. The tile's
+tile's sign-off configuration (not its locked limits) held the clock repeaters' outputs to an
+output delay of at least 0.733 ns, 833 ps's figure, which at 769 ps leaves a pass through one
+buffer 1 ps, and no layout can meet that. The entry was not restated for the grade in this
+release. The tile's
 sign-off is therefore open on that row of the pending list, and the top's level check with it.
 Release 1.3 (bb71e66) stays the signed-off release.
 

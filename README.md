@@ -42,7 +42,7 @@ column from release 1.4's, signoff-0546a8f4b3-20261225T183554Z.
 | `core_clk` period | 833 ps (specification), 769 ps (grade goal) | 833 ps | 769 ps | sign-off limits and goals |
 | setup at SS, tile and top | >= 0 | +5.4 ps, +28.0 ps | +0.6 ps, +37.0 ps | sign-off slack |
 | hold at FF, tile and top | >= 0 | +5.0 ps, +11.4 ps | +0.2 ps, +10.6 ps | sign-off slack |
-| tile port budgets (limits) | as locked | met | repeater output budget 0.733 ns not met by construction (pending) | sign-off sdc |
+| tile port budgets | the tile's sign-off configuration | met | repeater output budget still at 833 ps's 0.733 ns, not met by construction (pending) | sign-off sdc |
 | skew in `core_clk` across tiles and top | 100 ps | 65.3 ps at SS, 36.6 ps at FF | 98.0 ps at SS, 48.4 ps at FF | own skew check |
 | flat timing at every crossing | >= 0 at SS and FF, both modes | 18 crossings a mode, none negative | 18 crossings a mode, none negative | own flat timing check |
 | hold-buffer share, tile and top | < 8%, < 10% | 5.71%, 8.09% | 6.23%, 8.45% | own hold-buffer check |
@@ -70,7 +70,7 @@ Release 1.4 (commit 0546a8f) is not signed off. Its release run,
 signoff-0546a8f4b3-20261225T183554Z, one `make signoff` on a clean clone with
 the locked limits beside it and an empty HOME, ended with 21 steps passed, 2
 open and 4 failed. Both levels' sign-off is OPEN: the tile passed 26 checks,
-with its sdc check open on the locked repeater limit below and its record
+with its sdc check open on the repeater budget below and its record
 open, and the top passed 28, with its level check open because of the tile
 and its record open. The period goal of 0.769 ns and the 245 mW power goal
 passed. Three of the project's own steps failed on scripts of their own:
@@ -100,12 +100,12 @@ of each that decided something, such as the gap at 769 ps
 
 ## Open items
 
-- Release 1.4 is not signed off. The tile's locked limits give the clock
-  repeaters' outputs (`clk_rep_*`) an output delay of at least 0.733 ns, the
-  833 ps period less the repeater's 100 ps pass. At 769 ps that leaves a
-  pass 1 ps after its 10 ps input and 25 ps of uncertainty, so no layout
-  meets it. The constraints keep the 100 ps pass (0.669 ns), and the row
-  stands in signoff/pending until the limit is restated for the grade.
+- Release 1.4 is not signed off. The tile's sign-off configuration (not its
+  locked limits) still gave the clock repeaters' outputs (`clk_rep_*`) 833
+  ps's output budget of 0.733 ns, the period less the repeater's 100 ps
+  pass. At 769 ps that leaves a pass 1 ps after its 10 ps input and 25 ps
+  of uncertainty, so no layout meets it. The constraints keep the 100 ps
+  pass (0.669 ns), and the configuration now holds the same figure.
 - The tile's input hops close at 769 ps with only +0.6 ps of setup at SS and
   +0.2 ps of hold at FF (sign-off, release run). Flat timing with the
   extracted tiles found none of the 18 crossings a mode negative.
