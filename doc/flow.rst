@@ -95,7 +95,7 @@ Hand-off
 ``make handoff`` writes the hand-off views of both levels from the final databases into
 build/handoff (GDS, netlists with scan, SPEF of each corner, SDC of each mode, the abstracts and
 timing views of the tile and of the top), runs their checks, flat timing, the pin check and port
-timing on them, adds the sign-off summaries and writes MANIFEST.tsv, which gives each file's
+timing and scan enable timing on them, adds the sign-off summaries and writes MANIFEST.tsv, which gives each file's
 digest, the step and run that made it and the commit. It fails if an input is missing, if a
 level's sign-off run judged another DEF than the one handed off, or if any product it reads was
 not made by the last ``make signoff`` run of this commit, on a clean tree, unchanged since, or if
@@ -115,7 +115,11 @@ Other targets
 
 ``make skew-branches`` gives the top's clock arrival by branch of its tree, the memory clock pins
 against their launching registers and the clock paths of the latest and earliest registers, at
-SS and FF. ``make pin-lists`` writes a release's pin lists from its hand-off, and ``make
+SS and FF. ``make scan-enable-timing`` times ``scan_en`` on the flat design with its case analysis
+removed, at SS and FF, and holds the wait from a change to the next clock edge and the hold after
+the edge before it to the figures that the integration notes give the tester (5,000 ps and 600 ps,
+in flow/layout_checks.mk). ``make scan-enable-timing-faults`` runs it on a shorter stated wait and
+on a top netlist with tile 3's scan enable cut, which it must fail. ``make pin-lists`` writes a release's pin lists from its hand-off, and ``make
 unit-benches`` runs the unit testbenches of tb/unit. The metal-only ECO targets are described in
 the release notes (Mamey-GAE releases, "Spare cells and metal-only ECO").
 
