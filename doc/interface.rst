@@ -395,7 +395,8 @@ Throughput
 With every node of a batch having 15 neighbors, the read channel returning one
 beat per cycle after a fixed latency of up to 100 cycles, and the write
 channel always ready, a layer takes 64 ``core_clk`` cycles per node in steady
-state. Write-channel stalls stop combination at an output block boundary and
+state, whether or not each batch's index list starts on a 32-byte word. The
+latency is counted from a read's address handshake to its first beat. Write-channel stalls stop combination at an output block boundary and
 never lose or duplicate an embedding.
 
 Tile edge
