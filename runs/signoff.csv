@@ -7,25 +7,25 @@ gae_tile,excepted_endpoints,0
 gae_tile,exceptions,2
 gae_tile,hold_slack_ns,0.00024
 gae_tile,period_ns,0.769
-gae_tile,power_mw,7.98696
+gae_tile,power_mw,7.99027
 gae_tile,setup_slack_ns,0.000582
 gae_tile,synth_cells,11307
 gae_tile,timed_endpoints,12112
 gae_tile,wire_length_um,74389.5
 mamey_gae,bench_cycles_per_node,64
-mamey_gae,cell_area_um2,8496.35
+mamey_gae,cell_area_um2,8807.08
 mamey_gae,core_area_um2,114124
 mamey_gae,die_area_um2,117200
 mamey_gae,excepted_endpoints,53
 mamey_gae,exceptions,13
-mamey_gae,hold_slack_ns,0.01137
-mamey_gae,max_delays_ns,7.499
-mamey_gae,period_ns,0.833
-mamey_gae,power_mw,222.356
-mamey_gae,setup_slack_ns,0.028017
-mamey_gae,synth_cells,34939
-mamey_gae,timed_endpoints,58947
-mamey_gae,wire_length_um,687652
+mamey_gae,hold_slack_ns,0.01007
+mamey_gae,max_delays_ns,7.307
+mamey_gae,period_ns,0.769
+mamey_gae,power_mw,234.984
+mamey_gae,setup_slack_ns,0.023488
+mamey_gae,synth_cells,35940
+mamey_gae,timed_endpoints,61007
+mamey_gae,wire_length_um,685995
 mamey_gae.eco,bench_cycles_per_node,64
 mamey_gae.eco,cell_area_um2,8496.35
 mamey_gae.eco,core_area_um2,114124
