@@ -81,6 +81,27 @@ the report is named where a figure is given. Release 1.4's hand-off wrote none o
        tile pins both ways, and none of the 20,216 comparisons read the views optimistic. The hold
        of ``scan_in`` into ``u_tile_0`` reads the views 1.7 ps pessimistic at SS and 1.3 ps at FF.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 keeps release 1.4's speed grade, function, registers, ports, outline and pin
+positions, and repairs two faults of its RTL at the AXI4 port.
+
+* ``m_axi_rready`` no longer rises with ``core_rst_n``. In release 1.4 it was high at the first two
+  ``core_clk`` edges that saw the pin high, while the read port was still in reset, and a beat
+  handshaken there was lost. It now comes from its flip-flop alone and is first high at the third
+  edge, as ``m_axi_bready`` (Resets, below).
+* The edge fetch's index queue holds six words instead of four. A layer now keeps 64 cycles a
+  node at 100 cycles of read latency when its index lists start inside a 32-byte word, where
+  release 1.4 took 64.40. Up to six index reads can be outstanding instead of four. The reads a
+  layer makes and their order are unchanged.
+
+``scan_en`` now has a settling time for the tester (Scan, below). The top was laid out again
+from RTL, so every mask, netlist, extraction and timing view of the top is new and its scan chain
+is 514 flip-flops longer. The tile was built again from release 1.4's RTL, constraints and flow,
+and its sign-off figures are release 1.4's. The pin comparison found both abstracts equal to
+release 1.3's pin lists (build/pin_compare).
+
 Changes in release 1.4
 ----------------------
 
@@ -348,7 +369,11 @@ The two may be asserted and released in any order, together, overlapping or apar
 of any transfer, and the bench checks all of these at the minimum lengths. Both clocks must run
 during a reset, because the reset is synchronous inside the block. While ``core_rst_n`` is low the
 AXI4 valid and ready outputs are forced low directly by the pin, and while ``cfg_rst_n`` is low the
-AXI4-Lite outputs and ``irq`` are. ``scan_en`` must be low for functional operation.
+AXI4-Lite outputs and ``irq`` are. After a release every ready and valid stays low until its
+flip-flop sees the synchronized reset high. ``m_axi_rready`` and ``m_axi_bready`` are first high at
+the third ``core_clk`` edge after the first one that sees ``core_rst_n`` high, and the AXI4-Lite
+readys at the third ``cfg_clk`` edge after the first one that sees ``cfg_rst_n`` high (Mamey-GAE
+interface, "Clocking and reset"). ``scan_en`` must be low for functional operation.
 
 Interfaces and their budgets
 ----------------------------
@@ -582,18 +607,48 @@ only inside the notch. Over the leg and the row every layer up to M9 is the bloc
 Scan
 ----
 
-The block has full scan in one chain of 35,130 flip-flops (eight tiles of 2,855 and 12,290 in the
+The block has full scan in one chain of 35,644 flip-flops (eight tiles of 2,855 and 12,804 in the
 top), from ``scan_in`` through tiles 0 to 7, around the end strip, back along the tiles' return
-feedthroughs and through the top's flip-flops to ``scan_out``. Release 1.4 has release 1.3's RTL,
-whose counts come from the shift simulations of the tile and of the block in its run's
-tile-scan-check and top-scan-check steps. Release 1.3's handed-off netlists hold 2,865 and 12,344
-scan flip-flops (reports/netlist_check.gae_tile.rpt and reports/netlist_check.mamey_gae.rpt),
-because the idle spare flip-flops are scan cells too (Spare cells, below). Shift runs with
+feedthroughs and through the top's flip-flops to ``scan_out``. The counts come from the shift
+simulations of the tile and of the block in the release run's tile-scan-check and top-scan-check
+steps. The handed-off netlists hold 2,864 and 12,857 scan flip-flops
+(reports/netlist_check.gae_tile.rpt and reports/netlist_check.mamey_gae.rpt), because the idle
+spare flip-flops are scan cells too (Spare cells, below). Shift runs with
 ``scan_en`` high at 200 MHz (5 ns) on both clocks, which must then be driven at the same period.
 ASAP7 scan flip-flops have only an inverted output, so the chain inverts at some stages, and a
 tester must take its polarity from a shift simulation of the netlist (``make top-scan-check``).
 Shift mode holds every clock gate open. The scan ports keep 166 ps outside in the functional mode, a
 fifth of release 1.3's 833 ps, and 1 ns in shift mode.
+
+``scan_en`` reaches the scan enable of every flip-flop and the test enable of every clock gate
+through the top's buffers and the seven tile feedthroughs in series. Each mode's constraints hold it
+constant, so the views carry no arc for it, and its settling is timed on its own by ``make
+scan-enable-timing`` on the flat design with its extracted parasitics (reports/scan_enable in the
+hand-off). The figures count from a change of ``scan_en`` at a ``core_clk`` edge at the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release 1.5
+     - SS
+     - FF
+   * - Scan enables reached (flip-flops and clock gates)
+     - 35,644 and 363
+     - 35,644 and 363
+   * - Latest arrival at a scan enable (tile 7)
+     - 5,156 ps
+     - 2,433 ps
+   * - Wait from the change to the next edge that may capture
+     - 4,823 ps
+     - 2,249 ps
+   * - Hold of the old value after the edge before the change
+     - 518 ps
+     - 287 ps
+
+A tester must therefore change ``scan_en`` at least 0.6 ns after a clock edge at the pins and at
+least 5 ns before the next edge of either clock. At the 5 ns shift clock this takes one idle cycle
+around each change, so that the edges before and after it lie at least 5.6 ns apart. The step holds
+every layout to these two figures (600 ps and 5,000 ps) and fails on a layout that needs more.
 
 Spare cells
 -----------
@@ -708,7 +763,8 @@ derate. The chip must derate them as it derates its own cells, as the block's co
 1.05 late and 0.95 early. The check tables already hold the block's own derates, and no view holds
 the block's clock uncertainty. Against the block's own timing on sign-off's extraction the views
 are widened by 3 ps on setup, 10 ps on hold at SS (6 ps at FF) and 3 ps on clock-to-output.
-``scan_en`` has no arc, since each mode holds it constant. Compared port by port in release 1.3
+``scan_en`` has no arc, since each mode holds it constant, and its settling time is given under
+Scan. Compared port by port in release 1.3
 (reports/view_timing.mamey_gae.rpt), no port read more than 0.08 ps optimistic in 6,294
 comparisons. The same comparison was not available from release 1.4's run at the time of writing,
 because its top-view-timing step stopped before it timed anything (build/signoff/summary.txt).
