@@ -107,7 +107,8 @@ $(call handoff_report,flat_timing.log,$(MAKE) --no-print-directory $(HANDOFF_KEE
 $(foreach mode,$(HANDOFF_MODES),printf '%s\t%s\n' 'reports/flat/flat_timing.$(mode).rpt' 'make flat-timing (scripts/flat_timing.tcl)' >> $(HANDOFF_STEPS); \
   printf '%s\t%s\n' 'reports/flat/flat_timing.$(mode).log' 'make flat-timing (scripts/flat_timing.tcl)' >> $(HANDOFF_STEPS);) \
 $(call handoff_report,scan_enable.log,$(MAKE) --no-print-directory $(HANDOFF_KEEP) scan-enable-timing LAYOUT_CHECK_DIR=$(HANDOFF_REPORTS)/scan_enable,make scan-enable-timing (scripts/scan_enable_timing.tcl)) \
-$(foreach corner,ss ff,printf '%s\t%s\n' 'reports/scan_enable/scan_enable.$(corner).rpt' 'make scan-enable-timing (scripts/scan_enable_timing.tcl)' >> $(HANDOFF_STEPS);) \
+$(foreach corner,ss ff,printf '%s\t%s\n' 'reports/scan_enable/scan_enable.$(corner).rpt' 'make scan-enable-timing (scripts/scan_enable_timing.tcl)' >> $(HANDOFF_STEPS); \
+  printf '%s\t%s\n' 'reports/scan_enable/scan_enable.$(corner).log' 'make scan-enable-timing (scripts/scan_enable_timing.tcl)' >> $(HANDOFF_STEPS);) \
 $(call handoff_report,pin_check.log,$(MAKE) --no-print-directory pin-check LAYOUT_CHECK_DIR=$(HANDOFF_REPORTS)/pins,make pin-check (scripts/pin_check.py)) \
 printf '%s\t%s\n' 'reports/pins/pin.rpt' 'make pin-check (scripts/pin_check.py)' >> $(HANDOFF_STEPS);
 endef
