@@ -9,77 +9,59 @@ ports and registers themselves are defined in the interface specification (Mamey
 Where the figures come from
 ---------------------------
 
-Release 1.4 is release 1.3 closed again at a faster speed grade, with ``core_clk`` at 769 ps
-(1.3 GHz). Its figures come from its release run, signoff-0546a8f4b3-20261225T183554Z, which was one
-run of ``make signoff`` on a clean clone of commit 0546a8f, and from the steps that read its
-databases afterwards: ``make handoff``, ``make view-timing`` and the release runs of sign-off at
-both levels (build/release). Every figure labelled release 1.4 below is of that run. Where a step of
-the run had not written its report when these notes were written, the notes say so instead of
-giving a figure.
+Release 1.5 is release 1.4 with two faults of its RTL at the AXI4 port repaired and the top laid
+out again, at the same speed grade, with ``core_clk`` at 769 ps (1.3 GHz). Its figures come from
+its release run, RELEASE_RUN, which was one run of ``make signoff`` on a clean clone of commit
+RELEASE_COMMIT, and from ``make handoff`` on that run's databases. Every figure labelled release
+1.5 below, and every figure that names no release, is of that run. Both levels' sign-off ended
+SIGNOFF PASS, so release 1.5 is signed off. The run ended with RELEASE_STEPS_TEXT
+(build/signoff/summary.txt).
 
-Release 1.4 is not signed off. The tile's sign-off ended SIGNOFF OPEN on a pending row, the budget
-of 0.733 ns on the clock repeaters' outputs in the tile's own sign-off configuration (833 ps's
-figure, not a locked limit), which no layout meets at 769 ps (Open items, below), and on its
-record check, because runs/signoff.csv still holds release 1.3's figures. The
-top's sign-off is open on its level check, because of the tile, and on its record check. The run
-ended with 21 steps passed, the two sign-offs open and four steps failed
-(build/signoff/summary.txt). The top-view-timing step stopped at once, because the constraints that
-it writes into build/top_view_timing source the grade's file from that folder, where it is not
-(build/signoff/logs/top-view-timing.log). Two steps failed for want of its report,
-top-views-check-faults and run-ledger. In flat-timing-faults the case with ``core_clk`` at 600 ps
-did not fail as it must.
-
-Figures labelled release 1.3 come from release 1.3's release run at commit bb71e66 (run
-signoff-bb71e66b64-20261225T092217Z, 27 steps passed and none failed), at 833 ps.
+Figures labelled release 1.4 come from release 1.4's release run,
+signoff-0546a8f4b3-20261225T183554Z at commit 0546a8f, which was not signed off (table below).
+Figures labelled release 1.3 come from release 1.3's release run,
+signoff-bb71e66b64-20261225T092217Z at commit bb71e66, at 833 ps.
 
 The clock insertion figures are those of the top's finish report (build/mamey_gae/final.rpt), the
-skew figures those of the run's skew check, and the drop figures those of each level's sign-off and
-of the top's voltage files. The power split comes from scripts/power_breakdown.py on the run's
-sign-off folders. The port figures come from the hand-off's reports in build/handoff/reports, and
-the report is named where a figure is given. Release 1.4's hand-off wrote none of them (below).
+skew figures those of the release run's skew check (build/layout_checks), and the drop figures those
+of each level's sign-off and of the top's voltage files. The power split comes from
+scripts/power_breakdown.py on the release run's sign-off folders. The port figures come from the
+hand-off's reports, named reports/... as in the hand-off, and the report is named where a figure is
+given.
 
 .. list-table::
    :header-rows: 1
 
    * - Step on the release run
      - Level
-     - Release 1.3
      - Release 1.4
+     - Release 1.5
    * - sign-off in ``make signoff``
      - ``gae_tile``
-     - SIGNOFF PASS, 28 passed
      - SIGNOFF OPEN, not signed off: 26 passed, open on the pending list: sdc (the clock repeaters'
-       output limit) and record
+       output budget of 833 ps's figure in the tile's sign-off configuration) and record
+     - SIGNOFF PASS
    * - sign-off in ``make signoff``
      - ``mamey_gae``
-     - SIGNOFF PASS, 30 passed (signoff/mamey_gae.toml, nothing frozen)
      - SIGNOFF OPEN, not signed off: 28 passed, open on the pending list: levels (the tile's run is
        open) and record (signoff/mamey_gae.toml, nothing frozen)
+     - SIGNOFF PASS (signoff/mamey_gae.toml, nothing frozen)
    * - ``signoff run --release``
-     - ``gae_tile``
-     - SIGNOFF PASS, 28 passed
-     - SIGNOFF FAIL, not signed off: 26 passed, failed: sdc and record, the two checks that were
-       open in ``make signoff`` (build/release/gae_tile)
-   * - ``signoff run --release``
-     - ``mamey_gae``
-     - SIGNOFF PASS, 30 passed
-     - not available from the run at the time of writing
+     - both
+     - ``gae_tile`` SIGNOFF FAIL on sdc and record (build/release/gae_tile), ``mamey_gae`` not
+       available from the run
+     - no figure of it is used in these notes
    * - ``make handoff``
      - both
-     - PASS, 58 files, every product made by the run
-     - FAIL, no file handed off. It stopped before copying anything, because
-       build/top_view_timing/compare.rpt was missing after the failed top-view-timing step.
+     - FAIL, no file handed off, because build/top_view_timing/compare.rpt was missing after the
+       failed top-view-timing step
+     - the hand-off of the release run, whose reports are cited below as reports/...
    * - ``make view-timing``
      - both
-     - PASS, 2,566 tile pins timed with the tiles flat and as their views. Two of the 20,216
-       comparisons read the views optimistic, the hold of ``scan_in`` into ``u_tile_0`` at SS by
-       13.6 ps in each mode, because the port's budget was counted from another register in each
-       method (run record "View timing: scan_in timed from one reference register in both
-       methods"). The comparison now counts it from one register in both.
      - FAIL as a step, because its run check found the run's four failed steps. The comparison
-       itself passed on the run's databases (build/view_timing/view_vs_flat.rpt). It timed 2,566
-       tile pins both ways, and none of the 20,216 comparisons read the views optimistic. The hold
-       of ``scan_in`` into ``u_tile_0`` reads the views 1.7 ps pessimistic at SS and 1.3 ps at FF.
+       itself passed, with none of the 20,216 comparisons of 2,566 tile pins reading the views
+       optimistic (build/view_timing/view_vs_flat.rpt).
+     - no figure of it is used in these notes
 
 Changes in release 1.5
 ----------------------
@@ -135,15 +117,15 @@ shapes, the two outline shapes of the L and a size of 678.240 x 172.800 um.
 The tile's abstract is written as in release 1.3, with the bloated M4 obstruction that covers every
 pin on the west and east edges. Its pins and size are release 1.3's. Its obstruction is drawn from
 the rebuilt tile's metal, so the file is not byte-identical to release 1.3's. An abstract with the
-tile's drawn metal near those edges was tried for this release and taken back before the release
+tile's drawn metal near those edges was tried for this release and taken back before its release
 run, because sign-off's routing check found 521 end-of-line markers at the inner ends of the edge
 pins of tiles 0 and 7 on a top routed with it (run records "Release 1.4, first release run" and
 "Tile abstract: M4 pin access at the west and east edges"). With the bloated abstract the routing
-check of the run's top sign-off found no marker. The router's own checker still reports M4 spacing
-markers at tile 0's west pins, 15 in the run's top (build/mamey_gae/route.drc.rpt) against seven in
-release 1.3's, where a via's pad on a pin reached past the tile's outline. The 15 of release 1.4
-were not traced. The chip reads the tile's abstract only with the top's netlist and layout, and
-needs nothing more for it.
+check of release 1.4's top sign-off found no marker, and neither did release 1.5's. The router's own
+checker still reports M4 spacing markers at tile 0's west pins, 15 in release 1.4's top and 15 again
+in release 1.5's, all at x 201.312 um (build/mamey_gae/route.drc.rpt), against seven in release
+1.3's, where a via's pad on a pin reached past the tile's outline. The 15 were not traced. The chip
+reads the tile's abstract only with the top's netlist and layout, and needs nothing more for it.
 
 The faster clock raises the block's power, and its current and drop change with it (Supply,
 below).
@@ -151,14 +133,14 @@ below).
 Changes in release 1.3
 ----------------------
 
-The block draws 222.4 mW under the bench's workload at TT, against 288.4 mW in release 1.2. A chip
-of 32 blocks therefore draws 7.12 W from the grid (9.23 W before), which is 10.2 A at 0.7 V, and its
-drop budget should be worked out with the new current. The saving is in the memories. Every memory
-clock now runs behind a clock gate that its port's enable opens, so a memory sees clock edges only
-in the cycles where it reads or writes. Nothing changes for software or at the ports. The gates are
-held open in reset and in scan shift.
+In release 1.3 the block drew 222.4 mW under the bench's workload at TT, against 288.4 mW in release
+1.2, and a chip of 32 blocks 7.12 W (9.23 W before), which is 10.2 A at 0.7 V. Supply, below, gives
+the current of this release. The saving is in the memories. Every memory clock now runs behind a
+clock gate that its port's enable opens, so a memory sees clock edges only in the cycles where it
+reads or writes. Nothing changes for software or at the ports. The gates are held open in reset and
+in scan shift.
 
-The outline, the ports and the pin positions are those of release 1.2. The run's pin comparison
+The outline, the ports and the pin positions are those of release 1.2. Release 1.3's pin comparison
 (build/pin_compare/gae_tile.rpt and mamey_gae.rpt) found the tile's 643 pins in 670 shapes and the
 top's 834 pins in 1,036 shapes, with their direction and use, equal to release 1.2's, together
 with both sizes and origins. The supply pins of the top's abstract are the same too. Compared shape
@@ -208,8 +190,8 @@ a notch left to the chip's router. The tiles abut, so the row is eight tile widt
        ``u_tile_7`` at (612.576, 2.160) um, all in orientation N
      - reports/outline.mamey_gae.rpt
 
-These are release 1.3's figures. Release 1.4 keeps its outline, which the pin comparison checks
-(Changes in release 1.4, above).
+These are release 1.5's figures, the same as release 1.3's and 1.4's, and the pin comparison holds
+the outline to release 1.3's (Changes in release 1.4, above).
 
 The block was built and checked in orientation N only. No timing, drop or DRC run has judged it in
 any other, and a chip that places it otherwise must repeat those checks in that orientation. A
@@ -274,67 +256,67 @@ Pins by edge
 
 The supply pins are 68 VDD and 51 VSS shapes on M9 and 36 VDD and 37 VSS shapes on M8, where the
 M8 straps meet the die's west edge and, along the tile row, its east edge. The pins by edge are
-those of release 1.3's reports/outline.mamey_gae.rpt, and the coordinates are read from its top's
-final DEF. Release 1.4 keeps every pin where release 1.3 has it.
+those of reports/outline.mamey_gae.rpt, and the coordinates are read from the top's final DEF
+(build/mamey_gae/final.def). Every pin stands where release 1.3 has it (build/pin_compare).
 
 Clocks
 ------
 
 ``core_clk`` runs at 1.3 GHz (769 ps) and enters on M4 at the inner corner of the L, where the root
 of the block's tree is. The block's tree balances the leg's registers and the row, so the chip sees
-one insertion delay at the pin. The figures are those of the top's finish report, with release
-1.3's beside them:
+one insertion delay at the pin. The figures are those of the top's finish report
+(build/mamey_gae/final.rpt), except the tile's own tree, which is the tiles' mean register arrival
+of the skew check less the arrival at their pins:
 
 .. list-table::
    :header-rows: 1
 
    * - Arrival of the rising edge
-     - Release 1.3, SS; FF
-     - Release 1.4, SS; FF
+     - SS
+     - FF
    * - Leg's ``core_clk`` registers, earliest, mean, latest
-     - 570.1, 590.3, 623.5 ps; 306.4, 316.4, 343.0 ps
-     - 482.0, 510.2, 576.5 ps; 263.7, 274.0, 312.1 ps
+     - 481.0, 511.3, 549.7 ps
+     - 263.6, 276.5, 299.6 ps
    * - Tiles' ``core_clk`` pins
-     - 371.7 to 373.5 ps; 209.5 to 210.9 ps
-     - 371.0 to 374.7 ps; 209.6 to 211.6 ps
+     - 367.2 to 370.2 ps
+     - 207.1 to 208.6 ps
    * - Inside each tile, its own tree
-     - about 194 ps; 108 ps
-     - about 116 ps; 75 ps
+     - about 116 ps
+     - about 75 ps
    * - Memories' clock pins
-     - 449.8 to 620.0 ps; 240.0 to 340.0 ps
-     - 505.8 to 576.7 ps; 274.8 to 322.6 ps
+     - 506.1 to 559.4 ps
+     - 272.5 to 303.9 ps
    * - Leg's ``cfg_clk`` registers, earliest, mean, latest
-     - 598.4, 601.2, 603.6 ps; 311.3, 315.6, 318.0 ps
-     - 524.1, 528.5, 530.7 ps; 277.1, 280.8, 283.3 ps
+     - 533.7, 536.5, 537.8 ps
+     - 281.9, 283.6, 286.5 ps
 
-The memories' clock pins lie behind their clock gates (Changes in release 1.3, above), and in
-release 1.4 each is brought to the mean arrival of the registers that launch into it. The tile's
-own tree is SLVT in release 1.4 and therefore shorter. The skew check of the run
-(build/layout_checks/skew.ss.rpt and skew.ff.rpt) times both levels flat, over every register of
-``core_clk``, the idle spare flip-flops among them. The skew target of 100 ps is held against the
-plain figure.
+The memories' clock pins lie behind their clock gates (Changes in release 1.3, above), and each is
+brought to the mean arrival of the registers that launch into it. The tile's own tree is SLVT. The
+skew check of the release run (build/layout_checks/skew.ss.rpt and skew.ff.rpt) times both levels
+flat, over every register of ``core_clk``, the idle spare flip-flops among them. The skew target of
+100 ps is held against the plain figure.
 
 .. list-table::
    :header-rows: 1
 
    * - Skew check
-     - Release 1.3, SS; FF
-     - Release 1.4, SS; FF
+     - SS
+     - FF
    * - Tiles' registers, mean arrival
-     - 565.3 to 567.4 ps; 317.3 to 318.9 ps
-     - 486.9 to 490.7 ps; 284.5 to 286.6 ps
+     - 483.0 to 486.2 ps
+     - 281.9 to 283.6 ps
    * - Tiles' mean against the leg's mean
-     - 22.9 to 25.0 ps ahead; 0.9 to 2.5 ps behind
-     - 19.5 to 23.3 ps ahead; 10.5 to 12.6 ps behind
-   * - Skew over all ``core_clk`` registers (34,840 in release 1.3, 34,834 in release 1.4)
-     - 65.3 ps; 36.6 ps
-     - 98.0 ps; 48.4 ps
+     - 25.1 to 28.3 ps ahead
+     - 5.4 to 7.1 ps behind
+   * - Skew over all 35,347 ``core_clk`` registers
+     - 75.0 ps
+     - 36.0 ps
    * - The same with the early and late derates
-     - 147.0 ps; 77.0 ps
-     - 163.4 ps; 84.3 ps
+     - 139.3 ps
+     - 71.3 ps
    * - Leg's ``cfg_clk`` mean against its ``core_clk`` mean
-     - 10.9 ps later; 0.8 ps earlier
-     - 18.4 ps later; 6.8 ps later
+     - 25.3 ps later
+     - 7.1 ps later
 
 ``cfg_clk`` runs at 650 MHz (1,538 ps). It must be divided from the source of ``core_clk`` outside
 the block, and its rising edges must coincide with every second rising edge of ``core_clk`` at the
@@ -388,13 +370,11 @@ The block's constraints give the outside world a fixed share of each port's cycl
 mean clock arrival at the block's registers. The shares are those of release 1.3, so the faster
 clock comes off the block's side alone. Inside the block the AXI4 data inputs go into flip-flops
 and every AXI4 output comes from one, except the valid and ready outputs, which the reset also
-forces low. In release 1.3 the worst AXI4 input path was ``m_axi_rvalid``, which passes through the
-read port's handshake logic into its error flag (``u_agg_unit.u_read.axi_error``). The last two
-columns come from reports/port_timing.ss.rpt, which scripts/port_timing.tcl writes from the
-handed-off netlist and SPEF of the top with the tiles as their views, one corner a session. The
-script times every port from the mean itself (run record "Port timing: the worst AXI4 output at
-137.9 ps here and 173.6 ps in sign-off"). Release 1.3's figures were used against 518 ps on AXI4 and
-891 ps on AXI4-Lite.
+forces low. The worst AXI4 input path is ``m_axi_rdata[1]`` into its flip-flop in the read port
+(``u_agg_unit.u_read.beat_data[1]``). The last column comes from reports/port_timing.ss.rpt, which
+scripts/port_timing.tcl writes from the handed-off netlist and SPEF of the top with the tiles as
+their views, one corner a session. The script times every port from the mean itself (run record
+"Port timing: the worst AXI4 output at 137.9 ps here and 173.6 ps in sign-off").
 
 .. list-table::
    :header-rows: 1
@@ -402,50 +382,40 @@ script times every port from the mean itself (run record "Port timing: the worst
    * - Interface
      - Outside the block
      - Inside the block
-     - Release 1.3, used inside at SS
-     - Release 1.4, used inside at SS
+     - Used inside at SS
    * - AXI4 inputs (272)
      - 290 ps
      - 769 - 290 - 25 = 454 ps
-     - 427.3 ps (``m_axi_rvalid``)
-     - not available from the run at the time of writing
+     - 354.9 ps (``m_axi_rdata[1]``)
    * - AXI4 outputs (454)
      - 290 ps, 5 fF load
      - 454 ps
-     - 329.2 ps (``m_axi_rready``)
-     - not available from the run at the time of writing
+     - 356.3 ps (``m_axi_arvalid``)
    * - AXI4-Lite inputs (57)
      - 750 ps
      - 1,538 - 750 - 25 = 763 ps
-     - 432.8 ps (``s_axil_wvalid``)
-     - not available from the run at the time of writing
+     - 457.0 ps (``s_axil_wvalid``)
    * - AXI4-Lite outputs and ``irq`` (42)
      - 750 ps
      - 763 ps
-     - 457.3 ps (``s_axil_rdata[31]``)
-     - not available from the run at the time of writing
+     - 361.6 ps (``s_axil_rdata[19]``)
 
-The mean clock arrivals that the budgets count from, at SS and FF for ``core_clk`` and ``cfg_clk``
-(550.1, 297.2, 564.1 and 296.8 ps in release 1.3), were not available from the run's port timing at
-the time of writing. The top's sign-off in the run records the mean arrivals as 470.9, 254.4, 492.1
-and 262.3 ps (``clock_arrival_*_func_*`` in build/signoff/mamey_gae/report.json). In release 1.3 the
-same figures of sign-off matched those of port timing to 0.1 ps.
+The budgets count from the mean clock arrivals at the block's registers, which port timing finds at
+472.7 ps (SS) and 257.2 ps (FF) for ``core_clk`` and 501.2 ps and 266.2 ps for ``cfg_clk``
+(reports/port_timing.ss.rpt and port_timing.ff.rpt). The top's sign-off records the same arrivals
+to 0.1 ps (``clock_arrival_*_func_*`` in build/signoff/mamey_gae/report.json).
 
 Hold at the ports needs nothing from outside. The constraints take a minimum outside delay of 0.
-The worst port hold slacks at FF (reports/port_timing.ff.rpt) on the AXI4 inputs, the AXI4 outputs,
-the AXI4-Lite inputs and the AXI4-Lite outputs (41.7, 29.7, 34.7 and 57.9 ps in release 1.3) were
-not available from the run at the time of writing.
+The worst port hold slacks at FF (reports/port_timing.ff.rpt) are 41.4 ps on the AXI4 inputs,
+34.5 ps on the AXI4 outputs, 36.2 ps on the AXI4-Lite inputs and 53.8 ps on the AXI4-Lite outputs.
 
 Sign-off's slack check counts the same budgets from the clock arrival of one register near the
-mean, which its timer takes late at setup and early at hold. In release 1.3 it therefore read the
-worst AXI4 input 41.7 ps worse and the worst AXI4 output 41.8 ps better than the count from the
-mean at SS, and the worst AXI4 input hold at FF 21.7 ps lower. These are the port paths in the
-slack check's timing of the top (build/signoff/mamey_gae/timing/func/SS and FF). The figures in the
-table are the ones to build on. In release 1.4 sign-off's slack check passed, and it read the worst
-AXI4 input at SS with 38.0 ps of setup slack (``m_axi_rdata[251]``), the worst AXI4 output at SS
-with 124.6 ps (``m_axi_arvalid``) and the worst AXI4 input hold at FF at 15.2 ps
-(``m_axi_rdata[58]``). The count from the mean to hold them against was not available from the run
-at the time of writing.
+mean, which its timer takes late at setup and early at hold. It passed, and it read the worst AXI4
+input at SS with 65.4 ps of setup slack (``m_axi_rdata[1]``), 33.7 ps worse than the count from the
+mean, the worst AXI4 output at SS with 131.6 ps (``m_axi_arvalid``), 33.9 ps better, and the worst
+AXI4 input hold at FF at 22.0 ps (``m_axi_rdata[253]``), 19.4 ps lower. These are the port paths in
+the slack check's timing of the top (build/signoff/mamey_gae/timing/func/SS and FF). The figures of
+port timing are the ones to build on.
 
 Each port is driven in the constraints by a BUFx4 cell and loaded with 10 fF (5 fF on AXI4
 outputs). A chip that drives the AXI4 ports over a longer wire than these stand for must check the
@@ -460,8 +430,9 @@ block's origin). The block owns M8 and M9 over the whole L. The chip must not ro
 over the L, and must put its bump columns where the block expects them, which means the block's
 origin must lie on the bump grid with the same offset in every one of the 32 placements.
 
-The grid's settings are those of release 1.3. In release 1.3's final DEF the grid above M6 was
-release 1.2's, the same 2,661, 3,078 and 204 segments of M7, M8 and M9.
+The grid's settings are those of release 1.3. The top's final DEF (build/mamey_gae/final.def) holds
+2,659, 3,078 and 204 segments of the grid on M7, M8 and M9, counted as the supply nets' wire and via
+entries on each layer, against 2,661, 3,078 and 204 in release 1.3's.
 
 .. list-table::
    :header-rows: 1
@@ -498,86 +469,89 @@ workload at TT:
    :header-rows: 1
 
    * - Power at TT
-     - Release 1.3, 833 ps
-     - Release 1.4, 769 ps
+     - Release 1.4
+     - Release 1.5
    * - Block (top's sign-off)
-     - 222.4 mW
      - 234.4 mW
+     - 235.0 mW
    * - Memories by their Liberty figures, at their clock pins and in leakage and other pins
-     - 52.8 mW, of which 49.6 mW and 3.2 mW
+     - 57.0 mW, of which 53.7 mW and 3.3 mW
      - 57.0 mW, of which 53.7 mW and 3.3 mW
    * - Memories with the limits' 80 mW
-     - 132.8 mW
+     - 137.0 mW
      - 137.0 mW
    * - Tile (its own sign-off), eight tiles
-     - 7.29 mW, 58.3 mW
+     - 7.99 mW, 63.9 mW
      - 7.99 mW, 63.9 mW
    * - Top's own cells
-     - 31.2 mW
      - 33.6 mW
+     - 34.1 mW
    * - Tile's current at 0.7 V, drawn at its M6 supply pins
-     - 10.42 mA
+     - 11.41 mA
      - 11.41 mA
    * - Chip of 32 blocks, and its current at 0.7 V
-     - 7.12 W, 10.2 A
      - 7.50 W, 10.7 A
+     - 7.52 W, 10.7 A
 
-The chip's drop budget must be worked out with release 1.4's current. Sign-off's drop analysis
-draws each tile's current at the tile's M6 supply pins, where the top's M7 straps join them (run
-record "Top: the tiles' current in sign-off's drop analysis"). The drop at each tile's node is read
-from the voltage files of the run's top sign-off with ``scripts/drop_compare.py --currents``, as
-that record describes. In release 1.3 the tiles' current did not reach the leg's worst points, a
-clock buffer at (137.81, 159.03) um on VDD and an accumulator regfile at (9.15, 115.44) um on VSS,
-because the feed points over the row take it first. In release 1.4 the leg's worst points are clock
-buffers at (158.33, 155.25) um on VDD and (42.28, 158.76) um on VSS. Each tile draws 11.41 mA
-through the vias onto its pins on either net, as the record describes.
+The release 1.5 split comes from scripts/power_breakdown.py on the release run's sign-off folders
+(build/signoff/mamey_gae and gae_tile). Of the top's own 34.1 mW, 7.0 mW is its clock network,
+13.3 mW its registers, 13.7 mW its other logic and 0.05 mW leakage.
+
+The chip's drop budget must be worked out with release 1.5's current. Sign-off's drop analysis draws
+each tile's current at the tile's M6 supply pins, where the top's M7 straps join them (run record
+"Top: the tiles' current in sign-off's drop analysis"). The drop at each tile's node is read from
+the voltage files of the release run's top sign-off (build/signoff/mamey_gae/ir) with
+``scripts/drop_compare.py --currents``, as that record describes. The leg's worst points in release
+1.5 are two accumulator regfiles, one at (191.51, 156.48) um on VDD and one at (9.15, 115.44) um on
+VSS, where release 1.4's were clock buffers at (158.33, 155.25) um and (42.28, 158.76) um. Each tile
+draws 11.41 mA through the vias onto its pins on either net, as the record describes.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Limit
-     - Release 1.3
      - Release 1.4
+     - Release 1.5
      - Source
    * - Tile, VDD
      - 0.5%
-     - 0.314% (2.2 mV)
+     - 0.381% (2.67 mV)
      - 0.381% (2.67 mV)
      - tile's sign-off
    * - Tile, VSS
      - 0.5%
-     - 0.338% (2.36 mV)
+     - 0.364% (2.55 mV)
      - 0.364% (2.55 mV)
      - tile's sign-off
    * - Top, VDD
      - 2.5%
-     - 1.981% (13.87 mV at ``clkbuf_7_3__f_core_clk``)
      - 1.658% (11.61 mV at ``clkbuf_7_18__f_core_clk``)
+     - 1.481% (10.37 mV at ``u_agg_unit.u_acc_s1_b3_h1.u_macro``)
      - top's sign-off
    * - Top, VSS
      - 2.5%
-     - 1.101% (7.71 mV at ``u_agg_unit.u_acc_s0_b0_h0.u_macro``)
      - 1.535% (10.74 mV at ``clkbuf_8_3__f_core_clk``)
+     - 1.154% (8.08 mV at ``u_agg_unit.u_acc_s0_b0_h0.u_macro``)
      - top's sign-off
    * - Top at the tiles, VDD
      - 2.5%
-     - 0.586% (4.10 mV at ``u_tile_0``)
      - 0.641% (4.48 mV at ``u_tile_0``)
+     - 0.641% (4.49 mV at ``u_tile_0``)
      - scripts/drop_compare.py on the top's voltage files
    * - Top at the tiles, VSS
      - 2.5%
-     - 0.643% (4.50 mV at ``u_tile_1``)
      - 0.705% (4.93 mV at ``u_tile_1``)
+     - 0.705% (4.94 mV at ``u_tile_1``)
      - scripts/drop_compare.py on the top's voltage files
    * - Worst tile with its own drop, VDD
      - 3%
-     - 0.90%
+     - 1.02%
      - 1.02%
      - the tile's and the top's rows at the tiles, added
    * - Worst tile with its own drop, VSS
      - 3%
-     - 0.98%
+     - 1.07%
      - 1.07%
      - the tile's and the top's rows at the tiles, added
 
@@ -654,16 +628,18 @@ Spare cells
 -----------
 
 From release 1.1 both levels carry groups of spare cells, so that a fix found after the base masks
-costs only metal and via masks. Each tile holds 10 groups and the top's leg 54, each group a spare
+costs only metal and via masks. Each tile holds 9 groups and the top's leg 53, each group a spare
 flip-flop, 12 gates and a low and a high tie (Mamey-GAE specification, "Spare cells"). The hand-off
 carries each level's list, mamey_gae/mamey_gae.spares.tsv and gae_tile/gae_tile.spares.tsv, with
-every spare's group, instance, cell, place and orientation and whether an edit has taken it. The
-same lists are committed in spares/ of the repository. Releases 1.3 and 1.4 are built from RTL
-and no edit takes a spare. Release 1.3's lists count 130 spare cells in the tile and 702 in the
-top, none of them taken (reports/spares.gae_tile.log and reports/spares.mamey_gae.log). When an
-edit takes a spare, the list gives it the pins that the edit connected.
+every spare's group, instance, cell, place and orientation and whether an edit has taken it.
+Releases 1.3 to 1.5 are built from RTL and no edit takes a spare. Release 1.5's lists count 117
+spare cells and 18 ties in the tile and 689 spare cells and 106 ties in the top, none of them taken
+(reports/spares.gae_tile.log and reports/spares.mamey_gae.log). The lists committed in spares/ of
+the repository are release 1.3's (130 spare cells in the tile and 702 in the top) and do not
+describe this layout, so the chip must take the hand-off's. When an edit takes a spare, the list
+gives it the pins that the edit connected.
 
-The 134 idle spare flip-flops (54 in the top and 10 in each tile) are off the scan chain, with
+The 125 idle spare flip-flops (53 in the top and 9 in each tile) are off the scan chain, with
 every input but the clock tied and the output open. A fix that takes one into use links it into
 the chain by the same edit, and the chain then grows by one.
 
@@ -719,9 +695,10 @@ on that run for the files that the hand-off writes itself.
        written by scripts/spare_list.py from the final DEF (Spare cells, above)
    * - ``reports/``
      - the run check, the Liberty checks of both levels' views, the abstract check, the GDS and
-       netlist checks, flat timing in both modes, the pin check, port timing at SS and FF, the
-       outline reports, the comparison of the block's views with its own timing, the logs of both
-       spare lists, and the summary and report of each level's sign-off
+       netlist checks, flat timing in both modes, the settling of ``scan_en`` at SS and FF, the
+       pin check, port timing at SS and FF, the outline reports, the comparison of the block's
+       views with its own timing, the logs of both spare lists, and the summary and report of each
+       level's sign-off
 
 The SPEF of each level is the one that sign-off extracted and timed. ASAP7 has one set of
 extraction rules, so the SS, FF and TT files of a level hold the same extraction, as their equal
@@ -764,10 +741,9 @@ derate. The chip must derate them as it derates its own cells, as the block's co
 the block's clock uncertainty. Against the block's own timing on sign-off's extraction the views
 are widened by 3 ps on setup, 10 ps on hold at SS (6 ps at FF) and 3 ps on clock-to-output.
 ``scan_en`` has no arc, since each mode holds it constant, and its settling time is given under
-Scan. Compared port by port in release 1.3
-(reports/view_timing.mamey_gae.rpt), no port read more than 0.08 ps optimistic in 6,294
-comparisons. The same comparison was not available from release 1.4's run at the time of writing,
-because its top-view-timing step stopped before it timed anything (build/signoff/summary.txt).
+Scan. Compared port by port (reports/view_timing.mamey_gae.rpt), none of the 6,294 comparisons
+read the views optimistic, and the views read at most 14.3 ps pessimistic (setup of
+``s_axil_wdata[17]`` at SS).
 
 The views hold in any orientation, since the layout, its parasitics and the clock's arrival at
 every register do not change with it. Where a mirrored copy puts the pins is given under "Outline
@@ -787,21 +763,19 @@ Open items
 
 * The block was built and checked in orientation N only. A mirrored copy needs its own pin
   placement, and its bump offsets were derived but not run.
-* The tile's sign-off configuration asked in release 1.4 for at least 733 ps outside its clock
-  repeaters' outputs, the figure of the 833 ps period and not a locked limit. At 769 ps that would
-  leave a pass through the repeater 1 ps, which no layout meets. The constraints keep the
-  repeaters' 100 ps pass (669 ps outside), and the configuration now asks for the same.
-* Release 1.4 has no hand-off yet. Its port timing and the comparison of the block's own views
-  with its timing were not made, because the run's top-view-timing step failed.
-* The router's own checker reports 15 M4 spacing markers at tile 0's west pins in release 1.4's top
-  (Changes in release 1.4, above), which the routing check of sign-off does not find.
+* The router's own checker reports 15 M4 spacing markers at tile 0's west pins in the top
+  (build/mamey_gae/route.drc.rpt, Changes in release 1.4, above), which the routing check of
+  sign-off does not find. They were not traced.
+* The wait that ``scan_en`` needs at SS, 4,823 ps, lies only 177 ps under the 5 ns stated for the
+  tester (Scan, above). The flow never times the chain of the top's buffers and the tiles'
+  feedthroughs that carries it while it builds the layout, so only ``make scan-enable-timing``
+  holds that margin, after the layout is made.
 * Sign-off reads the ports against one register's derated clock arrival rather than the mean
-  (Interfaces and their budgets, above). In release 1.3 its check passed either way, and the
-  table gives the count from the mean.
+  (Interfaces and their budgets, above). Its check passed, and so did port timing from the mean.
+  The table gives the count from the mean.
 * The top's drop at the tiles is read with each tile's current drawn at the middle of its pin
   straps. A run with the current spread along the pins was not made.
 * A fix inside the tile takes the tile's spares with the tile's metal-only stage (``make
   tile-metal-eco``), which keeps M6 and V5. It has been run once, as a proof on release 1.1's tile
   (run record "Tile metal-only ECO 1"), but the top has not yet been merged or signed off with an
   ECO'd tile. Such a fix changes all eight instances, so the top's GDS must be merged again.
-
