@@ -11,10 +11,10 @@ Where the figures come from
 
 Release 1.5 is release 1.4 with two faults of its RTL at the AXI4 port repaired and the top laid
 out again, at the same speed grade, with ``core_clk`` at 769 ps (1.3 GHz). Its figures come from
-its release run, RELEASE_RUN, which was one run of ``make signoff`` on a clean clone of commit
-RELEASE_COMMIT, and from ``make handoff`` on that run's databases. Every figure labelled release
+its release run, signoff-3465559a1c-20261226T053153Z, which was one run of ``make signoff`` on a clean clone of commit
+3465559, and from ``make handoff`` on that run's databases. Every figure labelled release
 1.5 below, and every figure that names no release, is of that run. Both levels' sign-off ended
-SIGNOFF PASS, so release 1.5 is signed off. The run ended with RELEASE_STEPS_TEXT
+SIGNOFF PASS, so release 1.5 is signed off. The run ended with all 29 steps passed
 (build/signoff/summary.txt).
 
 Figures labelled release 1.4 come from release 1.4's release run,
@@ -40,28 +40,30 @@ given.
      - ``gae_tile``
      - SIGNOFF OPEN, not signed off: 26 passed, open on the pending list: sdc (the clock repeaters'
        output budget of 833 ps's figure in the tile's sign-off configuration) and record
-     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 passed
    * - sign-off in ``make signoff``
      - ``mamey_gae``
      - SIGNOFF OPEN, not signed off: 28 passed, open on the pending list: levels (the tile's run is
        open) and record (signoff/mamey_gae.toml, nothing frozen)
-     - SIGNOFF PASS (signoff/mamey_gae.toml, nothing frozen)
+     - SIGNOFF PASS, 30 passed (signoff/mamey_gae.toml, nothing frozen)
    * - ``signoff run --release``
      - both
      - ``gae_tile`` SIGNOFF FAIL on sdc and record (build/release/gae_tile), ``mamey_gae`` not
        available from the run
-     - no figure of it is used in these notes
+     - SIGNOFF PASS at both levels, 28 and 30 passed (build/release)
    * - ``make handoff``
      - both
      - FAIL, no file handed off, because build/top_view_timing/compare.rpt was missing after the
        failed top-view-timing step
-     - the hand-off of the release run, whose reports are cited below as reports/...
+     - PASS, 63 files, every product made by the release run; its reports are cited below as
+       reports/...
    * - ``make view-timing``
      - both
      - FAIL as a step, because its run check found the run's four failed steps. The comparison
        itself passed, with none of the 20,216 comparisons of 2,566 tile pins reading the views
        optimistic (build/view_timing/view_vs_flat.rpt).
-     - no figure of it is used in these notes
+     - PASS, none of the 20,216 comparisons of 2,566 tile pins reads the views optimistic; the most
+       pessimistic is 8.9 ps, the hold of ``u_tile_4/w_act_data[23]`` at SS (build/view_timing/view_vs_flat.rpt)
 
 Changes in release 1.5
 ----------------------

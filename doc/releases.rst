@@ -53,10 +53,37 @@ Releases
        repeater output budget in its own sign-off configuration still held 833 ps's figure,
        which cannot be met at 769 ps, and stood open
      - "Release 1.4: the 1.3 GHz speed grade"
+   * - 1.5
+     - 3465559
+     - ``m_axi_rready`` from its flip-flop after a reset's release; the edge fetch's index queue of
+       six words, for 64 cycles a node at 100 cycles of latency with index lists inside a word
+       (RTL, bench); the settling of ``scan_en`` timed in sign-off and given to the tester; the
+       tile's repeater output budget restated at 669 ps; the top laid out anew with outline and
+       pins of release 1.4, the tile as in release 1.4
+     - "Release 1.5: port repairs at the 1.3 GHz grade"
 
 Each release builds from its own commit with ``make signoff``. Release 1.2's make signoff, at
 91536aa, builds release 1.1 from 940c61f as part of its run. From release 1.3 on, make signoff
 builds both levels from the commit's own sources alone.
+
+Release 1.5: port repairs at the 1.3 GHz grade
+----------------------------------------------
+
+Release 1.5 keeps release 1.4's grade, outline, pins and registers and repairs two faults of its
+ports. ``m_axi_rready`` reset to 1 in the read buffer and was gated only by the reset pin, so it
+rose with ``core_rst_n`` and a beat handshaken at the first two edges after the release was
+dropped; it now resets to 0 and is first high at the third edge, as ``m_axi_bready``. The edge
+fetch's index queue grows from four to six words, because an index read returns behind up to 32
+outstanding feature bursts, and at 100 cycles of latency with every list starting inside a word
+release 1.4 took 64.40 cycles a node. The top-level bench checks both, every timed run is held to
+64.05 cycles a node, and the run record "Top-level bench: AXI4 readys at the reset's release, and
+the rate at 100 cycles of read latency" shows each check failing on release 1.4's RTL. Sign-off
+now also times ``scan_en`` at every scan enable (``make scan-enable-timing``), and the integration
+notes give the tester its wait and hold. The repeaters' output budget in the tile's sign-off
+configuration is the grade's 669 ps. Its release run,
+signoff-3465559a1c-20261226T053153Z, passed every step with SIGNOFF PASS at both levels, and the
+release runs of sign-off, the hand-off and its fault runs passed on its databases (run record
+"Release 1.5: port repairs at the 1.3 GHz grade"). Release 1.5 is the signed-off release.
 
 Release 1.4: the 1.3 GHz speed grade
 ------------------------------------

@@ -79,3 +79,5 @@ top-769-it17,2026-12-25,mamey_gae,sign-off timing,,,,0,0,,"SLVT gates and port b
 release-1.4-run-1,2026-12-25,both,sign-off,,,,0,521,,"make signoff on a clean clone of 388e1d8: tile OPEN (26 passed; sdc, record open); top stopped after its routing check failed on 521 end-of-line markers at the drawn tile abstract's edge pins; recorded in release-1.4-run-1"
 release-1.4,2026-12-25,both,sign-off,0.6/37.0,0.0,0.2/10.6,0,0,2199.3/8451.6,"make signoff on a clean clone of 0546a8f (run signoff-0546a8f4b3-20261225T183554Z): tile OPEN 26 passed (sdc: repeater limit; record), top OPEN 28 passed (levels, record); top-view-timing step failed on the grade's file; 234.4 mW; recorded in release-1.4"
 scan-enable-1,2026-12-26,both,sign-off timing,,,,,,,"scan_en freed on the flat design at SS and FF: 35,644 flip-flop and 363 clock-gate enables reached, latest arrival 5,156 ps (tile 7), wait 4,823 ps at SS, hold 518 ps at SS; stated to the tester as 5,000 and 600 ps; recorded in scan-enable-1"
+release-1.5-run-1,2026-12-26,both,sign-off,0.6/23.5,0.0,0.2/10.1,0,0,2199.3/8807.1,"make signoff on a clean clone of d966721 (run signoff-d966721b70-20261226T032226Z): 28 passed, top OPEN on record only (figures of 833 ps); make signoff-record renewed them; its hand-off failed on two unclaimed scan enable logs; recorded in release-1.5"
+release-1.5,2026-12-26,both,sign-off,0.6/23.5,0.0,0.2/10.1,0,0,2199.3/8807.1,"make signoff on a clean clone of 3465559 (run signoff-3465559a1c-20261226T053153Z): 29 of 29 steps passed, SIGNOFF PASS tile 28 and top 30; --release PASS at both levels; hand-off 63 files; 235.0 mW; recorded in release-1.5"

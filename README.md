@@ -11,12 +11,12 @@ macros (16 `fakeregfile_64x64`, 4 `fakeram_256x128`), the feeder and the
 result collector. The tile, `gae_tile`, is hardened once and placed eight
 times (`u_tile_0` to `u_tile_7`) along the south edge of an L-shaped
 outline. The die is 678.24 x 172.8 um and a tile 58.752 x 65.88 um.
-Release 1.3 runs at 1.2 GHz (833 ps). Release 1.4 is the 1.3 GHz speed
-grade (769 ps) with the same outline, pins and function.
+Release 1.5 runs at the 1.3 GHz speed grade (769 ps) with the outline and
+pins of releases 1.3 and 1.4, and repairs two faults of the ports in RTL.
 
 ![routed top](runs/top_layout.png)
 
-The routed top of release 1.4, drawn from its release run's DEF. The leg
+The routed top of release 1.5, drawn from its release run's DEF. The leg
 with the memories is in the west, the tiles run along the south edge, and
 the notch above them is left to the chip's router.
 
@@ -33,30 +33,31 @@ figures, and the open items in full are in
 
 The limits are the specification's, the 769 ps period is the grade's goal
 in each level's sign-off configuration, and the power goal of 245 mW is
-release 1.3's, kept for the grade. The release 1.3 column comes from its
-release run, signoff-bb71e66b64-20261225T092217Z, and the release 1.4
-column from release 1.4's, signoff-0546a8f4b3-20261225T183554Z.
+release 1.3's, kept for the grade. The release 1.4 column comes from its
+release run, signoff-0546a8f4b3-20261225T183554Z, and the release 1.5
+column from release 1.5's, signoff-3465559a1c-20261226T053153Z.
 
-| target | required | release 1.3, 833 ps (1.2 GHz) | release 1.4, 769 ps (1.3 GHz) | source |
+| target | required | release 1.4, 769 ps | release 1.5, 769 ps | source |
 |---|---|---|---|---|
-| `core_clk` period | 833 ps (specification), 769 ps (grade goal) | 833 ps | 769 ps | sign-off limits and goals |
-| setup at SS, tile and top | >= 0 | +5.4 ps, +28.0 ps | +0.6 ps, +37.0 ps | sign-off slack |
-| hold at FF, tile and top | >= 0 | +5.0 ps, +11.4 ps | +0.2 ps, +10.6 ps | sign-off slack |
-| tile port budgets | the tile's sign-off configuration | met | repeater output budget still at 833 ps's 0.733 ns, not met by construction (pending) | sign-off sdc |
-| skew in `core_clk` across tiles and top | 100 ps | 65.3 ps at SS, 36.6 ps at FF | 98.0 ps at SS, 48.4 ps at FF | own skew check |
+| `core_clk` period | 833 ps (specification), 769 ps (grade goal) | 769 ps | 769 ps | sign-off limits and goals |
+| setup at SS, tile and top | >= 0 | +0.6 ps, +37.0 ps | +0.6 ps, +23.5 ps | sign-off slack |
+| hold at FF, tile and top | >= 0 | +0.2 ps, +10.6 ps | +0.2 ps, +10.1 ps | sign-off slack |
+| tile port budgets | the tile's sign-off configuration | repeater output budget still at 833 ps's 0.733 ns, not met (pending) | met, with the repeaters' budget at 0.669 ns | sign-off sdc |
+| skew in `core_clk` across tiles and top | 100 ps | 98.0 ps at SS, 48.4 ps at FF | 75.0 ps at SS, 36.0 ps at FF | own skew check |
 | flat timing at every crossing | >= 0 at SS and FF, both modes | 18 crossings a mode, none negative | 18 crossings a mode, none negative | own flat timing check |
-| hold-buffer share, tile and top | < 8%, < 10% | 5.71%, 8.09% | 6.23%, 8.45% | own hold-buffer check |
-| SLVT share, tile and top | <= 32% | 17.6%, 5.9% | 20.6%, 10.1% | own SLVT check |
-| utilization, tile and leg | 58%, 52% | 59.0%, 53.3% | 59.2%, 53.2% | own utilization check |
-| static IR drop, tile | 0.5% | 0.31% VDD, 0.34% VSS | 0.38% VDD, 0.36% VSS | sign-off ir |
-| static IR drop, top | 2.5% | 1.98% VDD, 1.10% VSS | 1.66% VDD, 1.53% VSS | sign-off ir |
-| power under the bench's workload at TT, energy per node | 245 mW | 222.4 mW, 11.86 nJ | 234.4 mW, 11.54 nJ | sign-off power and goals |
-| cells after synthesis, tile and top | sign-off size check | 11,030, 34,939 | 11,307, 35,401 (55,932 placed in the top) | sign-off size |
-| spare cells, tile and top | about 1% to 2% of each level's cells | 150 in 10 groups, 810 in 54 groups | 135 in 9 groups (1.0%), 810 in 54 groups (1.4%) | own spare lists |
-| cycles per node, sustained | 64 | 64 | 64 | sign-off bench |
-| bench, coverage, mutants | every run; 90%; the limits' bars | 12 of 12; 100%; tile 28 of 30, top 28 of 30 caught | every run; 100%; tile 28 of 30 and 19 of 20 in control, top 28 of 30 and 17 of 20 | sign-off |
+| hold-buffer share, tile and top | < 8%, < 10% | 6.23%, 8.45% | 6.23%, 8.82% | own hold-buffer check |
+| SLVT share, tile and top | <= 32% | 20.6%, 10.1% | 20.6%, 6.4% | own SLVT check |
+| utilization, tile and leg | 58%, 52% | 59.2%, 53.2% | 59.2%, 54.3% | own utilization check |
+| static IR drop, tile | 0.5% | 0.38% VDD, 0.36% VSS | 0.38% VDD, 0.36% VSS | sign-off ir |
+| static IR drop, top | 2.5% | 1.66% VDD, 1.53% VSS | 1.48% VDD, 1.15% VSS | sign-off ir |
+| power under the bench's workload at TT, energy per node | 245 mW | 234.4 mW, 11.54 nJ | 235.0 mW, 11.56 nJ | sign-off power and goals |
+| cells after synthesis, tile and top | sign-off size check | 11,307, 35,401 | 11,307, 35,940 (58,050 placed in the top) | sign-off size |
+| spare cells, tile and top | about 1% to 2% of each level's cells | 135 in 9 groups, 810 in 54 groups | 135 in 9 groups (1.0%), 795 in 53 groups (1.4%) | own spare lists |
+| cycles per node, sustained | 64 | 64 (64.40 with index lists inside a word at 100 cycles of latency, not then tested) | 64.00, also at 100 cycles of latency with lists inside a word | sign-off bench |
+| bench, coverage, mutants | every run; 90%; the limits' bars | every run; 100%; tile 28 of 30, top 28 of 30 | every run; 100%; tile 28 of 30 and 19 of 20 in control, top 28 of 30 and 17 of 20 | sign-off |
 | outline, tile and top | <= 3,905 um2, <= 118,600 um2 | 3,870.6 um2, 117,199.9 um2 | 3,870.6 um2, 117,199.9 um2 | sign-off goals |
-| routing and DRC | no marker | clean (7 router markers at tile 0, not sign-off's) | clean (15 router markers at tile 0's west pins, not sign-off's) | sign-off routing, drc |
+| routing and DRC | no marker | clean (15 router markers at tile 0, not sign-off's) | clean (15 router markers at tile 0's west pins, not sign-off's) | sign-off routing, drc |
+| scan chain and `scan_en` settling | full scan | 35,130 flip-flops, `scan_en` not timed | 35,644 flip-flops; `scan_en` wait 4,823 ps and hold 518 ps at SS, stated as 5 ns and 0.6 ns | own scan and scan enable checks |
 
 Macro power is counted as sign-off counts it, with the limits' added 80 mW
 for the 20 memories. Timing and power figures that touch the memories rest
@@ -64,25 +65,17 @@ on typical-only models and are estimates.
 
 ## Status
 
-Release 1.3 (commit bb71e66) is the signed-off release, at 1.2 GHz.
-
-Release 1.4 (commit 0546a8f) is not signed off. Its release run,
-signoff-0546a8f4b3-20261225T183554Z, one `make signoff` on a clean clone with
-the locked limits beside it and an empty HOME, ended with 21 steps passed, 2
-open and 4 failed. Both levels' sign-off is OPEN: the tile passed 26 checks,
-with its sdc check open on the repeater budget below and its record
-open, and the top passed 28, with its level check open because of the tile
-and its record open. The period goal of 0.769 ns and the 245 mW power goal
-passed. Three of the project's own steps failed on scripts of their own:
-`top-view-timing` and `top-views-check-faults`, whose copy of the
-constraints missed the grade's file, and `flat-timing-faults`, whose 600 ps
-clock no longer broke the grade's crossings; both are fixed after the run,
-and the flat timing fault run passes on the run's databases. The fourth, the
-run ledger, misses the view comparison's report. The hand-off therefore
-refuses this run. `signoff run --release` of the tile ended SIGNOFF FAIL on
-its two open rows, as a release run must while rows stand; the top's was
-stopped unfinished at landing. Figures and steps are in
-[runs/release-1.4.rst](runs/release-1.4.rst).
+Release 1.5 (commit 3465559) is the signed-off release, at the 1.3 GHz
+grade (769 ps). Its release run, signoff-3465559a1c-20261226T053153Z, one
+`make signoff` on a clean clone with the locked limits beside it and an
+empty HOME, passed all 29 steps in 5,797 s, with SIGNOFF PASS at both levels
+(tile 28 checks, top 30). On its databases `make handoff` passed with 63
+files, `make view-timing` found none of 20,216 comparisons optimistic,
+`make handoff-check-faults` passed 17 of 17, and `signoff run --release`
+gave SIGNOFF PASS at both levels (28 and 30). Figures and steps are in
+[runs/release-1.5.rst](runs/release-1.5.rst). Release 1.4 (0546a8f) was not
+signed off, and release 1.3 (bb71e66) stays signed off at 1.2 GHz at its
+own commit.
 
 | release | commit | record |
 |---|---|---|
@@ -92,38 +85,47 @@ stopped unfinished at landing. Figures and steps are in
 | 1.2 | 91536aa | [runs/release-1.2.rst](runs/release-1.2.rst) |
 | 1.3 | bb71e66 | [runs/release-1.3.rst](runs/release-1.3.rst) |
 | 1.4 (not signed off) | 0546a8f | [runs/release-1.4.rst](runs/release-1.4.rst) |
+| 1.5 | 3465559 | [runs/release-1.5.rst](runs/release-1.5.rst) |
 
 Every run is listed in [runs/runs.csv](runs/runs.csv), with a short record
-of each that decided something, such as the gap at 769 ps
-([runs/gap-769.rst](runs/gap-769.rst)) and the closure
-([runs/closure-769-1.rst](runs/closure-769-1.rst)).
+of each that decided something, such as the bench's new checks on the RTL
+before and after the repair
+([runs/bench-ready-rate-1.rst](runs/bench-ready-rate-1.rst)) and the first
+timing of `scan_en` ([runs/scan-enable-1.rst](runs/scan-enable-1.rst)).
+
+The metal-only ECO descriptions in eco/ name the nets of the layouts they
+were written on, and none was run on release 1.5's: eco/top-eco-3.tsv runs
+with `make top-eco` at commit 977f53f (release 1.4's layout),
+eco/top-eco-2.tsv at commit bb71e66 (release 1.3) and eco/tile-eco-1.tsv
+with `make tile-metal-eco` at commit 940c61f (release 1.1). Release 1.2's
+patch of the top runs at its own commit, 91536aa. None of them is part of
+`make signoff` or CI.
 
 ## Open items
 
-- Release 1.4 is not signed off. The tile's sign-off configuration (not its
-  locked limits) still gave the clock repeaters' outputs (`clk_rep_*`) 833
-  ps's output budget of 0.733 ns, the period less the repeater's 100 ps
-  pass. At 769 ps that leaves a pass 1 ps after its 10 ps input and 25 ps
-  of uncertainty, so no layout meets it. The constraints keep the 100 ps
-  pass (0.669 ns), and the configuration now holds the same figure.
 - The tile's input hops close at 769 ps with only +0.6 ps of setup at SS and
-  +0.2 ps of hold at FF (sign-off, release run). Flat timing with the
-  extracted tiles found none of the 18 crossings a mode negative.
+  +0.2 ps of hold at FF (sign-off). Flat timing with the extracted tiles
+  found none of the 18 crossings a mode negative.
+- `scan_en` is held constant in both modes' constraints, so the flow never
+  times its path through the seven tile feedthroughs. Its wait at SS,
+  4,823 ps, lies 177 ps under the 5 ns that the integration notes give the
+  tester, and a tester needs one idle cycle around each change of it.
 - The router's own checker leaves 15 M4 markers at tile 0's west pins on the
-  bloated abstract, which sign-off's routing check does not raise. An
-  abstract with drawn M4 at the edges cleared them but gave 521 end-of-line
-  markers in sign-off ([runs/release-1.4-run-1.rst](runs/release-1.4-run-1.rst)).
-- No hand-off, spare-list renewal or hand-off fault run was made from
-  release 1.4's run, since its top-view-timing step failed. The view
-  comparison ran on its databases and found none of 20,216 comparisons
-  optimistic, though its run check refused the run. The
-  inverter-pair ECO ran on its base (the same layout, rebuilt beside it);
-  its whole sign-off had passed 26 checks, frozen 14 of 14 among them, and
-  not ended when it was stopped at landing.
+  bloated abstract, which sign-off's routing check does not raise
+  ([runs/release-1.4-run-1.rst](runs/release-1.4-run-1.rst) tells of the
+  drawn abstract that cleared them but failed sign-off).
+- The top has 53 spare groups, one grid point fewer than release 1.4's 54,
+  because the grid leaves out a point that has no clear place.
+- The sign-off bench takes twelve runs at most, so the reset-release checks
+  run inside `reset_both` and the 100-cycle layer inside `interleave`. That
+  layer repeats the sustained case's embeddings rather than new ones from the
+  model, and the bench prints the write responses' 2-cycle delay without
+  checking it.
+- The ECO variant's record row (`mamey_gae.eco:record`) stays pending: the
+  variant ran on release 1.4's base and applies to no later layout.
 - Five sign-off mutants survive at the top and three in the tile. CI takes
-  1,668 s on four cores against the 20 minutes it aims at. The block was
-  checked in orientation N only, and the tile's metal-only ECO stage was not
-  rerun.
+  about 1,560 s against the 20 minutes it aims at. The block was checked in
+  orientation N only, and the tile's metal-only ECO stage was not rerun.
 
 ## Building and testing
 
@@ -142,9 +144,9 @@ lock, design and bench, coverage and mutant checks of both levels as
 separate runs, the tile's flow through placement with its gates,
 equivalence of the placed tile with its RTL, the early constraint checks of
 both levels and the bench with bound checkers. It ends with a line
-`N passed, M failed`. On a clean clone of commit efe8d46 with an empty HOME
-it passed 12 of 12 in 1,668 s on four cores (2,985 s before, with the checks
-one after another; [runs/ci-time-1.rst](runs/ci-time-1.rst)).
+`N passed, M failed`. On a clean clone of commit d966721 with an empty HOME
+it passed 12 of 12 in 1,558 s on three cores
+([runs/ci-time-1.rst](runs/ci-time-1.rst) gives how its time is spent).
 
 `make signoff` builds both levels from the commit's sources, RTL to GDS,
 runs the whole sign-off of the tile and of the top and every check of the
