@@ -636,9 +636,8 @@ carries each level's list, mamey_gae/mamey_gae.spares.tsv and gae_tile/gae_tile.
 every spare's group, instance, cell, place and orientation and whether an edit has taken it.
 Releases 1.3 to 1.5 are built from RTL and no edit takes a spare. Release 1.5's lists count 117
 spare cells and 18 ties in the tile and 689 spare cells and 106 ties in the top, none of them taken
-(reports/spares.gae_tile.log and reports/spares.mamey_gae.log). The lists committed in spares/ of
-the repository are release 1.3's (130 spare cells in the tile and 702 in the top) and do not
-describe this layout, so the chip must take the hand-off's. When an edit takes a spare, the list
+(reports/spares.gae_tile.log and reports/spares.mamey_gae.log). The same lists are committed in
+spares/ of the repository. When an edit takes a spare, the list
 gives it the pins that the edit connected.
 
 The 125 idle spare flip-flops (53 in the top and 9 in each tile) are off the scan chain, with

@@ -97,7 +97,8 @@ release 1.5 restates it for the grade.
 Every other sign-off check passed, with 234.4 mW under the bench's workload against the 245 mW
 goal and 11.54 nJ a node. The run's figures, its failed top-view-timing step and what was not
 made from it are in the run record "Release 1.4: the 1.3 GHz speed grade", the gap and the
-closure in "Gap at 769 ps" and "Closure at 769 ps". Release 1.3 stays the signed-off release.
+closure in "Gap at 769 ps" and "Closure at 769 ps". Release 1.3 stayed the signed-off release until
+release 1.5.
 
 Release 1.3: power recovery at 1.2 GHz
 --------------------------------------
@@ -455,10 +456,11 @@ Spare cells and metal-only ECO
 Both levels carry spare-cell groups, so that a fix found after the base masks costs only metal
 and via masks. A group (a scan flip-flop, NAND, NOR, inverters, AND-OR and OR-AND gates and a
 buffer on two ties) holds what one late fix of a register bit or a control takes. The groups
-stand on a 24 um grid and beside the control units, 10 groups in the tile and 54 in the top's
-leg, 150 and 810 cells. The specification (Floorplan, Spare cells and Metal-only ECO) gives the
-mix, the count and the stage. The lists of release 1.3 are in spares/ (copied from its hand-off
-by ``make spare-lists-commit``, and release 1.3 takes none), and the maps of its groups are
+stand on a 24 um grid and beside the control units, 9 groups in the tile and 53 in the top's
+leg in release 1.5, 135 and 795 cells with their ties. The specification (Floorplan, Spare cells
+and Metal-only ECO) gives the mix, the count and the stage. The lists of release 1.5 are in
+spares/ (copied from its hand-off by ``make spare-lists-commit``, and release 1.5 takes none),
+and the maps of its groups are
 runs/gae_tile_spares.svg and runs/mamey_gae_spares.svg (``make spare-maps`` on the release run's
 DEFs).
 
