@@ -81,3 +81,4 @@ release-1.4,2026-12-25,both,sign-off,0.6/37.0,0.0,0.2/10.6,0,0,2199.3/8451.6,"ma
 scan-enable-1,2026-12-26,both,sign-off timing,,,,,,,"scan_en freed on the flat design at SS and FF: 35,644 flip-flop and 363 clock-gate enables reached, latest arrival 5,156 ps (tile 7), wait 4,823 ps at SS, hold 518 ps at SS; stated to the tester as 5,000 and 600 ps; recorded in scan-enable-1"
 release-1.5-run-1,2026-12-26,both,sign-off,0.6/23.5,0.0,0.2/10.1,0,0,2199.3/8807.1,"make signoff on a clean clone of d966721 (run signoff-d966721b70-20261226T032226Z): 28 passed, top OPEN on record only (figures of 833 ps); make signoff-record renewed them; its hand-off failed on two unclaimed scan enable logs; recorded in release-1.5"
 release-1.5,2026-12-26,both,sign-off,0.6/23.5,0.0,0.2/10.1,0,0,2199.3/8807.1,"make signoff on a clean clone of 3465559 (run signoff-3465559a1c-20261226T053153Z): 29 of 29 steps passed, SIGNOFF PASS tile 28 and top 30; --release PASS at both levels; hand-off 63 files; 235.0 mW; recorded in release-1.5"
+ci-3b87af4,2026-12-26,both,CI,,,,,,,".ci/run on a clean clone of 3b87af4 with an empty HOME on four cores: 12 of 12 passed in 1,418 s"

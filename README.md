@@ -124,7 +124,7 @@ patch of the top runs at its own commit, 91536aa. None of them is part of
 - The ECO variant's record row (`mamey_gae.eco:record`) stays pending: the
   variant ran on release 1.4's base and applies to no later layout.
 - Five sign-off mutants survive at the top and three in the tile. CI takes
-  about 1,560 s against the 20 minutes it aims at. The block was checked in
+  about 1,420 s against the 20 minutes it aims at. The block was checked in
   orientation N only, and the tile's metal-only ECO stage was not rerun.
 
 ## Building and testing
@@ -144,8 +144,8 @@ lock, design and bench, coverage and mutant checks of both levels as
 separate runs, the tile's flow through placement with its gates,
 equivalence of the placed tile with its RTL, the early constraint checks of
 both levels and the bench with bound checkers. It ends with a line
-`N passed, M failed`. On a clean clone of commit d966721 with an empty HOME
-it passed 12 of 12 in 1,558 s on three cores
+`N passed, M failed`. On a clean clone of commit 3b87af4 with an empty HOME
+it passed 12 of 12 in 1,418 s on four cores
 ([runs/ci-time-1.rst](runs/ci-time-1.rst) gives how its time is spent).
 
 `make signoff` builds both levels from the commit's sources, RTL to GDS,
